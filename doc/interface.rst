@@ -1,0 +1,437 @@
+Interface
+=========
+
+The engine has one core clock (``clk``) and one ring clock (``ring_clk``).
+Every port except the ring and the straps is sampled and driven on the rising edge of ``clk``.
+Every channel is valid/ready: a transfer happens in a cycle where both valid and ready are high.
+A source that raises valid keeps valid and its payload unchanged until the transfer.
+The engine follows this rule on its own outputs, and the testbench checks it.
+The engine never makes ready depend on valid in the same cycle, so a source may wait for ready before raising valid.
+
+Ports
+-----
+
+Engine side (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``eng_valid``
+     - in
+     - 8
+     - one bit per compute engine port
+   * - ``eng_ready``
+     - out
+     - 8
+     - one bit per port, driven from a flop
+   * - ``eng_addr``
+     - in
+     - 384
+     - port *p* uses bits ``48p+47:48p``, the host byte address of the record
+   * - ``eng_record``
+     - in
+     - 1024
+     - port *p* uses bits ``128p+127:128p``, the 16-byte record, byte 0 in bits 7:0
+
+A record address must be 16-byte aligned (bits 3:0 zero).
+Bits 47:6 are the line address and bits 5:4 the quarter of the line.
+A misaligned record is accepted and dropped, and the first one is captured in the error registers.
+
+Link side (north edge)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``link_req_valid``, ``link_req_ready``
+     - out, in
+     - 1, 1
+     - request channel, engine to host
+   * - ``link_req_opcode``
+     - out
+     - 2
+     - 1 RdOwn, 2 DirtyEvict
+   * - ``link_req_line``
+     - out
+     - 42
+     - line address (byte address bits 47:6)
+   * - ``link_req_tag``
+     - out
+     - 7
+     - 0 to N-1 for RdOwn (ownership entry), 64 to 64+N-1 for DirtyEvict (push entry)
+   * - ``link_rsp_valid``, ``link_rsp_ready``
+     - in, out
+     - 1, 1
+     - response channel, host to engine
+   * - ``link_rsp_opcode``
+     - in
+     - 2
+     - 1 GO (answers RdOwn), 2 GO_WritePull (answers DirtyEvict)
+   * - ``link_rsp_tag``
+     - in
+     - 7
+     - tag of the request answered
+   * - ``link_rdata_valid``, ``link_rdata_ready``
+     - in, out
+     - 1, 1
+     - read data channel, host to engine, one transfer a line
+   * - ``link_rdata``
+     - in
+     - 512
+     - the line, quarter *q* in bits ``128q+127:128q``
+   * - ``link_rdata_tag``
+     - in
+     - 7
+     - tag of the RdOwn that the data answers
+   * - ``link_wdata_valid``, ``link_wdata_ready``
+     - out, in
+     - 1, 1
+     - write data channel, engine to host, one transfer a line
+   * - ``link_wdata``
+     - out
+     - 512
+     - the line, quarter *q* in bits ``128q+127:128q``
+   * - ``link_wdata_tag``
+     - out
+     - 7
+     - DirtyEvict tag, or the snoop id when ``link_wdata_snoop`` is set
+   * - ``link_wdata_snoop``
+     - out
+     - 1
+     - the data answers a snoop (RspIFwdM)
+   * - ``link_wdata_bogus``
+     - out
+     - 1
+     - write-pull data that must be dropped, because a snoop took the line first
+   * - ``snp_req_valid``, ``snp_req_ready``
+     - in, out
+     - 1, 1
+     - snoop request channel, host to engine; ready is driven from a flop
+   * - ``snp_req_opcode``
+     - in
+     - 2
+     - 1 SnpInv; every value is taken as SnpInv
+   * - ``snp_req_line``
+     - in
+     - 42
+     - line address
+   * - ``snp_req_id``
+     - in
+     - 7
+     - snoop id, returned on the response and on the data
+   * - ``snp_rsp_valid``, ``snp_rsp_ready``
+     - out, in
+     - 1, 1
+     - snoop response channel, engine to host
+   * - ``snp_rsp_opcode``
+     - out
+     - 2
+     - 1 RspIHitI (no data), 2 RspIFwdM (data on ``link_wdata``)
+   * - ``snp_rsp_id``
+     - out
+     - 7
+     - id of the snoop answered
+
+Register ring (west edge, ``ring_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``ring_in_valid``, ``ring_in_ready``
+     - in, out
+     - 1, 1
+     - packet from the upstream node; ready is driven from a flop
+   * - ``ring_in``
+     - in
+     - 48
+     - packet
+   * - ``ring_out_valid``, ``ring_out_ready``
+     - out, in
+     - 1, 1
+     - packet to the downstream node, driven from flops
+   * - ``ring_out``
+     - out
+     - 48
+     - packet
+   * - ``ring_node_id``
+     - in
+     - 4
+     - strap, this node's number; static while ``ring_rst_n`` is high
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.111 ns (east edge)
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous to ``clk`` (east edge)
+   * - ``ring_clk``
+     - in
+     - 1
+     - ring clock, 10 ns, asynchronous to ``clk`` (west edge)
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, active low, asynchronous to ``ring_clk`` (west edge)
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs; chain 7 holds the ``ring_clk`` flops
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs; 0 in the RTL, connected when the chains are stitched
+
+Link protocol
+-------------
+
+The link follows CXL.cache in spirit.
+The engine asks for ownership of a line with RdOwn, whose answer is the line on ``link_rdata`` and a GO on ``link_rsp``.
+It pushes a line with DirtyEvict, whose answer is GO_WritePull, after which it sends the line on ``link_wdata`` with the request's tag.
+A snoop is answered on ``snp_rsp``.
+Its data, for RspIFwdM, goes on ``link_wdata`` with ``link_wdata_snoop`` set and the snoop's id as tag.
+The snoop response and its data may come in either order.
+
+The host must keep these rules, and the engine relies on them:
+
+- The link offers the GO of an RdOwn only after the transfer of that request's data on ``link_rdata`` has completed (a cycle after it at the earliest).
+- The link offers a snoop to a line that the host sends after granting that line by GO only after the GO transfer has completed.
+- A GO_WritePull may come at any time after the DirtyEvict transfer.
+- Responses to different tags may come in any order.
+- The host answers every request. It may snoop a line for which an RdOwn or a DirtyEvict is outstanding.
+
+A response whose tag is not outstanding, or whose opcode does not fit its tag, is dropped and captured in the error registers.
+The engine raises ``link_rsp_ready`` and ``link_rdata_ready`` at all times after the tag clear, except for a bounded number of cycles while the fill path is busy.
+Neither depends on records.
+
+Line states
+-----------
+
+Each of the 512 lines of the cache (128 sets, 4 ways) is in one of four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - invalid
+     - the engine has no ownership; the tag and record bits may be kept as history (released line)
+   * - pending
+     - RdOwn sent, GO not yet accepted
+   * - owned
+     - GO accepted, fewer than four records in
+   * - pushing
+     - DirtyEvict sent or queued, write data not yet accepted
+
+Each line keeps four record bits, one for each quarter, that count the records received since the line was last pushed.
+The bits survive a snoop, so that a line that was snooped part-filled is pushed as soon as its last record comes in.
+
+Conflicts and their outcomes
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - record to an invalid line with no free way
+     - the least recently used owned line of the set is pushed (DirtyEvict), whatever its record count, and the record waits for that way
+   * - record to an invalid or released line
+     - a way is taken (an invalid way without history first, chosen by a counter that advances on each allocation, then a released way); RdOwn is sent and the record is merged while the line is pending
+   * - record to a pending line
+     - merged; the later fill leaves that quarter alone
+   * - record to an owned line
+     - merged; with all four record bits set, the line becomes pushing and DirtyEvict is sent
+   * - record to a pushing line
+     - waits until the push has completed (write data accepted), then takes a new ownership
+   * - two records to one quarter of one line
+     - records from one port land in the order accepted; records from different ports in the same cycle land in arbitration order; the later one wins
+   * - record and fill on one quarter
+     - the record wins, whether its data is written before or after the fill
+   * - GO to a line with four record bits set
+     - the line becomes pushing at once and DirtyEvict is sent; a pending line never becomes pushing before its GO
+   * - GO to a line with fewer record bits
+     - the line becomes owned
+   * - snoop to an invalid line, or to no line
+     - RspIHitI, no data
+   * - snoop to a pending line whose GO has not been accepted
+     - RspIHitI; the line stays pending and takes the later GO
+   * - snoop to a pending line whose GO has been accepted
+     - taken as owned: RspIFwdM with the whole line, the line becomes invalid and keeps its record bits
+   * - snoop to an owned line
+     - RspIFwdM with the whole line (records and fill), the line becomes invalid and keeps its record bits
+   * - snoop to a pushing line
+     - RspIFwdM with the whole line, the line becomes invalid; the later GO_WritePull is answered with ``link_wdata_bogus`` set
+   * - snoop and a merge to the same line in flight
+     - the snoop follows the merge and its data holds that record; records accepted after the snoop reached the pipeline head wait for it
+   * - two snoops to one line
+     - answered in the order accepted
+   * - push and snoop data for ``link_wdata`` in the same cycle
+     - snoop data goes first
+
+A released line that gets a record again takes ownership in the same way and resumes its record count.
+If the way of a released line is taken by another line, its history is lost, and its later records start a new count.
+Such a line is pushed when it is evicted, flushed or snooped.
+
+Register ring
+-------------
+
+A packet has 48 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 47:44
+     - node
+     - target node of a request; the answering node of a response
+   * - 43
+     - response
+     - 0 request, 1 response
+   * - 42
+     - write
+     - 1 write, 0 read
+   * - 41:40
+     - status
+     - in a response: 0 OK, 1 NOT_READY, 2 ERROR; 0 in a request
+   * - 39:32
+     - address
+     - register byte address (bits 1:0 are ignored)
+   * - 31:0
+     - data
+     - write data in a request, read data in a response (0 for a write)
+
+A request whose node field equals ``ring_node_id`` is taken off the ring, and its response is sent downstream later.
+Every other packet is forwarded with one ``ring_clk`` cycle of delay.
+While the node holds a request of its own, it takes no other packet (``ring_in_ready`` is low), so the upstream node holds it.
+While the core is in reset or clearing its tags, a request to this node is answered at once with NOT_READY, and so is a request that was crossing to the core when the core reset was asserted.
+
+Registers
+---------
+
+Registers are 32 bits wide and live in the ``clk`` domain.
+A core reset sets them to their reset values, and a ring reset leaves them alone.
+A read of an unmapped address returns 0 with status ERROR, and a write there is ignored with status ERROR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - CTRL
+     - RW
+     - 0x1
+     - bit 0 enable; bit 1 flush (write 1 to start, reads 1 while the flush runs)
+   * - 0x04
+     - STATUS
+     - RO
+     - 
+     - bit 0 core ready; bit 1 flush busy; bit 2 error captured; bits 15:8 ``TRACKER_ENTRIES``
+   * - 0x08
+     - ERR_INFO
+     - RW1C
+     - 0x0
+     - bit 31 valid (write 1 to clear); bits 29:28 cause (1 misaligned record, 2 unexpected link response); bits 26:24 port; bits 15:0 address bits 47:32
+   * - 0x0C
+     - ERR_ADDR
+     - RO
+     - 0x0
+     - address bits 31:0 of the captured record (the response tag for cause 2)
+   * - 0x10
+     - RECORDS
+     - RW
+     - 0x0
+     - records merged; a write clears it
+   * - 0x14
+     - PUSHES
+     - RW
+     - 0x0
+     - DirtyEvict requests sent; a write clears it
+   * - 0x18
+     - SNOOPS
+     - RW
+     - 0x0
+     - snoop responses sent; a write clears it
+   * - 0x1C
+     - STALLS
+     - RW
+     - 0x0
+     - cycles in which some ``eng_valid`` is high and its ``eng_ready`` low; a write clears it
+
+With enable low, no record is accepted, and snoops and link responses are handled as usual.
+A flush stops the record ports, pushes every owned line, pushes every pending line as soon as its GO arrives, and ends when no line is pending, owned or pushing.
+Records are accepted again when the flush ends.
+
+Resets
+------
+
+Both resets are asynchronous inputs.
+Each is synchronized in its own domain by two flops and then applied synchronously, so its clock must run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - the whole core: pipeline, tracker, write queues, link channels, registers, and the core side of the ring handshake
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the ring node and its side of the handshake; the core keeps working
+
+After ``rst_n`` rises, the synchronizer takes two or three cycles, and the tag clear takes 128 more (one set a cycle, all four ways at once).
+Until the clear ends, the readies ``eng_ready``, ``link_rsp_ready``, ``link_rdata_ready`` and ``snp_req_ready`` and the valids ``link_req_valid``, ``link_wdata_valid`` and ``snp_rsp_valid`` are low.
+A record offered in the first cycle after the clear can be accepted.
+A core reset drops every line and every outstanding request, so the link must be reset with the core.
+While ``ring_rst_n`` is low and for two ``ring_clk`` cycles after, ``ring_in_ready`` and ``ring_out_valid`` are low.
+A request taken in the cycles between the assertion of ``ring_rst_n`` and its synchronized effect is dropped with the node's state.
+
+Throughput and latency
+----------------------
+
+With N ownership entries and N push entries (N = ``TRACKER_ENTRIES``), the engine sustains one record a cycle across all ports while each host round trip stays within its bound:
+
+- RdOwn: from the ``link_req`` transfer to the GO transfer, at most 4N - 8 cycles;
+- DirtyEvict: from the ``link_req`` transfer to the end of the ``link_wdata`` transfer, at most 4N - 8 cycles.
+
+The eight cycles are the engine's own part of each round trip, from the tracker entry's allocation to the request's transfer and from the response to the entry's release.
+
+A snoop is answered within 9 cycles, counted from the ``snp_req`` transfer to the first cycle of ``snp_rsp_valid``, when the snoop queue is empty, no merge to the line is in the pipeline, and ``snp_rsp_ready`` and ``link_wdata_ready`` are high.
+A snoop that meets a merge to its line waits behind that one merge, and is answered within 13 cycles.
