@@ -393,7 +393,8 @@ A read of an unmapped address returns 0 with status ERROR, and a write there is 
      - 0x0
      - cycles in which some ``eng_valid`` is high and its ``eng_ready`` low; a write clears it
 
-With enable low, no record is accepted, and snoops and link responses are handled as usual.
+From the second cycle after enable is written low, no record is accepted, and snoops and link responses are handled as usual.
+Records already in the skid buffers still enter the pipeline.
 A flush stops the record ports, pushes every owned line, pushes every pending line as soon as its GO arrives, and ends when no line is pending, owned or pushing.
 Records are accepted again when the flush ends.
 
@@ -420,8 +421,8 @@ After ``rst_n`` rises, the synchronizer takes two or three cycles, and the tag c
 Until the clear ends, the readies ``eng_ready``, ``link_rsp_ready``, ``link_rdata_ready`` and ``snp_req_ready`` and the valids ``link_req_valid``, ``link_wdata_valid`` and ``snp_rsp_valid`` are low.
 A record offered in the first cycle after the clear can be accepted.
 A core reset drops every line and every outstanding request, so the link must be reset with the core.
-While ``ring_rst_n`` is low and for two ``ring_clk`` cycles after, ``ring_in_ready`` and ``ring_out_valid`` are low.
-A request taken in the cycles between the assertion of ``ring_rst_n`` and its synchronized effect is dropped with the node's state.
+From the third ``ring_clk`` edge after ``ring_rst_n`` falls until the second edge after it rises, ``ring_in_ready`` and ``ring_out_valid`` are low.
+The first two edges are the reset synchronizer's, and a request taken in them is dropped with the node's state.
 
 Throughput and latency
 ----------------------
