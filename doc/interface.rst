@@ -228,6 +228,8 @@ The host must keep these rules, and the engine relies on them:
 - A GO_WritePull may come at any time after the DirtyEvict transfer.
 - Responses to different tags may come in any order.
 - The host answers every request. It may snoop a line for which an RdOwn or a DirtyEvict is outstanding.
+- The host grants a line (data and GO) only after its own earlier snoop to that line has its response and its data.
+- The host sends no snoop to a line between the transfer of that line's fill data and its GO.
 
 A response whose tag is not outstanding, or whose opcode does not fit its tag, is dropped and captured in the error registers.
 The engine raises ``link_rsp_ready`` and ``link_rdata_ready`` at all times after the tag clear, except for a bounded number of cycles while the fill path is busy.

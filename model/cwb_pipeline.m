@@ -1,0 +1,903 @@
+-- Cycle model of the tag pipeline, tracker and response writes of one set.
+
+const
+  WAYS: 2;
+  LINES: 2;
+  QUARTERS: 2;        -- a line cut to two quarters, so that two records fill it
+  RECORDS: 4;
+  SNOOPS: 2;
+  OWN_ENTRIES: 2;
+  PUSH_ENTRIES: 2;
+  REPLAY_DEPTH: 4;
+  SNOOP_DEPTH: 2;
+  RESPONSE_DEPTH: 2;
+
+type
+  way_t: 0..WAYS-1;
+  line_t: 0..LINES-1;
+  quarter_t: 0..QUARTERS-1;
+  record_t: 1..RECORDS;
+  record_count_t: 1..RECORDS+1;
+  value_t: 0..RECORDS;             -- 0 is the line as the host first holds it
+  own_t: 0..OWN_ENTRIES-1;
+  push_t: 0..PUSH_ENTRIES-1;
+  mask_t: array[quarter_t] of boolean;
+  line_data_t: array[quarter_t] of value_t;
+
+  state_t: enum { invalid, pending, owned, pushing };
+
+  word_t: record
+    tagged: boolean;               -- false: no tag and no history
+    tag: line_t;
+    state: state_t;
+    bits: mask_t;
+  end;
+  set_words_t: array[way_t] of word_t;
+
+  op_kind_t: enum { op_record, op_snoop };
+  op_t: record
+    valid: boolean;
+    kind: op_kind_t;
+    item: record_t;
+    line: line_t;
+    replayed: boolean;
+  end;
+
+  outcome_t: enum { no_action, tag_write, to_replay };
+  decision_t: record
+    outcome: outcome_t;
+    way: way_t;
+    word: word_t;
+    data_write: boolean;
+    request_own: boolean;          -- RdOwn from ownership entry own
+    own: own_t;
+    request_push: boolean;         -- DirtyEvict from push entry push
+    push: push_t;
+    snoop_forward: boolean;
+  end;
+
+  pointer_kind_t: enum { to_own, to_push };
+  pointer_t: record
+    kind: pointer_kind_t;
+    own: own_t;
+    push: push_t;
+  end;
+
+  own_entry_t: record
+    valid: boolean;
+    line: line_t;
+    way: way_t;
+    bits: mask_t;
+    fill_mask: mask_t;
+    data_in: boolean;
+    go_in: boolean;
+    queued: boolean;               -- its tag write waits in the response queue
+    granted: boolean;              -- ghost, the host has sent the data
+  end;
+
+  push_entry_t: record
+    valid: boolean;
+    line: line_t;
+    way: way_t;
+    bits: mask_t;
+    snooped: boolean;
+    pulled: boolean;
+    done: boolean;                 -- data accepted, invalidating write queued
+  end;
+
+var
+  -- RECORD SOURCE
+  line_of: array[record_t] of line_t;
+  quarter_of: array[record_t] of quarter_t;
+  next_record: record_count_t;
+
+  -- HEAD
+  snoop_queue: array[0..SNOOP_DEPTH-1] of line_t;
+  snoop_count: 0..SNOOP_DEPTH;
+  replay: array[0..REPLAY_DEPTH-1] of record_t;
+  replay_count: 0..REPLAY_DEPTH;
+  replay_in_flight: boolean;
+
+  -- PIPELINE
+  p1: op_t;
+  p2: op_t;
+  p2_read: set_words_t;
+  p3: op_t;
+  p3_view: set_words_t;
+  p4: op_t;
+  p4_decision: decision_t;
+  p5_valid: array[way_t] of boolean;    -- every tag write of the previous edge
+  p5_word: set_words_t;
+
+  -- TAG MACROS AND DATA MACROS
+  macro: set_words_t;
+  data: array[way_t] of line_data_t;
+
+  -- TRACKER AND RESPONSE WRITE QUEUES
+  own: array[own_t] of own_entry_t;
+  push: array[push_t] of push_entry_t;
+  response_queue: array[way_t] of array[0..RESPONSE_DEPTH-1] of pointer_t;
+  response_count: array[way_t] of 0..RESPONSE_DEPTH;
+
+  -- HOST
+  directory_engine: array[line_t] of boolean;
+  memory: array[line_t] of line_data_t;
+  rd_own_waiting: array[own_t] of boolean;    -- received, data not yet sent
+  go_due: array[own_t] of boolean;            -- data sent, GO not yet sent
+  evict_waiting: array[push_t] of boolean;    -- received, write pull not yet sent
+  evict_pulled: array[push_t] of boolean;
+  evict_stale: array[push_t] of boolean;
+  snoops_left: 0..SNOOPS;
+  snoop_outstanding: array[line_t] of boolean;
+  snoop_while_owned: array[line_t] of boolean;
+
+  -- GHOST
+  expected: array[line_t] of line_data_t;
+  unperformed: array[line_t] of array[quarter_t] of value_t;
+  last_merged: array[line_t] of array[quarter_t] of value_t;
+
+-- HELPERS
+
+function all_set(mask: mask_t): boolean;
+begin
+  for q: quarter_t do
+    if !mask[q] then return false; end;
+  end;
+  return true;
+end;
+
+-- A line given up keeps its record bits unless all are set.
+function released_bits(mask: mask_t): mask_t;
+var result: mask_t;
+begin
+  result := mask;
+  if all_set(mask) then
+    for q: quarter_t do result[q] := false; end;
+  end;
+  return result;
+end;
+
+procedure clear_op(var op: op_t);
+begin
+  op.valid := false;
+  undefine op.kind;
+  undefine op.item;
+  undefine op.line;
+  undefine op.replayed;
+end;
+
+procedure clear_own(i: own_t);
+begin
+  own[i].valid := false;
+  undefine own[i].line;
+  undefine own[i].way;
+  undefine own[i].bits;
+  undefine own[i].fill_mask;
+  undefine own[i].data_in;
+  undefine own[i].go_in;
+  undefine own[i].queued;
+  undefine own[i].granted;
+end;
+
+procedure clear_push(j: push_t);
+begin
+  push[j].valid := false;
+  undefine push[j].line;
+  undefine push[j].way;
+  undefine push[j].bits;
+  undefine push[j].snooped;
+  undefine push[j].pulled;
+  undefine push[j].done;
+end;
+
+procedure queue_response(w: way_t; kind: pointer_kind_t; i: own_t; j: push_t);
+begin
+  assert response_count[w] < RESPONSE_DEPTH "response write queue overflow";
+  response_queue[w][response_count[w]].kind := kind;
+  if kind = to_own then
+    response_queue[w][response_count[w]].own := i;
+  else
+    response_queue[w][response_count[w]].push := j;
+  end;
+  response_count[w] := response_count[w] + 1;
+end;
+
+procedure pop_response(w: way_t);
+begin
+  for k: 0..RESPONSE_DEPTH-2 do
+    if k + 1 < response_count[w] then
+      response_queue[w][k] := response_queue[w][k + 1];
+    end;
+  end;
+  response_count[w] := response_count[w] - 1;
+  undefine response_queue[w][response_count[w]];
+end;
+
+-- The word a queued response write puts into the macro, formed when it lands.
+function response_word(p: pointer_t; old: word_t): word_t;
+var result: word_t;
+begin
+  result := old;
+  if p.kind = to_own then
+    assert own[p.own].valid & own[p.own].queued "response write for a released entry";
+    result.bits := own[p.own].bits;
+    if all_set(own[p.own].bits) then
+      result.state := pushing;
+    else
+      result.state := owned;
+    end;
+  else
+    assert push[p.push].valid & push[p.push].done "response write for a released entry";
+    result.state := invalid;
+    result.bits := released_bits(push[p.push].bits);
+  end;
+  return result;
+end;
+
+-- The line state that a live tracker entry gives a way, over its tag word.
+function entry_view(w: way_t; word: word_t): word_t;
+var result: word_t;
+begin
+  result := word;
+  for i: own_t do
+    if own[i].valid & own[i].way = w then
+      result.tagged := true;
+      result.tag := own[i].line;
+      result.bits := own[i].bits;
+      if own[i].go_in then
+        result.state := owned;
+      else
+        result.state := pending;
+      end;
+    end;
+  end;
+  for j: push_t do
+    if push[j].valid & push[j].way = w & !push[j].snooped then
+      result.tagged := true;
+      result.tag := push[j].line;
+      if push[j].done then
+        result.state := invalid;
+        result.bits := released_bits(push[j].bits);
+      else
+        result.state := pushing;
+        result.bits := push[j].bits;
+      end;
+    end;
+  end;
+  return result;
+end;
+
+function free_own(): boolean;
+begin
+  for i: own_t do
+    if !own[i].valid then return true; end;
+  end;
+  return false;
+end;
+
+function free_push(): boolean;
+begin
+  for j: push_t do
+    if !push[j].valid then return true; end;
+  end;
+  return false;
+end;
+
+function first_free_own(): own_t;
+begin
+  for i: own_t do
+    if !own[i].valid then return i; end;
+  end;
+  error "no free ownership entry";
+end;
+
+function first_free_push(): push_t;
+begin
+  for j: push_t do
+    if !push[j].valid then return j; end;
+  end;
+  error "no free push entry";
+end;
+
+procedure perform(l: line_t; q: quarter_t; v: value_t);
+begin
+  expected[l][q] := v;
+  undefine unperformed[l][q];
+end;
+
+-- START
+
+-- Lines and quarters are symmetric, so the first record goes to line 0, quarter 0.
+ruleset l2: line_t; q2: quarter_t; l3: line_t; q3: quarter_t; l4: line_t; q4: quarter_t do
+startstate "records to lines and quarters"
+  line_of[1] := 0; quarter_of[1] := 0;
+  line_of[2] := l2; quarter_of[2] := q2;
+  line_of[3] := l3; quarter_of[3] := q3;
+  line_of[4] := l4; quarter_of[4] := q4;
+  next_record := 1;
+
+  undefine snoop_queue;
+  snoop_count := 0;
+  undefine replay;
+  replay_count := 0;
+  replay_in_flight := false;
+
+  clear_op(p1);
+  clear_op(p2);
+  undefine p2_read;
+  clear_op(p3);
+  undefine p3_view;
+  clear_op(p4);
+  undefine p4_decision;
+  for w: way_t do p5_valid[w] := false; end;
+  undefine p5_word;
+
+  for w: way_t do
+    macro[w].tagged := false;
+    undefine macro[w].tag;
+    macro[w].state := invalid;
+    for q: quarter_t do macro[w].bits[q] := false; end;
+  end;
+  undefine data;
+
+  for i: own_t do clear_own(i); end;
+  for j: push_t do clear_push(j); end;
+  undefine response_queue;
+  for w: way_t do response_count[w] := 0; end;
+
+  for l: line_t do
+    directory_engine[l] := false;
+    for q: quarter_t do memory[l][q] := 0; expected[l][q] := 0; end;
+    snoop_outstanding[l] := false;
+    undefine snoop_while_owned[l];
+  end;
+  for i: own_t do rd_own_waiting[i] := false; go_due[i] := false; end;
+  for j: push_t do
+    evict_waiting[j] := false;
+    evict_pulled[j] := false;
+    undefine evict_stale[j];
+  end;
+  snoops_left := SNOOPS;
+  undefine unperformed;
+  undefine last_merged;
+end;
+end;
+
+-- P3 DECISION
+
+-- P3 cancels every queued response write to a way that it writes, because its
+-- own word is formed from those entries already.
+procedure cancel_responses(w: way_t);
+var p: pointer_t;
+begin
+  while response_count[w] > 0 do
+    p := response_queue[w][0];
+    if p.kind = to_own then
+      assert own[p.own].data_in "cancelled GO write before its fill";
+      clear_own(p.own);
+    else
+      clear_push(p.push);
+    end;
+    pop_response(w);
+  end;
+end;
+
+procedure host_receives_request(is_own: boolean; i: own_t; j: push_t; l: line_t);
+begin
+  if is_own then
+    assert !directory_engine[l] | snoop_outstanding[l] "RdOwn for a line the engine owns";
+    rd_own_waiting[i] := true;
+  else
+    evict_waiting[j] := true;
+    evict_stale[j] := !directory_engine[l];
+  end;
+end;
+
+procedure start_push_at(w: way_t; l: line_t; bits: mask_t; var decision: decision_t);
+var j: push_t;
+begin
+  assert free_push() "no free push entry";
+  j := first_free_push();
+  push[j].valid := true;
+  push[j].line := l;
+  push[j].way := w;
+  push[j].bits := bits;
+  push[j].snooped := false;
+  push[j].pulled := false;
+  push[j].done := false;
+  decision.request_push := true;
+  decision.push := j;
+end;
+
+procedure decide(start_view: set_words_t; var decision: decision_t);
+var view: set_words_t; hit: boolean; way: way_t; word: word_t; q: quarter_t;
+    r: record_t; l: line_t; i: own_t; free_found: boolean; new_bits: mask_t;
+begin
+  decision.outcome := no_action;
+  decision.data_write := false;
+  decision.request_own := false;
+  decision.request_push := false;
+  decision.snoop_forward := false;
+  view := start_view;
+
+  l := p3.line;
+  hit := false;
+  for w: way_t do
+    if view[w].tagged & view[w].tag = l then
+      assert !hit "line in two ways";
+      hit := true;
+      way := w;
+    end;
+  end;
+
+  if p3.kind = op_snoop then
+    if hit & (view[way].state = owned | view[way].state = pushing) then
+      decision.outcome := tag_write;
+      decision.way := way;
+      decision.snoop_forward := true;
+      word := view[way];
+      word.state := invalid;
+      word.bits := released_bits(view[way].bits);
+      decision.word := word;
+      for j: push_t do
+        if push[j].valid & push[j].way = way & !push[j].snooped & !push[j].done then
+          push[j].snooped := true;
+        end;
+      end;
+      cancel_responses(way);
+      for k: own_t do
+        if own[k].valid & own[k].way = way then
+          assert own[k].go_in "snoop forwards a line before its GO";
+          clear_own(k);
+        end;
+      end;
+    end;
+    return;
+  end;
+
+  -- records keep their order while the replay FIFO holds any
+  r := p3.item;
+  q := quarter_of[r];
+  if (replay_count > 0 & !p3.replayed) | (hit & view[way].state = pushing) then
+    decision.outcome := to_replay;
+    return;
+  end;
+
+  if !hit then
+    free_found := false;
+    for w: way_t do
+      if !free_found & view[w].state = invalid & !view[w].tagged then
+        free_found := true;
+        way := w;
+      end;
+    end;
+    for w: way_t do
+      if !free_found & view[w].state = invalid then
+        free_found := true;
+        way := w;
+      end;
+    end;
+    if !free_found then
+      decision.outcome := to_replay;
+      return;
+    end;
+    cancel_responses(way);
+    for j: push_t do
+      if push[j].valid & push[j].way = way & !push[j].snooped then
+        error "allocation over a live push";
+      end;
+    end;
+    view[way].tagged := true;
+    view[way].tag := l;
+    view[way].state := invalid;
+    for k: quarter_t do view[way].bits[k] := false; end;
+    undefine data[way];
+  end;
+
+  assert isundefined(last_merged[l][q]) | last_merged[l][q] < r "record merged after a later one";
+  last_merged[l][q] := r;
+
+  decision.outcome := tag_write;
+  decision.way := way;
+  decision.data_write := true;
+  word := view[way];
+  word.bits[q] := true;
+
+  switch view[way].state
+  case invalid:
+    cancel_responses(way);
+    assert free_own() "no free ownership entry";
+    i := first_free_own();
+    own[i].valid := true;
+    own[i].line := l;
+    own[i].way := way;
+    own[i].bits := word.bits;
+    for k: quarter_t do own[i].fill_mask[k] := false; end;
+    own[i].fill_mask[q] := true;
+    own[i].data_in := false;
+    own[i].go_in := false;
+    own[i].queued := false;
+    own[i].granted := false;
+    unperformed[l][q] := r;
+    word.state := pending;
+    decision.request_own := true;
+    decision.own := i;
+  case pending:
+    for k: own_t do
+      if own[k].valid & own[k].way = way then
+        own[k].bits[q] := true;
+        own[k].fill_mask[q] := true;
+        if own[k].granted then
+          perform(l, q, r);
+        else
+          unperformed[l][q] := r;
+        end;
+      end;
+    end;
+  case owned:
+    perform(l, q, r);
+    cancel_responses(way);
+    if all_set(word.bits) then
+      word.state := pushing;
+      start_push_at(way, l, word.bits, decision);
+    end;
+  end;
+  decision.word := word;
+end;
+
+-- ONE CLOCK CYCLE
+
+-- The environment picks, for each cycle, whether the next record is offered,
+-- which read data and which response the host delivers, and whether it snoops.
+ruleset offer: boolean; rdata_tag: 0..OWN_ENTRIES; rsp_kind: 0..2; rsp_tag: 0..PUSH_ENTRIES-1;
+        snoop_line: 0..LINES do
+rule "cycle"
+  -- inputs that the host may give in this cycle
+  (offer -> next_record <= RECORDS)
+  & (rdata_tag < OWN_ENTRIES -> (rd_own_waiting[rdata_tag]
+       & !snoop_outstanding[own[rdata_tag].line]))
+  & (rsp_kind = 0 -> rsp_tag = 0)
+  & (rsp_kind = 1 -> (rsp_tag < OWN_ENTRIES & go_due[rsp_tag]))
+  & (rsp_kind = 2 -> evict_waiting[rsp_tag])
+  & (snoop_line < LINES -> (snoops_left > 0 & !snoop_outstanding[snoop_line]
+       & snoop_count < SNOOP_DEPTH
+       & !(exists i: own_t do go_due[i] & own[i].line = snoop_line end)
+       & !(rdata_tag < OWN_ENTRIES & own[rdata_tag].line = snoop_line)))
+==>
+var old_macro: set_words_t; writes: array[way_t] of boolean; new_words: set_words_t;
+    w4: boolean; w4_way: way_t; decision: decision_t; p: pointer_t;
+    view: set_words_t; view3: set_words_t; head: op_t; wdata_busy: boolean; j: push_t; go_tag: own_t;
+    landing_push: boolean; d: decision_t;
+    landed: array[way_t] of boolean; p3_hits: array[way_t] of boolean; landed_pointer: array[way_t] of pointer_t;
+begin
+  old_macro := macro;
+  new_words := macro;
+
+  -- P3 and P2 see the tracker as it stands at the start of the cycle
+  undefine view3;
+  if p3.valid then
+    for w: way_t do view3[w] := entry_view(w, p3_view[w]); end;
+  end;
+  undefine view;
+  if p2.valid then
+    view := p2_read;
+    for w: way_t do
+      if p5_valid[w] then view[w] := p5_word[w]; end;
+    end;
+    if p4.valid & p4_decision.outcome = tag_write then
+      view[p4_decision.way] := p4_decision.word;
+    end;
+    for w: way_t do view[w] := entry_view(w, view[w]); end;
+  end;
+  for w: way_t do writes[w] := false; end;
+  wdata_busy := false;
+
+  -- P4: tag write, data write, requests, snoop answer
+  w4 := false;
+  if p4.valid & p4_decision.outcome = tag_write then
+    w4 := true;
+    w4_way := p4_decision.way;
+    writes[w4_way] := true;
+    new_words[w4_way] := p4_decision.word;
+    if p4_decision.data_write then
+      data[w4_way][quarter_of[p4.item]] := p4.item;
+    end;
+    if p4_decision.request_own then
+      host_receives_request(true, p4_decision.own, 0, p4.line);
+    end;
+    if p4_decision.request_push then
+      host_receives_request(false, 0, p4_decision.push, p4.line);
+    end;
+  end;
+  if p4.valid & p4.kind = op_snoop then
+    assert snoop_outstanding[p4.line] "snoop answer without a snoop";
+    if p4_decision.outcome = tag_write & p4_decision.snoop_forward then
+      assert snoop_while_owned[p4.line] "RspIFwdM for a line the host held";
+      for q: quarter_t do
+        assert data[p4_decision.way][q] = expected[p4.line][q] "snoop data is not the latest";
+      end;
+      memory[p4.line] := data[p4_decision.way];
+      wdata_busy := true;
+    else
+      assert !directory_engine[p4.line] | !snoop_while_owned[p4.line]
+        "RspIHitI from the owner of the line";
+    end;
+    directory_engine[p4.line] := false;
+    for k: push_t do
+      if (evict_waiting[k] | evict_pulled[k]) & push[k].valid & push[k].line = p4.line then
+        evict_stale[k] := true;
+      end;
+    end;
+    snoop_outstanding[p4.line] := false;
+    undefine snoop_while_owned[p4.line];
+  end;
+
+  -- response writes land on ways that P4 leaves alone
+  -- A response write also waits while the op in P3 hits its way, so that P3
+  -- always sees the entry and cancels the write if it changes the line.
+  for w: way_t do
+    p3_hits[w] := false;
+    if p3.valid then
+      p3_hits[w] := view3[w].tagged & view3[w].tag = p3.line;
+    end;
+  end;
+  for w: way_t do
+    landed[w] := false;
+    if !writes[w] & !p3_hits[w] & response_count[w] > 0 then
+      landed[w] := true;
+      landed_pointer[w] := response_queue[w][0];
+      writes[w] := true;
+      new_words[w] := response_word(landed_pointer[w], old_macro[w]);
+      pop_response(w);
+    end;
+  end;
+
+  -- P3: decide
+  undefine decision;
+  if p3.valid then
+    decide(view3, decision);
+    if decision.outcome = to_replay then
+      if !p3.replayed then
+        assert replay_count < REPLAY_DEPTH "replay FIFO overflow";
+        replay[replay_count] := p3.item;
+        replay_count := replay_count + 1;
+      end;
+    elsif p3.kind = op_record & p3.replayed then
+      for k: 0..REPLAY_DEPTH-2 do
+        if k + 1 < replay_count then replay[k] := replay[k + 1]; end;
+      end;
+      replay_count := replay_count - 1;
+      undefine replay[replay_count];
+    end;
+    if p3.kind = op_record & p3.replayed then
+      replay_in_flight := false;
+    end;
+  end;
+
+  -- entries whose writes landed are released at the edge
+  for w: way_t do
+    if landed[w] then
+      p := landed_pointer[w];
+      if p.kind = to_own then
+        if new_words[w].state = pushing then
+          undefine d;
+          start_push_at(w, new_words[w].tag, new_words[w].bits, d);
+          host_receives_request(false, 0, d.push, new_words[w].tag);
+        end;
+        clear_own(p.own);
+      else
+        clear_push(p.push);
+      end;
+    end;
+  end;
+
+  -- P2: the word that P3 decides in this cycle comes last
+  if p2.valid & p3.valid then
+    if decision.outcome = tag_write then
+      view[decision.way] := decision.word;
+    end;
+  end;
+
+  -- P0: head picks a snoop, then the replay FIFO, then a new record
+  clear_op(head);
+  if snoop_count > 0 then
+    head.valid := true;
+    head.kind := op_snoop;
+    head.line := snoop_queue[0];
+    head.replayed := false;
+    for k: 0..SNOOP_DEPTH-2 do
+      if k + 1 < snoop_count then snoop_queue[k] := snoop_queue[k + 1]; end;
+    end;
+    snoop_count := snoop_count - 1;
+    undefine snoop_queue[snoop_count];
+  elsif replay_count > 0 then
+    if !replay_in_flight then
+      head.valid := true;
+      head.kind := op_record;
+      head.item := replay[0];
+      head.line := line_of[replay[0]];
+      head.replayed := true;
+      replay_in_flight := true;
+    end;
+  elsif offer then
+    head.valid := true;
+    head.kind := op_record;
+    head.item := next_record;
+    head.line := line_of[next_record];
+    head.replayed := false;
+    next_record := next_record + 1;
+  end;
+
+  -- host: read data and fill
+  if rdata_tag < OWN_ENTRIES then
+    assert own[rdata_tag].valid & !own[rdata_tag].data_in "read data without an entry";
+    for q: quarter_t do
+      if !own[rdata_tag].fill_mask[q] then
+        data[own[rdata_tag].way][q] := memory[own[rdata_tag].line][q];
+      end;
+    end;
+    own[rdata_tag].data_in := true;
+    own[rdata_tag].granted := true;
+    for q: quarter_t do
+      if !isundefined(unperformed[own[rdata_tag].line][q]) then
+        perform(own[rdata_tag].line, q, unperformed[own[rdata_tag].line][q]);
+      end;
+    end;
+    directory_engine[own[rdata_tag].line] := true;
+    rd_own_waiting[rdata_tag] := false;
+    go_due[rdata_tag] := true;
+  end;
+
+  -- push data, after snoop data
+  if !wdata_busy then
+    landing_push := false;
+    for k: push_t do
+      if !landing_push & push[k].valid & push[k].pulled & !push[k].done then
+        landing_push := true;
+        j := k;
+      end;
+    end;
+    if landing_push then
+      assert evict_pulled[j] "write data without a write pull";
+      if !push[j].snooped then
+        assert !evict_stale[j] & directory_engine[push[j].line] "push over data the host took back";
+        for q: quarter_t do
+          assert data[push[j].way][q] = expected[push[j].line][q] "push data is not the latest";
+        end;
+        memory[push[j].line] := data[push[j].way];
+        directory_engine[push[j].line] := false;
+        push[j].done := true;
+        queue_response(push[j].way, to_push, 0, j);
+      else
+        clear_push(j);
+      end;
+      evict_pulled[j] := false;
+      undefine evict_stale[j];
+    end;
+  end;
+
+  -- host: GO or GO_WritePull
+  if rsp_kind = 1 then
+    go_tag := rsp_tag;
+    assert own[go_tag].valid & !own[go_tag].go_in "GO without an entry";
+    assert own[go_tag].data_in "GO before its data";
+    own[go_tag].go_in := true;
+    own[go_tag].queued := true;
+    queue_response(own[go_tag].way, to_own, go_tag, 0);
+    go_due[go_tag] := false;
+  elsif rsp_kind = 2 then
+    assert push[rsp_tag].valid & !push[rsp_tag].pulled "GO_WritePull without an entry";
+    push[rsp_tag].pulled := true;
+    evict_waiting[rsp_tag] := false;
+    evict_pulled[rsp_tag] := true;
+  end;
+
+  -- host: snoop request
+  if snoop_line < LINES then
+    snoops_left := snoops_left - 1;
+    snoop_outstanding[snoop_line] := true;
+    snoop_while_owned[snoop_line] := directory_engine[snoop_line];
+    snoop_queue[snoop_count] := snoop_line;
+    snoop_count := snoop_count + 1;
+  end;
+
+  -- clock edge
+  macro := new_words;
+  for w: way_t do
+    p5_valid[w] := writes[w];
+    if writes[w] then
+      p5_word[w] := new_words[w];
+    else
+      undefine p5_word[w];
+    end;
+  end;
+
+  p4 := p3;
+  if p3.valid & decision.outcome != to_replay then
+    p4_decision := decision;
+  else
+    clear_op(p4);
+    undefine p4_decision;
+  end;
+
+  p3 := p2;
+  p3_view := view;
+
+  p2 := p1;
+  if p1.valid then
+    p2_read := old_macro;
+  else
+    undefine p2_read;
+  end;
+
+  p1 := head;
+end;
+end;
+
+-- QUIESCENCE
+
+function drained(): boolean;
+begin
+  for l: line_t do
+    if snoop_outstanding[l] then return false; end;
+    for q: quarter_t do
+      if !isundefined(unperformed[l][q]) then return false; end;
+    end;
+  end;
+  for i: own_t do
+    if own[i].valid | rd_own_waiting[i] | go_due[i] then return false; end;
+  end;
+  for j: push_t do
+    if push[j].valid | evict_waiting[j] | evict_pulled[j] then return false; end;
+  end;
+  for w: way_t do
+    if response_count[w] > 0 then return false; end;
+  end;
+  return next_record > RECORDS & replay_count = 0 & snoop_count = 0
+    & !p1.valid & !p2.valid & !p3.valid & !p4.valid;
+end;
+
+-- PROPERTIES
+
+invariant "drained line holds the latest data"
+  drained() ->
+  forall w: way_t do
+    (macro[w].tagged & macro[w].state = owned)
+    -> forall q: quarter_t do data[w][q] = expected[macro[w].tag][q] end
+  end;
+
+invariant "drained line left by the engine is in memory"
+  drained() ->
+  forall l: line_t do
+    (!exists w: way_t do macro[w].tagged & macro[w].tag = l & macro[w].state = owned end)
+    -> forall q: quarter_t do memory[l][q] = expected[l][q] end
+  end;
+
+invariant "drained tag words are settled"
+  drained() ->
+  forall w: way_t do macro[w].state = invalid | macro[w].state = owned end;
+
+invariant "full line never stays owned"
+  drained() ->
+  forall w: way_t do !(macro[w].state = owned & all_set(macro[w].bits)) end;
+
+liveness "pipeline drains" drained();
+
+-- REACHED CASES
+
+cover "record replayed"
+  replay_count > 0;
+cover "GO write waits behind P4"
+  response_count[0] > 0 & p4.valid & p4_decision.outcome = tag_write & p4_decision.way = 0;
+cover "snoop meets a queued GO write"
+  p3.valid & p3.kind = op_snoop & response_count[0] > 0 & p3_view[0].tagged & p3_view[0].tag = p3.line;
+cover "response write bypassed from P5"
+  p2.valid & p5_valid[0] & !(p4.valid & p4_decision.outcome = tag_write & p4_decision.way = 0)
+  & p2_read[0].state != p5_word[0].state;
+cover "fill with a record on its way"
+  exists i: own_t do own[i].valid & !own[i].data_in & own[i].fill_mask[0]
+    & p4.valid & p4.kind = op_record & p4.line = own[i].line end;
+cover "two pushes of one line"
+  push[0].valid & push[1].valid & push[0].line = push[1].line;
+cover "snooped push"
+  exists j: push_t do push[j].valid & push[j].snooped end;
