@@ -1,0 +1,345 @@
+nectarine-cwb specification
+===========================
+
+nectarine-cwb is the completion writeback engine of one coherent-attach link.
+Eight compute engines hand it 16-byte completion records with their host addresses.
+The engine takes ownership of each completion-queue line from the host, merges the records into a 512-line, 4-way cache, and pushes every line whose four records are in as a dirty writeback.
+The chip has two links and places two copies of this block, so the one thing that differs between the copies, the ring node number, comes in on pins.
+
+The block is one level, ``nectarine_cwb``, laid out flat on ASAP7 with 12 SRAM macros.
+Everything seen at its ports and registers is specified in the Interface document, which this document does not repeat.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module and sign-off level
+     - ``nectarine_cwb``
+   * - modes
+     - ``func``, ``shift``
+   * - core clock
+     - ``clk``, 1.111 ns (900 MHz) in ``func``, 10 ns in ``shift``
+   * - ring clock
+     - ``ring_clk``, 10 ns in both modes, asynchronous to ``clk``
+   * - resets
+     - ``rst_n`` (core), ``ring_rst_n`` (ring), both active low and asynchronous
+   * - port prefixes
+     - ``eng_``, ``link_``, ``snp_``, ``ring_``, ``scan_``
+   * - tracker size
+     - parameter ``TRACKER_ENTRIES`` (N), 32 planned, 24 to 40 allowed
+
+Normal operation
+----------------
+
+A record enters at one of eight engine ports, waits in that port's two-entry skid buffer, and is picked by a round-robin arbiter.
+The pipeline head takes one operation a cycle, a snoop first, then a record waiting for replay, then a new record.
+The tag pipeline finds the record's line in the cache.
+A record to a line that the engine owns, or has asked for, is merged into the data macros at once.
+A record to a line that is not in the cache takes a way, and the engine sends RdOwn for the line.
+The host answers with the line's data and then a GO.
+The fill writes only the quarters that no record has written since the RdOwn.
+Once a line's four records are in and its GO has been accepted, the engine sends DirtyEvict.
+The host answers with GO_WritePull, the engine reads the line from the four data macros of its way pair and sends it, and the line becomes invalid.
+
+The host may take a line back at any time with a snoop.
+The engine answers RspIFwdM with the whole line if it owns the line, and RspIHitI otherwise.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - contents
+   * - ingress
+     - ``cwb_ingress``
+     - ``clk``
+     - eight skid buffers, round-robin arbiter, alignment check
+   * - tag pipeline
+     - ``cwb_tag_pipe``
+     - ``clk``
+     - head arbiter, replay queue, stages P0 to P5, four tag macros, replacement state, response tag writes, tag clear
+   * - tracker
+     - ``cwb_tracker``
+     - ``clk``
+     - N ownership entries and N push entries in flops, snoop conflict check
+   * - merge data path
+     - ``cwb_merge``
+     - ``clk``
+     - eight data macros in four quarter slices, write queues with read bypass, line read
+   * - snoop engine
+     - ``cwb_snoop``
+     - ``clk``
+     - snoop pin flops and queue, response flops
+   * - link interface
+     - ``cwb_link``
+     - ``clk``
+     - request and write-data arbitration, output registers at the pins
+   * - ring node
+     - ``cwb_ring``
+     - ``ring_clk``
+     - packet forwarding, request take-off, handshake to the core
+   * - registers
+     - ``cwb_regs``
+     - ``clk``
+     - control, status, error capture, counters
+   * - wrappers
+     - ``cwb_tag_ram``, ``cwb_data_ram``, ``cwb_icg``, ``cwb_sync``, ``cwb_reset_sync``
+     - both
+     - the SRAM macros, the kit's clock gate, two-flop synchronizers, reset synchronizers
+
+Cache organization
+------------------
+
+The cache has 128 sets of 4 ways, 512 lines of 64 bytes.
+
+Tag word
+~~~~~~~~
+
+Each way has one 128x64 two-port tag macro (one read port, one masked write port), one word a set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 34:0
+     - tag, byte address bits 47:13
+   * - 36:35
+     - state: 0 invalid, 1 pending, 2 owned, 3 pushing
+   * - 40:37
+     - record bits, one for each quarter
+   * - 63:41
+     - unused, never written
+
+The record bits count the records received since the line was last pushed.
+A snoop or an early eviction leaves the tag and the record bits in place with the state invalid, and we call such a line released.
+
+Set index
+~~~~~~~~~
+
+Index bits 2:0 are byte address bits 8:6.
+Index bits 6:3 are byte address bits 12:9, XORed with every four-bit group of the tag: bits 16:13, 20:17, and so on up to bits 47:45, which are padded with a zero.
+
+Consecutive lines of one queue then fill eight consecutive sets before the fold moves them.
+Eight queues whose bases are a power of two apart, at 2^9 bytes or more, differ in three adjacent address bits.
+The fold puts any three adjacent bits at or above bit 13 on three different index bits among 6:3, and bits 12:9 are index bits 6:3 directly.
+So the eight queues always use eight different groups of eight sets, 64 sets in all.
+The plan's first index, the XOR of seven-bit groups, put such queues on index bits 2:0 as well and collided with the line offset within a queue.
+
+Data macros
+~~~~~~~~~~~
+
+Eight 256x128 single-port macros hold the line data.
+Macro (p, q) holds quarter q of ways 2p and 2p+1, at row {set, way bit 0}.
+A record writes one macro.
+A fill writes up to four macros, those of its way pair.
+A push or a snoop reads the four macros of its way pair.
+Each macro has a write queue in front of it, and a read checks that queue and takes the newest queued data for its row, so no read misses an earlier write.
+
+Line states
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - event
+     - to
+   * - invalid
+     - record, way taken, RdOwn queued
+     - pending
+   * - pending
+     - record merged
+     - pending
+   * - pending
+     - GO accepted, fewer than four record bits
+     - owned
+   * - pending
+     - GO accepted, four record bits (or a flush running)
+     - pushing
+   * - owned
+     - record merged, four record bits
+     - pushing
+   * - owned
+     - set full and chosen as victim, or flush
+     - pushing
+   * - owned
+     - snoop
+     - invalid, released
+   * - pushing
+     - write data accepted
+     - invalid, record bits cleared
+   * - pushing
+     - snoop
+     - invalid; the later write pull sends data marked bogus
+
+A pending line whose GO has been accepted is owned for every operation behind the GO, even before its tag word is written.
+A pending line whose GO has not been accepted answers a snoop with RspIHitI and stays pending.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - P0
+     - head arbiter picks a snoop, a replayed record or a new record; the set index is formed
+   * - P1
+     - read all four tag macros at the set; read the replacement state
+   * - P2
+     - compare tags; bypass tag writes to the same set from P3, P4, P5 and the response writes; match set and way against the tracker
+   * - P3
+     - decide: merge, allocate and request, evict, start a push, answer a snoop; allocate or update a tracker entry
+   * - P4
+     - masked tag write; data-macro command to the slice registers
+   * - P5
+     - hold the tag word written in P4, because a read sampled on the same edge as a write returns the old word
+
+Link responses never take a head slot.
+At one record a cycle a line already takes four slots, and a slot for each GO and each write pull would cap the rate at 4/6 of a record a cycle.
+A response works from its tracker entry, and its tag word is written through the write port of its way's macro in a cycle when P4 writes another way, or later from that way's response queue.
+The response queue holds only the number of the tracker entry, and the word is formed from the entry when the write lands.
+When P3 changes a line that has a live tracker entry, it updates the entry or cancels its queued write in the same cycle, so an older response write never lands over a newer P4 write.
+P2 and P3 take a live entry as the line's current state.
+
+A record that reaches P3 and cannot go on (its set has no free way, or its line is pushing) enters a four-entry replay queue at the head.
+While that queue holds a record, every younger record that reaches P3 enters it too, and the ingress issues nothing new, so records keep their order.
+The head issues the replay queue's oldest record when no snoop is waiting, one at a time.
+
+Way choice
+~~~~~~~~~~
+
+A new line takes an invalid way without history first, the first at or after a global two-bit counter that advances on each allocation.
+Successive lines therefore use different tag macros, and the response writes of one way never pile up behind a stream of P4 writes to that way.
+With no such way, it takes a released way.
+With no invalid way at all, the least recently used owned line (pseudo-LRU, three bits a set, in flops) is pushed, and the record waits for the way.
+
+Fill and record on one quarter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record that merges into a pending line sets its quarter in the ownership entry's fill mask at P3, before its data write is queued.
+The fill reads the fill mask when it queues its writes, and each macro's write queue keeps the order in which writes were queued.
+So the record wins over the fill whether its data comes before or after.
+
+Clocking and resets
+-------------------
+
+``clk`` runs everything but the ring node, and ``ring_clk`` runs the ring node only.
+A register access crosses between them by a four-phase request/acknowledge handshake whose data is held stable while the request or acknowledge is high.
+The request, the acknowledge and the core-ready flag cross through two-flop synchronizers, and the data they qualify is sampled only after the synchronized control.
+
+Each reset is synchronized in its own domain by a two-flop reset synchronizer and applied synchronously.
+ASAP7's scan flops have no asynchronous reset, so no flop in the design has one, and each clock must run while its reset is asserted.
+The reset lengths are given in the Interface document, section Resets.
+The core reset needs two synchronizer cycles and one cycle to clear every flop, and a fourth cycle covers an assertion just after an edge.
+The ring reset needs the same four ``ring_clk`` cycles, and at 10 ns these cover the core's two-flop synchronizer of the ring request many times over.
+A core reset drives the core's acknowledge low at once, and the ring side sees core-ready fall through its synchronizer.
+The core-ready flag stays low for the 128-cycle tag clear after the core reset, about 14 ``ring_clk`` cycles, which covers the ring's synchronizer.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+``func`` times ``clk`` at 1.111 ns and ``ring_clk`` at 10 ns.
+``shift`` holds ``scan_en`` at 1 and times both clocks at 10 ns.
+There are eight scan chains.
+Chain 7 holds the ``ring_clk`` flops, and chains 0 to 6 the core flops, balanced in length.
+No chain ends on a synchronizer's first stage.
+Clock gates wrap the kit's ICG cell, with its test enable on ``scan_en``.
+
+Throughput
+----------
+
+A line needs four records, so at one record a cycle a new line starts every four cycles.
+By Little's law, N ownership entries sustain that rate while each entry is held for at most 4N cycles, and N push entries likewise.
+An ownership entry is held from its allocation at P3 to the landing of its GO tag write.
+Of that time, the engine's own part is at most 8 cycles: P3 to the ``link_req`` transfer through the request queue and output register, and the GO transfer to the entry's release through the response tag write.
+A push entry is held from its allocation to the landing of its invalidating tag write, of which the engine's part is at most 8 cycles as well.
+So the host's round trips must stay within 4N - 8 cycles, 120 cycles at N = 32, as the Interface document states.
+
+The link channels carry one RdOwn and one DirtyEvict every four cycles, one fill and one push every four cycles, so none of them limits the rate.
+Each data macro sees at most three operations a line of its way pair (a record write, a fill write and the push read), about one operation in three cycles.
+
+Snoop latency
+-------------
+
+A snoop is answered within 9 cycles when nothing contends.
+The path is the pin flop, the snoop queue, the conflict check, the head, P1 to P3, and the response flop.
+
+When a snoop meets a merge to its line, the two contend for the line.
+We bound the wait with the argument of A FIFO buffer with real-time interface (Yakovlev, Kinniment and Xia), section 4: when two sides contend for one slot, the other side can win at most once per handshake.
+Here the head gives snoops priority, so the merge side can be ahead of a snoop only if it entered the pipeline before the snoop reached the head, and any record that enters after the snoop waits for it.
+The snoop therefore waits behind at most one merge to its line, and the bound is 13 cycles.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long edges north and south, fixed at RTL freeze from a starting utilization of 53%.
+The core area is the scan-inserted netlist's cell area plus the macro area, over 0.53.
+The macros take 12,359 um2: eight data macros of 16.72 by 84 um and four tag macros of 8.36 by 33.6 um.
+At the plan's estimate of 6,800 um2 of cells, the core is about 269 by 134 um.
+
+- The eight data macros stand in one row across the middle, in four quarter slices, q0 and q1 west of the hub and q2 and q3 east.
+  A slice is way pair 0's macro with its pins east (R180), a channel of about 16 um, and way pair 1's macro with its pins west (MX), so both read their pins toward the channel and the link.
+- Each slice owns the logic in its channel: the write queues, the write-data register, the 2:1 read mux, and north of it the 128 bits of ``link_wdata`` and ``link_rdata`` for its quarter, whose pins lie directly above the slice.
+- The hub in the centre holds the four tag macros in two columns, the tag pipeline, the tracker and the snoop engine, with the snoop engine and link control at its north end and the head arbiter at its south end.
+- The south band holds the eight skid buffers in port order, port 0 at the west, each under its pins.
+- The ring node sits at the west end of the south band, with the ``ring_`` pins on the west edge below the macro row.
+- ``clk``, ``rst_n`` and the scan ports are on the east edge.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that carry power only, with the block's supply pins on M9.
+Signals route on M1 to M7.
+For the static drop, each 256x128 macro is taken at 1.2 mW and each 128x64 macro at 0.6 mW.
+The block's own limit is 2.5% of the supply on each rail.
+The chip's grid above the block has its own share, and the two drops add.
+
+Protocol models
+---------------
+
+The line protocol is model-checked in Murphi by ``make model``, outside CI.
+The message model has one line, two records over every choice of quarter, two snoops, two push entries, a flush and the host, with every reordering that the link rules allow, and an unexpected message is an error.
+The pipeline model runs P0 to P5 cycle by cycle over one set of two ways and two lines, with the tag table and its write edge, the response queues, the tracker, the bypasses, the replay queue, and a fill racing a record on one quarter.
+Both check ownership (never two owners, no write to a line the engine does not own except bogus data), data (host memory ends with every record, and snoop data holds every record merged before the snoop), order (the later record to a quarter wins) and deadlock (everything drains once the sources stop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - run time (4 threads)
+   * - message
+     - 78,396
+     - under 1 s
+   * - pipeline
+     - 1,109,872
+     - 64 s
+
+The models settled these rules, which the RTL follows.
+
+- P5 holds every tag word written on the previous edge, one for each way, whether P4 or a response wrote it.
+  With only P4's word held, a GO write that landed on the edge of a record's tag read left the line pending for good.
+- A queued response write waits while the operation in P3 hits its way, as it waits for a P4 write to its way.
+  Without this, a GO to a full line landed in the cycle P3 took the line for another record, and two DirtyEvicts went out.
+- P3 cancels every queued response write to a way that it writes and takes over its effect.
+- The choice between owned and pushing at a GO is made from the entry when its tag write lands, not when the GO is accepted.
+- Bypasses rank from oldest to newest: the macro read, P5, P4, live tracker entries, and the word that P3 writes in this cycle.
+- A record to a line with a live ownership entry sets the fill-mask bit even after the GO, and an ownership entry is released only after its fill has been written.
+- A released line keeps its record bits unless all four are set, in which case they are cleared.
+- A snooped push writes no tag word when its data completes, and its entry is released at the data transfer.
+- Whether write-pull data is bogus is fixed when it is first offered on ``link_wdata``. A snoop after that is answered with its own data after the push data.
+- A flush also waits until the replay queue is empty.
+
+The models leave out the following, which the testbench covers instead: the ring, the registers and resets, a full set with its eviction, the way counter and the set index, the write queues of the data macros (taken as writes in decision order), back-pressure on the link and snoop channels, the snoop conflict-check stage and pin flops, and the latency bounds.
+Each counterexample is a directed testbench case in tests/cases.
