@@ -429,12 +429,15 @@ The first two edges are the reset synchronizer's, and a request taken in them is
 Throughput and latency
 ----------------------
 
-With N ownership entries and N push entries (N = ``TRACKER_ENTRIES``), the engine sustains one record a cycle across all ports while each host round trip stays within its bound:
+With N ownership entries and N push entries (N = ``TRACKER_ENTRIES``), the engine sustains one record a cycle across all ports, without snoops, while each host round trip stays within its bound:
 
 - RdOwn: from the ``link_req`` transfer to the GO transfer, at most 4N - 8 cycles;
-- DirtyEvict: from the ``link_req`` transfer to the end of the ``link_wdata`` transfer, at most 4N - 8 cycles.
+- DirtyEvict: from the ``link_req`` transfer to the GO_WritePull transfer, at most 4N - 16 cycles.
 
-The eight cycles are the engine's own part of each round trip, from the tracker entry's allocation to the request's transfer and from the response to the entry's release.
+The rest of 4N is the engine's own part of each round trip.
+For RdOwn it is at most 8 cycles, from the tracker entry's allocation to the request's transfer and from the GO to the entry's release.
+For DirtyEvict it is at most 16 cycles, of which 6 run from the GO_WritePull transfer to the first cycle of ``link_wdata_valid``.
+Snoops take head slots and line reads, and while they run, these parts can grow by a few cycles.
 
 A snoop is answered within 9 cycles, counted from the ``snp_req`` transfer to the first cycle of ``snp_rsp_valid``, when the snoop queue is empty, no merge to the line is in the pipeline, and ``snp_rsp_ready`` and ``link_wdata_ready`` are high.
 A snoop that meets a merge to its line waits behind that one merge, and is answered within 13 cycles.

@@ -262,9 +262,11 @@ Throughput
 A line needs four records, so at one record a cycle a new line starts every four cycles.
 By Little's law, N ownership entries sustain that rate while each entry is held for at most 4N cycles, and N push entries likewise.
 An ownership entry is held from its allocation at P3 to the landing of its GO tag write.
-Of that time, the engine's own part is at most 8 cycles: P3 to the ``link_req`` transfer through the request queue and output register, and the GO transfer to the entry's release through the response tag write.
-A push entry is held from its allocation to the landing of its invalidating tag write, of which the engine's part is at most 8 cycles as well.
-So the host's round trips must stay within 4N - 8 cycles, 120 cycles at N = 32, as the Interface document states.
+Of that time, the engine's own part is at most 8 cycles: two or more from P3 to the ``link_req`` transfer through the request queue and output register, and two or more from the GO transfer to the entry's release through the response tag write.
+A push entry is held from its allocation to its release after the write data, and the engine's part is at most 16 cycles.
+Six of these run from the GO_WritePull transfer to the data offer (response register, pull queue, read issue, issue register, macro read, output register).
+So the host's round trips must stay within 4N - 8 cycles for RdOwn and 4N - 16 for DirtyEvict, as the Interface document states.
+Snoops take head slots and line reads, so the rate is stated without them.
 
 The link channels carry one RdOwn and one DirtyEvict every four cycles, one fill and one push every four cycles, so none of them limits the rate.
 Each data macro sees at most three operations a line of its way pair (a record write, a fill write and the push read), about one operation in three cycles.
