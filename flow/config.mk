@@ -1,0 +1,70 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
+
+# DESIGN
+export DESIGN_NAME = nectarine_cwb
+export DESIGN_NICKNAME = nectarine_cwb
+export PLATFORM = asap7
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export BLOCK_SDC_FILE = $(SDC_FILE)
+
+# LIBRARIES
+# LVT comes first, so flops and clock buffers are LVT. RVT is read only for the clock gate cell and the
+# port driver, and is barred from use below.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MACRO_NAMES = fakeram_256x128 fakeregfile_128x64
+MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The SRAM views have no layout, so the merge must accept them empty.
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin, so plain flops stay DFFHQN until they are swapped for SDFH.
+# The platform sets this list unconditionally, so only an override holds.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+
+# FLOORPLAN
+# Synthesis buffers are taken out at the floorplan and rebuilt from placement. Timing repair
+# before placement only trades threshold voltages on guessed wires.
+export REMOVE_ABC_BUFFERS = 1
+export CORE_UTILIZATION_TARGET = 53
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/scripts/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/scripts/pins.tcl
+export TAPCELL_TCL = $(FLOW_ROOT)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_ROOT)/scripts/pdn.tcl
+
+# The rows of a 16 um channel stay 14 um wide with a 1 um halo. Narrower row pieces get no tap and are dropped.
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 2
+export SLICE_CHANNEL_WIDTH = 16
+export HUB_MIN_WIDTH = 50
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/scripts/write_placed_def.tcl
+
+# CLOCK TREE
+# Port budgets follow the built tree, so timing repair waits until the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/scripts/cts_repair.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/scripts/supply_rc.tcl

@@ -1,0 +1,8 @@
+# TAPS AND ENDCAPS
+# Rows stop MACRO_ROWS_HALO_X and _Y short of every macro, which keeps the halos free of cells.
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
