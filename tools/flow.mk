@@ -1,0 +1,85 @@
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+FLOW_THREADS ?= 8
+
+BUILD_DIR ?= build
+SYNTH_DIR = $(BUILD_DIR)/synth
+FLOW_WORK = $(BUILD_DIR)/flow
+FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/nectarine_cwb/base
+EQUIV_DIR = $(BUILD_DIR)/equiv
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_NETLIST = $(SYNTH_DIR)/nectarine_cwb.v
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(FLOW_WORK)) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+
+# Keeps ORFS from redoing its copy of the netlist and every stage after it.
+ORFS_KEEP_SYNTH = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc -o $(FLOW_RESULTS)/1_synth.sdc
+
+.PHONY: synth flow-synth floorplan place cts route layout equiv
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "^(area|wns|tns)" $(SYNTH_DIR)/synth.log
+
+# LAYOUT
+flow-synth: $(SYNTH_NETLIST)
+	$(ORFS) synth
+
+floorplan: flow-synth
+	$(ORFS) $(ORFS_KEEP_SYNTH) floorplan
+
+place: floorplan
+	$(ORFS) $(ORFS_KEEP_SYNTH) place
+
+cts: place
+	$(ORFS) $(ORFS_KEEP_SYNTH) cts
+
+route: cts
+	$(ORFS) $(ORFS_KEEP_SYNTH) route
+
+layout: flow-synth
+	$(ORFS) $(ORFS_KEEP_SYNTH) finish
+
+# REPORTS AND CHECKS OF THE PLACED DESIGN
+.PHONY: place-report floorplan-check
+
+place-report: place
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(abspath $(FLOW_WORK))/reports/asap7/nectarine_cwb/base \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scripts/report_placed.tcl \
+	  > $(FLOW_WORK)/place_report.log 2>&1
+	grep -E "^(REPORT|wns|tns|Design area)|gcell edges" $(FLOW_WORK)/place_report.log
+
+floorplan-check: place
+	CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	  openroad -exit -no_init flow/check_floorplan.tcl
+
+# EQUIVALENCE
+# eqcheck refuses paths through symbolic links and inputs in its working folder, so it runs in the
+# real folder with its inputs one level below.
+EQUIV_REAL = $(realpath $(BUILD_DIR))/equiv
+EQUIV_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: equiv
+equiv: place
+	rm -rf $(EQUIV_REAL) && mkdir -p $(EQUIV_REAL)/in
+	$(GATESYN) ref --top nectarine_cwb --remove-port scan_out --findings $(EQUIV_REAL)/in/findings.txt \
+	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(EQUIV_REAL)/in/ref.v $(RTL_FILES)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_REAL)/in/stages
+	RESULTS_DIR=$(FLOW_RESULTS) EQUIV_NETLIST=$(EQUIV_REAL)/in/net.v \
+	  $(LAYPNR) -exit tools/eqcheck/write_netlist.tcl > $(EQUIV_REAL)/write_netlist.log 2>&1
+	sed -e "s|@LIBERTY@|$(shell echo $(EQUIV_LIBS) | sed -e "s/\([^ ]*\)/'\1'/g" -e 's/ /, /g')|" \
+	  tools/eqcheck/job.yaml.in > $(EQUIV_REAL)/job.yaml
+	cd $(EQUIV_REAL) && $(EQCHECK) --config job.yaml
