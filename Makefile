@@ -1,0 +1,41 @@
+# nectarine-cwb: build, checks and sign-off. The tool commands live in tools/flow.mk.
+
+NPROC ?= 8
+BUILD_DIR ?= build
+SIGNOFF_CONFIG = signoff/nectarine_cwb.toml
+
+include tools/flow.mk
+
+.PHONY: all ci model signoff-function early check-floorplan check-floorplan-fault equiv-place clean
+
+all: place
+
+# CI
+ci:
+	scripts/ci.sh
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+
+# PROTOCOL MODELS (outside CI)
+model:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
+	$(MAKE) -C model BUILD=$(abspath $(BUILD_DIR))/model
+
+# PLACED DESIGN CHECKS
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
+
+check-floorplan: floorplan-check
+
+# The check must fail on a placed design with one data macro turned the wrong way.
+check-floorplan-fault: place
+	tests/faults/flip_macro.sh $(FLOW_RESULTS)/3_place.def $(BUILD_DIR)/flipped_macro.def
+	! CHECK_DEF=$(abspath $(BUILD_DIR))/flipped_macro.def CHECK_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	  openroad -exit -no_init flow/check_floorplan.tcl > $(BUILD_DIR)/flipped_macro.log 2>&1
+	grep "FAIL orientation" $(BUILD_DIR)/flipped_macro.log
+
+equiv-place: equiv
+
+clean:
+	rm -rf $(BUILD_DIR)/*
