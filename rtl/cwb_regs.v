@@ -1,6 +1,6 @@
 // Control, status, error and counter registers served over the ring handshake.
 module cwb_regs #(
-  parameter TRACKER_ENTRIES = 32
+  parameter TRACKER_ENTRIES = 24
 ) (
   input  wire        clk,
   input  wire        rst,

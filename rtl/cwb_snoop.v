@@ -1,6 +1,6 @@
 // Snoop engine with pin registers, conflict check copies, a two-entry queue and response registers.
 module cwb_snoop #(
-  parameter TRACKER_ENTRIES = 32
+  parameter TRACKER_ENTRIES = 24
 ) (
   input  wire                    clk,
   input  wire                    rst,

@@ -1,6 +1,6 @@
 // Tracker of ownership and push entries with their link requests, responses and tag writes.
 module cwb_tracker #(
-  parameter TRACKER_ENTRIES = 32
+  parameter TRACKER_ENTRIES = 24
 ) (
   input  wire         clk,
   input  wire         rst,

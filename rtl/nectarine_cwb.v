@@ -1,6 +1,6 @@
 // Completion writeback engine of one coherent-attach link.
 module nectarine_cwb #(
-  parameter TRACKER_ENTRIES = 32
+  parameter TRACKER_ENTRIES = 24
 ) (
   // CLOCKS, RESETS AND TEST
   input  wire          clk,
