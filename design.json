@@ -57,7 +57,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=spacing +seed=2",
+      "+test=snoop +seed=3",
+      "+test=reset_core +seed=4 +verilator+rand+reset+2",
+      "+test=reset_ring +seed=5",
+      "+test=reset_both +seed=6 +verilator+rand+reset+2",
+      "+test=directed +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9 +pressure=50 +snoop_pct=8",
+      "+test=random +seed=10 +pressure=0 +snoop_pct=1"
     ]
   },
   "spec": "doc/specification.rst",
