@@ -80,12 +80,13 @@ module cwb_link (
   localparam [1:0] OP_DIRTY_EVICT = 2'd2;
 
   // REQUEST REGISTER
-  // Pushes go first, so that an eviction never waits behind new ownership requests.
+  // RdOwn goes first, because its entry has the smaller share of the round trip. A DirtyEvict
+  // waits behind at most the ownership entries that are queued.
   wire req_load;
 
   assign req_load = ~link_req_valid | link_req_ready;
-  assign push_req_take = req_load & push_req_valid;
-  assign own_req_take = req_load & ~push_req_valid & own_req_valid;
+  assign own_req_take = req_load & own_req_valid;
+  assign push_req_take = req_load & ~own_req_valid & push_req_valid;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -102,14 +103,14 @@ module cwb_link (
       link_req_opcode <= 2'd0;
       link_req_tag <= 7'd0;
     end else if (req_load) begin
-      link_req_opcode <= push_req_valid ? OP_DIRTY_EVICT : OP_RDOWN;
-      link_req_tag <= push_req_valid ? {1'b1, push_req_index} : {1'b0, own_req_index};
+      link_req_opcode <= own_req_valid ? OP_RDOWN : OP_DIRTY_EVICT;
+      link_req_tag <= own_req_valid ? {1'b0, own_req_index} : {1'b1, push_req_index};
     end
   end
 
   always @(posedge clk) begin
     if (req_load) begin
-      link_req_line <= push_req_valid ? push_req_line : own_req_line;
+      link_req_line <= own_req_valid ? own_req_line : push_req_line;
     end
   end
 
@@ -221,15 +222,17 @@ module cwb_link (
   endgenerate
 
   // LINE READ ARBITER
-  // Snoop reads go first. Every line read keeps a place in the output or skid register.
-  reg  [1:0] lines_out;
+  // Snoop reads go first. Every line read keeps a place in the output register or the skid queue.
+  // Four places cover the five cycles from the read decision to the freed place at nearly one
+  // line a cycle, which a burst of write pulls needs.
+  reg  [2:0] lines_out;
   wire       credit;
   wire       pick_snoop;
   wire       pick_pull;
   wire       read_start;
   wire       line_sent;
 
-  assign credit = lines_out != 2'd2;
+  assign credit = lines_out != 3'd4;
   assign pick_snoop = credit & snoop_head_valid & (snoop_head_pair ? read_ok[1] : read_ok[0]);
   assign pick_pull = credit & ~snoop_head_valid & pull_valid & (pull_pair ? read_ok[1] : read_ok[0]);
   assign read_start = pick_snoop | pick_pull;
@@ -239,10 +242,10 @@ module cwb_link (
 
   always @(posedge clk) begin
     if (rst) begin
-      lines_out <= 2'd0;
+      lines_out <= 3'd0;
       read_waiting <= 1'b0;
     end else begin
-      lines_out <= lines_out + {1'b0, read_start} - {1'b0, line_sent};
+      lines_out <= lines_out + {2'b00, read_start} - {2'b00, line_sent};
       read_waiting <= credit & (snoop_head_valid | pull_valid) & ~read_start;
     end
   end
@@ -277,33 +280,38 @@ module cwb_link (
     meta_tag[2] <= meta_tag[1];
   end
 
-  // WRITE DATA OUTPUT AND SKID REGISTERS
+  // WRITE DATA OUTPUT AND SKID QUEUE
   wire         arrive;
   wire         out_free;
   wire         out_load;
-  wire         skid_load;
-  reg          skid_valid;
-  reg  [511:0] skid_data;
-  reg  [6:0]   skid_tag;
-  reg          skid_snoop;
-  reg          skid_bogus;
+  wire         skid_any;
+  wire         skid_pop;
+  wire         skid_push;
+  wire [1:0]   skid_slot;
+  reg  [1:0]   skid_count;
+  wire [511:0] skid_data  [0:3];
+  wire [6:0]   skid_tag   [0:3];
+  wire         skid_snoop [0:3];
+  wire         skid_bogus [0:3];
   wire         out_gclk;
-  wire         skid_gclk;
 
   assign arrive = meta_valid[2];
   assign out_free = ~link_wdata_valid | link_wdata_ready;
-  assign out_load = out_free & (skid_valid | arrive);
-  assign skid_load = arrive & (~out_free | skid_valid);
+  assign skid_any = skid_count != 2'd0;
+  assign out_load = out_free & (skid_any | arrive);
+  assign skid_pop = out_free & skid_any;
+  assign skid_push = arrive & (~out_free | skid_any);
+  assign skid_slot = skid_count - {1'b0, skid_pop};
 
   always @(posedge clk) begin
     if (rst) begin
       link_wdata_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      skid_count <= 2'd0;
     end else begin
       if (out_free) begin
-        link_wdata_valid <= skid_valid | arrive;
+        link_wdata_valid <= skid_any | arrive;
       end
-      skid_valid <= skid_load | (skid_valid & ~out_free);
+      skid_count <= skid_slot + {1'b0, skid_push};
     end
   end
 
@@ -314,15 +322,8 @@ module cwb_link (
     .gclk    (out_gclk)
   );
 
-  cwb_icg u_icg_skid (
-    .clk     (clk),
-    .en      (skid_load),
-    .scan_en (scan_en),
-    .gclk    (skid_gclk)
-  );
-
   always @(posedge out_gclk) begin
-    link_wdata <= skid_valid ? skid_data : read_data;
+    link_wdata <= skid_any ? skid_data[0] : read_data;
   end
 
   always @(posedge clk) begin
@@ -331,18 +332,50 @@ module cwb_link (
       link_wdata_snoop <= 1'b0;
       link_wdata_bogus <= 1'b0;
     end else if (out_load) begin
-      link_wdata_tag <= skid_valid ? skid_tag : meta_tag[2];
-      link_wdata_snoop <= skid_valid ? skid_snoop : meta_snoop[2];
-      link_wdata_bogus <= skid_valid ? skid_bogus : meta_bogus[2];
+      link_wdata_tag <= skid_any ? skid_tag[0] : meta_tag[2];
+      link_wdata_snoop <= skid_any ? skid_snoop[0] : meta_snoop[2];
+      link_wdata_bogus <= skid_any ? skid_bogus[0] : meta_bogus[2];
     end
   end
 
-  always @(posedge skid_gclk) begin
-    skid_data <= read_data;
-    skid_tag <= meta_tag[2];
-    skid_snoop <= meta_snoop[2];
-    skid_bogus <= meta_bogus[2];
-  end
+  assign skid_data[3] = 512'd0;
+  assign skid_tag[3] = 7'd0;
+  assign skid_snoop[3] = 1'b0;
+  assign skid_bogus[3] = 1'b0;
+
+  generate
+    for (e = 0; e < 3; e = e + 1) begin : g_skid
+      reg  [511:0] entry_data;
+      reg  [6:0]   entry_tag;
+      reg          entry_snoop;
+      reg          entry_bogus;
+      wire         entry_new;
+      wire         entry_load;
+      wire         entry_gclk;
+
+      assign entry_new = skid_push & (skid_slot == e);
+      assign entry_load = entry_new | (skid_pop & (e < 2));
+
+      cwb_icg u_icg_skid (
+        .clk     (clk),
+        .en      (entry_load),
+        .scan_en (scan_en),
+        .gclk    (entry_gclk)
+      );
+
+      always @(posedge entry_gclk) begin
+        entry_data <= entry_new ? read_data : skid_data[e + 1];
+        entry_tag <= entry_new ? meta_tag[2] : skid_tag[e + 1];
+        entry_snoop <= entry_new ? meta_snoop[2] : skid_snoop[e + 1];
+        entry_bogus <= entry_new ? meta_bogus[2] : skid_bogus[e + 1];
+      end
+
+      assign skid_data[e] = entry_data;
+      assign skid_tag[e] = entry_tag;
+      assign skid_snoop[e] = entry_snoop;
+      assign skid_bogus[e] = entry_bogus;
+    end
+  endgenerate
 
   assign push_sent = line_sent & ~link_wdata_snoop;
   assign push_sent_index = link_wdata_tag[5:0];

@@ -899,7 +899,9 @@ module cwb_tag_pipe (
           end
         end
         FLUSH_WALK: begin
-          if (dec_walk_retry) begin
+          // A retry rewinds the walk only when no older retry has rewound it further, because
+          // the steps behind a retry are issued again anyway.
+          if (dec_walk_retry && p3_walk < walk_index) begin
             walk_index <= p3_walk;
           end else if (pick_walk) begin
             walk_index <= walk_index + 10'd1;
