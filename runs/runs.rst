@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one layout run that decided something.
+WNS and TNS are setup figures at the slow corner in ``func``, in ps; hold is judged from the clock tree on.
+Overflow is the global-route estimate of the placed design (gcell edges over capacity).
+Area is the standard-cell area with taps and endcaps, in um2 (the design area less the 12,359 um2 of macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - `place_n32 <place_n32.rst>`_
+     - 797f451, N = 32
+     - global and detailed placement
+     - 0.0
+     - 0.0
+     - not judged
+     - 19 edges
+     - not run
+     - 54,536
+     - about 9,500
+   * - `place_n24 <place_n24.rst>`_
+     - 104e512, N = 24
+     - global and detailed placement
+     - -0.5
+     - -0.5
+     - not judged
+     - 38 edges
+     - not run
+     - 49,721
+     - 8,888
