@@ -116,9 +116,12 @@ Each way has one 128x64 two-port tag macro (one read port, one masked write port
      - state: 0 invalid, 1 pending, 2 owned, 3 pushing
    * - 40:37
      - record bits, one for each quarter
-   * - 63:41
-     - unused, never written
+   * - 41
+     - tagged: the way has held a line since the tag clear, which tells a released line from an unused way
+   * - 63:42
+     - zero
 
+P3 and the tag clear write whole words, and response writes change only bits 41:35 through the write mask.
 The record bits count the records received since the line was last pushed.
 A snoop or an early eviction leaves the tag and the record bits in place with the state invalid, and we call such a line released.
 
@@ -230,6 +233,22 @@ Fill and record on one quarter
 A record that merges into a pending line sets its quarter in the ownership entry's fill mask at P3, before its data write is queued.
 The fill reads the fill mask when it queues its writes, and each macro's write queue keeps the order in which writes were queued.
 So the record wins over the fill whether its data comes before or after.
+
+Link interface
+--------------
+
+Requests leave from one output register at the pins.
+RdOwn requests go ahead of DirtyEvicts, because an ownership entry has half the engine cycles of a push entry in its round trip, and a burst of GOs that starts eight pushes must not hold back the RdOwns of the next eight lines.
+On ``link_wdata``, snoop data goes ahead of push data.
+The line read has four places in front of the pins (the output register and a three-entry skid queue), because a place is taken for the five cycles from the read decision to its release, and eight write pulls can come in a burst.
+
+Snoop engine
+------------
+
+A snoop lands in a pin register, where its line is compared with every ownership entry in one cycle, from one copy of the line for each group of eight entries.
+A snoop to a line whose GO is in but whose fill is not yet queued waits in the pin register, because the line counts as owned only once both are in.
+The snoop then enters a two-entry queue, and from its head the pipeline head with top priority.
+Its line read waits in a four-entry queue in the link interface ahead of push reads, and P3 sends to the replay queue any record whose slot still has a snoop read waiting, so the snoop's data holds exactly the records merged before it.
 
 Clocking and resets
 -------------------
