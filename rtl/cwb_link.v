@@ -43,6 +43,7 @@ module cwb_link (
 
   // READ DATA AND FILL DATA
   output reg  [6:0]   rdata_tag,
+  output wire         rdata_held,         // the pin register holds a line
   output wire         rdata_move,         // the read data moves into the fill register
   output reg  [511:0] fill_data,
   input  wire         fill_valid,
@@ -145,6 +146,7 @@ module cwb_link (
   wire         fill_gclk;
 
   assign rdata_take = link_rdata_valid & link_rdata_ready;
+  assign rdata_held = rdata_valid;
   assign rdata_move = rdata_valid & (~fill_valid | fill_done);
   assign rdata_valid_next = rdata_take | (rdata_valid & ~rdata_move);
   assign fill_valid_next = rdata_move | (fill_valid & ~fill_done);

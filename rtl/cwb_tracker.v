@@ -76,6 +76,7 @@ module cwb_tracker #(
   input  wire [1:0]   rsp_opcode,
   input  wire [6:0]   rsp_tag,
   input  wire [6:0]   rdata_tag,
+  input  wire         rdata_held,
   input  wire         rdata_move,
   output reg          fill_valid,
   output reg          fill_pair,
@@ -239,14 +240,18 @@ module cwb_tracker #(
   end
 
   // RESPONSES
+  // The host may send a GO in the cycle after its read data, while the line still waits in the
+  // link's pin register behind a fill. Data held there counts as arrived, or the GO is dropped.
   wire [5:0] rsp_index;
+  wire       rsp_data;
   wire       go_ok;
   wire       pull_ok;
   wire       rsp_error;
 
   assign rsp_index = rsp_tag[5:0];
+  assign rsp_data = own_data[rsp_index[IW-1:0]] | (rdata_held & (rdata_tag == rsp_tag));
   assign go_ok = (rsp_opcode == OP_GO) & ~rsp_tag[6] & (rsp_index < ENTRIES) & own_valid[rsp_index[IW-1:0]]
-                 & own_data[rsp_index[IW-1:0]] & ~own_go[rsp_index[IW-1:0]];
+                 & rsp_data & ~own_go[rsp_index[IW-1:0]];
   assign pull_ok = (rsp_opcode == OP_WRITE_PULL) & rsp_tag[6] & (rsp_index < ENTRIES) & push_valid[rsp_index[IW-1:0]]
                    & ~push_pulled[rsp_index[IW-1:0]];
   assign rsp_error = rsp_valid & ~go_ok & ~pull_ok;

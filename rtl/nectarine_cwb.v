@@ -363,6 +363,7 @@ module nectarine_cwb #(
   wire [1:0]   rsp_opcode;
   wire [6:0]   rsp_tag;
   wire [6:0]   rdata_tag;
+  wire         rdata_held;
   wire         rdata_move;
   wire [511:0] fill_data;
   wire         fill_valid;
@@ -442,6 +443,7 @@ module nectarine_cwb #(
     .rsp_opcode        (rsp_opcode),
     .rsp_tag           (rsp_tag),
     .rdata_tag         (rdata_tag),
+    .rdata_held        (rdata_held),
     .rdata_move        (rdata_move),
     .fill_valid        (fill_valid),
     .fill_pair         (fill_pair),
@@ -503,6 +505,7 @@ module nectarine_cwb #(
     .rsp_opcode        (rsp_opcode),
     .rsp_tag           (rsp_tag),
     .rdata_tag         (rdata_tag),
+    .rdata_held        (rdata_held),
     .rdata_move        (rdata_move),
     .fill_data         (fill_data),
     .fill_valid        (fill_valid),
