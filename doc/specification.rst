@@ -237,6 +237,11 @@ So the record wins over the fill whether its data comes before or after.
 Link interface
 --------------
 
+Fill data lands in a pin register and then moves to the fill register, which feeds the four slices.
+The move waits while the fill register still holds a line whose quarters are not all queued.
+The host may send a GO in the cycle after its data transfer, so data that still waits in the pin register counts as arrived when its GO is checked.
+A GO whose data has not been transferred at all is a protocol error, and it is dropped and captured in the error registers.
+
 Requests leave from one output register at the pins.
 RdOwn requests go ahead of DirtyEvicts, because an ownership entry has half the engine cycles of a push entry in its round trip, and a burst of GOs that starts eight pushes must not hold back the RdOwns of the next eight lines.
 On ``link_wdata``, snoop data goes ahead of push data.
