@@ -105,6 +105,16 @@ module cwb_tracker #(
   localparam [1:0] OP_GO = 2'd1;
   localparam [1:0] OP_WRITE_PULL = 2'd2;
 
+  // ENTRY SELECT
+  // An index from a tag or a pointer is clamped to the entries that exist, so that a read past
+  // the end (possible only when N is not a power of two) reads entry 0 in every view of the design.
+  function [IW-1:0] entry_of;
+    input [5:0] index;
+    begin
+      entry_of = (index < ENTRIES) ? index[IW-1:0] : {IW{1'b0}};
+    end
+  endfunction
+
   integer i;
 
   // OWNERSHIP ENTRIES
@@ -217,8 +227,8 @@ module cwb_tracker #(
   wire       look_error;
 
   assign data_index = rdata_tag[5:0];
-  assign data_ok = ~rdata_tag[6] & (data_index < ENTRIES) & own_valid[data_index[IW-1:0]]
-                   & ~own_data[data_index[IW-1:0]];
+  assign data_ok = ~rdata_tag[6] & (data_index < ENTRIES) & own_valid[entry_of(data_index)]
+                   & ~own_data[entry_of(data_index)];
   assign look_index = rdata_move ? data_index : fill_index;
   assign look_error = rdata_move ? ~data_ok : fill_error;
 
@@ -234,9 +244,9 @@ module cwb_tracker #(
 
   always @(posedge clk) begin
     fill_index <= look_index;
-    fill_pair <= own_way[look_index[IW-1:0]][1];
-    fill_row <= {own_set[look_index[IW-1:0]], own_way[look_index[IW-1:0]][0]};
-    fill_need <= look_error ? 4'h0 : ~own_fill[look_index[IW-1:0]];
+    fill_pair <= own_way[entry_of(look_index)][1];
+    fill_row <= {own_set[entry_of(look_index)], own_way[entry_of(look_index)][0]};
+    fill_need <= look_error ? 4'h0 : ~own_fill[entry_of(look_index)];
   end
 
   // RESPONSES
@@ -249,11 +259,11 @@ module cwb_tracker #(
   wire       rsp_error;
 
   assign rsp_index = rsp_tag[5:0];
-  assign rsp_data = own_data[rsp_index[IW-1:0]] | (rdata_held & (rdata_tag == rsp_tag));
-  assign go_ok = (rsp_opcode == OP_GO) & ~rsp_tag[6] & (rsp_index < ENTRIES) & own_valid[rsp_index[IW-1:0]]
-                 & rsp_data & ~own_go[rsp_index[IW-1:0]];
-  assign pull_ok = (rsp_opcode == OP_WRITE_PULL) & rsp_tag[6] & (rsp_index < ENTRIES) & push_valid[rsp_index[IW-1:0]]
-                   & ~push_pulled[rsp_index[IW-1:0]];
+  assign rsp_data = own_data[entry_of(rsp_index)] | (rdata_held & (rdata_tag == rsp_tag));
+  assign go_ok = (rsp_opcode == OP_GO) & ~rsp_tag[6] & (rsp_index < ENTRIES) & own_valid[entry_of(rsp_index)]
+                 & rsp_data & ~own_go[entry_of(rsp_index)];
+  assign pull_ok = (rsp_opcode == OP_WRITE_PULL) & rsp_tag[6] & (rsp_index < ENTRIES) & push_valid[entry_of(rsp_index)]
+                   & ~push_pulled[entry_of(rsp_index)];
   assign rsp_error = rsp_valid & ~go_ok & ~pull_ok;
 
   always @(posedge clk) begin
@@ -284,28 +294,28 @@ module cwb_tracker #(
   wire       sent_now;
   wire       go_now;
 
-  assign own_live = own_pointer_valid & own_write[own_pointer[IW-1:0]];
-  assign own_pointed_bits = own_bits[own_pointer[IW-1:0]];
+  assign own_live = own_pointer_valid & own_write[entry_of(own_pointer)];
+  assign own_pointed_bits = own_bits[entry_of(own_pointer)];
   assign own_pushes = (own_pointed_bits == 4'hf) | flush_active;
   assign own_ready = own_live & (~own_pushes | (push_free & ~alloc_push));
-  assign resp_own_way = own_way[own_pointer[IW-1:0]];
-  assign resp_own_set = own_set[own_pointer[IW-1:0]];
+  assign resp_own_way = own_way[entry_of(own_pointer)];
+  assign resp_own_set = own_set[entry_of(own_pointer)];
   assign resp_own_state = own_pushes ? STATE_PUSHING : STATE_OWNED;
   assign resp_own_bits = own_pointed_bits;
   assign resp_own_push = own_pushes;
   assign resp_own_push_index = push_free_index;
   assign resp_own_take = own_ready & ~way_busy[resp_own_way];
 
-  assign push_live = push_pointer_valid & push_write[push_pointer[IW-1:0]];
-  assign resp_push_way = push_way[push_pointer[IW-1:0]];
-  assign resp_push_set = push_set[push_pointer[IW-1:0]];
-  assign resp_push_bits = (push_bits[push_pointer[IW-1:0]] == 4'hf) ? 4'h0 : push_bits[push_pointer[IW-1:0]];
+  assign push_live = push_pointer_valid & push_write[entry_of(push_pointer)];
+  assign resp_push_way = push_way[entry_of(push_pointer)];
+  assign resp_push_set = push_set[entry_of(push_pointer)];
+  assign resp_push_bits = (push_bits[entry_of(push_pointer)] == 4'hf) ? 4'h0 : push_bits[entry_of(push_pointer)];
   assign resp_push_take = push_live & ~way_busy[resp_push_way]
                           & ~(resp_own_take & (resp_own_way == resp_push_way));
 
   assign push_taken = alloc_push | (resp_own_take & own_pushes);
-  assign sent_now = push_sent & ~push_snooped[push_sent_index[IW-1:0]];
-  assign go_now = rsp_valid & go_ok & own_filled[rsp_index[IW-1:0]];
+  assign sent_now = push_sent & ~push_snooped[entry_of(push_sent_index)];
+  assign go_now = rsp_valid & go_ok & own_filled[entry_of(rsp_index)];
 
   reg        own_pick_found;
   reg  [5:0] own_pick;
@@ -363,10 +373,10 @@ module cwb_tracker #(
   wire [3:0]  start_bits;
 
   assign go_push_start = resp_own_take & own_pushes;
-  assign start_line = alloc_push ? alloc_line : own_line[own_pointer[IW-1:0]];
-  assign start_set = alloc_push ? alloc_set : own_set[own_pointer[IW-1:0]];
-  assign start_way = alloc_push ? alloc_way : own_way[own_pointer[IW-1:0]];
-  assign start_bits = alloc_push ? alloc_bits : own_bits[own_pointer[IW-1:0]];
+  assign start_line = alloc_push ? alloc_line : own_line[entry_of(own_pointer)];
+  assign start_set = alloc_push ? alloc_set : own_set[entry_of(own_pointer)];
+  assign start_way = alloc_push ? alloc_way : own_way[entry_of(own_pointer)];
+  assign start_bits = alloc_push ? alloc_bits : own_bits[entry_of(own_pointer)];
 
   genvar a;
   generate
@@ -583,10 +593,10 @@ module cwb_tracker #(
     .head_index (pull_index)
   );
 
-  assign own_req_line = own_line[own_req_index[IW-1:0]];
-  assign push_req_line = push_line[push_req_index[IW-1:0]];
-  assign pull_pair = push_way[pull_index[IW-1:0]][1];
-  assign pull_row = {push_set[pull_index[IW-1:0]], push_way[pull_index[IW-1:0]][0]};
-  assign pull_bogus = push_snooped[pull_index[IW-1:0]];
+  assign own_req_line = own_line[entry_of(own_req_index)];
+  assign push_req_line = push_line[entry_of(push_req_index)];
+  assign pull_pair = push_way[entry_of(pull_index)][1];
+  assign pull_row = {push_set[entry_of(pull_index)], push_way[entry_of(pull_index)][0]};
+  assign pull_bogus = push_snooped[entry_of(pull_index)];
 
 endmodule
