@@ -5,6 +5,7 @@ BUILD_DIR ?= build
 SIGNOFF_CONFIG = signoff/nectarine_cwb.toml
 
 include tools/flow.mk
+include scripts/checks.mk
 
 .PHONY: all ci model signoff-function early check-floorplan check-floorplan-fault equiv-place clean
 
