@@ -1,0 +1,10 @@
+# Four-state simulation of the RTL in Poppy.
+SIM_MK_INCLUDED := 1
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+XCHECK_SEED ?= 1
+
+.PHONY: xcheck-rtl
+
+# No control output may be unknown after reset and the tag clear.
+xcheck-rtl:
+	tools/xcheck.sh $(CHECKS_DIR)/xcheck $(XCHECK_SEED)
