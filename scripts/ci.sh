@@ -33,8 +33,8 @@ signoff_ok() {
 
 mkdir -p build/ci
 
-step "sign-off: lock, design, bench" \
-    signoff_ok build/ci/signoff_function.log run signoff/nectarine_cwb.toml --only lock,design,bench
+step "sign-off: lock, design, bench, mutants, coverage" \
+    signoff_ok build/ci/signoff_function.log run signoff/nectarine_cwb.toml --only lock,design,bench,mutants,coverage
 step "synthesis" make synth
 step "layout through global placement" make place
 step "equivalence of the placed netlist" make equiv-place
