@@ -266,9 +266,9 @@ Conflicts and their outcomes
    * - case
      - outcome
    * - record to an invalid line with no free way
-     - the least recently used owned line of the set is pushed (DirtyEvict), whatever its record count, and the record waits for that way
+     - an owned line of the set, chosen by the set's pseudo-LRU state (three bits a set, cleared by a core reset), is pushed (DirtyEvict) whatever its record count, and the record waits for that way
    * - record to an invalid or released line
-     - a way is taken (an invalid way without history first, chosen by a counter that advances on each allocation, then a released way); RdOwn is sent and the record is merged while the line is pending
+     - a way is taken (an invalid way without history first, the first at or after a two-bit counter that a core reset clears and each allocation advances, then a released way); RdOwn is sent and the record is merged while the line is pending
    * - record to a pending line
      - merged; the later fill leaves that quarter alone
    * - record to an owned line
