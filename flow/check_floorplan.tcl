@@ -618,6 +618,31 @@ if {$reached == $scan_flops && $widest <= 100} {
   fail scan_enable "$reached of $scan_flops SE pins reached from scan_en, up to $widest on one net"
 }
 
+# SUPPLIES
+# Every supply pin of every instance, macros and taps included, sits on VDD or VSS.
+set unconnected {}
+set supply_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    set type [$mterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    incr supply_pins
+    set iterm [$inst findITerm [$mterm getName]]
+    set net [expr {$iterm in {"" NULL} ? "NULL" : [$iterm getNet]}]
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net in {"" NULL} || [$net getName] ne $wanted} {
+      lappend unconnected "[$inst getName]/[$mterm getName]"
+    }
+  }
+}
+if {$supply_pins == 0} {
+  fail supplies "no supply pin found in the design"
+} elseif {[llength $unconnected] == 0} {
+  pass supplies "all $supply_pins supply pins on VDD or VSS"
+} else {
+  fail supplies "[llength $unconnected] supply pins not on their net, such as [lrange $unconnected 0 4]"
+}
+
 if {$failures > 0} {
   puts "CHECK FAILED: $failures"
   exit 1

@@ -128,3 +128,6 @@ dict for {chain flops} $chains {
   $buffer setPlacementStatus PLACED
   puts "Scan chain $chain: [llength $flops] flops"
 }
+
+# The drivers added here join the supply nets of the grid.
+global_connect
