@@ -112,3 +112,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # No hold check from clk to ring_clk, because the two clocks have no phase relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# FUNCTIONAL MODE
+# scan_en is 0 in functional use, so its paths into the scan enables are not timed in this mode;
+# the shift mode times them. The layout flow sets LAYOUT_SCAN_FREE and leaves scan_en free, so
+# that timing repair also sees the shift paths.
+if {![info exists ::env(LAYOUT_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}

@@ -7,6 +7,8 @@ export DESIGN_NICKNAME = nectarine_cwb
 export PLATFORM = asap7
 
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+# The flow times scan_en free in the functional constraints, so that repair sees the shift paths.
+export LAYOUT_SCAN_FREE = 1
 export BLOCK_SDC_FILE = $(SDC_FILE)
 
 # LIBRARIES
@@ -29,8 +31,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # DFFHQx4 has no scan twin, so plain flops stay DFFHQN until they are swapped for SDFH.
-# The platform sets this list unconditionally, so only an override holds.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+# The platform sets this list unconditionally, so only an override holds. Its *xp* pattern would
+# also bar the HB delay cells, which hold repair needs, so the weak drives are named by family.
+WEAK_DRIVES = A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_DRIVES) SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 
 # FLOORPLAN
 # Synthesis buffers are taken out at the floorplan and rebuilt from placement. Timing repair
@@ -58,9 +63,22 @@ export SCAN_CHAINS = 8
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/scripts/write_placed_def.tcl
 
 # CLOCK TREE
+# Skew is bounded so that the registers on port paths stay near the mean arrival.
+export PRE_CTS_TCL = $(FLOW_ROOT)/scripts/cts_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
+
+# The macros' clock pins hang on the register tree this far (ps) ahead of their driving registers.
+export MACRO_CLOCK_LEAD = 30
+export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+
 # Port budgets follow the built tree, so timing repair waits until the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/scripts/cts_repair.tcl
+
+# Hold is repaired at both corners, shift paths included, since the flow leaves scan_en free. The flow
+# read the worst hold 7 ps better than sign-off at the fast corner (+7.5 against +0.3 ps with a
+# margin of 5), so the margin is 10 ps.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

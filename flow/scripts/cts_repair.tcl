@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] macro_clocks.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # REPAIR AFTER THE TREE
 # Port budgets count from the tree's mean arrival, so the constraints are read again once it stands.
 set ::clock_tree_built 1

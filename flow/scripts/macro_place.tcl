@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] macro_query.tcl]
 
+set block [ord::get_db_block]
+
 set macros [find_cwb_macros]
 set data_macros [dict get $macros data]
 set tag_macros [dict get $macros tag]
@@ -46,8 +48,32 @@ set tag_places [dict create \
   2 [list $hub_centre $row_centre MY] \
   3 [list $hub_centre [expr {$row_centre - $tag_height}] MY]]
 
+# The tag macros' pins lie on M4 at their edge, and the macro's supply pins start 48 nm inside it.
+# A router wire that ends on an M4 cross track inside the pin runs into those supply pins, so each
+# pin edge is moved to 1 nm inside the nearest cross track beyond it. The columns then stand at least
+# column_gap apart, since obstructions 18 nm apart break the 20 nm corner spacing of M2 and M3.
+set dbu [$block getDbUnitsPerMicron]
+set pin_layer [[[ord::get_db] getTech] findLayer M4]
+set cross_tracks [[$block findTrackGrid $pin_layer] getGridX]
+set column_gap 0.05
+
+proc pin_edge_on_track {edge outward tracks dbu} {
+  set edge [expr {round($edge * $dbu)}]
+  if {$outward < 0} {
+    set track [lindex [lsort -integer [lmap x $tracks { expr {$x < $edge ? $x : [continue]} }]] end]
+    return [expr {double($track + 1) / $dbu}]
+  }
+  set track [lindex [lsort -integer [lmap x $tracks { expr {$x > $edge ? $x : [continue]} }]] 0]
+  expr {double($track - 1) / $dbu}
+}
+
 dict for {way place} $tag_places {
   lassign $place x y orientation
+  if {$orientation eq "R0"} {
+    set x [pin_edge_on_track [expr {$x - $column_gap}] -1 $cross_tracks $dbu]
+  } else {
+    set x [expr {[pin_edge_on_track [expr {$x + $tag_width}] 1 $cross_tracks $dbu] - $tag_width}]
+  }
   place_macro -macro_name [[dict get $tag_macros $way] getName] -location [list $x $y] -orientation $orientation
 }
 

@@ -33,19 +33,22 @@ if {$remaining > 0} {
 }
 
 # TEST ENABLE OF THE CLOCK GATES
-# The clock gates are dont_touch, and a net that reaches one gets no buffers. Their test enables
-# hang on a net of their own behind one buffer, so that the flops' scan enable can take a tree.
-set gate_enable [odb::dbNet_create $block scan_en_clock_gates]
-set gate_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_en_clock_gate_buffer]
+# The clock gates are dont_touch, and a net that reaches one gets no buffers. Each gate's test enable
+# therefore hangs behind a buffer of its own, so that scan_en can take a tree.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_index 0
 foreach iterm [$scan_enable getITerms] {
   set gate [$iterm getInst]
-  if {[$gate isDoNotTouch]} {
-    $gate setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $gate_enable
-    $gate setDoNotTouch 1
-  }
+  if {![$gate isDoNotTouch]} continue
+  set gate_enable [odb::dbNet_create $block "scan_en_clock_gate_$gate_index"]
+  set gate_buffer [odb::dbInst_create $block $buffer_master "scan_en_clock_gate_buffer_$gate_index"]
+  $gate setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $gate_enable
+  $gate setDoNotTouch 1
+  [$gate_buffer findITerm A] connect $scan_enable
+  [$gate_buffer findITerm Y] connect $gate_enable
+  $gate_enable setDoNotTouch 1
+  incr gate_index
 }
-[$gate_buffer findITerm A] connect $scan_enable
-[$gate_buffer findITerm Y] connect $gate_enable
-$gate_enable setDoNotTouch 1
+puts "Scan enable: $gate_index clock gates behind their own buffers"

@@ -1,0 +1,37 @@
+# CLOCK WIRES
+# The platform estimates clock wires at the resistance of the lower layers. The tree runs on M4 and
+# above, and M5 is the layer that its long wires take.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+# The macros' clock pins come off clk here, so that the tree balances the registers alone. They are
+# hung on the built tree ahead of their driving registers (macro_clocks.tcl).
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || ![sta::is_clock $pin]} continue
+    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+puts "Macro clock pins taken off the tree: [llength $::macro_clock_pins]"
+if {[llength $::macro_clock_pins] == 0} {
+  utl::error FLW 50 "no macro clock pin found"
+}
+
+# PORT BUFFERS
+# A port that placement gave a buffer keeps it. Timing repair would otherwise join logic straight to
+# the port net, which leaves the port without a buffer. scan_en stays free, because repair rebuilds
+# its tree to every flop from the port.
+set block [ord::get_db_block]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set name [get_name $port]
+  set net [[$block findBTerm $name] getNet]
+  if {$net eq "NULL" || $name eq "scan_en" || [llength [$net getITerms]] != 1} continue
+  set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+  if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+    $net setDoNotTouch 1
+  }
+}
