@@ -7,7 +7,7 @@ SIGNOFF_CONFIG = signoff/nectarine_cwb.toml
 include tools/flow.mk
 include scripts/checks.mk
 
-.PHONY: all ci model signoff-function early check-floorplan check-floorplan-fault equiv-place clean
+.PHONY: all ci model signoff signoff-function early check-floorplan check-floorplan-fault equiv-place clean
 
 all: place
 
@@ -17,6 +17,16 @@ ci:
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+
+# FULL SIGN-OFF (outside CI)
+# Rebuilds the layout to GDS, runs every check of the sign-off command and then the project's own
+# checks, and fails if any of them failed.
+signoff:
+	$(MAKE) final-def
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k checks-routed checks-rtl bench-4state clock-report hold-report || status=1; \
+	exit $$status
 
 # PROTOCOL MODELS (outside CI)
 model:

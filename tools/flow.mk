@@ -22,7 +22,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # Keeps ORFS from redoing its copy of the netlist and every stage after it.
 ORFS_KEEP_SYNTH = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc -o $(FLOW_RESULTS)/1_synth.sdc
 
-.PHONY: synth flow-synth floorplan place cts route layout equiv
+.PHONY: synth flow-synth floorplan place cts route layout final-def equiv
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -51,6 +51,37 @@ route: cts
 
 layout: flow-synth
 	$(ORFS) $(ORFS_KEEP_SYNTH) finish
+
+# The routed design as DEF, which the sign-off configuration reads (laypnr's .odb is not readable by OpenROAD).
+final-def: layout
+	test -s $(FLOW_RESULTS)/6_final.def
+	test -s $(FLOW_RESULTS)/6_final.gds
+
+# REPORTS OF THE ROUTED DESIGN
+# They read the routed design as it stands and build it only when it is missing. The final report's
+# single extraction serves both corners, since the kit has one set of RC rules.
+.PHONY: clock-report hold-report layout-image
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+
+$(FINAL_DEF):
+	$(MAKE) final-def
+
+clock-report: $(FINAL_DEF)
+	REPORT_DEF=$(FINAL_DEF) REPORT_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef REPORT_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef \
+	  openroad -exit -no_init scripts/clock_report.tcl > $(FLOW_WORK)/clock_report.log 2>&1 \
+	  || (tail -20 $(FLOW_WORK)/clock_report.log; exit 1)
+	sed -n '/^CLOCK REPORT/,$$p' $(FLOW_WORK)/clock_report.log
+
+hold-report: $(FINAL_DEF)
+	REPORT_DEF=$(FINAL_DEF) openroad -exit -no_init scripts/hold_buffers.tcl > $(FLOW_WORK)/hold_report.log 2>&1 \
+	  || (tail -20 $(FLOW_WORK)/hold_report.log; exit 1)
+	sed -n '/^HOLD BUFFERS/,$$p' $(FLOW_WORK)/hold_report.log
+
+layout-image: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen REPORT_DEF=$(FINAL_DEF) IMAGE_FILE=runs/layout.png \
+	  openroad -exit -no_init scripts/layout_image.tcl > $(FLOW_WORK)/layout_image.log 2>&1 \
+	  || (tail -20 $(FLOW_WORK)/layout_image.log; exit 1)
+	test -s runs/layout.png
 
 # REPORTS AND CHECKS OF THE PLACED DESIGN
 .PHONY: place-report floorplan-check
