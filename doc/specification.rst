@@ -306,6 +306,33 @@ We bound the wait with the argument of A FIFO buffer with real-time interface (Y
 Here the head gives snoops priority, so the merge side can be ahead of a snoop only if it entered the pipeline before the snoop reached the head, and any record that enters after the snoop waits for it.
 The snoop therefore waits behind at most one merge to its line, and the bound is 13 cycles.
 
+Size
+----
+
+The plan budgeted 42,000 synthesized and 50,000 placed cells at 32 tracker entries.
+We counted cells at the first synthesis and placement and set ``TRACKER_ENTRIES`` to 24, the smallest size that the architects accept, because every larger size moves the count further from 50,000 (runs/place_n32.rst and runs/place_n24.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - 32 entries
+     - 24 entries
+   * - synthesized cells
+     - 48,241
+     - 43,888
+   * - flops
+     - 15,906
+     - 14,744
+   * - placed cells, before the clock tree
+     - 54,536
+     - 49,721
+
+The flops exceed the plan's 10,500, and each needs an inverter, because the kit's scan flop has only an inverted output and synthesis keeps every register's polarity so that the equivalence checks can pair them.
+The clock tree and hold repair then add about 11,000 cells, most of them hold buffers on input-port paths, where the budget's minimum of zero is counted from the mean clock arrival and the derates open a gap of about 36 ps across a 360 ps tree.
+The line-read queue that a later fix added brought the placed count at 24 entries to 54,795.
+The routed design holds about 65,700 cells, against the plan's 50,000 and below the specification's ceiling of 100,000.
+
 Floorplan
 ---------
 

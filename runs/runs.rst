@@ -39,3 +39,13 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - not run
      - 49,721
      - 8,888
+   * - `route_first <route_first.rst>`_
+     - layout of 61ef461 timed with the constraints of 75ff785, N = 24
+     - GDS, routed
+     - -82.2
+     - -11,540
+     - +6.2
+     - 44 edges
+     - 0 router markers
+     - 65,707
+     - 10,301
