@@ -114,3 +114,26 @@ equiv: place
 	sed -e "s|@LIBERTY@|$(shell echo $(EQUIV_LIBS) | sed -e "s/\([^ ]*\)/'\1'/g" -e 's/ /, /g')|" \
 	  tools/eqcheck/job.yaml.in > $(EQUIV_REAL)/job.yaml
 	cd $(EQUIV_REAL) && $(EQCHECK) --config job.yaml
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at the slow and fast corners, the routed netlist, its parasitics and the
+# constraints of each mode. The timing views come from constraints without the port driver, whose
+# cell would count into every arc.
+VIEWS_DIR = $(BUILD_DIR)/views
+.PHONY: views
+
+views: $(FINAL_DEF)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/nectarine_cwb.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/nectarine_cwb.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/nectarine_cwb.spef
+	cp constraints/func.sdc $(VIEWS_DIR)/nectarine_cwb_func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/nectarine_cwb_shift.sdc
+	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_DIR)/view.sdc
+	for corner in SS FF; do \
+	  VIEW_CORNER=$$corner RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_SDC=$(abspath $(VIEWS_DIR))/view.sdc \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scripts/write_views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	rm $(VIEWS_DIR)/view.sdc
+	ls -l $(VIEWS_DIR)
