@@ -27,3 +27,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the eight chains stitched during layout"
+
+[[allow]]
+what = "unread_input"
+names = ["snp_req_opcode"]
+reason = "every snoop opcode is taken as SnpInv, as the interface specifies, so the opcode is not read"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1_reg"]
+modes = ["func"]
+reason = "the core reset is an asynchronous pin that reaches only its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage1_reg"]
+modes = ["func"]
+reason = "the ring reset is an asynchronous pin that reaches only its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.reg_req", "u_regs.reg_ack", "u_tag_pipe.core_ready"]
+reason = "the request and acknowledge of the four-phase register handshake and the core-ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.reg_addr", "u_ring.reg_wdata", "u_ring.reg_write"]
+reason = "held stable by the ring node while its request is high, and sampled by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_rdata", "u_regs.status_error"]
+reason = "held stable by the core while its acknowledge is high, and sampled by the ring node only after the synchronized acknowledge"
