@@ -6,9 +6,10 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set platform_lef $::env(FLOW_HOME)/platforms/asap7/lef
 
 # LIBRARIES
+# The platform's own list: one file a group, the later RVT SIMPLE view left out.
 foreach vt {LVT SLVT RVT} {
-  foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*] {
-    read_liberty $lib
+  foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[string map [list % ${vt}_${corner}_nldm] $group]
   }
 }
 read_liberty $lib_dir/fakeram_256x128.lib
