@@ -49,3 +49,13 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 0 router markers
      - 65,707
      - 10,301
+   * - `signoff_first <signoff_first.rst>`_
+     - 70d7a4b, N = 24
+     - GDS, whole sign-off run
+     - +19.3
+     - 0
+     - +8.5
+     - 44 edges
+     - 0
+     - 65,015
+     - 10,257

@@ -6,44 +6,67 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz.
 
 ![layout](runs/layout.png)
 
-**Status: not signed off.** The design is through placement; clock tree, routing and the whole sign-off run are open (see below).
+**Status: not signed off.** The design reaches GDS with clean routing and met timing, and the whole sign-off run has open items, listed below and in signoff/pending.
 
 ## Targets and results
 
-Figures are from commit FIGURES_COMMIT unless a row says otherwise.
+Figures come from the whole sign-off run on commit 70d7a4b (runs/signoff_first.rst) unless a row names another run.
+Paths through the SRAM macros rest on their typical-only timing views, and power and IR drop on the macros' stated power, so those figures are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock `clk` | 1.111 ns, SS 0.63 V 100 C | placed WNS -0.5 ps | runs/place_n24.rst |
-| placed standard cells | about 50,000 | 49,721 before the clock tree | runs/place_n24.rst |
+| core clock `clk`, func, SS 0.63 V 100 C | 1.111 ns | setup slack +19.3 ps | sign-off slack |
+| hold, both modes, all corners | 0 | +8.5 ps (FF) | sign-off slack |
+| shift mode, both clocks | 10 ns | setup slack +4.4 ns | sign-off slack |
+| engine, link, snoop, ring port budgets | 445, 555, 722 ps, 5 ns | met | sign-off sdc and slack |
+| uncertainty, derates | 33 / 8 ps, 5% | as specified | sign-off sdc |
+| records a cycle, workload | 1.0 | 1.000 | bench |
+| snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | bench |
+| SLVT share | at most 28% | 6.3% | own check |
+| static IR drop | 2.5% a rail | 1.48% | sign-off ir |
+| placed cells | about 50,000 | 65,015 (open) | own check |
 | tracker entries | 24 to 40 | 24 | runs/place_n24.rst |
-| records a cycle (workload) | 1.0 | open | signoff bench |
-| snoop latency, uncontended | 9 cycles | 7 | signoff bench |
-| snoop latency behind one merge | 13 cycles | 7 | signoff bench |
-| SLVT share | at most 28% | 6.2% (placed) | runs/place_n24.rst |
 | utilization at the floorplan | 53% | 53.0% | floorplan check |
-| static IR drop | 2.5% a rail | not run | |
+| routing layers | signals M1 to M7 | M2 to M7, M8 and M9 power only | sign-off routing, floorplan check |
+| DRC, LVS, router markers | none | 0, pass, 0 | sign-off drc, lvs, routing |
+| coverage, lines and branches | 90% | 98.9%, 98.2% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 100%, 85% | sign-off mutants |
+| instances the kit update bans | none after the ECO | 0 in the frozen design | own check |
+| kit update's wire capacitance, what-if | met | setup +18.1 ps, hold +9.7 ps | own check |
+
+The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Using it
 
-The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7 platform, Verilator, and the synthesis, layout, simulation and equivalence tools that tools/README.rst names with their versions.
+The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Verilator, Icarus Verilog, KLayout, and the synthesis, layout, simulation and equivalence tools that tools/README.rst lists with their versions and steps.
 
 | command | does |
 |---|---|
-| `make ci` | the CI test command: function sign-off checks, synthesis, layout through global placement, equivalence, early sign-off, floorplan check |
+| `make ci` | the test command that CI runs (from `.ci/run`): sign-off's lock, design, bench, mutants and coverage checks, synthesis, layout through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check with its fault case |
 | `make place` | synthesis and layout through placement into build/ |
+| `make signoff` | the layout to GDS, the whole sign-off run, and the project's own checks of the routed design (outside CI) |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
+| `make checks-rtl`, `make bench-4state` | no unknown control output after reset, and every bench run in the four-state simulator |
 
-The test command that CI runs is `make ci`, from `.ci/run`.
+build/ is best a link to a folder outside the checkout, since a layout run writes a few GB.
 
 ## Documents
 
-- doc/specification.rst: the plan with its pipeline, floorplan and clocking
-- doc/interface.rst: ports, link protocol, conflicts, registers, resets, throughput and latency
+- doc/specification.rst: the plan with its pipeline, protocol rules, floorplan and clocking
+- doc/interface.rst: ports, link protocol, conflicts and their outcomes, registers, resets, throughput and latency
+- doc/integration.rst: what chip integration needs to know
 - doc/design_review.rst: the review findings and what covers each
-- runs/runs.rst: the layout runs
+- runs/runs.rst: the layout runs and their records
 - tools/README.rst: the tools and which one runs each step
 
 ## Open
 
-- Clock tree, routing, GDS and the whole sign-off run.
+- The placed cell count is 65,015 against the planned 50,000 (signoff/pending), so the design is not signed off.
+  The tracker is at its smallest accepted size; the rest is the inverters after the kit's QN-only scan flops and the hold buffers on input paths.
+- RTL freeze is not declared, so the outline is still computed from the netlist on every run, and the freeze's fixed outline, its R8 fit check and a layout on it are open.
+- The ECO for the kit update (requirement 7) has not started.
+- Three mutants survive: two change no output and one changes only when a flush's pushes go out, which the interface leaves free.
+- The bench does not check which way a new line takes or which line is evicted, only that no record is lost.
+- A random sweep of the bench found a GO race that the ten fixed runs had missed; such sweeps are not part of CI.
+
+The sign-off command, the CI script and the README's figures were last run on the commits named above.
