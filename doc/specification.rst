@@ -310,7 +310,7 @@ Size
 ----
 
 The plan budgeted 42,000 synthesized and 50,000 placed cells at 32 tracker entries.
-We counted cells at the first synthesis and placement and set ``TRACKER_ENTRIES`` to 24, the smallest size that the architects accept, because every larger size moves the count further from 50,000 (runs/place_n32.rst and runs/place_n24.rst).
+We counted cells at the first synthesis and placement and set ``TRACKER_ENTRIES`` to 24, the smallest size that the architects accept, because every larger size moves the count further from 50,000 (run records "First placement, 32 tracker entries" and "Placement at 24 tracker entries").
 
 .. list-table::
    :header-rows: 1

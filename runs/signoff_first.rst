@@ -66,7 +66,7 @@ Two failures were in the configuration, not the design.
 The structure check found ``snp_req_opcode`` unread, which the interface intends, since every snoop is taken as SnpInv, and it is now allowed with that reason.
 The crossings check found 1,609 crossings in ten groups between the resets, ``clk`` and ``ring_clk`` unlisted, and they are now listed by scheme: two reset synchronizers, the handshake's request and acknowledge and the core-ready flag through synchronizers, and the handshake's held data as qualified.
 The record check needs a first run with ``--record``.
-A second whole run on the same layout with the mended configuration and ``--record`` followed (runs/signoff_record.rst).
+A second whole run on the same layout with the mended configuration and ``--record`` followed (run record "Recorded sign-off run").
 
 The miss that stays is the cell count.
 The tracker is already at its smallest accepted size.

@@ -10,7 +10,7 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz.
 
 ## Targets and results
 
-Figures come from the whole sign-off run on commit 70d7a4b (runs/signoff_first.rst) unless a row names another run.
+Figures come from the whole sign-off run on commit 70d7a4b (run record "First whole sign-off run") unless a row names another run.
 Paths through the SRAM macros rest on their typical-only timing views, and power and IR drop on the macros' stated power, so those figures are estimates.
 
 | target | limit | measured | source |
@@ -25,7 +25,7 @@ Paths through the SRAM macros rest on their typical-only timing views, and power
 | SLVT share | at most 28% | 6.3% | own check |
 | static IR drop | 2.5% a rail | 1.48% | sign-off ir |
 | placed cells | about 50,000 | 65,015 (open) | own check |
-| tracker entries | 24 to 40 | 24 | runs/place_n24.rst |
+| tracker entries | 24 to 40 | 24 | run record "Placement at 24 tracker entries" |
 | utilization at the floorplan | 53% | 53.0% | floorplan check |
 | routing layers | signals M1 to M7 | M2 to M7, M8 and M9 power only | sign-off routing, floorplan check |
 | DRC, LVS, router markers | none | 0, pass, 0 | sign-off drc, lvs, routing |
