@@ -340,6 +340,7 @@ The outline is a 2:1 rectangle with the long edges north and south, fixed at RTL
 The core area is the scan-inserted netlist's cell area plus the macro area, over 0.53.
 The macros take 12,359 um2: eight data macros of 16.72 by 84 um and four tag macros of 8.36 by 33.6 um.
 At the plan's estimate of 6,800 um2 of cells, the core is about 269 by 134 um.
+Until RTL freeze the floorplan script derives the outline on every run from the synthesized netlist, which at 24 tracker entries gives a core of 275.4 by 137.7 um in a die of 277.56 by 139.86 um, with a hub of 77.6 um between the slices.
 
 - The eight data macros stand in one row across the middle, in four quarter slices, q0 and q1 west of the hub and q2 and q3 east.
   A slice is way pair 0's macro with its pins east (R180), a channel of about 16 um, and way pair 1's macro with its pins west (MX), so both read their pins toward the channel and the link.
