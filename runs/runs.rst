@@ -59,3 +59,13 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 0
      - 65,015
      - 10,257
+   * - `signoff_record <signoff_record.rst>`_
+     - bd56287, N = 24, layout of 70d7a4b
+     - whole sign-off run, SIGNOFF PASS
+     - +19.3
+     - 0
+     - +8.5
+     - 44 edges
+     - 0
+     - 65,015
+     - 10,257

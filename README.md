@@ -6,7 +6,7 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz.
 
 ![layout](runs/layout.png)
 
-**Status: not signed off.** The design reaches GDS with clean routing and met timing, and the whole sign-off run has open items, listed below and in signoff/pending.
+**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the routed design (commit bd56287, run record "Recorded sign-off run"), but the project's own count of placed cells misses its target, as listed below and in signoff/pending.
 
 ## Targets and results
 
