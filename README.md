@@ -31,7 +31,7 @@ Paths through the SRAM macros rest on their typical-only timing views, and power
 | DRC, LVS, router markers | none | 0, pass, 0 | sign-off drc, lvs, routing |
 | coverage, lines and branches | 90% | 98.9%, 98.2% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 100%, 85% | sign-off mutants |
-| instances the kit update bans | none after the ECO | 0 in the frozen design | own check |
+| instances the kit update bans | none after the ECO | 0 in the routed design | own check |
 | kit update's wire capacitance, what-if | met | setup +18.1 ps, hold +9.7 ps | own check |
 
 The design is one level, so flat timing across a hierarchy does not apply.
