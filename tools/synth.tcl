@@ -16,7 +16,7 @@ read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
 # DFFHQx4 has no scan twin, so every flop maps to DFFHQN and is swapped for SDFH in layout.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set_dont_use {*x1p*_ASAP7* *xp33*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -38,7 +38,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 write_netlist -flat $out_dir/nectarine_cwb.v
 write_hints $out_dir/hints
