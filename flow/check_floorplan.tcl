@@ -85,14 +85,40 @@ if {abs($ratio - 2.0) <= 0.01} {
   fail outline [format "core %.3f x %.3f um is not 2:1 (%.4f)" $core_width $core_height $ratio]
 }
 
+# The outline frozen in the settings
+if {[dict exists $settings CORE_AREA] && [dict exists $settings DIE_AREA]} {
+  set frozen_core [dict get $settings CORE_AREA]
+  set frozen_die [dict get $settings DIE_AREA]
+  set found_core [list $core_x0 $core_y0 $core_x1 $core_y1]
+  set found_die [list $die_x0 $die_y0 $die_x1 $die_y1]
+  set mismatch 0
+  foreach want [concat $frozen_core $frozen_die] have [concat $found_core $found_die] {
+    if {abs($want - $have) > 0.001} { set mismatch 1 }
+  }
+  if {$mismatch} {
+    fail frozen_outline "core {$found_core} and die {$found_die} differ from the settings' {$frozen_core} and {$frozen_die}"
+  } else {
+    pass frozen_outline "core {$frozen_core}, die {$frozen_die} as set"
+  }
+} else {
+  puts "INFO frozen_outline: the settings fix no outline, so the floorplan derives it"
+}
+
 # UTILIZATION AT THE FLOORPLAN
-# The synthesized netlist's cells and the macros, over the core.
-set synth_area 0.0
+# The cells of the scan-inserted netlist and the macros, over the core. Each flop of the synthesized
+# netlist counts as its scan twin, and each clock gate and scan chain brings one buffer.
+set scan_buffer_area [master_area [$db findMaster BUFx2_ASAP7_75t_L]]
+set synth_area [expr {[dict get $settings SCAN_CHAINS] * $scan_buffer_area}]
 set unknown {}
 set handle [open $netlist_file]
 while {[gets $handle line] >= 0} {
   if {[regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> cell]} {
     if {$cell eq "module"} continue
+    if {[regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $cell -> drive threshold]} {
+      set cell "SDFH${drive}_ASAP7_75t_${threshold}"
+    } elseif {[string match ICG* $cell]} {
+      set synth_area [expr {$synth_area + $scan_buffer_area}]
+    }
     set master [$db findMaster $cell]
     if {$master eq "NULL"} {
       dict set unknown $cell 1

@@ -32,9 +32,10 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # DFFHQx4 has no scan twin, so plain flops stay DFFHQN until they are swapped for SDFH.
 # The platform sets this list unconditionally, so only an override holds. Its *xp* pattern would
-# also bar the HB delay cells, which hold repair needs, so the weak drives are named by family.
-WEAK_DRIVES = A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
-  O*xp*_ASAP7* X*xp*_ASAP7*
+# also bar the HB delay cells, which hold repair needs, and the inverting gates of half and
+# two-thirds drive, which take the flops' inverted outputs. Only the xp33 drives stay barred, since
+# the kit update bans them.
+WEAK_DRIVES = *xp33*_ASAP7*
 override export DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_DRIVES) SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 
 # FLOORPLAN
@@ -42,6 +43,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_DRIVES) SDF* ICG* DFFHQx4* 
 # before placement only trades threshold voltages on guessed wires.
 export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION_TARGET = 53
+# The outline is fixed at RTL freeze. The frozen netlist, counted with its scan flops and buffers, has
+# 8,265.3 um2 of cells beside 12,359.4 um2 of macros, which at 53% need 38,914 um2. As a 2:1 core that
+# is 517 rows (139.59 um) by 5,170 sites (279.18 um). The die adds four rows on every side.
+export CORE_AREA = 1.080 1.080 280.260 140.670
+export DIE_AREA = 0 0 281.340 141.750
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/scripts/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/scripts/macro_place.tcl
@@ -75,10 +81,10 @@ export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/scripts/cts_repair.tcl
 
-# Hold is repaired at both corners, shift paths included, since the flow leaves scan_en free. The flow
-# read the worst hold 7 ps better than sign-off at the fast corner (+7.5 against +0.3 ps with a
-# margin of 5), so the margin is 10 ps.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired at both corners, shift paths included, since the flow leaves scan_en free. A margin
+# of 10 ps added 750 hold buffers over one of 5 ps, and extracted timing read the same worst hold at
+# the fast corner for both (+6.2 and +6.4 ps), so the margin is 5 ps.
+export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

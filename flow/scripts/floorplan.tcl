@@ -11,21 +11,36 @@ foreach inst [$block getInsts] {
   }
 }
 
-# AREA OF THE NETLIST
-set cell_area 0.0
+# AREA OF THE SCAN-INSERTED NETLIST
+# Each flop counts at the area of its scan twin, and each clock gate and scan chain at that of the
+# buffer that scan insertion gives it (scan_swap.tcl, scan_stitch.tcl).
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}
+}
+
+set db [ord::get_db]
+set scan_buffer_area [master_area [$db findMaster BUFx2_ASAP7_75t_L]]
+set cell_area [expr {$::env(SCAN_CHAINS) * $scan_buffer_area}]
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  set name [$master getName]
+  if {[regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $name -> drive threshold]} {
+    set master [$db findMaster "SDFH${drive}_ASAP7_75t_${threshold}"]
+  } elseif {[string match ICG* $name]} {
+    set cell_area [expr {$cell_area + $scan_buffer_area}]
+  }
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+    set macro_area [expr {$macro_area + [master_area $master]}]
   } else {
-    set cell_area [expr {$cell_area + $area}]
+    set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
 
 # OUTLINE
-# The core is a 2:1 rectangle, long edges north and south, on whole rows and sites.
+# The core is a 2:1 rectangle, long edges north and south, on whole rows and sites. The settings fix it
+# at RTL freeze. Without them it is derived here from the target utilization.
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
   if {$found ne "NULL"} {
@@ -62,7 +77,7 @@ set data_width [expr {double([$data_master getWidth]) / $dbu}]
 set slice_width [expr {2 * $data_width + $::env(SLICE_CHANNEL_WIDTH)}]
 set hub_width [expr {$core_width - 4 * $slice_width}]
 
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+puts [format "Floorplan: scan-inserted cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "Floorplan: slice %.2f um, hub %.2f um" $slice_width $hub_width]
