@@ -71,6 +71,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/scripts/write_placed_def.tcl
 # CLOCK TREE
 # Skew is bounded so that the registers on port paths stay near the mean arrival.
 export PRE_CTS_TCL = $(FLOW_ROOT)/scripts/cts_prepare.tcl
+# Each clock gate becomes the x4 LVT cell and is copied for every group of 32 flops
+# (clock_gate_copies.tcl). Groups of 16 and 64 left more hold buffers (5,363 and 5,575 against 4,994).
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_GROUP = 32
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
 
 # The macros' clock pins hang on the register tree this far (ps) ahead of their driving registers.

@@ -21,6 +21,8 @@ if {[llength $::macro_clock_pins] == 0} {
   utl::error FLW 50 "no macro clock pin found"
 }
 
+source [file join [file dirname [info script]] clock_gate_copies.tcl]
+
 # PORT BUFFERS
 # A port that placement gave a buffer keeps it. Timing repair would otherwise join logic straight to
 # the port net, which leaves the port without a buffer. scan_en stays free, because repair rebuilds
