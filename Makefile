@@ -39,12 +39,19 @@ early: place
 
 check-floorplan: floorplan-check
 
-# The check must fail on a placed design with one data macro turned the wrong way.
+# The check must fail on a placed design with one data macro turned the wrong way, and on settings
+# whose frozen outline differs from the layout's.
 check-floorplan-fault: place
 	tests/faults/flip_macro.sh $(FLOW_RESULTS)/3_place.def $(BUILD_DIR)/flipped_macro.def
 	! CHECK_DEF=$(abspath $(BUILD_DIR))/flipped_macro.def CHECK_NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	  openroad -exit -no_init flow/check_floorplan.tcl > $(BUILD_DIR)/flipped_macro.log 2>&1
 	grep "FAIL orientation" $(BUILD_DIR)/flipped_macro.log
+	sed -e 's/^export CORE_AREA = .*/export CORE_AREA = 1.080 1.080 280.800 140.670/' flow/config.mk \
+	  > $(BUILD_DIR)/moved_outline.mk
+	! CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	  CHECK_CONFIG=$(abspath $(BUILD_DIR))/moved_outline.mk \
+	  openroad -exit -no_init flow/check_floorplan.tcl > $(BUILD_DIR)/moved_outline.log 2>&1
+	grep "FAIL frozen_outline" $(BUILD_DIR)/moved_outline.log
 
 equiv-place: equiv
 
