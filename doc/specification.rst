@@ -280,6 +280,15 @@ Chain 7 holds the ``ring_clk`` flops, and chains 0 to 6 the core flops, balanced
 No chain ends on a synchronizer's first stage.
 Clock gates wrap the kit's ICG cell, with its test enable on ``scan_en``.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the east edge and ``ring_clk`` at the west end.
+Before the tree is built, each clock gate is swapped for the kit's x4 LVT gate and copied for every group of about 32 flops that lie together, with the same enable, test enable and clock, and each copy stands among its flops.
+Pipeline stages behind different gates then share the tree down to the copies, so the derates on unshared levels stay small and most register-to-register paths need no hold buffer.
+The macros' clock pins hang on the register tree about 30 ps ahead of the registers that drive them, to cover most of their 50 ps hold time.
+Skew is bounded at 20 ps, so the registers on port paths stay near the mean arrival, from which the port budgets count.
+
 Throughput
 ----------
 
@@ -328,10 +337,13 @@ We counted cells at the first synthesis and placement and set ``TRACKER_ENTRIES`
      - 54,536
      - 49,721
 
-The flops exceed the plan's 10,500, and each needs an inverter, because the kit's scan flop has only an inverted output and synthesis keeps every register's polarity so that the equivalence checks can pair them.
-The clock tree and hold repair then add about 11,000 cells, most of them hold buffers on input-port paths, where the budget's minimum of zero is counted from the mean clock arrival and the derates open a gap of about 36 ps across a 360 ps tree.
-The line-read queue that a later fix added brought the placed count at 24 entries to 54,795.
-The routed design holds about 65,700 cells, against the plan's 50,000 and below the specification's ceiling of 100,000.
+Later fixes brought the flops to 15,788.
+The flops exceed the plan's 10,500, and nearly every one drove an inverter, because the kit's scan flop has only an inverted output and synthesis keeps every register's polarity so that the equivalence checks can pair them.
+Synthesis now also maps to the inverting gates of half and two-thirds drive, which take most flops' inverted outputs directly, and the frozen netlist holds 46,751 cells.
+The clock tree and hold repair add about 14,000 cells.
+Most hold buffers sit on input-port paths, where the budget's minimum of zero counts from the mean clock arrival and the derates open about 20 ps across the tree at the fast corner.
+The clock gate copies removed most of the others (run record "Placed cells at freeze").
+The routed design holds about 61,000 cells, against the plan's 50,000 and below the specification's ceiling of 100,000.
 
 Floorplan
 ---------
@@ -339,8 +351,15 @@ Floorplan
 The outline is a 2:1 rectangle with the long edges north and south, fixed at RTL freeze from a starting utilization of 53%.
 The core area is the scan-inserted netlist's cell area plus the macro area, over 0.53.
 The macros take 12,359 um2: eight data macros of 16.72 by 84 um and four tag macros of 8.36 by 33.6 um.
-At the plan's estimate of 6,800 um2 of cells, the core is about 269 by 134 um.
-Until RTL freeze the floorplan script derives the outline on every run from the synthesized netlist, which at 24 tracker entries gives a core of 275.4 by 137.7 um in a die of 277.56 by 139.86 um, with a hub of 77.6 um between the slices.
+At the plan's estimate of 6,800 um2 of cells, the core would be about 269 by 134 um.
+
+The frozen netlist has 7,107 um2 of cells as synthesized.
+Scan insertion swaps each of its 15,788 flops for the scan flop of the same drive and adds a test-enable buffer to each of the 98 clock gates and a driver to each of the eight chains, which gives 8,265.3 um2.
+With the macros that is 20,624.7 um2, and at 53% the core needs 38,914 um2.
+As a 2:1 rectangle on the kit's 0.27 um rows and 0.054 um sites this is 517 rows by 5,170 sites, a core of 279.18 by 139.59 um (38,971 um2, 52.92%).
+The die adds four rows on every side, 281.34 by 141.75 um.
+The four slices take 4 x 49.44 um, which leaves a hub of 81.42 um for the tag macros and the logic between them, above the 50 um that the floorplan requires, so the macro row fits (review finding R8).
+The flow settings hold these figures, and the floorplan check compares every layout with them.
 
 - The eight data macros stand in one row across the middle, in four quarter slices, q0 and q1 west of the hub and q2 and q3 east.
   A slice is way pair 0's macro with its pins east (R180), a channel of about 16 um, and way pair 1's macro with its pins west (MX), so both read their pins toward the channel and the link.
