@@ -69,3 +69,23 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 0
      - 65,015
      - 10,257
+   * - `cell_count <cell_count.rst>`_
+     - 9aedcee to c6840cb, ten layouts
+     - GDS, routed
+     - see record
+     - see record
+     - see record
+     - not judged
+     - see record
+     - 60,969 to 66,864
+     - see record
+   * - `signoff_freeze <signoff_freeze.rst>`_
+     - c6840cb, frozen outline; record at be31715
+     - whole sign-off run, SIGNOFF PASS
+     - +26.5
+     - 0
+     - +5.8
+     - 58 edges
+     - 0
+     - 60,969
+     - 9,615
