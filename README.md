@@ -6,33 +6,35 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz.
 
 ![layout](runs/layout.png)
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the routed design (commit bd56287, run record "Recorded sign-off run"), but the project's own count of placed cells misses its target, as listed below and in signoff/pending.
+**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the frozen routed design (layout of commit c6840cb, recorded at be31715, run record "Sign-off at freeze"), but the project's own count of placed cells misses its target after three attempts, as listed below and in signoff/pending.
+
+**RTL freeze:** the RTL of commit e96c638, unchanged since. The outline was fixed from it at commit 288474d. An RTL change now needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the whole sign-off run on commit 70d7a4b (run record "First whole sign-off run") unless a row names another run.
+Figures come from the whole sign-off runs of the frozen layout, built by `make signoff` from a clean checkout of c6840cb (run record "Sign-off at freeze"), unless a row names another run.
 Paths through the SRAM macros rest on their typical-only timing views, and power and IR drop on the macros' stated power, so those figures are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock `clk`, func, SS 0.63 V 100 C | 1.111 ns | setup slack +19.3 ps | sign-off slack |
-| hold, both modes, all corners | 0 | +8.5 ps (FF) | sign-off slack |
+| core clock `clk`, func, SS 0.63 V 100 C | 1.111 ns | setup slack +26.5 ps | sign-off slack |
+| hold, both modes, all corners | 0 | +5.8 ps (FF) | sign-off slack |
 | shift mode, both clocks | 10 ns | setup slack +4.4 ns | sign-off slack |
 | engine, link, snoop, ring port budgets | 445, 555, 722 ps, 5 ns | met | sign-off sdc and slack |
 | uncertainty, derates | 33 / 8 ps, 5% | as specified | sign-off sdc |
 | records a cycle, workload | 1.0 | 1.000 | bench |
 | snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | bench |
-| SLVT share | at most 28% | 6.3% | own check |
-| static IR drop | 2.5% a rail | 1.48% | sign-off ir |
-| placed cells | about 50,000 | 65,015 (open) | own check |
+| SLVT share | at most 28% | 5.1% | own check |
+| static IR drop | 2.5% a rail | 1.34% | sign-off ir |
+| placed cells | about 50,000 | 60,969 (open) | own check |
 | tracker entries | 24 to 40 | 24 | run record "Placement at 24 tracker entries" |
-| utilization at the floorplan | 53% | 53.0% | floorplan check |
+| utilization at the floorplan | 53% | 52.92% of the scan-inserted netlist, core 279.18 x 139.59 um, die 281.34 x 141.75 um | floorplan check |
 | routing layers | signals M1 to M7 | M2 to M7, M8 and M9 power only | sign-off routing, floorplan check |
 | DRC, LVS, router markers | none | 0, pass, 0 | sign-off drc, lvs, routing |
 | coverage, lines and branches | 90% | 98.9%, 98.2% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 100%, 85% | sign-off mutants |
 | instances the kit update bans | none after the ECO | 0 in the routed design | own check |
-| kit update's wire capacitance, what-if | met | setup +18.1 ps, hold +9.7 ps | own check |
+| kit update's wire capacitance, what-if | met | setup +32.2 ps, hold +7.3 ps | own check |
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -61,9 +63,9 @@ build/ is best a link to a folder outside the checkout, since a layout run write
 
 ## Open
 
-- The placed cell count is 65,015 against the planned 50,000 (signoff/pending), so the design is not signed off.
-  The tracker is at its smallest accepted size; the rest is the inverters after the kit's QN-only scan flops and the hold buffers on input paths.
-- RTL freeze is not declared, so the outline is still computed from the netlist on every run, and the freeze's fixed outline, its R8 fit check and a layout on it are open.
+- The placed cell count is 60,969 against the planned 50,000 (signoff/pending), so the design is not signed off.
+  Three attempts are recorded: the tracker at its smallest accepted size, synthesis to inverting gates on the QN-only scan flops, and clock gate copies (run record "Placed cells at freeze").
+  The rest is 15,788 flops that the interface sets and about 3,400 hold buffers on input-port paths.
 - The ECO for the kit update (requirement 7) has not started.
 - Three mutants survive: two change no output and one changes only when a flush's pushes go out, which the interface leaves free.
 - The bench does not check which way a new line takes or which line is evicted, only that no record is lost.
