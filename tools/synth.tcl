@@ -15,8 +15,9 @@ read_liberty -dont_use {*_ASAP7_75t_R} [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
-# DFFHQx4 has no scan twin, so every flop maps to DFFHQN and is swapped for SDFH in layout.
-set_dont_use {*x1p*_ASAP7* *xp33*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# DFFHQx4 and DFFLQx4 have no scan twin, so every flop maps to DFFHQN and is swapped for SDFH in
+# layout. Scan flops and clock gates are placed only by the scan and clock gate scripts.
+set_dont_use {SDF* ICG* DFFHQx4* DFFLQx4*}
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
