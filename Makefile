@@ -39,19 +39,23 @@ early: place
 
 check-floorplan: floorplan-check
 
-# The check must fail on a placed design with one data macro turned the wrong way, and on settings
-# whose frozen outline differs from the layout's.
+# The check must fail on a placed design with one data macro turned the wrong way, on settings
+# whose frozen outline differs from the layout's, and on a die that is not 2:1.
 check-floorplan-fault: place
 	tests/faults/flip_macro.sh $(FLOW_RESULTS)/3_place.def $(BUILD_DIR)/flipped_macro.def
 	! CHECK_DEF=$(abspath $(BUILD_DIR))/flipped_macro.def CHECK_NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	  openroad -exit -no_init flow/check_floorplan.tcl > $(BUILD_DIR)/flipped_macro.log 2>&1
 	grep "FAIL orientation" $(BUILD_DIR)/flipped_macro.log
-	sed -e 's/^export CORE_AREA = .*/export CORE_AREA = 1.080 1.080 280.800 140.670/' flow/config.mk \
+	sed -e 's/^export CORE_AREA = .*/export CORE_AREA = 2.160 1.080 281.880 140.670/' flow/config.mk \
 	  > $(BUILD_DIR)/moved_outline.mk
 	! CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	  CHECK_CONFIG=$(abspath $(BUILD_DIR))/moved_outline.mk \
 	  openroad -exit -no_init flow/check_floorplan.tcl > $(BUILD_DIR)/moved_outline.log 2>&1
 	grep "FAIL frozen_outline" $(BUILD_DIR)/moved_outline.log
+	sed -e 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 281340 141750 ) ;/' $(FLOW_RESULTS)/3_place.def > $(BUILD_DIR)/narrow_die.def
+	! CHECK_DEF=$(abspath $(BUILD_DIR))/narrow_die.def CHECK_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	  openroad -exit -no_init flow/check_floorplan.tcl > $(BUILD_DIR)/narrow_die.log 2>&1
+	grep "FAIL die_ratio" $(BUILD_DIR)/narrow_die.log
 
 equiv-place: equiv
 

@@ -85,6 +85,16 @@ if {abs($ratio - 2.0) <= 0.01} {
   fail outline [format "core %.3f x %.3f um is not 2:1 (%.4f)" $core_width $core_height $ratio]
 }
 
+# The die is the outline that integration sees, so it must be 2:1 as well.
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set die_ratio [expr {$die_width / $die_height}]
+if {abs($die_ratio - 2.0) <= 0.0001} {
+  pass die_ratio [format "die %.3f x %.3f um, ratio %.4f" $die_width $die_height $die_ratio]
+} else {
+  fail die_ratio [format "die %.3f x %.3f um is not 2:1 (%.4f)" $die_width $die_height $die_ratio]
+}
+
 # The outline frozen in the settings
 if {[dict exists $settings CORE_AREA] && [dict exists $settings DIE_AREA]} {
   set frozen_core [dict get $settings CORE_AREA]

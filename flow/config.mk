@@ -30,13 +30,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # The SRAM views have no layout, so the merge must accept them empty.
 export GDS_ALLOW_EMPTY = fake.*
 
-# DFFHQx4 has no scan twin, so plain flops stay DFFHQN until they are swapped for SDFH.
-# The platform sets this list unconditionally, so only an override holds. Its *xp* pattern would
-# also bar the HB delay cells, which hold repair needs, and the inverting gates of half and
-# two-thirds drive, which take the flops' inverted outputs. Only the xp33 drives stay barred, since
-# the kit update bans them.
-WEAK_DRIVES = *xp33*_ASAP7*
-override export DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_DRIVES) SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+# The platform sets this list unconditionally, so only an override holds. Its *x1p* and *xp*
+# patterns are dropped: they would bar the HB delay cells, which hold repair needs, and the weak
+# inverting gates that take the flops' inverted outputs, and the kit gives no reason against them.
+# - SDF* and ICG*: scan flops and clock gates are placed only by the scan and clock gate scripts.
+# - DFFHQx4 and DFFLQx4: the only flops with a true output, and no scan twin has one, so plain
+#   flops stay DFFHQN until they are swapped for SDFH.
+# - *_ASAP7_75t_R: RVT is read only for the clock gate and the port driver.
+override export DONT_USE_CELLS = SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 
 # FLOORPLAN
 # Synthesis buffers are taken out at the floorplan and rebuilt from placement. Timing repair
@@ -45,9 +46,10 @@ export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION_TARGET = 53
 # The outline is fixed at RTL freeze. The frozen netlist, counted with its scan flops and buffers, has
 # 8,265.3 um2 of cells beside 12,359.4 um2 of macros, which at 53% need 38,914 um2. As a 2:1 core that
-# is 517 rows (139.59 um) by 5,170 sites (279.18 um). The die adds four rows on every side.
-export CORE_AREA = 1.080 1.080 280.260 140.670
-export DIE_AREA = 0 0 281.340 141.750
+# is 517 rows (139.59 um) by 5,170 sites (279.18 um). The die adds four rows north and south and 40
+# sites east and west, so that it is 2:1 too: 525 rows by 5,250 sites, 283.50 x 141.75 um.
+export CORE_AREA = 2.160 1.080 281.340 140.670
+export DIE_AREA = 0 0 283.500 141.750
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/scripts/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/scripts/macro_place.tcl
