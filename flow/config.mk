@@ -77,6 +77,8 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/scripts/cts_prepare.tcl
 # (clock_gate_copies.tcl). Groups of 16 and 64 left more hold buffers (5,363 and 5,575 against 4,994).
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_GATE_GROUP = 32
+# Clock gates that share one test-enable buffer (gate_enable_buffers.tcl).
+export GATE_ENABLE_GROUP = 4
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
 
 # The macros' clock pins hang on the register tree this far (ps) ahead of their driving registers.

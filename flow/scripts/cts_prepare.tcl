@@ -22,6 +22,7 @@ if {[llength $::macro_clock_pins] == 0} {
 }
 
 source [file join [file dirname [info script]] clock_gate_copies.tcl]
+source [file join [file dirname [info script]] gate_enable_buffers.tcl]
 
 # PORT BUFFERS
 # A port that placement gave a buffer keeps it. Timing repair would otherwise join logic straight to
