@@ -34,7 +34,7 @@ check-utilization-%:
 	python3 scripts/check_utilization.py $(LAYOUT_$*) $(foreach lef,$(CHECK_LEFS),--lef $(lef))
 
 check-banned-%:
-	python3 scripts/check_banned_cells.py $(LAYOUT_$*) $(BANNED_ARGS)
+	python3 scripts/check_banned_cells.py $(LAYOUT_$*) $(BANNED_ARGS) $(foreach lef,$(CHECK_LEFS),--lef $(lef))
 
 check-scan-shift-%:
 	scripts/check_scan_shift.sh --def $(LAYOUT_$*) $(CHECKS_DIR)/scan_shift_$*
