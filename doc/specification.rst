@@ -357,7 +357,8 @@ The frozen netlist has 7,107 um2 of cells as synthesized.
 Scan insertion swaps each of its 15,788 flops for the scan flop of the same drive and adds a test-enable buffer to each of the 98 clock gates and a driver to each of the eight chains, which gives 8,265.3 um2.
 With the macros that is 20,624.7 um2, and at 53% the core needs 38,914 um2.
 As a 2:1 rectangle on the kit's 0.27 um rows and 0.054 um sites this is 517 rows by 5,170 sites, a core of 279.18 by 139.59 um (38,971 um2, 52.92%).
-The die adds four rows on every side, 281.34 by 141.75 um.
+The die is the outline that integration sees in the LEF abstract, so it must be a 2:1 rectangle as well.
+It adds four rows (1.08 um) north and south and 40 sites (2.16 um) east and west, which gives 525 rows by 5,250 sites, 283.50 by 141.75 um (40,186 um2).
 The four slices take 4 x 49.44 um, which leaves a hub of 81.42 um for the tag macros and the logic between them, above the 50 um that the floorplan requires, so the macro row fits (review finding R8).
 The flow settings hold these figures, and the floorplan check compares every layout with them.
 
