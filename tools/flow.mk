@@ -60,7 +60,7 @@ final-def: layout
 # REPORTS OF THE ROUTED DESIGN
 # They read the routed design as it stands and build it only when it is missing. The final report's
 # single extraction serves both corners, since the kit has one set of RC rules.
-.PHONY: clock-report hold-report layout-image
+.PHONY: clock-report hold-report layout-image placement-image
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 
 $(FINAL_DEF):
@@ -82,6 +82,16 @@ layout-image: $(FINAL_DEF)
 	  openroad -exit -no_init scripts/layout_image.tcl > $(FLOW_WORK)/layout_image.log 2>&1 \
 	  || (tail -20 $(FLOW_WORK)/layout_image.log; exit 1)
 	test -s runs/layout.png
+
+# The placement picture: cells coloured by unit, macros named by way and quarter, pin edges.
+PYTHON_EXE ?= python3
+
+placement-image: $(FINAL_DEF)
+	REPORT_DEF=$(FINAL_DEF) PLACEMENT_TABLE=$(FLOW_WORK)/placement_table.txt \
+	  openroad -exit -no_init scripts/placement_image.tcl > $(FLOW_WORK)/placement_image.log 2>&1 \
+	  || (tail -20 $(FLOW_WORK)/placement_image.log; exit 1)
+	$(PYTHON_EXE) scripts/placement_image.py $(FLOW_WORK)/placement_table.txt runs/placement.png
+	sed -n '/^PLACEMENT TABLE/,$$p' $(FLOW_WORK)/placement_image.log
 
 # REPORTS AND CHECKS OF THE PLACED DESIGN
 .PHONY: place-report floorplan-check
