@@ -115,8 +115,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # FUNCTIONAL MODE
 # scan_en is 0 in functional use, so its paths into the scan enables are not timed in this mode;
-# the shift mode times them. The layout flow sets LAYOUT_SCAN_FREE and leaves scan_en free, so
-# that timing repair also sees the shift paths.
+# the shift mode times the scan inputs. The layout flow sets LAYOUT_SCAN_FREE and leaves scan_en
+# free, so that timing repair also sees the shift paths through the scan inputs.
+# scan_en itself is held by case analysis in both modes that sign-off times, so its own paths exist
+# in neither. Timed at the functional period in layout, they took about 3,000 repair buffers and
+# turned test-enable buffers into delay cells that broke the slew limit, so layout leaves them out.
 if {![info exists ::env(LAYOUT_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports scan_en]
 }
