@@ -126,24 +126,65 @@ equiv: place
 	cd $(EQUIV_REAL) && $(EQCHECK) --config job.yaml
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at the slow and fast corners, the routed netlist, its parasitics and the
-# constraints of each mode. The timing views come from constraints without the port driver, whose
-# cell would count into every arc.
+# One folder for each database: the frozen layout and the ECO. VIEW_DATABASES picks one or both, and a
+# missing ECO database or rules file stops the run.
 VIEWS_DIR = $(BUILD_DIR)/views
-.PHONY: views
+VIEW_DATABASES ?= frozen eco
+VIEW_CORNERS = SS FF TT
+VIEW_MODES = func shift
 
-views: $(FINAL_DEF)
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/nectarine_cwb.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/nectarine_cwb.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/nectarine_cwb.spef
-	cp constraints/func.sdc $(VIEWS_DIR)/nectarine_cwb_func.sdc
-	cp constraints/shift.sdc $(VIEWS_DIR)/nectarine_cwb_shift.sdc
-	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_DIR)/view.sdc
-	for corner in SS FF; do \
-	  VIEW_CORNER=$$corner RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_SDC=$(abspath $(VIEWS_DIR))/view.sdc \
-	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scripts/write_views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+# The ECO extracts with the kit update's scaled rules, which are generated into the build. The file
+# name stands in until the kit update's script fixes it.
+ECO_RCX_RULES ?= $(BUILD_DIR)/kit_update/rcx_patterns.rules
+
+VIEW_RESULTS_frozen = $(FLOW_RESULTS)
+VIEW_RULES_frozen = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+VIEW_RESULTS_eco = $(abspath $(FLOW_WORK))/results/asap7/nectarine_cwb/eco
+VIEW_RULES_eco = $(abspath $(ECO_RCX_RULES))
+
+.PHONY: views views-frozen views-eco views-fault
+
+views: $(addprefix views-,$(VIEW_DATABASES))
+
+views-frozen: $(FINAL_DEF)
+
+# The timing models take the functional constraints as layout reads them (LAYOUT_SCAN_FREE), so that
+# they also hold the shift paths through the scan inputs, and without the port driver, whose cell
+# would count into every arc. The mode constraints are written as sign-off reads them.
+views-frozen views-eco: views-%:
+	@for file in 6_final.odb 6_final.v 6_final.gds; do \
+	  test -s $(VIEW_RESULTS_$*)/$$file || { echo "views: the $* database has no $(VIEW_RESULTS_$*)/$$file"; exit 1; }; \
 	done
-	rm $(VIEWS_DIR)/view.sdc
-	ls -l $(VIEWS_DIR)
+	@test -s $(VIEW_RULES_$*) || { echo "views: the $* extraction rules $(VIEW_RULES_$*) are missing"; exit 1; }
+	rm -rf $(VIEWS_DIR)/$* $(VIEWS_DIR)/logs/$*
+	mkdir -p $(VIEWS_DIR)/$* $(VIEWS_DIR)/logs/$*
+	cp $(VIEW_RESULTS_$*)/6_final.gds $(VIEWS_DIR)/$*/nectarine_cwb.gds
+	cp $(VIEW_RESULTS_$*)/6_final.v $(VIEWS_DIR)/$*/nectarine_cwb.v
+	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_DIR)/logs/$*/timing_model.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  LAYOUT_SCAN_FREE=1 VIEW_CORNER=$$corner VIEW_DATABASE=$(VIEW_RESULTS_$*) VIEW_RCX_RULES=$(VIEW_RULES_$*) \
+	    VIEW_DIR=$(abspath $(VIEWS_DIR)/$*) VIEW_SDC=$(abspath $(VIEWS_DIR)/logs/$*/timing_model.sdc) \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scripts/write_views.tcl > $(VIEWS_DIR)/logs/$*/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/logs/$*/views_$$corner.log; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  env -u LAYOUT_SCAN_FREE VIEW_MODE=$$mode VIEW_DATABASE=$(VIEW_RESULTS_$*) VIEW_DIR=$(abspath $(VIEWS_DIR)/$*) \
+	    VIEW_SDC=$(abspath constraints/$$mode.sdc) \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scripts/write_view_sdc.tcl > $(VIEWS_DIR)/logs/$*/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/logs/$*/sdc_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/check_views.py $(VIEWS_DIR)/$*
+	for check in $(foreach corner,$(VIEW_CORNERS),$(corner):func) SS:shift; do \
+	  corner=$${check%:*}; mode=$${check#*:}; \
+	  VIEW_CORNER=$$corner VIEW_NETLIST=$(VIEWS_DIR)/$*/nectarine_cwb.v VIEW_SPEF=$(VIEWS_DIR)/$*/nectarine_cwb_$$corner.spef \
+	    VIEW_SDC=$(VIEWS_DIR)/$*/nectarine_cwb_$$mode.sdc \
+	    openroad -exit -no_init scripts/check_view_timing.tcl > $(VIEWS_DIR)/logs/$*/check_$${corner}_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/logs/$*/check_$${corner}_$$mode.log; exit 1; }; \
+	  grep -E "^(PASS|FAIL)" $(VIEWS_DIR)/logs/$*/check_$${corner}_$$mode.log; \
+	done
+	ls -l $(VIEWS_DIR)/$*
+
+# The view checks must fail on damaged copies of the frozen views.
+views-fault:
+	test -d $(VIEWS_DIR)/frozen || $(MAKE) views-frozen
+	tests/faults/views_faults.sh $(VIEWS_DIR)/frozen $(VIEWS_DIR)/logs/faults
