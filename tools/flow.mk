@@ -60,7 +60,7 @@ final-def: layout
 # REPORTS OF THE ROUTED DESIGN
 # They read the routed design as it stands and build it only when it is missing. The final report's
 # single extraction serves both corners, since the kit has one set of RC rules.
-.PHONY: clock-report hold-report layout-image placement-image
+.PHONY: clock-report clock-tree-report hold-report hold-class-report layout-image placement-image
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 
 $(FINAL_DEF):
@@ -71,6 +71,18 @@ clock-report: $(FINAL_DEF)
 	  openroad -exit -no_init scripts/clock_report.tcl > $(FLOW_WORK)/clock_report.log 2>&1 \
 	  || (tail -20 $(FLOW_WORK)/clock_report.log; exit 1)
 	sed -n '/^CLOCK REPORT/,$$p' $(FLOW_WORK)/clock_report.log
+
+# The tree level by level, and the hold buffers by path class.
+clock-tree-report: $(FINAL_DEF)
+	REPORT_DEF=$(FINAL_DEF) REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  openroad -exit -no_init flow/scripts/report_clock_tree.tcl > $(FLOW_WORK)/clock_tree_report.log 2>&1 \
+	  || (tail -20 $(FLOW_WORK)/clock_tree_report.log; exit 1)
+	grep -v '^\[' $(FLOW_WORK)/clock_tree_report.log | tail -40
+
+hold-class-report: $(FINAL_DEF)
+	REPORT_DEF=$(FINAL_DEF) openroad -exit -no_init flow/scripts/report_hold_classes.tcl \
+	  > $(FLOW_WORK)/hold_class_report.log 2>&1 || (tail -20 $(FLOW_WORK)/hold_class_report.log; exit 1)
+	grep -v '^\[' $(FLOW_WORK)/hold_class_report.log | tail -20
 
 hold-report: $(FINAL_DEF)
 	REPORT_DEF=$(FINAL_DEF) openroad -exit -no_init scripts/hold_buffers.tcl > $(FLOW_WORK)/hold_report.log 2>&1 \
