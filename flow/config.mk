@@ -79,7 +79,9 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_GATE_GROUP = 32
 # Clock gates that share one test-enable buffer (gate_enable_buffers.tcl).
 export GATE_ENABLE_GROUP = 4
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
+# The root buffer stands at the port and drives the trunk towards the middle of the core. The
+# builder's own choice there was a BUFx4.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -root_buf BUFx24_ASAP7_75t_L
 
 # The macros' clock pins hang on the register tree this far (ps) ahead of their driving registers.
 export MACRO_CLOCK_LEAD = 30

@@ -1,7 +1,9 @@
 # CLOCK WIRES
-# The platform estimates clock wires at the resistance of the lower layers. The tree runs on M4 and
-# above, and M5 is the layer that its long wires take.
+# The platform estimates clock wires at the resistance of the lower layers. Nets of the tree that
+# reach no register are kept to M5 to M7, which have a quarter to a half of the resistance of M2 and
+# M3, where the router had put half of this wire. The tree builder prices them by these layers too.
 set_wire_rc -clock -layer M5
+set_routing_layers -clock M5-M7
 
 # MACRO CLOCK PINS
 # The macros' clock pins come off clk here, so that the tree balances the registers alone. They are
