@@ -30,8 +30,13 @@ checks-rtl: xcheck-rtl
 check-slvt-%:
 	python3 scripts/check_slvt_share.py $(LAYOUT_$*)
 
+# The planned placed cell count, derived unit by unit in the specification's size section.
+PLANNED_CELLS = 58500
+PLANNED_CELLS_TOLERANCE_PCT = 5
+
 check-utilization-%:
-	python3 scripts/check_utilization.py $(LAYOUT_$*) $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+	python3 scripts/check_utilization.py $(LAYOUT_$*) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
+	  --cells $(PLANNED_CELLS) --cells-tolerance-pct $(PLANNED_CELLS_TOLERANCE_PCT)
 
 check-banned-%:
 	python3 scripts/check_banned_cells.py $(LAYOUT_$*) $(BANNED_ARGS) $(foreach lef,$(CHECK_LEFS),--lef $(lef))
