@@ -288,6 +288,9 @@ Before the tree is built, each clock gate is swapped for the kit's x4 LVT gate a
 Pipeline stages behind different gates then share the tree down to the copies, so the derates on unshared levels stay small and most register-to-register paths need no hold buffer.
 The macros' clock pins hang on the register tree about 30 ps ahead of the registers that drive them, to cover most of their 50 ps hold time.
 Skew is bounded at 20 ps, so the registers on port paths stay near the mean arrival, from which the port budgets count.
+The tree's nets that reach no register are routed on M5 to M7, which have a quarter to a half of the resistance of M2 and M3, and the root is a BUFx24 at the port.
+The middle of the core is 140 um from the port, and with these the mean insertion at the slow corner is about 345 ps (run record "Clock tree depth").
+The builder still pads the paths to plain flops with buffers of fanout one to match the gated paths, so the tree has 10 to 12 levels where its sinks need about six.
 
 Throughput
 ----------
