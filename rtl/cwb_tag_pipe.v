@@ -523,6 +523,7 @@ module cwb_tag_pipe (
   reg  [1:0] released_way;
   reg        owned_found;
   reg  [1:0] owned_way;
+  reg        pushing_found;       // a line of the set is being pushed, and its way frees first
   reg  [1:0] victim;
   reg  [1:0] target;
   reg  [1:0] target_state;
@@ -543,10 +544,12 @@ module cwb_tag_pipe (
     released_way = 2'd0;
     owned_found = 1'b0;
     owned_way = 2'd0;
+    pushing_found = 1'b0;
     for (w = 0; w < 4; w = w + 1) begin
       released[w] = p3_word[w][36:35] == STATE_INVALID;
       fresh[w] = released[w] & (p3_word[w][40:37] == 4'd0);
       owned[w] = p3_word[w][36:35] == STATE_OWNED;
+      pushing_found = pushing_found | (p3_word[w][36:35] == STATE_PUSHING);
     end
     for (w = 3; w >= 0; w = w - 1) begin
       rotated = alloc_counter + w[1:0];
@@ -654,7 +657,7 @@ module cwb_tag_pipe (
           end else if (!hit_any && !fresh_found && !released_found) begin
             // no free way: push the least recently used owned line, and the record waits
             dec_replay = 1'b1;
-            if (owned_found && push_free) begin
+            if (owned_found && push_free && !pushing_found) begin
               dec_write = 1'b1;
               dec_way = victim;
               dec_word = {1'b1, p3_word[victim][40:37], STATE_PUSHING, p3_word[victim][34:0]};
