@@ -66,7 +66,8 @@
       "+test=directed +seed=7",
       "+test=random +seed=8",
       "+test=random +seed=9 +pressure=50 +snoop_pct=8",
-      "+test=random +seed=10 +pressure=0 +snoop_pct=1"
+      "+test=random +seed=10 +pressure=0 +snoop_pct=1",
+      "+test=ways +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
