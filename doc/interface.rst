@@ -232,6 +232,7 @@ The host must keep these rules, and the engine relies on them:
 - The host sends no snoop to a line between the transfer of that line's fill data and its GO.
 
 A response whose tag is not outstanding, or whose opcode does not fit its tag, is dropped and captured in the error registers.
+A second GO_WritePull for a push entry whose first has been taken, before its write data is accepted, answers no outstanding request and is dropped and captured in the same way.
 The engine raises ``link_rsp_ready`` and ``link_rdata_ready`` at all times after the tag clear, except for a bounded number of cycles while the fill path is busy.
 Neither depends on records.
 
@@ -266,9 +267,9 @@ Conflicts and their outcomes
    * - case
      - outcome
    * - record to an invalid line with no free way
-     - an owned line of the set, chosen by the set's pseudo-LRU state (three bits a set, cleared by a core reset), is pushed (DirtyEvict) whatever its record count, and the record waits for that way
+     - while a line of the set is pushing, the record waits for that way; otherwise the owned line that the set's pseudo-LRU bits point at, or the lowest-numbered owned way if that line is not owned, is pushed (DirtyEvict) whatever its record count, and the record waits for that way
    * - record to an invalid or released line
-     - a way is taken (an invalid way without history first, the first at or after a two-bit counter that a core reset clears and each allocation advances, then a released way); RdOwn is sent and the record is merged while the line is pending
+     - a way is taken (an invalid way without history first, the first at or after a two-bit counter that a core reset clears and each allocation advances, then the lowest-numbered released way); RdOwn is sent and the record is merged while the line is pending
    * - record to a pending line
      - merged; the later fill leaves that quarter alone
    * - record to an owned line
@@ -299,6 +300,9 @@ Conflicts and their outcomes
      - answered in the order accepted
    * - push and snoop data for ``link_wdata`` in the same cycle
      - snoop data goes first
+
+Each set has three pseudo-LRU bits. Bit 0 picks the way pair, bit 1 the way within pair 0 and bit 2 the way within pair 1.
+A record that merges into or allocates a way points the bits away from that way, and evictions, snoops and flush pushes leave them as they are.
 
 A released line that gets a record again takes ownership in the same way and resumes its record count.
 If the way of a released line is taken by another line, its history is lost, and its later records start a new count.
@@ -398,6 +402,8 @@ A read of an unmapped address returns 0 with status ERROR, and a write there is 
 From the second cycle after enable is written low, no record is accepted, and snoops and link responses are handled as usual.
 Records already in the skid buffers still enter the pipeline.
 A flush stops the record ports, pushes every owned line, pushes every pending line as soon as its GO arrives, and ends when no line is pending, owned or pushing.
+While the flush meets no owned line with every push entry busy, it sends the DirtyEvict of every owned line within 512 + S + 32 cycles of the flush write, where S is the number of snoops taken meanwhile.
+It ends within 32 cycles of the later of that and the last write data accepted.
 Records are accepted again when the flush ends.
 
 Resets

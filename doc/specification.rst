@@ -179,7 +179,7 @@ Line states
      - invalid, released
    * - pushing
      - write data accepted
-     - invalid, record bits cleared
+     - invalid, record bits cleared if all four were set, else kept as history
    * - pushing
      - snoop
      - invalid; the later write pull sends data marked bogus
@@ -226,6 +226,9 @@ A new line takes an invalid way without history first, the first at or after a g
 Successive lines therefore use different tag macros, and the response writes of one way never pile up behind a stream of P4 writes to that way.
 With no such way, it takes a released way.
 With no invalid way at all, the least recently used owned line (pseudo-LRU, three bits a set, in flops) is pushed, and the record waits for the way.
+Only one line of a set is pushed for a waiting record at a time: while a line of the set is pushing, the replayed record waits for that way and pushes no other.
+The pseudo-LRU bits need no reset value, since a set evicts only when all four ways are held and each was allocated, and so touched, since the reset. The reset clears them all the same.
+``push_pulled`` in the tracker has no reset of its own either. It is cleared at every push-entry allocation and read only together with ``push_valid``, so its value in a free entry never reaches an output. Its reset branch stands for ``own_valid`` and ``push_valid``.
 
 Fill and record on one quarter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
