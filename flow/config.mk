@@ -91,10 +91,10 @@ export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/scripts/cts_repair.tcl
 
-# Hold is repaired at both corners, shift paths included, since the flow leaves scan_en free. A margin
-# of 10 ps added 750 hold buffers over one of 5 ps, and extracted timing read the same worst hold at
-# the fast corner for both (+6.2 and +6.4 ps), so the margin is 5 ps.
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired at both corners, shift paths included, since the flow leaves scan_en free. The
+# flow's timing on global-route wires read hold about 6 ps better than extracted timing at the fast
+# corner: a margin of 5 ps left two input-port paths 1.4 ps short at sign-off on 1f7b15a.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

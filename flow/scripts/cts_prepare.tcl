@@ -28,15 +28,21 @@ source [file join [file dirname [info script]] gate_enable_buffers.tcl]
 
 # PORT BUFFERS
 # A port that placement gave a buffer keeps it. Timing repair would otherwise join logic straight to
-# the port net, which leaves the port without a buffer. scan_en stays free, because repair rebuilds
-# its tree to every flop from the port.
+# the port net, which leaves the port without a buffer. The timing-driven repair inside global
+# placement can already have done so (link_wdata_ready on 1f7b15a), so such a port gets its buffer
+# again here. scan_en stays free, because repair rebuilds its tree to every flop from the port.
 set block [ord::get_db_block]
+set rebuffered 0
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set name [get_name $port]
   set net [[$block findBTerm $name] getNet]
-  if {$net eq "NULL" || $name eq "scan_en" || [llength [$net getITerms]] != 1} continue
-  set master [[[lindex [$net getITerms] 0] getInst] getMaster]
-  if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-    $net setDoNotTouch 1
+  if {$net eq "NULL" || $name eq "scan_en" || [llength [$net getITerms]] == 0} continue
+  set iterms [$net getITerms]
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {[llength $iterms] != 1 || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets $name] -buffer_name port_buffer
+    incr rebuffered
   }
+  $net setDoNotTouch 1
 }
+puts "Port buffers: $rebuffered ports buffered again"
