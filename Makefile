@@ -6,8 +6,9 @@ SIGNOFF_CONFIG = signoff/nectarine_cwb.toml
 
 include tools/flow.mk
 include scripts/checks.mk
+include scripts/sweep.mk
 
-.PHONY: all ci model signoff signoff-function early check-floorplan check-floorplan-fault equiv-place clean
+.PHONY: all ci model proofs signoff signoff-function early check-floorplan check-floorplan-fault equiv-place clean
 
 all: place
 
@@ -19,14 +20,21 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # FULL SIGN-OFF (outside CI)
+# SIGNOFF_ARGS passes --record or --release to the sign-off command.
 # Rebuilds the layout to GDS, runs every check of the sign-off command and then the project's own
 # checks, and fails if any of them failed.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) final-def
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks-routed checks-rtl bench-4state clock-report hold-report || status=1; \
 	exit $$status
+
+# PROOFS OF MUTANTS THAT CHANGE NO OUTPUT (outside CI)
+proofs:
+	$(MAKE) -C tests/proofs BUILD=$(abspath $(BUILD_DIR))/proofs
 
 # PROTOCOL MODELS (outside CI)
 model:
