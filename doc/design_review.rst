@@ -62,7 +62,7 @@ Rows R1 to R10 come from the first review and S1 to S6 from the second.
    * - R10
      - Most xp33 cells have no replacement of the same width, so the ECO grows cells and moves neighbours.
      - medium
-     - The frozen design uses the kit as installed, with the xp33 drives and the AOI333 and OAI333 families open to synthesis and repair. The routed frozen design holds 20,112 banned instances (7,899 OAI22xp33, 4,725 INVxp33, 2,465 OAI322xp33 and 34 other types), and 5,388 of them have no free site beside them. The ECO replaces them with the other cells locked and legalizes only what must move.
+     - The frozen design uses the kit as installed, with the xp33 drives and the AOI333 and OAI333 families open to synthesis and repair. The routed frozen design holds 21,665 banned instances (8,495 OAI22xp33, 5,631 INVxp33, 2,452 OAI322xp33 and 24 other types, none of them AOI333 or OAI333), and 5,745 of them have no free site beside them. The ECO replaces them with the other cells locked and legalizes only what must move.
      - banned-instance report with free sites on the routed frozen design; the ECO's banned-instance and placement measures
    * - S1
      - A GO tag write queued behind P4 lands after a snoop has invalidated the line and restores ownership that the host has taken back.

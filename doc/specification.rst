@@ -353,52 +353,68 @@ Port budgets count from the mean clock arrival, and at the fast corner the 5% de
    :header-rows: 1
 
    * - part
-     - cells
+     - planned
+     - routed, 89740b6
      - basis
    * - ingress skid buffers and arbiter
+     - 3,045
      - 3,045
      - eight ports, two entries of 176 bits each, and the record register behind the arbiter
    * - link registers and skids
      - 3,294
+     - 3,294
      - the 512-bit write-data, read-data and fill registers, the three-entry 512-bit data skid, request and snoop queues
    * - tracker entries
+     - 3,438
      - 3,438
      - 24 entries of line address, set, way, record and state bits, and the request queues
    * - merge queues and slice registers
      - 2,854
+     - 2,854
      - two queues of two 128-bit rows in front of each of the eight data macros, and each slice's record register
    * - tag pipeline data
+     - 2,126
      - 2,126
      - the record and tag words of stages P1 to P5, the replay queue and the response write words
    * - pseudo-LRU
      - 384
+     - 384
      - three bits for each of 128 sets
    * - snoop engine, registers, ring, reset synchronizers
+     - 647
      - 647
      - snoop queue and pinned line, counters and error capture, ring skid and output
    * - logic
      - 27,550
-     - the synthesized gates, with 4,280 inverters behind scan flop outputs and 116 tie cells
+     - 28,232
+     - the synthesized gates, with about 4,300 inverters behind scan flop outputs (4,551 routed) and 116 tie cells
    * - port buffers
      - 2,700
+     - 2,696
      - one for each switching signal port
    * - scan
+     - 180
      - 180
      - a test-enable buffer for each clock gate and for each four gate copies, and a driver for each chain
    * - clock tree
      - 2,150
-     - 98 clock gates with 464 copies of one per 32 flops, about 1,580 tree buffers and 12 macro clock buffers
+     - 2,138
+     - 98 clock gates with 464 copies of one per 32 flops, about 1,570 tree buffers and 12 macro clock buffers
    * - hold buffers
      - 5,200
-     - about 3,600 on input-port paths, 800 between registers, 600 on scan paths and 200 at macro inputs
+     - 5,541
+     - mostly on input-port paths (3,906 routed), then between registers (953), on scan paths (637) and at macro inputs (45)
    * - timing repair, net of removed gates
      - 4,900
+     - 5,151
      - buffers, remapped logic and slew buffers, less the synthesized gates that repair took out
    * - total
      - 58,500
+     - 59,726
      - against the estimate of 50,000
 
-The register counts come from the frozen RTL and the synthesized netlist, and the layout counts from the routed design of b00bbcb.
+The planned counts come from the frozen RTL, its synthesized netlist and the routed design of b00bbcb.
+The last column is the routed design that was signed off, after the eviction fix, the restored port buffers and the 10 ps hold margin (run record "Closure of the frozen design").
 The project's placed-cell check holds the routed design to 58,500 within 5%, so that growth shows.
 At 32 tracker entries the tracker alone would add about 1,150 flops and their logic.
 
@@ -418,6 +434,7 @@ The die is the outline that integration sees in the LEF abstract, so it must be 
 It adds four rows (1.08 um) north and south and 40 sites (2.16 um) east and west, which gives 525 rows by 5,250 sites, 283.50 by 141.75 um (40,186 um2).
 The four slices take 4 x 49.44 um, which leaves a hub of 81.42 um for the tag macros and the logic between them, above the 50 um that the floorplan requires, so the macro row fits (review finding R8).
 The flow settings hold these figures, and the floorplan check compares every layout with them.
+The outline stayed when synthesis was opened to the weak drives and the eviction fix changed the RTL (1f7b15a): that netlist fills 52.49% of the core at the floorplan.
 
 - The eight data macros stand in one row across the middle, in four quarter slices, q0 and q1 west of the hub and q2 and q3 east.
   A slice is way pair 0's macro with its pins east (R180), a channel of about 16 um, and way pair 1's macro with its pins west (MX), so both read their pins toward the channel and the link.
