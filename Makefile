@@ -6,6 +6,7 @@ SIGNOFF_CONFIG = signoff/nectarine_cwb.toml
 
 include tools/flow.mk
 include scripts/checks.mk
+include tools/eco.mk
 include scripts/sweep.mk
 
 .PHONY: all ci model proofs signoff signoff-function early check-floorplan check-floorplan-fault equiv-place clean
@@ -20,16 +21,25 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # FULL SIGN-OFF (outside CI)
-# SIGNOFF_ARGS passes --record or --release to the sign-off command.
-# Rebuilds the layout to GDS, runs every check of the sign-off command and then the project's own
-# checks, and fails if any of them failed.
+# Rebuilds the frozen layout to GDS and the kit-update ECO on it, runs every check of the sign-off
+# command and the project's own checks on both, and fails if any of them failed. SIGNOFF_ARGS passes
+# --record or --release to the sign-off command, and SIGNOFF_PARTS = frozen or eco runs one of them.
 SIGNOFF_ARGS ?=
+SIGNOFF_PARTS ?= frozen eco
+ECO_SIGNOFF_CONFIG = signoff/nectarine_cwb_eco.toml
 
 signoff:
 	$(MAKE) final-def
+	$(MAKE) eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k checks-routed checks-rtl bench-4state clock-report hold-report || status=1; \
+	if echo "$(SIGNOFF_PARTS)" | grep -qw frozen; then \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k checks-routed checks-rtl bench-4state clock-report hold-report || status=1; \
+	fi; \
+	if echo "$(SIGNOFF_PARTS)" | grep -qw eco; then \
+	  signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k kit-update-check checks-eco || status=1; \
+	fi; \
 	exit $$status
 
 # PROOFS OF MUTANTS THAT CHANGE NO OUTPUT (outside CI)

@@ -14,6 +14,7 @@ parser = argparse.ArgumentParser(
 parser.add_argument("design", help="a DEF, or a Verilog netlist (.v, .v.gz)")
 parser.add_argument("--fail-on-banned", action="store_true",
                     help="a banned instance is a failure (the ECO); without it the count is only reported")
+parser.add_argument("--banned", help="the kit update's list of banned masters, one a line, in place of its rule")
 parser.add_argument("--lef", action="append", default=[],
                     help="cell LEF, once a file: with a DEF, also report the free sites beside each banned instance")
 args = parser.parse_args()
@@ -50,11 +51,17 @@ def free_sites(design, lef, banned_names):
 
 
 try:
+    if args.banned:
+        with open(args.banned) as handle:
+            listed = set(handle.read().split())
+        if not listed:
+            raise CheckError(f"{args.banned} lists no master")
+        BANNED = re.compile("^(" + "|".join(re.escape(master) for master in sorted(listed)) + ")$")
     if re.search(r"\.def(\.gz)?$", args.design):
         pairs = [(component.master, component.name) for component in Def(args.design).components]
     else:
         pairs = netlist_instances(args.design)
-except CheckError as error:
+except (CheckError, OSError) as error:
     fail("banned_instances", str(error))
 
 banned = collections.Counter(master for master, _ in pairs if BANNED.search(master))

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Timing with the kit update's wire capacitance: check_wire_cap.sh DEF SDC WORK_DIR [extract|placement]
+# Timing with the kit update's wire capacitance: check_wire_cap.sh DEF SDC UPDATE_DIR WORK_DIR [extract|placement]
 # A DEF with routed signal nets is extracted, any other is estimated from its placement.
 set -uo pipefail
 
@@ -8,14 +8,16 @@ fail() {
     exit 1
 }
 
-[ $# -ge 3 ] && [ $# -le 4 ] || fail "usage: $0 DEF SDC WORK_DIR [extract|placement]"
+[ $# -ge 4 ] && [ $# -le 5 ] || fail "usage: $0 DEF SDC UPDATE_DIR WORK_DIR [extract|placement]"
 def_file=$1
 sdc_file=$2
-work=$3
+update=$3
+work=$4
 [ -f "$def_file" ] || fail "$def_file is no file"
 [ -f "$sdc_file" ] || fail "$sdc_file is no file"
+[ -d "$update" ] || fail "$update is no folder"
 command -v openroad > /dev/null || fail "openroad is not installed"
-parasitics=${4:-}
+parasitics=${5:-}
 if [ -z "$parasitics" ]; then
     if awk '/^NETS /{inside=1} /^END NETS/{inside=0} inside && /\+ ROUTED/{found=1; exit} END{exit !found}' "$def_file"; then
         parasitics=extract
@@ -26,7 +28,8 @@ fi
 rm -rf "$work"
 mkdir -p "$work"
 
-CHECK_DEF=$(realpath "$def_file") CHECK_SDC=$(realpath "$sdc_file") CHECK_WORK=$(realpath "$work") \
+CHECK_DEF=$(realpath "$def_file") CHECK_SDC=$(realpath "$sdc_file") CHECK_UPDATE=$(realpath "$update") \
+CHECK_WORK=$(realpath "$work") \
 CHECK_PARASITICS=$parasitics \
     timeout 3600 openroad -exit -no_init -threads "${CHECK_THREADS:-4}" "$(dirname "$0")/check_wire_cap.tcl" \
     > "$work/timing.log" 2>&1

@@ -1,5 +1,6 @@
-# Run by scripts/check_wire_cap.sh, which sets CHECK_DEF, CHECK_SDC, CHECK_WORK and CHECK_PARASITICS.
-foreach name {CHECK_DEF CHECK_SDC CHECK_WORK CHECK_PARASITICS FLOW_HOME} {
+# Run by scripts/check_wire_cap.sh, which sets CHECK_DEF, CHECK_SDC, CHECK_UPDATE, CHECK_WORK and
+# CHECK_PARASITICS. CHECK_UPDATE is the folder of scripts/kit_update.tcl.
+foreach name {CHECK_DEF CHECK_SDC CHECK_UPDATE CHECK_WORK CHECK_PARASITICS FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL wire_cap: $name is not set"
     exit 1
@@ -10,7 +11,9 @@ set parasitics $::env(CHECK_PARASITICS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set set_rc_file $platform/setRC.tcl
 set rules_file $platform/rcx_patterns.rules
-foreach file [list $::env(CHECK_DEF) $::env(CHECK_SDC) $set_rc_file $rules_file] {
+set updated_rc_file $::env(CHECK_UPDATE)/setRC.tcl
+set updated_rules_file $::env(CHECK_UPDATE)/rcx_patterns.rules
+foreach file [list $::env(CHECK_DEF) $::env(CHECK_SDC) $set_rc_file $rules_file $updated_rc_file $updated_rules_file] {
   if {![file isfile $file]} {
     puts "FAIL wire_cap: $file is no file"
     exit 1
@@ -21,92 +24,6 @@ proc fail {message} {
   puts "FAIL wire_cap: $message"
   exit 1
 }
-
-proc read_lines {path} {
-  set handle [open $path]
-  set lines [split [read $handle] \n]
-  close $handle
-  return $lines
-}
-
-proc write_lines {path lines} {
-  set handle [open $path w]
-  puts -nonewline $handle [join $lines \n]
-  close $handle
-}
-
-# KIT UPDATE
-# Wire capacitance rises by 10% on M1 to M4 and by 5% on M5 to M7. Resistance is unchanged.
-proc update_factor {level} {
-  if {$level >= 1 && $level <= 4} { return 1.10 }
-  if {$level >= 5 && $level <= 7} { return 1.05 }
-  return 1.0
-}
-
-# Layer values of the placement estimate. The signal and clock averages of set_wire_rc rise by the
-# capacitance-weighted factor of the routing layers, M2 to M7.
-set lines {}
-set layer_cap [dict create]
-foreach line [read_lines $set_rc_file] {
-  if {[regexp {^\s*set_layer_rc\s+-layer\s+M(\d+)\s.*-capacitance\s+(\S+)} $line -> level capacitance]} {
-    dict set layer_cap $level $capacitance
-    set scaled [format %.6E [expr {$capacitance * [update_factor $level]}]]
-    regsub -- {-capacitance\s+\S+} $line "-capacitance $scaled" line
-  }
-  lappend lines $line
-}
-foreach level {1 2 3 4 5 6 7} {
-  if {![dict exists $layer_cap $level]} {
-    fail "$set_rc_file sets no capacitance for M$level"
-  }
-}
-set nominal 0.0
-set raised 0.0
-foreach level {2 3 4 5 6 7} {
-  set nominal [expr {$nominal + [dict get $layer_cap $level]}]
-  set raised [expr {$raised + [dict get $layer_cap $level] * [update_factor $level]}]
-}
-set average_factor [expr {$raised / $nominal}]
-set wire_lines 0
-set updated_rc {}
-foreach line $lines {
-  if {[regexp {^\s*set_wire_rc\s.*-capacitance\s+(\S+)} $line -> capacitance]} {
-    regsub -- {-capacitance\s+\S+} $line "-capacitance [format %.6E [expr {$capacitance * $average_factor}]]" line
-    incr wire_lines
-  }
-  lappend updated_rc $line
-}
-if {$wire_lines != 2} {
-  fail "$set_rc_file has $wire_lines set_wire_rc lines, expected the signal and clock lines"
-}
-set updated_rc_file $work/setRC_update.tcl
-write_lines $updated_rc_file $updated_rc
-puts [format "FIGURE wire_cap_average_factor %.4f" $average_factor]
-
-# Extraction rules. Under a header 'Metal N OVER|UNDER|DIAGUNDER|OVERUNDER ...' each row holds
-# distance, coupling capacitance, fringe capacitance and resistance; the RESOVER tables hold resistance only.
-set level 0
-set table ""
-set scaled_rows [dict create]
-set updated_rules {}
-foreach line [read_lines $rules_file] {
-  regexp {^\s*Metal\s+(\d+)\s+(\w+)} $line -> level table
-  if {$table ne "RESOVER" && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
-    lassign $line distance coupling fringe resistance
-    set factor [update_factor $level]
-    set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $factor}] [expr {$fringe * $factor}] $resistance]
-    dict incr scaled_rows $level
-  }
-  lappend updated_rules $line
-}
-foreach level {1 2 3 4 5 6 7} {
-  if {![dict exists $scaled_rows $level]} {
-    fail "$rules_file has no capacitance rows for M$level"
-  }
-}
-set updated_rules_file $work/rcx_update.rules
-write_lines $updated_rules_file $updated_rules
-puts "INFO updated copies: $updated_rc_file, $updated_rules_file"
 
 # DESIGN
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -95,17 +95,20 @@ else
 fi
 
 # WIRE CAPACITANCE
-# A clock of 600 ps cannot be met, and a setRC without M3 cannot be scaled.
+# A clock of 600 ps cannot be met, and a setRC without M3 cannot be scaled by the kit update.
+tclsh scripts/kit_update.tcl "$FLOW_HOME/platforms/asap7" "$work/kit_update" > "$work/kit_update.log" 2>&1
 sed 's/^set clk_period 1111$/set clk_period 600/' constraints/func.sdc > "$work/tight.sdc"
 must_differ constraints/func.sdc "$work/tight.sdc"
-expect_failure wire_cap_missed "wire_cap: setup WNS" scripts/check_wire_cap.sh "$placed_def" "$work/tight.sdc" "$work/wire_cap_tight"
+expect_failure wire_cap_missed "wire_cap: setup WNS" scripts/check_wire_cap.sh "$placed_def" "$work/tight.sdc" \
+    "$work/kit_update" "$work/wire_cap_tight"
 
 mkdir -p "$work/kit/platforms/asap7"
 grep -v -- '-layer M3 ' "$FLOW_HOME/platforms/asap7/setRC.tcl" > "$work/kit/platforms/asap7/setRC.tcl"
 cp "$FLOW_HOME/platforms/asap7/rcx_patterns.rules" "$work/kit/platforms/asap7/"
+ln -s "$FLOW_HOME/platforms/asap7/lib" "$work/kit/platforms/asap7/lib"
 must_differ "$FLOW_HOME/platforms/asap7/setRC.tcl" "$work/kit/platforms/asap7/setRC.tcl"
-expect_failure wire_cap_no_m3 "wire_cap: .* no capacitance for M3" \
-    env FLOW_HOME="$work/kit" scripts/check_wire_cap.sh "$placed_def" constraints/func.sdc "$work/wire_cap_no_m3"
+expect_failure kit_update_no_m3 "kit_update: .* no capacitance for M3" \
+    tclsh scripts/kit_update.tcl "$work/kit/platforms/asap7" "$work/kit_update_no_m3"
 
 # UNKNOWN OUTPUTS
 # A copy of the RTL whose snoop response opcode has no reset value.

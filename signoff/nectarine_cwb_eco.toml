@@ -1,0 +1,79 @@
+include = "signoff/nectarine_cwb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/nectarine_cwb.v"
+def = "build/flow/results/asap7/nectarine_cwb/eco/6_final.def"
+gds = "build/flow/results/asap7/nectarine_cwb/eco/6_final.gds"
+
+[[corner]]
+name = "SS"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[frozen]
+start = "build/flow/results/asap7/nectarine_cwb/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "The update bans the only drive of 18 gate functions (OAI322, AOI32 and others), so each such gate becomes a group of two cells, which the logic comparison reads as new logic. The equivalence checks prove the function instead. Replaced cells are removed or moved, so placement is held by the project's own measure."
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the eight chains stitched during layout"
+
+[[allow]]
+what = "unread_input"
+names = ["snp_req_opcode"]
+reason = "every snoop opcode is taken as SnpInv, as the interface specifies, so the opcode is not read"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1_reg"]
+modes = ["func"]
+reason = "the core reset is an asynchronous pin that reaches only its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage1_reg"]
+modes = ["func"]
+reason = "the ring reset is an asynchronous pin that reaches only its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.reg_req", "u_regs.reg_ack", "u_tag_pipe.core_ready"]
+reason = "the request and acknowledge of the four-phase register handshake and the core-ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.reg_addr", "u_ring.reg_wdata", "u_ring.reg_write"]
+reason = "held stable by the ring node while its request is high, and sampled by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_rdata", "u_regs.status_error"]
+reason = "held stable by the core while its acknowledge is high, and sampled by the ring node only after the synchronized acknowledge"
