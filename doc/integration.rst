@@ -3,17 +3,222 @@ Integration notes
 
 The chip places two copies of ``nectarine_cwb``, one for each link.
 The copies are identical, and each gets its register ring node number on the ``ring_node_id`` strap, which must be static while ``ring_rst_n`` is high.
+The block is one flat level on ASAP7, 283.50 by 141.75 um, with its 12 SRAM macros inside.
 
-Clocks and resets
------------------
+We hand off two databases.
+The frozen database is the signed-off layout of the frozen RTL.
+The ECO database is the same layout after the kit update, which bans some cells and raises the extracted wire capacitance (see Changes at the ECO).
+Both have the same outline, pins and supply pins.
 
-- ``clk`` enters on the east edge and runs at 900 MHz.
-  ``ring_clk`` enters on the west edge, runs at 100 MHz, and has no phase relation to ``clk``.
-- Both resets are active low and may be asserted and released at any time, since each is synchronized inside the block.
-  Each clock must run while its reset is asserted, because the flops have no asynchronous reset.
-- ``rst_n`` must be held for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles.
-- A core reset drops every line and every outstanding link request, so the link layer must be reset together with ``rst_n``.
-  The ring may stay up: the node answers requests with NOT_READY until the core has cleared its tags.
+Hand-off views
+--------------
+
+``make views`` writes the views of both databases, the frozen one into build/views/frozen/ and the ECO into build/views/eco/.
+``VIEW_DATABASES=frozen`` or ``VIEW_DATABASES=eco`` writes one of them.
+The run stops with an error when the ECO database or its extraction rules are missing, so a folder of views always comes from a complete database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``nectarine_cwb.gds``
+     - the layout, with the standard cells merged in (the SRAM macros stay empty cells)
+   * - ``nectarine_cwb.lef``
+     - the abstract: outline, signal and supply pins, and obstructions
+   * - ``nectarine_cwb_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timing model at each corner
+   * - ``nectarine_cwb.v``
+     - the routed netlist, without tap and fill cells
+   * - ``nectarine_cwb_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the extracted parasitics at each corner
+   * - ``nectarine_cwb_func.sdc``, ``nectarine_cwb_shift.sdc``
+     - the constraints of each mode
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - SRAM macros
+   * - SS
+     - 0.63 V, 100 C
+     - typical view
+   * - TT
+     - 0.70 V, 25 C
+     - typical view
+   * - FF
+     - 0.77 V, 0 C
+     - typical view
+
+Each timing model is written in a session that loads only its own corner, because a session with several corners loaded gives the fast model the slow clock-to-output.
+The models are written from the functional constraints without the port driving cell, whose delay would otherwise count into every arc.
+They are written as the layout flow times the block, so they hold the shift paths through the scan inputs and outputs too, at the functional clock.
+``scan_en`` has no arcs, because it is held constant in both modes.
+The arcs already hold the block's derates (5% on cells and nets, 10% on the SRAM macros), so the top must not derate the cell ``nectarine_cwb`` again.
+The block's clock uncertainty counts only in the models' minimum period, and the top adds its own to the arcs.
+
+The kit has one set of extraction rules, so the three SPEF files of one database hold the same values.
+Each still comes from its own extraction run, with the rules of its database.
+The frozen database is extracted with the kit's rules as installed, and the ECO database with the kit update's scaled rules.
+
+The SDC files are written by the timer from the committed constraints, read as sign-off reads them, so they stand alone and need no helper script.
+Every port delay counts from a reference pin, the clock pin of the register whose arrival lies nearest the mean clock arrival at all three corners.
+That pin is named in the routed netlist, so each SDC belongs to the netlist of its own database.
+
+The target checks every view after writing it, and fails on any of the following:
+
+- a GDS whose top cell is not ``nectarine_cwb`` or whose size differs from the LEF;
+- a netlist port without a LEF pin or Liberty pin, or the reverse;
+- a pin off its edge or out of the order below, or a supply pin off M9;
+- a model whose nominal voltage is not its corner's, an output without a clock-to-output arc, or an arc or clock tree delay that does not grow from FF to TT to SS;
+- a SPEF that leaves a loaded driver of the netlist without parasitics, or corners that extracted different nets or capacitance;
+- an SDC that defines other clocks than ``clk`` and ``ring_clk``, or leaves a port or register unclocked when OpenROAD reads it with the netlist and SPEF.
+
+``make views-fault`` runs these checks on damaged copies of the frozen views (the slow model in place of the fast one, the clock pin moved west, fifty nets taken out of a SPEF, the core clock taken out of an SDC) and passes only when each one fails.
+
+Pins
+----
+
+Signal pins are 24 nm wide at the die edge.
+Pins on the north and south edges are on M5, and those on the east and west edges on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - place and order
+   * - south
+     - M5
+     - ``eng_*``, 1,424 pins
+     - engine port 0 at the west end and port 7 at the east end, each port's 178 pins over one eighth of the width (x = 2.27 to 281.24 um), in the order valid, ready, address bits, record bits
+   * - north
+     - M5
+     - ``link_wdata``, ``link_rdata``, 1,024 pins
+     - quarter *q* of both lines above its own data macros, ``link_wdata`` and ``link_rdata`` interleaved bit by bit, quarters 0 and 1 at x = 4.24 to 100.96 um and quarters 2 and 3 at x = 182.56 to 279.23 um
+   * - north
+     - M5
+     - other ``link_*`` and ``snp_*``, 148 pins
+     - at the centre (x = 101.29 to 182.17 um), in the order request, response, read data, write data, snoop request, snoop response
+   * - west
+     - M4
+     - ``ring_*``, 106 pins
+     - below the macro row (y = 3.18 to 26.80 um), from south to north ``ring_out_valid``, ``ring_out_ready``, ``ring_out``, ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``ring_in_valid``, ``ring_in_ready``, ``ring_in``
+   * - east
+     - M4
+     - ``clk``, ``rst_n``, ``scan_*``, 19 pins
+     - below the macro row (y = 3.71 to 26.32 um), from south to north ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``, ``rst_n``, ``clk``, ``scan_out[0]`` to ``scan_out[7]``
+
+The LEF obstructs M1 to M9 over the whole outline, so the top routes no wire across the block and reaches the signal pins only at the edges.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - east edge
+     - 1.111 ns (900 MHz)
+     - 10 ns
+   * - ``ring_clk``
+     - west edge
+     - 10 ns
+     - 10 ns
+
+The two clocks have no phase relation, and the block synchronizes every crossing between them.
+The port budgets count from the mean clock arrival at the block's registers (see Port timing), so the top must balance its own registers at each port against that arrival.
+
+We measured the insertion delay with ``make clock-report`` on the routed layout of commit 89740b6.
+The arrival at each register's clock pin is taken midway between early and late, from the clock pin of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - earliest
+     - mean
+     - latest
+   * - ``clk``
+     - SS
+     - 15,637
+     - 343.6 ps
+     - 356.9 ps
+     - 367.5 ps
+   * - ``clk``
+     - FF
+     - 15,637
+     - 206.8 ps
+     - 216.7 ps
+     - 225.5 ps
+   * - ``ring_clk``
+     - SS
+     - 151
+     - 150.6 ps
+     - 152.8 ps
+     - 153.2 ps
+   * - ``ring_clk``
+     - FF
+     - 151
+     - 86.1 ps
+     - 89.8 ps
+     - 90.3 ps
+
+The port registers of ``clk`` lie within -9.4 to +8.7 ps of the mean at SS and -9.7 to +6.5 ps at FF.
+The timing models give the clock tree as their minimum and maximum clock tree paths (at a clock slew of 20 ps).
+These hold the derates and the SRAM macros' clock pins, which hang about 30 ps ahead of the registers, so they span wider than the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 286.9 to 388.2 ps
+     - 217.1 to 289.4 ps
+     - 176.3 to 233.9 ps
+   * - ``ring_clk``
+     - 92.0 to 97.0 ps
+     - 67.3 to 71.1 ps
+     - 53.7 to 57.0 ps
+
+Resets
+------
+
+Both resets are active low and asynchronous, and each is synchronized inside the block by two flops.
+The flops have no asynchronous reset, so each clock must run while its reset is asserted.
+The minimum lengths are those of the Interface document, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pin
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - east edge
+     - 4 ``clk`` cycles
+     - the core, its registers and the link channels
+   * - ``ring_rst_n``
+     - west edge
+     - 4 ``ring_clk`` cycles
+     - the ring node only
+
+A core reset drops every line and every outstanding link request, so the link layer must be reset together with ``rst_n``.
+After ``rst_n`` rises the core clears its tags for about 130 cycles, and its readies and valids stay low until then.
+The ring may stay up during a core reset, and the node answers requests with NOT_READY until the core is ready again.
+Either reset may be asserted and released at any time, since each is synchronized inside the block.
 
 Link layer
 ----------
@@ -25,50 +230,187 @@ For the full record rate the host must answer RdOwn within 4N - 8 cycles and Dir
 Port timing
 -----------
 
-Each budget is the part of the ``clk`` period that the block may use, counted from the mean clock arrival at its registers.
+Each budget is the part of the clock period that the world outside the block may use, counted from the mean clock arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - clock
      - input delay
      - output delay
    * - ``eng_*``
+     - ``clk``
      - 445 ps
      - 445 ps
    * - ``link_*``
+     - ``clk``
      - 555 ps
      - 555 ps
    * - ``snp_*``
+     - ``clk``
      - 722 ps
      - 722 ps
-   * - ``ring_*`` (on ``ring_clk``)
+   * - ``ring_*``
+     - ``ring_clk``
      - 5 ns
      - 5 ns
-   * - ``scan_*``, resets, strap
+   * - ``scan_*``, ``rst_n``
+     - ``clk`` (``scan_in[7]`` and ``scan_out[7]`` on ``ring_clk``)
      - half the period
      - half the period
 
 Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
 ``snp_req`` and ``snp_rsp`` have the largest external part, because the link layer packs snoop responses into the flit that it is sending in the same cycle, so the block drives and samples them straight from and into flops.
 
+The timing models give these clock-to-output times of the frozen database, from the clock pin, at a clock slew of 20 ps and a load of 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - clock
+     - latest at SS
+     - earliest at FF
+   * - ``eng_ready``
+     - ``clk``
+     - 747.8 ps
+     - 277.2 ps
+   * - ``link_*``
+     - ``clk``
+     - 576.3 ps
+     - 264.8 ps
+   * - ``snp_*``
+     - ``clk``
+     - 514.4 ps
+     - 279.1 ps
+   * - ``scan_out[0]`` to ``scan_out[6]``
+     - ``clk``
+     - 626.5 ps
+     - 297.1 ps
+   * - ``ring_*``, ``scan_out[7]``
+     - ``ring_clk``
+     - 432.7 ps
+     - 126.5 ps
+
 Test
 ----
 
 ``scan_en`` selects shift for every scan flop and opens every clock gate.
-There are eight chains from ``scan_in[k]`` to ``scan_out[k]``.
-Chains 0 to 6 run on ``clk`` and chain 7 on ``ring_clk``, so chain 7 must be shifted with ``ring_clk``.
-Each scan flop of the kit has only an inverted output, so the data inverts at every flop of a chain.
-In the shift mode both clocks are timed at 10 ns.
+It must be 0 in functional use, and both modes hold it constant, so the top must time it as a static signal.
+In the shift mode both clocks run at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``clk``
+     - 2,233
+     - inverted
+   * - 1 to 6
+     - ``clk``
+     - 2,234 each
+     - same polarity
+   * - 7
+     - ``ring_clk``
+     - 151
+     - inverted
+
+Chain 7 holds every ``ring_clk`` flop, so it must be shifted with ``ring_clk``.
+The kit's scan flop has only an inverted output, so the data inverts at most flops along a chain, and a pattern must follow the polarity of each flop.
+The lengths and polarities were traced on the routed netlist of commit 562f988. The lengths are the same on 89740b6 and its ECO, and a new layout can change them.
 
 Power
 -----
 
-The supply pins VDD and VSS are on M9.
+The supply pins are VDD and VSS on M9, 26 straps of each, 1.6 um wide and running north to south from y = 1.07 to 140.68 um.
+They stand in pairs, a VSS strap from x = 3.36 um and a VDD strap 2.6 um east of it, and the pairs repeat every 10.8 um.
 M8 and M9 carry power only, and signals stay on M1 to M7.
-The block's own static drop is held to 2.5% of the supply on each rail, and the chip's grid above the pins must leave room for it.
+The chip's grid must join every strap, and its bumps or straps above the block should lie over the block's own straps.
 
-Hand-off views
---------------
+The block's own static drop is held to 2.5% of the supply on each rail.
+The chip's grid above the pins adds its own drop, so the chip's share must leave the block's 2.5%.
+For the drop analysis each SRAM macro is taken at a fixed power, since the macros have no power model of their own.
 
-``make views`` writes the GDS, the LEF abstract, the Liberty timing views at the slow and fast corners, the routed netlist, the SPEF at each corner and the constraints of each mode into build/views/.
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - power each
+     - total
+   * - ``fakeram_256x128`` (data, 256x128)
+     - 8
+     - 1.2 mW
+     - 9.6 mW
+   * - ``fakeregfile_128x64`` (tag, 128x64)
+     - 4
+     - 0.6 mW
+     - 2.4 mW
+
+The sign-off run at freeze read 1.34% (9.4 mV) of static drop and 64.7 mW of power on the workload run (run record "Sign-off at freeze").
+
+Estimates
+---------
+
+The SRAM macros have a single typical timing view, which every corner uses with twice the cells' derate (10%).
+The figures below rest on that view, so they are estimates:
+
+- the minimum period of every timing model;
+- the minimum clock tree paths of the models, which count the macros' clock pins;
+- the setup and hold slack of both databases;
+- the static drop and the power, which take the macros at the fixed power above.
+
+No path from an input or to an output passes through a macro, so the models' port arcs and the clock-to-output times rest on the cells' views alone.
+
+Changes at the ECO
+------------------
+
+The kit update bans every xp33-drive cell and the AOI333 and OAI333 families, and raises the extracted wire capacitance by 10% on M1 to M4 and by 5% on M5 to M7.
+The ECO replaces the banned instances on the frozen database and keeps the macros and the other cells in place.
+The outline, the pins and the supply pins do not change.
+The figures come from the frozen database of 89740b6 and the ECO run on it at df7cad6, with the ECO's timing from ``signoff run --only slack`` on the scaled rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen
+     - ECO
+   * - database, commit
+     - 89740b6
+     - df7cad6
+   * - extraction rules
+     - the kit's, as installed
+     - the kit update's rules, built as build/kit_update/rcx_patterns.rules
+   * - banned instances
+     - 21,665
+     - 0
+   * - instances replaced
+     - none
+     - 21,665: 18,560 by a permitted cell of the same function, 3,105 by a pair of cells
+   * - placed cells
+     - 59,726
+     - 62,838
+   * - standard cells at their frozen place, of those not replaced
+     - all
+     - 100% (38,061)
+   * - macros at their frozen place
+     - all 12
+     - all 12
+   * - setup slack, ``func``, SS
+     - +44.0 ps
+     - +19.8 ps
+   * - hold slack, FF
+     - +5.0 ps
+     - +4.9 ps
+   * - ``clk`` mean insertion delay, SS and FF
+     - 356.9 and 216.7 ps
+     - 362.3 and 220.0 ps
+   * - changed ports, pins or supply pins
+     - none
+     - none (sign-off's frozen check on ports, pins, pin order, outline and clock tree)
