@@ -184,13 +184,15 @@ These hold the derates and the SRAM macros' clock pins, which hang about 30 ps a
      - TT
      - FF
    * - ``clk``
-     - 286.9 to 388.2 ps
-     - 217.1 to 289.4 ps
-     - 176.3 to 233.9 ps
+     - 267.7 to 356.4 ps
+     - 207.4 to 272.9 ps
+     - 170.6 to 226.1 ps
    * - ``ring_clk``
-     - 92.0 to 97.0 ps
-     - 67.3 to 71.1 ps
-     - 53.7 to 57.0 ps
+     - 129.6 to 135.3 ps
+     - 96.2 to 102.1 ps
+     - 77.3 to 84.1 ps
+
+These are the frozen database's models, written by ``make views`` at 3370b22. The ECO's models read 272.0 to 360.4 ps for ``clk`` at SS.
 
 Resets
 ------
