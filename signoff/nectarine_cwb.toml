@@ -1,5 +1,8 @@
 include = "signoff/nectarine_cwb.limits.toml"
 design = "design.json"
+# The constraint audit of the functional mode at the slow corner ran past 60 minutes on 89740b6 at
+# the default patience of 3, while other jobs shared the machine.
+patience = 6
 
 [files]
 synth = "build/synth/nectarine_cwb.v"

@@ -1,5 +1,7 @@
 include = "signoff/nectarine_cwb.limits.toml"
 design = "design.json"
+# The audit of every port took about an hour on the ECO database, at the edge of the time-out.
+patience = 6
 
 [files]
 synth = "build/synth/nectarine_cwb.v"
@@ -22,6 +24,7 @@ rcx = "build/kit_update/rcx_patterns.rules"
 start = "build/flow/results/asap7/nectarine_cwb/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "The update bans the only drive of 18 gate functions (OAI322, AOI32 and others), so each such gate becomes a group of two cells, which the logic comparison reads as new logic. The equivalence checks prove the function instead. Replaced cells are removed or moved, so placement is held by the project's own measure."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
