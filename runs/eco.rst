@@ -1,0 +1,124 @@
+Kit-update ECO
+==============
+
+The kit update bans every xp33 drive and the AOI333 and OAI333 families, and raises the extracted wire capacitance by 10% on M1 to M4 and by 5% on M5 to M7.
+``make eco`` builds the updated kit from the installed one into build/kit_update/ and runs the ECO on the routed frozen database.
+The record run started from the frozen database of 89740b6 and ran at df7cad6, in 94 s on 6 threads.
+
+The updated kit
+---------------
+
+``scripts/kit_update.tcl`` lists the 120 banned masters (40 functions in LVT, SLVT and RVT) from the installed Liberty, and writes the layout tool's RC and a copy of the extraction rules with the capacitance scaled by layer.
+``make kit-update-check`` reads the scaled figures back against the installed files and repairs a small netlist with the ban applied, and ``make kit-update-fault`` shows both checks failing on the installed kit.
+
+What the frozen design held
+---------------------------
+
+The routed frozen design held 21,665 banned instances of 27 functions, and none of AOI333 or OAI333, which synthesis never picked.
+The free-site figure counts the sites beside each instance in its row, with fill taken as free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - instances
+     - with no free site beside
+     - replaced by
+   * - OAI22xp33
+     - 8,495
+     - 2,102
+     - OAI22xp5, the same width
+   * - INVxp33
+     - 5,631
+     - 1,192
+     - INVxp67, the same width
+   * - OAI322xp33
+     - 2,452
+     - 676
+     - a pair of cells
+   * - NOR2xp33
+     - 1,640
+     - 439
+     - NOR2xp67, the same width
+   * - NAND2xp33
+     - 821
+     - 328
+     - NAND2xp5
+   * - AOI21xp33, OAI21xp33
+     - 460, 460
+     - 167, 160
+     - AOI21xp5, OAI21xp5
+   * - 20 other functions
+     - 1,706
+     - 681
+     - a stronger drive of the same function, or a pair where the kit has no other drive
+
+The ECO
+-------
+
+``eco/eco.tcl`` finds the banned instances by query and swaps 18,560 of them for a permitted cell of the same function.
+The kit has no other drive of 18 functions (OAI322, OAI32, OAI321, AOI32 and others), so each of those 3,105 instances becomes a pair of cells (``eco/replacements.tcl`` gives each pair and its pins).
+Every other cell is locked while the detailed placer legalizes the new and the resized cells near their old places.
+The ECO then times both modes at both corners on the updated RC, repairs setup, hold, slew and capacitance with the ban applied, routes the touched nets incrementally, fills, and writes the database as the flow variant ``eco``, whose final report and GDS merge take the scaled extraction rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - banned instances, before and after
+     - 21,665, 0
+   * - cells added, removed, resized
+     - 6,217, 3,105, 18,588
+   * - cells moved
+     - 2,359, all of them replaced cells
+   * - unreplaced standard cells at their frozen place
+     - 38,061 of 38,061 (100%)
+   * - macros moved
+     - 0 of 12
+   * - placed cells
+     - 59,726 frozen, 62,838 after the ECO
+   * - repair rounds, router markers at the end
+     - 1, 0
+
+Timing under the new parasitics
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - worst setup ``func`` SS
+     - worst hold FF
+     - source
+   * - frozen database, installed rules
+     - +44.0 ps
+     - +5.0 ps
+     - sign-off slack
+   * - frozen database, updated RC
+     - +27.7 ps
+     - +8.3 ps
+     - the ECO's own timing (global-route wires)
+   * - banned cells replaced
+     - -25.2 ps (TNS -327 ps), 8 slew misses
+     - +8.6 ps
+     - the ECO's own timing
+   * - after one round of repair
+     - +4.6 ps
+     - +8.6 ps
+     - the ECO's own timing
+   * - ECO database, scaled rules
+     - +19.8 ps
+     - +4.9 ps
+     - ``signoff run --only slack`` on the ECO configuration
+
+The replacements cost setup because the pairs add a stage, and one round of sizing and buffering recovered it.
+On the ECO database the project's own timing read +15.3 ps of setup at SS with the scaled rules, against +20.2 ps with the installed ones.
+
+Checks on the ECO database
+--------------------------
+
+``signoff run signoff/nectarine_cwb_eco.toml --only slack,electrical,frozen,placement,routing,corners,parasitics`` passed every item: the ``[frozen]`` table holds ports, pins, pin order, outline and clock tree, and each corner took the scaled rules.
+The project's own checks passed: no banned instance, the placement measure, SLVT 1.14%, scan shift through all eight chains, and the wire-capacitance check in both modes.
+
+Not run on this database when this record was written: the whole sign-off run of the ECO configuration (bench, equivalence, DRC, LVS, IR drop, power and the constraint audit), which follows in the run record "Sign-off of the frozen design".
