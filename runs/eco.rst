@@ -121,4 +121,10 @@ Checks on the ECO database
 ``signoff run signoff/nectarine_cwb_eco.toml --only slack,electrical,frozen,placement,routing,corners,parasitics`` passed every item: the ``[frozen]`` table holds ports, pins, pin order, outline and clock tree, and each corner took the scaled rules.
 The project's own checks passed: no banned instance, the placement measure, SLVT 1.14%, scan shift through all eight chains, and the wire-capacitance check in both modes.
 
+While the ECO was written it ran on the frozen database of 51adc47 (20,045 banned instances, 0 after, 100% of the 38,472 unreplaced cells in place).
+Partial sign-off runs of the ECO configuration on that database passed frozen, slack, electrical, corners, parasitics, equiv, rtl, structure, placement, macros, grid, routing, clocks, drc, lvs, power (64.6 mW), ir, crossings, sdc, constrained and exceptions, with setup +10.4 ps at SS and hold +3.3 ps at FF.
+Two things from those runs shaped the script.
+The raised capacitance pushed a few test-enable pins over the slew limit, which case analysis hides in both modes, so the ECO times a third mode with scan_en free to find them.
+Hold is repaired only where it is under 5 ps, since padding every endpoint near the margin cost 2,189 buffers.
+
 Not run on this database when this record was written: the whole sign-off run of the ECO configuration (bench, equivalence, DRC, LVS, IR drop, power and the constraint audit), which follows in the run record "Sign-off of the frozen design".
