@@ -89,3 +89,43 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 0
      - 60,969
      - 9,615
+   * - `clock_tree_depth <clock_tree_depth.rst>`_
+     - 562f988 and 189bb1a, three trees
+     - GDS, routed
+     - see record
+     - see record
+     - see record
+     - not judged
+     - not run
+     - 58,189 to 58,517
+     - see record
+   * - `closure <closure.rst>`_
+     - 562f988 to 89740b6, six layouts
+     - GDS, routed; whole sign-off run on 562f988
+     - +8.2 to +44.0
+     - 0
+     - -1.4 to +5.0
+     - not judged
+     - 0 on 562f988
+     - 58,517 to 61,553
+     - see record
+   * - `signoff_frozen <signoff_frozen.rst>`_
+     - 89740b6 layout, from a clean checkout of 22535e5
+     - whole sign-off runs: 24 checks passed, the constraint audit timed out once and was stopped once
+     - +44.0
+     - 0
+     - +5.0
+     - 31 edges
+     - 0
+     - 59,726
+     - 9,642
+   * - `eco <eco.rst>`_
+     - ECO on 89740b6 at df7cad6
+     - ECO routed, partial sign-off
+     - +19.8
+     - 0
+     - +4.9
+     - not judged
+     - 0
+     - 62,838
+     - 9,945

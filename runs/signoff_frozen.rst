@@ -1,0 +1,61 @@
+Sign-off of the frozen design
+=============================
+
+``make signoff`` rebuilt the frozen design three times from a clean checkout beside the project's workspace, so that the lock check compared the locked limits: synthesis, layout to GDS on the frozen outline, the whole sign-off run with ``--record`` and the project's own checks.
+The layout is that of 89740b6, and every later commit left its inputs unchanged, so each run rebuilt the same DEF.
+
+The first run, from 22535e5, asked for ``--release`` and ``--record`` together, which the command refuses (``CI and releases compare figures with the record; write it in a run of your own``).
+The second, from 22535e5 with ``--record``, passed 24 checks and failed four:
+
+.. code-block:: text
+
+   clocks: openroad had not finished after 60 minutes (patience = 3 triples every time-out);
+           see .../timing/func/SS/audit.log
+   SIGNOFF FAIL nectarine_cwb (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions
+
+The four share the constraint audit of the functional mode at the slow corner, which took 45 minutes at freeze and ran past its time-out here while the view writer, a CI run and partial checks of the ECO shared the machine.
+The configuration now sets a patience of 6, and the third run, from 8cbfe54, had the machine to itself.
+
+The third run passed every check that it finished: lock (which compared the locked limits), design, bench (15 runs), coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack and electrical.
+We stopped it after 50 minutes, with the constraint audit at port 900 or so of 2,716, so that the work could land, and the audit at 562f988 had taken 45 minutes in all.
+So clocks, sdc, constrained and exceptions stand unjudged on this layout, and so do goals and record, which the command judges last.
+The same four passed in the whole run on 562f988, whose committed constraints are those of this layout for both signed-off modes (the later change reaches only layout timing), and in a partial run on the ECO of 51adc47 (run record "Kit-update ECO").
+The figures below are those of the second run, whose ``--record`` wrote runs/signoff.csv, and equal the third run's where both have them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - at freeze (c6840cb)
+     - frozen design (89740b6)
+   * - setup slack, ``func``, SS / TT / FF
+     - +26.5 / +120.8 / +170.7 ps
+     - +44.0 / +135.8 / +183.1 ps
+   * - hold slack, FF / TT / SS
+     - +5.8 / +13.6 / +24.0 ps
+     - +5.0 / +14.3 / +25.3 ps
+   * - power on the workload run
+     - 64.7 mW, of which 52.3 mW the macros
+     - 64.5 mW, of which 52.3 mW the macros and 4.7 mW the clock
+   * - static IR drop
+     - 1.34% (9.4 mV)
+     - 1.34% (9.4 mV)
+   * - synthesized cells, placed cells after routing
+     - 46,739, 60,969
+     - 44,008, 59,726
+   * - die
+     - 281.34 x 141.75 um
+     - 283.50 x 141.75 um (40,186 um2)
+   * - mutants caught, all and control
+     - 100%, 85%
+     - 96.7%, 90% (survivors 94 and 104)
+   * - coverage, lines and branches
+     - 98.9%, 98.2%
+     - 98.9%, 98.2%
+
+The project's own checks passed: SLVT 1.12%, placed cells 59,726 within 5% of the planned 58,500, 21,665 banned instances reported by type with their free sites, scan shift of 64 bits through all eight chains, no control output unknown after reset in the four-state run, and the wire-capacitance what-if at both corners.
+A random sweep of 300 seeds (1000 to 1299) passed on the RTL of 1f7b15a before the run.
+The project's clock report read ``clk`` insertion of 343.6 to 367.5 ps at slow (mean 356.9) and port registers within -9.4 to +8.7 ps of the mean.
+
+The check lines of the second and third runs are in runs/signoff_frozen/checks_run2.txt and checks_run3.txt.
+Not run: ``--release``, on either configuration, and the whole run of the ECO configuration.

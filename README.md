@@ -2,73 +2,82 @@
 
 nectarine-cwb is the completion writeback engine of an AI accelerator's coherent-attach link.
 It takes 16-byte completion records from eight compute engines, takes ownership of each host completion-queue line over CXL.cache-style channels, merges the records into a 512-line, 4-way cache held in 12 SRAM macros, and pushes each full line to the host as a dirty writeback.
-It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz.
+It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
-![layout](runs/layout.png)
+![placement](runs/placement.png)
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the frozen routed design (layout of commit c6840cb, recorded at be31715, run record "Sign-off at freeze"), but the project's own count of placed cells misses its target after three attempts, as listed below and in signoff/pending.
+**Status:** not signed off. The frozen design's whole sign-off run on the layout of 89740b6 passed every check that it finished, and the project's own checks passed, but its constraint audit (clocks, sdc, constrained, exceptions) ran past its time-out in one run and was stopped unfinished in the next, so no run has given SIGNOFF PASS on this layout (run record "Sign-off of the frozen design"). The kit-update ECO on that database meets both measures of requirement 7 and passed a partial sign-off run on the scaled rules; its whole run and the release are still to be made (see Open).
 
-**RTL freeze:** the RTL of commit e96c638, unchanged since. The outline was fixed from it at commit 288474d. An RTL change now needs a reason from a report, a review or a failing test.
+**RTL freeze:** the RTL of commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of the frozen layout, built by `make signoff` from a clean checkout of c6840cb (run record "Sign-off at freeze"), unless a row names another run.
+The frozen column comes from the whole sign-off runs of the frozen layout of 89740b6, built by `make signoff` from clean checkouts of 22535e5 and 8cbfe54 (run record "Sign-off of the frozen design"); the port budgets and derates were last judged by the whole run on 562f988 (run record "Closure of the frozen design").
+The ECO column comes from the ECO on that database at df7cad6 (run record "Kit-update ECO") and its partial sign-off run (`--only slack,electrical,frozen,placement,routing,corners,parasitics`) and the project's ECO checks; its whole sign-off run has not been made yet.
 Paths through the SRAM macros rest on their typical-only timing views, and power and IR drop on the macros' stated power, so those figures are estimates.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock `clk`, func, SS 0.63 V 100 C | 1.111 ns | setup slack +26.5 ps | sign-off slack |
-| hold, both modes, all corners | 0 | +5.8 ps (FF) | sign-off slack |
-| shift mode, both clocks | 10 ns | setup slack +4.4 ns | sign-off slack |
-| engine, link, snoop, ring port budgets | 445, 555, 722 ps, 5 ns | met | sign-off sdc and slack |
-| uncertainty, derates | 33 / 8 ps, 5% | as specified | sign-off sdc |
-| records a cycle, workload | 1.0 | 1.000 | bench |
-| snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | bench |
-| SLVT share | at most 28% | 5.1% | own check |
-| static IR drop | 2.5% a rail | 1.34% | sign-off ir |
-| placed cells | about 50,000 | 60,969 (open) | own check |
-| tracker entries | 24 to 40 | 24 | run record "Placement at 24 tracker entries" |
-| utilization at the floorplan | 53% | 52.92% of the scan-inserted netlist, core 279.18 x 139.59 um, die 281.34 x 141.75 um | floorplan check |
-| routing layers | signals M1 to M7 | M2 to M7, M8 and M9 power only | sign-off routing, floorplan check |
-| DRC, LVS, router markers | none | 0, pass, 0 | sign-off drc, lvs, routing |
-| coverage, lines and branches | 90% | 98.9%, 98.2% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 100%, 85% | sign-off mutants |
-| instances the kit update bans | none after the ECO | 0 in the routed design | own check |
-| kit update's wire capacitance, what-if | met | setup +32.2 ps, hold +7.3 ps | own check |
+| target | limit | frozen | ECO | source |
+|---|---|---|---|---|
+| core clock `clk`, func, SS 0.63 V 100 C | 1.111 ns | setup slack +44.0 ps | +19.8 ps | sign-off slack |
+| hold, both modes, all corners | 0 | +5.0 ps (FF) | +4.9 ps (FF) | sign-off slack |
+| shift mode, both clocks | 10 ns | setup slack +4.28 ns | met | sign-off slack |
+| engine, link, snoop, ring port budgets | 445, 555, 722 ps, 5 ns | met | met | sign-off sdc and slack |
+| uncertainty, derates | 33 / 8 ps, 5% | as specified | as specified | sign-off sdc |
+| records a cycle, workload | 1.0 | 1.000 | same RTL | bench |
+| snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | same RTL | bench |
+| SLVT share | at most 28% | 1.12% | 1.14% | own check |
+| static IR drop | 2.5% a rail | 1.34% | not run | sign-off ir |
+| placed cells | 58,500 planned (specification, Size), within 5% | 59,726 | 62,838 | own check |
+| tracker entries | 24 to 40 | 24 | 24 | specification, Size |
+| die, 2:1 | 39,800 to 40,200 um2 | 283.50 x 141.75 um, 40,186 um2 | unchanged | sign-off goals, floorplan check |
+| utilization at the floorplan | 53% | 52.49% of the scan-inserted netlist, core 279.18 x 139.59 um | unchanged | floorplan check |
+| routing layers | signals M1 to M7 | M2 to M7, M8 and M9 power only | same | sign-off routing, floorplan check |
+| DRC, LVS, router markers | none | 0, pass, 0 | router 0; DRC and LVS not run | sign-off drc, lvs, routing |
+| coverage, lines and branches | 90% | 98.9%, 98.2% | same RTL | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 96.7%, 90% | same RTL | sign-off mutants |
+| instances the kit update bans | none after the ECO | 21,665 (reported) | 0 | own check |
+| unreplaced cells at their frozen place, macros | at least 90%, all 12 |  | 100% of 38,061, 12 of 12 | own check, sign-off frozen |
+| kit update's wire capacitance | met | what-if met at both corners | extracted with the scaled rules | own check, sign-off slack |
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Using it
 
-The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Verilator, Icarus Verilog, KLayout, and the synthesis, layout, simulation and equivalence tools that tools/README.rst lists with their versions and steps.
+The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Verilator, Icarus Verilog, KLayout, SymbiYosys for the mutant proofs, and the synthesis, layout, simulation and equivalence tools that tools/README.rst lists with their versions and steps.
 
 | command | does |
 |---|---|
-| `make ci` | the test command that CI runs (from `.ci/run`): sign-off's lock, design, bench, mutants and coverage checks, synthesis, layout through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check with its fault case |
+| `make ci` | the test command that CI runs (from `.ci/run`): sign-off's lock, design, bench, mutants and coverage checks, synthesis, layout through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check with its fault cases |
 | `make place` | synthesis and layout through placement into build/ |
-| `make signoff` | the layout to GDS, the whole sign-off run, and the project's own checks of the routed design (outside CI) |
+| `make signoff` | the frozen layout to GDS and the kit-update ECO on it, the whole sign-off run and the project's own checks on both (outside CI); `SIGNOFF_PARTS=frozen` or `eco` runs one, `SIGNOFF_ARGS=--record` or `--release` goes to the sign-off command |
+| `make eco` | the kit update built from the installed kit, and the ECO on the routed frozen database |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) of the frozen and the ECO database into build/views/, each view checked; `VIEW_DATABASES=frozen` writes one, and `make views-fault` shows the checks failing on damaged views |
+| `make sweep` | the bench's random runs over 300 seeds (`SWEEP_SEEDS`), outside CI |
+| `make proofs` | the proof that mutant 94 changes no output (outside CI, about 15 minutes) |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make checks-rtl`, `make bench-4state` | no unknown control output after reset, and every bench run in the four-state simulator |
 
+The ECO script is eco/eco.tcl with eco/replacements.tcl; it is part of the hand-off.
 build/ is best a link to a folder outside the checkout, since a layout run writes a few GB.
 
 ## Documents
 
-- doc/specification.rst: the plan with its pipeline, protocol rules, floorplan and clocking
+- doc/specification.rst: the plan with its pipeline, protocol rules, size, floorplan and clocking
 - doc/interface.rst: ports, link protocol, conflicts and their outcomes, registers, resets, throughput and latency
-- doc/integration.rst: what chip integration needs to know
+- doc/integration.rst: the hand-off views and what chip integration needs to know: pins, clocks, resets, scan, power, and the changes at the ECO
 - doc/design_review.rst: the review findings and what covers each
 - runs/runs.rst: the layout runs and their records
 - tools/README.rst: the tools and which one runs each step
 
 ## Open
 
-- The placed cell count is 60,969 against the planned 50,000 (signoff/pending), so the design is not signed off.
-  Three attempts are recorded: the tracker at its smallest accepted size, synthesis to inverting gates on the QN-only scan flops, and clock gate copies (run record "Placed cells at freeze").
-  The rest is 15,788 flops that the interface sets and about 3,400 hold buffers on input-port paths.
-- The ECO for the kit update (requirement 7) has not started.
-- Three mutants survive: two change no output and one changes only when a flush's pushes go out, which the interface leaves free.
-- The bench does not check which way a new line takes or which line is evicted, only that no record is lost.
-- A random sweep of the bench found a GO race that the ten fixed runs had missed; such sweeps are not part of CI.
+- The frozen design's whole sign-off run must be made again on a machine left to it, with the patience of 6, so that the constraint audit finishes; it takes over an hour on this layout.
+- The ECO's whole sign-off run (`make signoff SIGNOFF_PARTS=eco`) has not been made. Its partial run passed slack, electrical, frozen, placement, routing, corners and parasitics on the scaled rules, and the project's ECO checks passed, but its bench, equivalence, DRC, LVS, power, IR drop and constraint audit are unchecked on the ECO database.
+- Release 1.0 is not made: `signoff run --release` has run on neither configuration, since the command refuses `--release` together with `--record` and each whole run takes over an hour.
+- The ECO adds 3,112 cells (62,838 placed), mostly the pairs that replace the 3,105 instances of functions with no other drive. The placed-cell check holds only the frozen design to its plan.
+- Mutant 104 (the pseudo-LRU reset value inverted) survives and is not proved: reasoning says it changes no output, since a set evicts only when all four ways were allocated since the reset. Mutant 94 survives the run's draw too, and `make proofs` shows that it changes no output (specification, Way choice).
+- The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
+- Hold at the fast corner has +5.0 ps in the frozen design and +4.9 ps after the ECO. The flow reads hold about 6 ps better than extracted timing, so the flow's margin is 10 ps.
+- The constraint audit of the sign-off command takes about an hour on this design, and ran past its time-out once while the machine was shared (run record "Sign-off of the frozen design").
 
 The sign-off command, the CI script and the README's figures were last run on the commits named above.
