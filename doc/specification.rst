@@ -414,7 +414,7 @@ Port budgets count from the mean clock arrival, and at the fast corner the 5% de
      - against the estimate of 50,000
 
 The planned counts come from the frozen RTL, its synthesized netlist and the routed design of b00bbcb.
-The last column is the routed design that was signed off, after the eviction fix, the restored port buffers and the 10 ps hold margin (run record "Closure of the frozen design").
+The last column is the routed design of the final sign-off runs, after the eviction fix, the restored port buffers and the 10 ps hold margin (run record "Closure of the frozen design").
 The project's placed-cell check holds the routed design to 58,500 within 5%, so that growth shows.
 At 32 tracker entries the tracker alone would add about 1,150 flops and their logic.
 

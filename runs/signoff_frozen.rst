@@ -17,7 +17,7 @@ The four share the constraint audit of the functional mode at the slow corner, w
 The configuration now sets a patience of 6, and the third run, from 8cbfe54, had the machine to itself.
 
 The third run passed every check that it finished: lock (which compared the locked limits), design, bench (15 runs), coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack and electrical.
-We stopped it after 50 minutes, with the constraint audit at port 900 or so of 2,716, so that the work could land, and the audit at 562f988 had taken 45 minutes in all.
+We stopped it after 50 minutes, with the constraint audit at port 1,188 of 2,716, so that the work could land, and the audit at 562f988 had taken 45 minutes in all.
 So clocks, sdc, constrained and exceptions stand unjudged on this layout, and so do goals and record, which the command judges last.
 The same four passed in the whole run on 562f988, whose committed constraints are those of this layout for both signed-off modes (the later change reaches only layout timing), and in a partial run on the ECO of 51adc47 (run record "Kit-update ECO").
 The figures below are those of the second run, whose ``--record`` wrote runs/signoff.csv, and equal the third run's where both have them.
