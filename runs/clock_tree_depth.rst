@@ -189,6 +189,7 @@ We kept the settings, since they still gave the shorter tree against the same co
      - +55.3 / +1.7
 
 The port registers' spread grew to 30.4 ps at SS, which sign-off's clocks check judges in the whole run.
+The final layout of 89740b6, after the restored port buffers and the 10 ps hold margin, reads a mean insertion of 356.9 ps at SS (343.6 to 367.5) and port registers within -9.4 to +8.7 ps of the mean, so most of the gain seen on 562f988 did not survive the later changes.
 
 What remains
 ------------
