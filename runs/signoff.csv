@@ -16,3 +16,20 @@ nectarine_cwb,power_mw,64.5116
 nectarine_cwb,setup_slack_ns,0.044043
 nectarine_cwb,synth_cells,44008
 nectarine_cwb,wire_length_um,564472
+nectarine_cwb_eco,bench_evict_trip_max,87
+nectarine_cwb_eco,bench_rdown_trip_max,88
+nectarine_cwb_eco,bench_records_per_cycle,1
+nectarine_cwb_eco,bench_snoop_contended_cycles,7
+nectarine_cwb_eco,bench_snoop_cycles,7
+nectarine_cwb_eco,bench_spacing_records_per_cycle,1
+nectarine_cwb_eco,bench_steady_end_ns,4877
+nectarine_cwb_eco,bench_steady_start_ns,1544
+nectarine_cwb_eco,cell_area_um2,9780.93
+nectarine_cwb_eco,core_area_um2,38970.7
+nectarine_cwb_eco,die_area_um2,40186.1
+nectarine_cwb_eco,hold_slack_ns,0.004905
+nectarine_cwb_eco,period_ns,1.111
+nectarine_cwb_eco,power_mw,64.8246
+nectarine_cwb_eco,setup_slack_ns,0.019829
+nectarine_cwb_eco,synth_cells,44008
+nectarine_cwb_eco,wire_length_um,570196
