@@ -49,8 +49,23 @@ cts: place
 route: cts
 	$(ORFS) $(ORFS_KEEP_SYNTH) route
 
-layout: flow-synth
-	$(ORFS) $(ORFS_KEEP_SYNTH) finish
+# ORFS judges its stages by date and always redoes its copy of the netlist, so a saved layout is kept
+# only through a stamp of its inputs' content: the netlist, the layout's settings, scripts and
+# constraints, this file, the platform's folder, the thread count and laypnr's version.
+LAYOUT_INPUTS = $(SYNTH_NETLIST) flow/config.mk $(sort $(wildcard flow/scripts/*.tcl)) \
+  $(sort $(wildcard constraints/*.sdc)) tools/flow.mk
+LAYOUT_STAMP = $(FLOW_WORK)/layout_inputs.sha256
+
+layout: $(SYNTH_NETLIST)
+	@mkdir -p $(FLOW_WORK); \
+	sum=$$( { sha256sum $(LAYOUT_INPUTS) && echo "$(FLOW_HOME) $(FLOW_THREADS)" && $(LAYPNR) -version; } | sha256sum | cut -c1-64) \
+	  || { echo "layout: the inputs' stamp could not be made"; exit 1; }; \
+	if [ -s $(FLOW_RESULTS)/6_final.def ] && [ -s $(FLOW_RESULTS)/6_final.gds ] \
+	   && [ "$$(cat $(LAYOUT_STAMP) 2>/dev/null)" = "$$sum" ]; then \
+	  echo "layout: inputs unchanged since the saved layout (stamp $$sum), kept"; \
+	else \
+	  rm -f $(LAYOUT_STAMP) && $(ORFS) synth && $(ORFS) $(ORFS_KEEP_SYNTH) finish && echo "$$sum" > $(LAYOUT_STAMP); \
+	fi
 
 # The routed design as DEF, which the sign-off configuration reads (laypnr's .odb is not readable by OpenROAD).
 final-def: layout
