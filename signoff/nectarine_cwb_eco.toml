@@ -1,7 +1,10 @@
 include = "signoff/nectarine_cwb.limits.toml"
 design = "design.json"
-# The audit of every port took about an hour on the ECO database, at the edge of the time-out.
-patience = 6
+# The constraint audit reads every one of the 2,716 ports twice, before and after the clock tree,
+# in one thread a mode. On the frozen layout of 89740b6, with the machine to itself, the two passes
+# of the functional mode at the slow corner took about 68 and 65 minutes (135 in all), past the
+# 120 minutes that a patience of 6 gives. 10 gives 200.
+patience = 10
 
 [files]
 synth = "build/synth/nectarine_cwb.v"
