@@ -127,4 +127,25 @@ Two things from those runs shaped the script.
 The raised capacitance pushed a few test-enable pins over the slew limit, which case analysis hides in both modes, so the ECO times a third mode with scan_en free to find them.
 Hold is repaired only where it is under 5 ps, since padding every endpoint near the margin cost 2,189 buffers.
 
-Not run on this database when this record was written: the whole sign-off run of the ECO configuration (bench, equivalence, DRC, LVS, IR drop, power and the constraint audit), which follows in the run record "Sign-off of the frozen design".
+Sign-off runs of the ECO configuration
+--------------------------------------
+
+The ECO configuration has its own rows in runs/signoff.csv, written at 53b88a8 by ``signoff run signoff/nectarine_cwb_eco.toml --record --only bench,size,placement,routing,slack,power`` (the checks that give the main figures).
+At 0a5384e, from a clean checkout beside the project's workspace, ``signoff run signoff/nectarine_cwb_eco.toml --only`` with every check but the constraint audit (clocks, sdc, constrained, exceptions) and the project checks (rebuilt, levels, goals, faults, record) passed all 24 that it ran, while the frozen configuration's whole run had the audit going:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 414 s
+   PASS  equiv        6 of 6 items passed, 396 s
+   PASS  rtl          6 of 6 items passed, 942 s
+   PASS  lvs          7 of 7 items passed, 636 s
+   PASS  ir           2 of 2 items passed, 1746 s
+   PASS  drc          3 of 3 items passed, 2132 s
+   PASS  mutants      2 of 2 items passed, 2177 s
+   SIGNOFF PARTIAL nectarine_cwb_eco (not signed off): 24 passed; not applicable: antenna; not run: clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Its figures: setup +19.8 ps at SS and hold +4.9 ps at FF in both modes, power 64.8 mW, static IR drop 1.34% (9.4 mV), wire length 570,196 um, 0 router markers and 0 DRC violations in the 87 of 435 windows that the deck drew, and the netlist equal to the frozen netlist and to the RTL with ``scan_en`` at 0.
+
+Not run on the ECO database: the constraint audit (clocks, sdc, constrained, exceptions), which takes about two hours on this design, and so no whole run and no ``--release`` run of the ECO configuration.
+The audit passed on the ECO of 51adc47, whose constraints are those of this database.
+The ECO's rows in runs/signoff.csv lack the audit's four figures (timed and excepted endpoints, exceptions, longest max delay), as the frozen design's do, so a ``--record`` run with the audit must come before its release run.

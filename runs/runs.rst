@@ -110,8 +110,8 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 58,517 to 61,553
      - see record
    * - `signoff_frozen <signoff_frozen.rst>`_
-     - 89740b6 layout, from a clean checkout of 22535e5
-     - whole sign-off runs: 24 checks passed, the constraint audit timed out once and was stopped once
+     - 89740b6 layout, from clean checkouts of 22535e5 to 0a5384e
+     - whole sign-off runs; the last, with ``--release``, passed 28 checks and failed only record (four audit figures never recorded)
      - +44.0
      - 0
      - +5.0
@@ -120,8 +120,8 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 59,726
      - 9,642
    * - `eco <eco.rst>`_
-     - ECO on 89740b6 at df7cad6
-     - ECO routed, partial sign-off
+     - ECO on 89740b6 at df7cad6; sign-off at 53b88a8 and 0a5384e
+     - ECO routed; partial sign-off runs, every check but the constraint audit passed
      - +19.8
      - 0
      - +4.9

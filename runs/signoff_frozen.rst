@@ -1,8 +1,8 @@
 Sign-off of the frozen design
 =============================
 
-``make signoff`` rebuilt the frozen design three times from a clean checkout beside the project's workspace, so that the lock check compared the locked limits: synthesis, layout to GDS on the frozen outline, the whole sign-off run with ``--record`` and the project's own checks.
-The layout is that of 89740b6, and every later commit left its inputs unchanged, so each run rebuilt the same DEF.
+``make signoff`` rebuilt the frozen design five times from a clean checkout beside the project's workspace, so that the lock check compared the locked limits: synthesis, layout to GDS on the frozen outline, the whole sign-off run and the project's own checks.
+The layout is that of 89740b6, and every later commit left its inputs unchanged, so each run rebuilt the same DEF (sha256 15b4ba68 in the last run).
 
 The first run, from 22535e5, asked for ``--release`` and ``--record`` together, which the command refuses (``CI and releases compare figures with the record; write it in a run of your own``).
 The second, from 22535e5 with ``--record``, passed 24 checks and failed four:
@@ -48,7 +48,7 @@ The figures below are those of the second run, whose ``--record`` wrote runs/sig
      - 283.50 x 141.75 um (40,186 um2)
    * - mutants caught, all and control
      - 100%, 85%
-     - 96.7%, 90% (survivors 94 and 104)
+     - 96.7%, 90% (survivor 27 of all, 94 and 104 of control)
    * - coverage, lines and branches
      - 98.9%, 98.2%
      - 98.9%, 98.2%
@@ -58,4 +58,32 @@ A random sweep of 300 seeds (1000 to 1299) passed on the RTL of 1f7b15a before t
 The project's clock report read ``clk`` insertion of 343.6 to 367.5 ps at slow (mean 356.9) and port registers within -9.4 to +8.7 ps of the mean.
 
 The check lines of the second and third runs are in runs/signoff_frozen/checks_run2.txt and checks_run3.txt.
-Not run: ``--release``, on either configuration, and the whole run of the ECO configuration.
+
+Release run
+-----------
+
+The fourth run, from 53b88a8 with ``--release``, finished the checks before the audit as the third had, and its audit of the functional mode had passed 2,716 ports before the clock tree and 727 after it when we stopped it after about 90 minutes.
+At its rate of about 42 ports a minute it would have ended some 15 minutes past the 120-minute time-out that a patience of 6 gives, so both configurations now set 10.
+
+The fifth run, from 0a5384e with ``--release`` (``make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--release``), took 132 minutes in all.
+For the first time on this layout the constraint audit finished, 114 minutes into the run, and clocks, sdc, constrained and exceptions passed.
+Every other check passed as well, with the figures of the second run to the last digit, and so did the goals.
+The record check failed on one item:
+
+.. code-block:: text
+
+   FAIL  record       18 of 19 items passed, 0 s
+     listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints,
+             exceptions, max_delays_ns, timed_endpoints
+   SIGNOFF FAIL nectarine_cwb (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Those four figures come from the constraint audit, which had timed out in the second run, the one whose ``--record`` wrote the file.
+So the record still lacks them, and the release bar that every figure be recorded is not met.
+The run measured 68,710 timed endpoints, 18 exceptions covering 1,020 endpoints and a longest max delay of 11.111 ns, clock latency 355.7 ps at SS, skew 26.9 ps, port skew 10.2 ps and clock slew 28.6 ps.
+A ``--record`` run that includes the audit (a whole run, or ``--only clocks,sdc,constrained,exceptions``, about two hours) must write them before a release run can pass.
+
+The project's own checks passed in the same run: SLVT 1.12%, placed cells 59,726 within 5% of 58,500, 21,665 banned instances in 40 masters reported, 8 scan chains traced (15,788 flops) and 64 bits shifted through each, the wire-capacitance what-if met at slow and fast in both modes, no control output unknown in 13,000 core and 1,462 ring cycles after reset, and 11 of 11 bench runs in the four-state simulator.
+The clock report read ``clk`` from 343.6 to 367.5 ps at slow (mean 356.9) with port registers within 9.4 ps of the mean.
+
+The check lines are in runs/signoff_frozen/checks_release.txt.
+Not run: a ``--record`` run with the audit, and so no run of the frozen configuration has yet given SIGNOFF PASS on this layout.

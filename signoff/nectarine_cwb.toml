@@ -1,9 +1,8 @@
 include = "signoff/nectarine_cwb.limits.toml"
 design = "design.json"
 # The constraint audit reads every one of the 2,716 ports twice, before and after the clock tree,
-# in one thread a mode. On the frozen layout of 89740b6, with the machine to itself, the two passes
-# of the functional mode at the slow corner took about 68 and 65 minutes (135 in all), past the
-# 120 minutes that a patience of 6 gives. 10 gives 200.
+# in one thread a mode. On the frozen layout of 89740b6 it took about 110 minutes with the machine
+# to itself, and a run at a patience of 6 (120 minutes) was stopped short of it. 10 gives 200.
 patience = 10
 
 [files]

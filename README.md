@@ -6,14 +6,15 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-**Status:** not signed off. The frozen design's whole sign-off run on the layout of 89740b6 passed every check that it finished, and the project's own checks passed, but its constraint audit (clocks, sdc, constrained, exceptions) ran past its time-out in one run and was stopped unfinished in the next, so no run has given SIGNOFF PASS on this layout (run record "Sign-off of the frozen design"). The kit-update ECO on that database meets both measures of requirement 7 and passed a partial sign-off run on the scaled rules; its whole run and the release are still to be made (see Open).
+**Status:** not signed off. The frozen design's whole sign-off run with `--release` on the layout of 89740b6 (from a clean checkout of 0a5384e) passed 28 checks, the constraint audit included, and the project's own checks passed, but it ends in SIGNOFF FAIL on one item of the record check: four figures of the constraint audit are missing from runs/signoff.csv, because the audit had timed out in the run that wrote the record (run record "Sign-off of the frozen design"). The kit-update ECO on that database meets both measures of requirement 7 and passed every sign-off check but the constraint audit in partial runs. A recording run with the audit, the ECO's whole run and the release are still to be made (see Open).
 
 **RTL freeze:** the RTL of commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
 ## Targets and results
 
-The frozen column comes from the whole sign-off runs of the frozen layout of 89740b6, built by `make signoff` from clean checkouts of 22535e5 and 8cbfe54 (run record "Sign-off of the frozen design"); the port budgets and derates were last judged by the whole run on 562f988 (run record "Closure of the frozen design").
-The ECO column comes from the ECO on that database at df7cad6 (run record "Kit-update ECO") and its partial sign-off run (`--only slack,electrical,frozen,placement,routing,corners,parasitics`) and the project's ECO checks; its whole sign-off run has not been made yet.
+The frozen column comes from the whole sign-off run with `--release` of the frozen layout of 89740b6, built by `make signoff` from a clean checkout of 0a5384e, whose figures equal those of the earlier runs from 22535e5 (run record "Sign-off of the frozen design").
+The ECO column comes from the ECO on that database at df7cad6 (run record "Kit-update ECO"), its partial sign-off runs at 53b88a8 and 0a5384e (every check but the constraint audit) and the project's ECO checks; its whole sign-off run has not been made yet.
+Mutants are counted at 6f1026f, whose new bench case catches the one survivor of all that the sign-off run at 0a5384e left (mutant 27).
 Paths through the SRAM macros rest on their typical-only timing views, and power and IR drop on the macros' stated power, so those figures are estimates.
 
 | target | limit | frozen | ECO | source |
@@ -21,20 +22,22 @@ Paths through the SRAM macros rest on their typical-only timing views, and power
 | core clock `clk`, func, SS 0.63 V 100 C | 1.111 ns | setup slack +44.0 ps | +19.8 ps | sign-off slack |
 | hold, both modes, all corners | 0 | +5.0 ps (FF) | +4.9 ps (FF) | sign-off slack |
 | shift mode, both clocks | 10 ns | setup slack +4.28 ns | met | sign-off slack |
-| engine, link, snoop, ring port budgets | 445, 555, 722 ps, 5 ns | met | met | sign-off sdc and slack |
-| uncertainty, derates | 33 / 8 ps, 5% | as specified | as specified | sign-off sdc |
+| engine, link, snoop, ring port budgets | 445, 555, 722 ps, 5 ns | met | slack met, sdc not run | sign-off sdc and slack |
+| uncertainty, derates | 33 / 8 ps, 5% | as specified | as specified, sdc not run | sign-off sdc |
+| power on the workload | none set | 64.5 mW | 64.8 mW | sign-off power |
+| clock at SS: latency, skew, port skew | none set | 355.7, 26.9, 10.2 ps | not run | sign-off clocks |
 | records a cycle, workload | 1.0 | 1.000 | same RTL | bench |
 | snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | same RTL | bench |
 | SLVT share | at most 28% | 1.12% | 1.14% | own check |
-| static IR drop | 2.5% a rail | 1.34% | not run | sign-off ir |
+| static IR drop | 2.5% a rail | 1.34% | 1.34% | sign-off ir |
 | placed cells | 58,500 planned (specification, Size), within 5% | 59,726 | 62,838 | own check |
 | tracker entries | 24 to 40 | 24 | 24 | specification, Size |
 | die, 2:1 | 39,800 to 40,200 um2 | 283.50 x 141.75 um, 40,186 um2 | unchanged | sign-off goals, floorplan check |
 | utilization at the floorplan | 53% | 52.49% of the scan-inserted netlist, core 279.18 x 139.59 um | unchanged | floorplan check |
 | routing layers | signals M1 to M7 | M2 to M7, M8 and M9 power only | same | sign-off routing, floorplan check |
-| DRC, LVS, router markers | none | 0, pass, 0 | router 0; DRC and LVS not run | sign-off drc, lvs, routing |
+| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, routing |
 | coverage, lines and branches | 90% | 98.9%, 98.2% | same RTL | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 96.7%, 90% | same RTL | sign-off mutants |
+| mutants caught, all and control | 85%, 70% | 100%, 90% (96.7%, 90% in the run at 0a5384e) | same RTL | sign-off mutants |
 | instances the kit update bans | none after the ECO | 21,665 (reported) | 0 | own check |
 | unreplaced cells at their frozen place, macros | at least 90%, all 12 |  | 100% of 38,061, 12 of 12 | own check, sign-off frozen |
 | kit update's wire capacitance | met | what-if met at both corners | extracted with the scaled rules | own check, sign-off slack |
@@ -58,7 +61,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make checks-rtl`, `make bench-4state` | no unknown control output after reset, and every bench run in the four-state simulator |
 
 The ECO script is eco/eco.tcl with eco/replacements.tcl; it is part of the hand-off.
-build/ is best a link to a folder outside the checkout, since a layout run writes a few GB.
+build/ is best a link to a folder outside the checkout, since a layout run writes a few GB. A saved layout is kept as long as the content of its inputs is unchanged.
 
 ## Documents
 
@@ -71,13 +74,13 @@ build/ is best a link to a folder outside the checkout, since a layout run write
 
 ## Open
 
-- The frozen design's whole sign-off run must be made again on a machine left to it, with the patience of 6, so that the constraint audit finishes; it takes over an hour on this layout.
-- The ECO's whole sign-off run (`make signoff SIGNOFF_PARTS=eco`) has not been made. Its partial run passed slack, electrical, frozen, placement, routing, corners and parasitics on the scaled rules, and the project's ECO checks passed, but its bench, equivalence, DRC, LVS, power, IR drop and constraint audit are unchecked on the ECO database.
-- Release 1.0 is not made: `signoff run --release` has run on neither configuration, since the command refuses `--release` together with `--record` and each whole run takes over an hour.
+- No run has given SIGNOFF PASS on the final frozen layout. The `--release` run at 0a5384e passed all 28 applicable checks but failed the record check, since runs/signoff.csv lacks the audit's figures (excepted_endpoints, exceptions, max_delays_ns, timed_endpoints). A `--record` run that includes clocks, sdc, constrained and exceptions (about two hours) must write them, then the release run must be repeated.
+- The ECO's whole sign-off run has not been made. Its partial runs passed every check but the constraint audit, which takes about two hours, and its record rows lack the same four figures.
+- Release 1.0 is not made: no `--release` run has passed on either configuration. A whole run takes about 130 minutes, and the command refuses `--release` together with `--record`.
 - The ECO adds 3,112 cells (62,838 placed), mostly the pairs that replace the 3,105 instances of functions with no other drive. The placed-cell check holds only the frozen design to its plan.
 - Mutant 104 (the pseudo-LRU reset value inverted) survives and is not proved: reasoning says it changes no output, since a set evicts only when all four ways were allocated since the reset. Mutant 94 survives the run's draw too, and `make proofs` shows that it changes no output (specification, Way choice).
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
 - Hold at the fast corner has +5.0 ps in the frozen design and +4.9 ps after the ECO. The flow reads hold about 6 ps better than extracted timing, so the flow's margin is 10 ps.
-- The constraint audit of the sign-off command takes about an hour on this design, and ran past its time-out once while the machine was shared (run record "Sign-off of the frozen design").
+- The constraint audit of the sign-off command takes about 110 minutes of a whole run on this design, so each whole run takes over two hours (run record "Sign-off of the frozen design").
 
 The sign-off command, the CI script and the README's figures were last run on the commits named above.
