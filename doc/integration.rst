@@ -6,7 +6,7 @@ The copies are identical, and each gets its register ring node number on the ``r
 The block is one flat level on ASAP7, 283.50 by 141.75 um, with its 12 SRAM macros inside.
 
 We hand off two databases.
-The frozen database is the signed-off layout of the frozen RTL.
+The frozen database is the layout of the frozen RTL that goes to sign-off (its state is in the README).
 The ECO database is the same layout after the kit update, which bans some cells and raises the extracted wire capacitance (see Changes at the ECO).
 Both have the same outline, pins and supply pins.
 
