@@ -228,6 +228,8 @@ With no such way, it takes a released way.
 With no invalid way at all, the least recently used owned line (pseudo-LRU, three bits a set, in flops) is pushed, and the record waits for the way.
 Only one line of a set is pushed for a waiting record at a time: while a line of the set is pushing, the replayed record waits for that way and pushes no other.
 The pseudo-LRU bits need no reset value, since a set evicts only when all four ways are held and each was allocated, and so touched, since the reset. The reset clears them all the same.
+``make proofs`` shows this for the reset value inverted in two k-induction proofs, each on one free set: the tracker views and writes only ways allocated since the reset, and, with that as given, the tag pipeline with the inverted reset value gives the outputs of the design.
+Both proofs hold with ``scan_en`` low and start from every register at zero. The same miter does not pass on a variant that also inverts the root bit's update on a touch.
 ``push_pulled`` in the tracker has no reset of its own either. It is cleared at every push-entry allocation and read only together with ``push_valid``, so its value in a free entry never reaches an output. Its reset branch stands for ``own_valid`` and ``push_valid``.
 
 Fill and record on one quarter

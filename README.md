@@ -56,7 +56,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make eco` | the kit update built from the installed kit, and the ECO on the routed frozen database |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) of the frozen and the ECO database into build/views/, each view checked; `VIEW_DATABASES=frozen` writes one, and `make views-fault` shows the checks failing on damaged views |
 | `make sweep` | the bench's random runs over 300 seeds (`SWEEP_SEEDS`), outside CI |
-| `make proofs` | the proof that mutant 94 changes no output (outside CI, about 15 minutes) |
+| `make proofs` | the proofs that mutants 94 and 104 change no output (outside CI, about 25 minutes) |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make checks-rtl`, `make bench-4state` | no unknown control output after reset, and every bench run in the four-state simulator |
 
@@ -78,7 +78,7 @@ build/ is best a link to a folder outside the checkout, since a layout run write
 - The ECO's whole sign-off run has not been made. Its partial runs passed every check but the constraint audit, which takes about two hours, and its record rows lack the same four figures.
 - Release 1.0 is not made: no `--release` run has passed on either configuration. A whole run takes about 130 minutes, and the command refuses `--release` together with `--record`.
 - The ECO adds 3,112 cells (62,838 placed), mostly the pairs that replace the 3,105 instances of functions with no other drive. The placed-cell check holds only the frozen design to its plan.
-- Mutant 104 (the pseudo-LRU reset value inverted) survives and is not proved: reasoning says it changes no output, since a set evicts only when all four ways were allocated since the reset. Mutant 94 survives the run's draw too, and `make proofs` shows that it changes no output (specification, Way choice).
+- Mutants 94 (a reset branch of `push_pulled`) and 104 (the pseudo-LRU reset value inverted) survive the sign-off run's draw. `make proofs` shows that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); no test can catch them.
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
 - Hold at the fast corner has +5.0 ps in the frozen design and +4.9 ps after the ECO. The flow reads hold about 6 ps better than extracted timing, so the flow's margin is 10 ps.
 - The constraint audit of the sign-off command takes about 110 minutes of a whole run on this design, so each whole run takes over two hours (run record "Sign-off of the frozen design").
