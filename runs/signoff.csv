@@ -10,11 +10,15 @@ nectarine_cwb,bench_steady_start_ns,1544
 nectarine_cwb,cell_area_um2,9478.66
 nectarine_cwb,core_area_um2,38970.7
 nectarine_cwb,die_area_um2,40186.1
+nectarine_cwb,excepted_endpoints,1020
+nectarine_cwb,exceptions,18
 nectarine_cwb,hold_slack_ns,0.005043
+nectarine_cwb,max_delays_ns,11.111
 nectarine_cwb,period_ns,1.111
 nectarine_cwb,power_mw,64.5116
 nectarine_cwb,setup_slack_ns,0.044043
 nectarine_cwb,synth_cells,44008
+nectarine_cwb,timed_endpoints,68710
 nectarine_cwb,wire_length_um,564472
 nectarine_cwb_eco,bench_evict_trip_max,87
 nectarine_cwb_eco,bench_rdown_trip_max,88
@@ -27,9 +31,13 @@ nectarine_cwb_eco,bench_steady_start_ns,1544
 nectarine_cwb_eco,cell_area_um2,9780.93
 nectarine_cwb_eco,core_area_um2,38970.7
 nectarine_cwb_eco,die_area_um2,40186.1
+nectarine_cwb_eco,excepted_endpoints,1020
+nectarine_cwb_eco,exceptions,18
 nectarine_cwb_eco,hold_slack_ns,0.004905
+nectarine_cwb_eco,max_delays_ns,11.111
 nectarine_cwb_eco,period_ns,1.111
 nectarine_cwb_eco,power_mw,64.8246
 nectarine_cwb_eco,setup_slack_ns,0.019829
 nectarine_cwb_eco,synth_cells,44008
+nectarine_cwb_eco,timed_endpoints,68710
 nectarine_cwb_eco,wire_length_um,570196
