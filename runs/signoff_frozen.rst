@@ -1,7 +1,7 @@
 Sign-off of the frozen design
 =============================
 
-``make signoff`` rebuilt the frozen design five times from a clean checkout beside the project's workspace, so that the lock check compared the locked limits: synthesis, layout to GDS on the frozen outline, the whole sign-off run and the project's own checks.
+``make signoff`` rebuilt the frozen design six times from a clean checkout beside the project's workspace, so that the lock check compared the locked limits: synthesis, layout to GDS on the frozen outline, the whole sign-off run and the project's own checks.
 The layout is that of 89740b6, and every later commit left its inputs unchanged, so each run rebuilt the same DEF (sha256 15b4ba68 in the last run).
 
 The first run, from 22535e5, asked for ``--release`` and ``--record`` together, which the command refuses (``CI and releases compare figures with the record; write it in a run of your own``).
@@ -86,4 +86,28 @@ The project's own checks passed in the same run: SLVT 1.12%, placed cells 59,726
 The clock report read ``clk`` from 343.6 to 367.5 ps at slow (mean 356.9) with port registers within 9.4 ps of the mean.
 
 The check lines are in runs/signoff_frozen/checks_release.txt.
-Not run: a ``--record`` run with the audit, and so no run of the frozen configuration has yet given SIGNOFF PASS on this layout.
+
+Recording run with the audit
+----------------------------
+
+The sixth run, from fcda5f1 with ``--record`` (``make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record``), rebuilt the same DEF (sha256 15b4ba68) and GDS.
+The sign-off command took 117 minutes, the constraint audit ending at 7,004 s of them, and the project's checks 16 minutes more.
+It gave SIGNOFF PASS: 28 checks passed, and record wrote 21 figures rather than comparing them, as a recording run does.
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 6997 s
+   PASS  clocks       16 of 16 items passed, 6998 s
+   PASS  constrained  19 of 19 items passed, 6999 s
+   PASS  sdc          21 of 21 items passed, 7004 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS nectarine_cwb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure it wrote equals the record of the second run, and the four audit figures are new in runs/signoff.csv: 68,710 timed endpoints, 18 exceptions covering 1,020 endpoints, and a longest max delay of 11.111 ns.
+Setup slack is +44.0 ps at SS, hold +5.0 ps at FF, IR drop 1.34%, power 64.5 mW, ``clk`` latency 355.7 ps at SS with skew 26.9 ps and port skew 10.2 ps, and mutants 100% and 90% with the bench case added at 6f1026f.
+The project's own checks passed in the same run, with the figures of the fifth run: SLVT 1.12%, placed cells 59,726 within 5% of 58,500, 21,665 banned instances in 40 masters, 8 scan chains of 15,788 flops with 64 bits shifted through each, the wire-capacitance what-if at slow and fast, no control output unknown after reset, and 11 of 11 bench runs in the four-state simulator.
+A random sweep of 300 new seeds (1300 to 1599, ``make sweep SWEEP_FIRST=1300``) passed on the same RTL and bench, run beside the sign-off run.
+
+A partial recording run of the ECO configuration (``--record --only clocks,sdc,constrained,exceptions``) ran beside it from a second clean checkout and passed the same four checks, with the same four figures (run record "Kit-update ECO").
+The check lines are in runs/signoff_frozen/checks_record.txt.
+Not run: ``--release`` on this configuration since the record was completed.
