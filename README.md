@@ -6,15 +6,15 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-**Status:** not signed off. The frozen design's whole sign-off run with `--release` on the layout of 89740b6 (from a clean checkout of 0a5384e) passed 28 checks, the constraint audit included, and the project's own checks passed, but it ends in SIGNOFF FAIL on one item of the record check: four figures of the constraint audit are missing from runs/signoff.csv, because the audit had timed out in the run that wrote the record (run record "Sign-off of the frozen design"). The kit-update ECO on that database meets both measures of requirement 7 and passed every sign-off check but the constraint audit in partial runs. A recording run with the audit, the ECO's whole run and the release are still to be made (see Open).
+**Status:** the frozen design is signed off: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and the whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed (run record "Sign-off of the frozen design"). The kit-update ECO on that database meets both measures of requirement 7 and has passed every sign-off check in partial runs, the constraint audit included, but it has no whole run yet. Release 1.0 is not made: `--release` has not yet passed on either configuration (see Open).
 
 **RTL freeze:** the RTL of commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
 ## Targets and results
 
-The frozen column comes from the whole sign-off run with `--release` of the frozen layout of 89740b6, built by `make signoff` from a clean checkout of 0a5384e, whose figures equal those of the earlier runs from 22535e5 (run record "Sign-off of the frozen design").
-The ECO column comes from the ECO on that database at df7cad6 (run record "Kit-update ECO"), its partial sign-off runs at 53b88a8 and 0a5384e (every check but the constraint audit) and the project's ECO checks; its whole sign-off run has not been made yet.
-Mutants are counted at 6f1026f, whose new bench case catches the one survivor of all that the sign-off run at 0a5384e left (mutant 27).
+The frozen column comes from the whole sign-off run of the frozen layout of 89740b6, built by `make signoff` from a clean checkout of fcda5f1 (SIGNOFF PASS), whose figures equal those of the earlier runs from 22535e5 and 0a5384e (run record "Sign-off of the frozen design").
+The ECO column comes from the ECO on that database at df7cad6 (run record "Kit-update ECO"), its partial sign-off runs at 53b88a8, 0a5384e (every check but the constraint audit) and fcda5f1 (the constraint audit), and the project's ECO checks; its whole sign-off run has not been made yet.
+Mutants are counted in the run at fcda5f1; the bench case of 6f1026f catches mutant 27, the one survivor of all in the run at 0a5384e.
 Paths through the SRAM macros rest on their typical-only timing views, and power and IR drop on the macros' stated power, so those figures are estimates.
 
 | target | limit | frozen | ECO | source |
@@ -22,10 +22,10 @@ Paths through the SRAM macros rest on their typical-only timing views, and power
 | core clock `clk`, func, SS 0.63 V 100 C | 1.111 ns | setup slack +44.0 ps | +19.8 ps | sign-off slack |
 | hold, both modes, all corners | 0 | +5.0 ps (FF) | +4.9 ps (FF) | sign-off slack |
 | shift mode, both clocks | 10 ns | setup slack +4.28 ns | met | sign-off slack |
-| engine, link, snoop, ring port budgets | 445, 555, 722 ps, 5 ns | met | slack met, sdc not run | sign-off sdc and slack |
-| uncertainty, derates | 33 / 8 ps, 5% | as specified | as specified, sdc not run | sign-off sdc |
+| engine, link, snoop, ring port budgets | 445, 555, 722 ps, 5 ns | met | met | sign-off sdc and slack |
+| uncertainty, derates | 33 / 8 ps, 5% | as specified | as specified | sign-off sdc |
 | power on the workload | none set | 64.5 mW | 64.8 mW | sign-off power |
-| clock at SS: latency, skew, port skew | none set | 355.7, 26.9, 10.2 ps | not run | sign-off clocks |
+| clock at SS: latency, skew, port skew | none set | 355.7, 26.9, 10.2 ps | 361.7, 26.1, 10.3 ps | sign-off clocks |
 | records a cycle, workload | 1.0 | 1.000 | same RTL | bench |
 | snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | same RTL | bench |
 | SLVT share | at most 28% | 1.12% | 1.14% | own check |
@@ -37,7 +37,7 @@ Paths through the SRAM macros rest on their typical-only timing views, and power
 | routing layers | signals M1 to M7 | M2 to M7, M8 and M9 power only | same | sign-off routing, floorplan check |
 | DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, routing |
 | coverage, lines and branches | 90% | 98.9%, 98.2% | same RTL | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 100%, 90% (96.7%, 90% in the run at 0a5384e) | same RTL | sign-off mutants |
+| mutants caught, all and control | 85%, 70% | 100%, 90% | same RTL | sign-off mutants |
 | instances the kit update bans | none after the ECO | 21,665 (reported) | 0 | own check |
 | unreplaced cells at their frozen place, macros | at least 90%, all 12 |  | 100% of 38,061, 12 of 12 | own check, sign-off frozen |
 | kit update's wire capacitance | met | what-if met at both corners | extracted with the scaled rules | own check, sign-off slack |
@@ -74,9 +74,8 @@ build/ is best a link to a folder outside the checkout, since a layout run write
 
 ## Open
 
-- No run has given SIGNOFF PASS on the final frozen layout. The `--release` run at 0a5384e passed all 28 applicable checks but failed the record check, since runs/signoff.csv lacks the audit's figures (excepted_endpoints, exceptions, max_delays_ns, timed_endpoints). A `--record` run that includes clocks, sdc, constrained and exceptions (about two hours) must write them, then the release run must be repeated.
-- The ECO's whole sign-off run has not been made. Its partial runs passed every check but the constraint audit, which takes about two hours, and its record rows lack the same four figures.
-- Release 1.0 is not made: no `--release` run has passed on either configuration. A whole run takes about 130 minutes, and the command refuses `--release` together with `--record`.
+- The ECO's whole sign-off run has not been made. Its partial runs passed every check, the constraint audit at fcda5f1 included, and its record is complete.
+- Release 1.0 is not made: no `--release` run has passed on either configuration since the record was completed. A whole run takes about two hours, and the command refuses `--release` together with `--record`.
 - The ECO adds 3,112 cells (62,838 placed), mostly the pairs that replace the 3,105 instances of functions with no other drive. The placed-cell check holds only the frozen design to its plan.
 - Mutants 94 (a reset branch of `push_pulled`) and 104 (the pseudo-LRU reset value inverted) survive the sign-off run's draw. `make proofs` shows that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); no test can catch them.
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
