@@ -146,6 +146,15 @@ At 0a5384e, from a clean checkout beside the project's workspace, ``signoff run 
 
 Its figures: setup +19.8 ps at SS and hold +4.9 ps at FF in both modes, power 64.8 mW, static IR drop 1.34% (9.4 mV), wire length 570,196 um, 0 router markers and 0 DRC violations in the 87 of 435 windows that the deck drew, and the netlist equal to the frozen netlist and to the RTL with ``scan_en`` at 0.
 
-Not run on the ECO database: the constraint audit (clocks, sdc, constrained, exceptions), which takes about two hours on this design, and so no whole run and no ``--release`` run of the ECO configuration.
-The audit passed on the ECO of 51adc47, whose constraints are those of this database.
-The ECO's rows in runs/signoff.csv lack the audit's four figures (timed and excepted endpoints, exceptions, longest max delay), as the frozen design's do, so a ``--record`` run with the audit must come before its release run.
+At fcda5f1, from a second clean checkout beside the project's workspace (the ECO rebuilt to the same DEF, sha256 a83ae96e), ``signoff run signoff/nectarine_cwb_eco.toml --record --only clocks,sdc,constrained,exceptions`` ran the constraint audit while the frozen configuration's recording run had its own going, and passed all four in 106 minutes:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 6368 s
+   PASS  clocks       16 of 16 items passed, 6369 s
+   PASS  constrained  19 of 19 items passed, 6370 s
+   PASS  sdc          21 of 21 items passed, 6374 s
+   N/A   record       4 figures were written to runs/signoff.csv, not compared
+
+It wrote the four audit figures to the ECO's rows: 68,710 timed endpoints, 18 exceptions covering 1,020 endpoints and a longest max delay of 11.111 ns, as in the frozen design.
+``clk`` latency at SS is 361.7 ps against 355.7 ps in the frozen design, with skew 26.1 ps and port skew 10.3 ps: the scaled wire capacitance slows the tree by about 6 ps and leaves its balance.
