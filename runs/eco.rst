@@ -158,3 +158,24 @@ At fcda5f1, from a second clean checkout beside the project's workspace (the ECO
 
 It wrote the four audit figures to the ECO's rows: 68,710 timed endpoints, 18 exceptions covering 1,020 endpoints and a longest max delay of 11.111 ns, as in the frozen design.
 ``clk`` latency at SS is 361.7 ps against 355.7 ps in the frozen design, with skew 26.1 ps and port skew 10.3 ps: the scaled wire capacitance slows the tree by about 6 ps and leaves its balance.
+
+Release run of the ECO configuration
+------------------------------------
+
+At 713ba80, with the record complete, ``make signoff SIGNOFF_PARTS=eco SIGNOFF_ARGS=--release`` ran from a clean checkout beside the project's workspace.
+The frozen database and the ECO were kept from the same inputs (the ECO's DEF sha256 a83ae96e, as in every earlier run), and the sign-off command took 117 minutes, the constraint audit ending at 7,002 s.
+It gave SIGNOFF PASS as a release run: 30 checks passed, record among them with all 23 recorded figures equal, and four were not applicable.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 571 s
+   PASS  exceptions   3 of 3 items passed, 6997 s
+   PASS  clocks       16 of 16 items passed, 6998 s
+   PASS  constrained  19 of 19 items passed, 6998 s
+   PASS  sdc          21 of 21 items passed, 7002 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS nectarine_cwb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal the record: setup +19.8 ps at SS and hold +4.9 ps at FF on the scaled rules, power 64.8 mW, static IR drop 1.34%, 0 DRC violations and 0 router markers, LVS passed, the netlist equal to the frozen netlist and to the RTL, mutants 100% and 90%, and ``clk`` latency 361.7 ps at SS with skew 26.1 ps and port skew 10.3 ps.
+The project's ECO checks passed in the same run: the kit update (120 banned masters, capacitance 1.10 on M1 to M4 and 1.05 on M5 to M7) and its ban seen by repair, no banned instance among 163,719, all 12 macros unmoved and 100% of the 38,061 unreplaced cells at their frozen place, SLVT 1.14%, 8 scan chains with 64 bits shifted through each, and the wire-capacitance check at slow and fast.
+The check lines are in runs/eco/checks_release.txt.

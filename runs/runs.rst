@@ -120,8 +120,8 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 59,726
      - 9,642
    * - `eco <eco.rst>`_
-     - ECO on 89740b6 at df7cad6; sign-off at 53b88a8 and 0a5384e
-     - ECO routed; partial sign-off runs, every check but the constraint audit passed
+     - ECO on 89740b6 at df7cad6; sign-off at 53b88a8, 0a5384e, fcda5f1 and 713ba80
+     - ECO routed; whole sign-off run with ``--release`` at 713ba80, SIGNOFF PASS
      - +19.8
      - 0
      - +4.9
