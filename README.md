@@ -6,22 +6,22 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-**Status:** the frozen design is signed off: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and the whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed (run record "Sign-off of the frozen design"). The kit-update ECO on that database meets both measures of requirement 7 and has passed every sign-off check in partial runs, the constraint audit included, but it has no whole run yet. Release 1.0 is not made: `--release` has not yet passed on either configuration (see Open).
+**Status:** signed off, with release 1.0 not yet recorded. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO"). The frozen configuration's `--release` run has not been made since its record was completed, so release 1.0 is not recorded (see Open).
 
 **RTL freeze:** the RTL of commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
 ## Targets and results
 
 The frozen column comes from the whole sign-off run of the frozen layout of 89740b6, built by `make signoff` from a clean checkout of fcda5f1 (SIGNOFF PASS), whose figures equal those of the earlier runs from 22535e5 and 0a5384e (run record "Sign-off of the frozen design").
-The ECO column comes from the ECO on that database at df7cad6 (run record "Kit-update ECO"), its partial sign-off runs at 53b88a8, 0a5384e (every check but the constraint audit) and fcda5f1 (the constraint audit), and the project's ECO checks; its whole sign-off run has not been made yet.
-Mutants are counted in the run at fcda5f1; the bench case of 6f1026f catches mutant 27, the one survivor of all in the run at 0a5384e.
+The ECO column comes from the whole sign-off run with `--release` of the ECO on that database, built by `make signoff` from a clean checkout of 713ba80 (SIGNOFF PASS), with the project's ECO checks of the same run; its figures equal those of the partial runs at 53b88a8, 0a5384e and fcda5f1 (run record "Kit-update ECO").
+Mutants are counted in the runs at fcda5f1 and 713ba80; the bench case of 6f1026f catches mutant 27, the one survivor of all in the run at 0a5384e.
 Paths through the SRAM macros rest on their typical-only timing views, and power and IR drop on the macros' stated power, so those figures are estimates.
 
 | target | limit | frozen | ECO | source |
 |---|---|---|---|---|
 | core clock `clk`, func, SS 0.63 V 100 C | 1.111 ns | setup slack +44.0 ps | +19.8 ps | sign-off slack |
 | hold, both modes, all corners | 0 | +5.0 ps (FF) | +4.9 ps (FF) | sign-off slack |
-| shift mode, both clocks | 10 ns | setup slack +4.28 ns | met | sign-off slack |
+| shift mode, both clocks | 10 ns | setup slack +4.28 ns | +4.28 ns | sign-off slack |
 | engine, link, snoop, ring port budgets | 445, 555, 722 ps, 5 ns | met | met | sign-off sdc and slack |
 | uncertainty, derates | 33 / 8 ps, 5% | as specified | as specified | sign-off sdc |
 | power on the workload | none set | 64.5 mW | 64.8 mW | sign-off power |
@@ -74,8 +74,7 @@ build/ is best a link to a folder outside the checkout, since a layout run write
 
 ## Open
 
-- The ECO's whole sign-off run has not been made. Its partial runs passed every check, the constraint audit at fcda5f1 included, and its record is complete.
-- Release 1.0 is not made: no `--release` run has passed on either configuration since the record was completed. A whole run takes about two hours, and the command refuses `--release` together with `--record`.
+- Release 1.0 is not recorded: `--release` passed on the ECO configuration (713ba80), but the frozen configuration's `--release` run has not been made since its record was completed. Its last `--release` run (0a5384e) failed only on the four audit figures then missing from the record, and its `--record` run at fcda5f1 passed. A whole run takes about two hours, and the command refuses `--release` together with `--record`.
 - The ECO adds 3,112 cells (62,838 placed), mostly the pairs that replace the 3,105 instances of functions with no other drive. The placed-cell check holds only the frozen design to its plan.
 - Mutants 94 (a reset branch of `push_pulled`) and 104 (the pseudo-LRU reset value inverted) survive the sign-off run's draw. `make proofs` shows that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); no test can catch them.
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
