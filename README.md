@@ -6,7 +6,7 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-**Status:** signed off, with release 1.0 not yet recorded. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO"). The frozen configuration's `--release` run has not been made since its record was completed, so release 1.0 is not recorded (see Open).
+**Status:** signed off, with release 1.0 not yet recorded. The design counts as signed off only where the sign-off runs of both the frozen and the ECO database give SIGNOFF PASS and the project's own checks pass in the same runs. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO"). The frozen configuration's `--release` run has not been made since its record was completed, so release 1.0 is not recorded (see Open).
 
 **RTL freeze:** the RTL of commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
