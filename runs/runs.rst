@@ -110,8 +110,8 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 58,517 to 61,553
      - see record
    * - `signoff_frozen <signoff_frozen.rst>`_
-     - 89740b6 layout, from clean checkouts of 22535e5 to fcda5f1
-     - whole sign-off runs; with ``--release`` at 0a5384e 28 checks passed and record failed (four audit figures never recorded); with ``--record`` at fcda5f1 SIGNOFF PASS
+     - 89740b6 layout, from clean checkouts of 22535e5 to 18742c8
+     - whole sign-off runs; with ``--release`` at 0a5384e 28 checks passed and record failed (four audit figures never recorded); with ``--record`` at fcda5f1 SIGNOFF PASS; with ``--release`` at 18742c8 SIGNOFF PASS (29 checks, record 23 of 23)
      - +44.0
      - 0
      - +5.0

@@ -1,8 +1,8 @@
 Sign-off of the frozen design
 =============================
 
-``make signoff`` rebuilt the frozen design six times from a clean checkout beside the project's workspace, so that the lock check compared the locked limits: synthesis, layout to GDS on the frozen outline, the whole sign-off run and the project's own checks.
-The layout is that of 89740b6, and every later commit left its inputs unchanged, so each run rebuilt the same DEF (sha256 15b4ba68 in the last run).
+``make signoff`` built the frozen design seven times from a clean checkout beside the project's workspace, so that the lock check compared the locked limits: synthesis, layout to GDS on the frozen outline, the whole sign-off run and the project's own checks.
+The layout is that of 89740b6, and every later commit left its inputs unchanged, so each run rebuilt or kept the same DEF (sha256 15b4ba68 in the last two runs).
 
 The first run, from 22535e5, asked for ``--release`` and ``--record`` together, which the command refuses (``CI and releases compare figures with the record; write it in a run of your own``).
 The second, from 22535e5 with ``--record``, passed 24 checks and failed four:
@@ -110,4 +110,26 @@ A random sweep of 300 new seeds (1300 to 1599, ``make sweep SWEEP_FIRST=1300``) 
 
 A partial recording run of the ECO configuration (``--record --only clocks,sdc,constrained,exceptions``) ran beside it from a second clean checkout and passed the same four checks, with the same four figures (run record "Kit-update ECO").
 The check lines are in runs/signoff_frozen/checks_record.txt.
-Not run: ``--release`` on this configuration since the record was completed.
+
+Release run on the complete record
+----------------------------------
+
+The seventh run, from 18742c8 with ``--release`` (``make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--release``), was made from a clean checkout beside the project's workspace, so that the lock check compared the locked limits.
+The frozen inputs of 18742c8 equal those of fcda5f1 and 713ba80, and the layout was kept rather than rebuilt, since the content of its inputs had not changed: the same DEF (sha256 15b4ba68) and GDS.
+The sign-off command took 126 minutes, the constraint audit ending at 7,576 s, and the project's checks 14 minutes more.
+It gave SIGNOFF PASS as a release run (``"release": true`` in its report): 29 checks passed, and record compared all 23 figures with runs/signoff.csv, the four audit figures among them.
+
+.. code-block:: text
+
+   PASS  sdc          21 of 21 items passed, 7576 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS nectarine_cwb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the sixth run: setup slack +44.0 ps at SS, hold +5.0 ps at FF, IR drop 1.34% (9.37 mV), power 64.5 mW with 4.7 mW the clock, ``clk`` latency 355.7 ps at SS with skew 26.9 ps, port skew 10.2 ps and clock slew 28.6 ps, 68,710 timed endpoints, 18 exceptions covering 1,020 endpoints, and mutants 100% and 90% with survivors 94 and 104 of the control set, which make proofs shows change no output.
+The project's own checks passed in the same run, with the same figures: SLVT 1.12%, placed cells 59,726 within 5% of 58,500, 21,665 banned instances in 40 masters, 8 scan chains of 15,788 flops with 64 bits shifted through each, the wire-capacitance what-if at slow and fast, no control output unknown after reset, and 11 of 11 bench runs in the four-state simulator.
+The clock report read ``clk`` from 343.6 to 367.5 ps at slow (mean 356.9) with port registers within 9.4 ps of the mean, and the layout holds 5,541 hold buffers.
+CI (``.ci/run`` with an empty HOME) passed 7 of 7 steps on a clean clone of the same commit.
+
+The check lines are in runs/signoff_frozen/checks_release2.txt.
+With the ECO configuration's release run at 713ba80 (run record "Kit-update ECO"), both configurations have passed ``--release``.
