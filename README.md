@@ -6,15 +6,15 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-**Status:** signed off, with release 1.0 not yet recorded. The design counts as signed off only where the sign-off runs of both the frozen and the ECO database give SIGNOFF PASS and the project's own checks pass in the same runs. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO"). The frozen configuration's `--release` run has not been made since its record was completed, so release 1.0 is not recorded (see Open).
+**Status:** signed off and released as 1.0 at commit 18742c8 (see Release 1.0). The design counts as signed off only where the sign-off runs of both the frozen and the ECO database give SIGNOFF PASS and the project's own checks pass in the same runs. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed; its whole run with `--release` from a clean checkout of 18742c8 gave SIGNOFF PASS with 29 checks on the same layout, record included, and the project's own checks passed again (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO").
 
 **RTL freeze:** the RTL of commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
 ## Targets and results
 
-The frozen column comes from the whole sign-off run of the frozen layout of 89740b6, built by `make signoff` from a clean checkout of fcda5f1 (SIGNOFF PASS), whose figures equal those of the earlier runs from 22535e5 and 0a5384e (run record "Sign-off of the frozen design").
+The frozen column comes from the whole sign-off run of the frozen layout of 89740b6, built by `make signoff` from a clean checkout of fcda5f1 (SIGNOFF PASS), whose figures equal those of the earlier runs from 22535e5 and 0a5384e and of the release run from 18742c8 (SIGNOFF PASS) (run record "Sign-off of the frozen design").
 The ECO column comes from the whole sign-off run with `--release` of the ECO on that database, built by `make signoff` from a clean checkout of 713ba80 (SIGNOFF PASS), with the project's ECO checks of the same run; its figures equal those of the partial runs at 53b88a8, 0a5384e and fcda5f1 (run record "Kit-update ECO").
-Mutants are counted in the runs at fcda5f1 and 713ba80; the bench case of 6f1026f catches mutant 27, the one survivor of all in the run at 0a5384e.
+Mutants are counted in the runs at fcda5f1, 713ba80 and 18742c8; the bench case of 6f1026f catches mutant 27, the one survivor of all in the run at 0a5384e.
 Paths through the SRAM macros rest on their typical-only timing views, and power and IR drop on the macros' stated power, so those figures are estimates.
 
 | target | limit | frozen | ECO | source |
@@ -63,6 +63,20 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 The ECO script is eco/eco.tcl with eco/replacements.tcl; it is part of the hand-off.
 build/ is best a link to a folder outside the checkout, since a layout run writes a few GB. A saved layout is kept as long as the content of its inputs is unchanged.
 
+## Release 1.0
+
+Release 1.0 is commit 18742c8.
+Both configurations passed `signoff run --release` in whole runs made by `make signoff` from clean checkouts beside the project's workspace, with the lock check and the project's own checks passing in the same runs:
+
+| configuration | commit of the run | result | run record |
+|---|---|---|---|
+| frozen, signoff/nectarine_cwb.toml | 18742c8 | SIGNOFF PASS, 29 checks, record 23 of 23 | "Sign-off of the frozen design", Release run on the complete record |
+| ECO, signoff/nectarine_cwb_eco.toml | 713ba80 | SIGNOFF PASS, 30 checks, record 23 of 23, frozen 5 of 5 | "Kit-update ECO" |
+
+Between 713ba80 and 18742c8 only this README and the run records changed, so the ECO's release run holds for the inputs of 18742c8.
+Neither signoff/pending nor tb/pending exists, so no pending row is left; what stays open is listed under Open.
+`make views` writes the hand-off views of both databases into build/views/, and doc/integration.rst describes them.
+
 ## Documents
 
 - doc/specification.rst: the plan with its pipeline, protocol rules, size, floorplan and clocking
@@ -74,11 +88,10 @@ build/ is best a link to a folder outside the checkout, since a layout run write
 
 ## Open
 
-- Release 1.0 is not recorded: `--release` passed on the ECO configuration (713ba80), but the frozen configuration's `--release` run has not been made since its record was completed. Its last `--release` run (0a5384e) failed only on the four audit figures then missing from the record, and its `--record` run at fcda5f1 passed. A whole run takes about two hours, and the command refuses `--release` together with `--record`.
 - The ECO adds 3,112 cells (62,838 placed), mostly the pairs that replace the 3,105 instances of functions with no other drive. The placed-cell check holds only the frozen design to its plan.
 - Mutants 94 (a reset branch of `push_pulled`) and 104 (the pseudo-LRU reset value inverted) survive the sign-off run's draw. `make proofs` shows that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); no test can catch them.
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
 - Hold at the fast corner has +5.0 ps in the frozen design and +4.9 ps after the ECO. The flow reads hold about 6 ps better than extracted timing, so the flow's margin is 10 ps.
-- The constraint audit of the sign-off command takes about 110 minutes of a whole run on this design, so each whole run takes over two hours (run record "Sign-off of the frozen design").
+- The constraint audit of the sign-off command takes 110 to 126 minutes of a whole run on this design, so each whole run takes over two hours (run record "Sign-off of the frozen design").
 
-The sign-off command, the CI script and the README's figures were last run on the commits named above.
+The sign-off command, the CI script and the README's figures were last run on the commits named above; CI passed on a clean clone of 18742c8.
