@@ -6,14 +6,22 @@ FLOW_THREADS ?= 8
 BUILD_DIR ?= build
 SYNTH_DIR = $(BUILD_DIR)/synth
 FLOW_WORK = $(BUILD_DIR)/flow
-FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/nectarine_cwb/base
+
+# A configuration of the layout: its settings and its database names. The derivative passes its own,
+# in a build folder of its own, with the list of masters that synthesis must not use.
+FLOW_CONFIG ?= flow/config.mk
+FLOW_VARIANT ?= base
+SYNTH_BANNED ?=
+LAYOUT_EXTRA_INPUTS ?=
+FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/nectarine_cwb/$(FLOW_VARIANT)
 EQUIV_DIR = $(BUILD_DIR)/equiv
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_NETLIST = $(SYNTH_DIR)/nectarine_cwb.v
 
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+  $(if $(filter-out base,$(FLOW_VARIANT)),FLOW_VARIANT=$(FLOW_VARIANT)) \
   WORK_HOME=$(abspath $(FLOW_WORK)) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(FLOW_THREADS) \
@@ -27,9 +35,9 @@ ORFS_KEEP_SYNTH = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sd
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(SYNTH_BANNED)
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_BANNED=$(abspath $(SYNTH_BANNED)) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "^(area|wns|tns)" $(SYNTH_DIR)/synth.log
 
@@ -52,8 +60,8 @@ route: cts
 # ORFS judges its stages by date and always redoes its copy of the netlist, so a saved layout is kept
 # only through a stamp of its inputs' content: the netlist, the layout's settings, scripts and
 # constraints, this file, the platform's folder, the thread count and laypnr's version.
-LAYOUT_INPUTS = $(SYNTH_NETLIST) flow/config.mk $(sort $(wildcard flow/scripts/*.tcl)) \
-  $(sort $(wildcard constraints/*.sdc)) tools/flow.mk
+LAYOUT_INPUTS = $(SYNTH_NETLIST) $(FLOW_CONFIG) $(sort $(wildcard flow/scripts/*.tcl)) \
+  $(sort $(wildcard constraints/*.sdc)) tools/flow.mk $(LAYOUT_EXTRA_INPUTS)
 LAYOUT_STAMP = $(FLOW_WORK)/layout_inputs.sha256
 
 layout: $(SYNTH_NETLIST)
@@ -130,7 +138,7 @@ place-report: place
 	grep -E "^(REPORT|wns|tns|Design area)|gcell edges" $(FLOW_WORK)/place_report.log
 
 floorplan-check: place
-	CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_NETLIST=$(abspath $(SYNTH_NETLIST)) CHECK_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	  openroad -exit -no_init flow/check_floorplan.tcl
 
 # EQUIVALENCE

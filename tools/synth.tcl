@@ -17,7 +17,15 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 
 # DFFHQx4 and DFFLQx4 have no scan twin, so every flop maps to DFFHQN and is swapped for SDFH in
 # layout. Scan flops and clock gates are placed only by the scan and clock gate scripts.
-set_dont_use {SDF* ICG* DFFHQx4* DFFLQx4*}
+set dont_use {SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# The kit update's ban, one master a line, for the configurations built after it.
+if {[info exists ::env(SYNTH_BANNED)] && $::env(SYNTH_BANNED) ne ""} {
+  set handle [open $::env(SYNTH_BANNED)]
+  lappend dont_use {*}[split [string trim [read $handle]] \n]
+  close $handle
+}
+set_dont_use $dont_use
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
