@@ -42,6 +42,22 @@ signoff:
 	fi; \
 	exit $$status
 
+# COMPACT DERIVATIVE
+# The frozen RTL on the updated kit in the smaller outline, in a build folder of its own. Any target
+# of this Makefile runs on it as compact-TARGET (compact-place, compact-final-def, compact-checks-routed).
+COMPACT_BUILD = $(BUILD_DIR)/compact
+COMPACT_SIGNOFF_CONFIG = signoff/nectarine_cwb_compact.toml
+# The planned placed cell count of the derivative, unit by unit in the specification's size section.
+COMPACT_PLANNED_CELLS = 58500
+COMPACT = $(MAKE) BUILD_DIR=$(COMPACT_BUILD) FLOW_CONFIG=flow/compact/config.mk FLOW_VARIANT=compact \
+  KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) SYNTH_BANNED=$(abspath $(KIT_UPDATE_DIR))/banned_cells.txt \
+  LAYOUT_EXTRA_INPUTS="$(sort $(wildcard flow/compact/*.tcl)) $(addprefix $(abspath $(KIT_UPDATE_DIR))/,banned_cells.txt setRC.tcl rcx_patterns.rules)" \
+  SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) PLANNED_CELLS=$(COMPACT_PLANNED_CELLS) \
+  BANNED_ARGS="--fail-on-banned --banned $(abspath $(KIT_UPDATE_DIR))/banned_cells.txt"
+
+compact-%: $(KIT_UPDATE)
+	$(COMPACT) $*
+
 # PROOFS OF MUTANTS THAT CHANGE NO OUTPUT (outside CI)
 proofs:
 	$(MAKE) -C tests/proofs BUILD=$(abspath $(BUILD_DIR))/proofs
