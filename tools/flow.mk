@@ -164,7 +164,7 @@ equiv: place
 # One folder for each database: the frozen layout and the ECO. VIEW_DATABASES picks one or both, and a
 # missing ECO database or rules file stops the run.
 VIEWS_DIR = $(BUILD_DIR)/views
-VIEW_DATABASES ?= frozen eco
+VIEW_DATABASES ?= frozen eco compact
 VIEW_CORNERS = SS FF TT
 VIEW_MODES = func shift
 
@@ -176,8 +176,11 @@ VIEW_RESULTS_frozen = $(FLOW_RESULTS)
 VIEW_RULES_frozen = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEW_RESULTS_eco = $(abspath $(FLOW_WORK))/results/asap7/nectarine_cwb/eco
 VIEW_RULES_eco = $(abspath $(ECO_RCX_RULES))
+# The compact derivative is laid out on the updated kit, so it is extracted with the same scaled rules.
+VIEW_RESULTS_compact = $(abspath $(BUILD_DIR))/compact/flow/results/asap7/nectarine_cwb/compact
+VIEW_RULES_compact = $(abspath $(ECO_RCX_RULES))
 
-.PHONY: views views-frozen views-eco views-fault
+.PHONY: views views-frozen views-eco views-compact views-fault
 
 views: $(addprefix views-,$(VIEW_DATABASES))
 
@@ -186,7 +189,7 @@ views-frozen: $(FINAL_DEF)
 # The timing models take the functional constraints as layout reads them (LAYOUT_SCAN_FREE), so that
 # they also hold the shift paths through the scan inputs, and without the port driver, whose cell
 # would count into every arc. The mode constraints are written as sign-off reads them.
-views-frozen views-eco: views-%:
+views-frozen views-eco views-compact: views-%:
 	@for file in 6_final.odb 6_final.v 6_final.gds; do \
 	  test -s $(VIEW_RESULTS_$*)/$$file || { echo "views: the $* database has no $(VIEW_RESULTS_$*)/$$file"; exit 1; }; \
 	done
