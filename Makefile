@@ -21,16 +21,18 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # FULL SIGN-OFF (outside CI)
-# Rebuilds the frozen layout to GDS and the kit-update ECO on it, runs every check of the sign-off
-# command and the project's own checks on both, and fails if any of them failed. SIGNOFF_ARGS passes
-# --record or --release to the sign-off command, and SIGNOFF_PARTS = frozen or eco runs one of them.
+# Rebuilds the frozen layout to GDS, the kit-update ECO on it and the compact derivative, runs every
+# check of the sign-off command and the project's own checks on each, and fails if any of them failed.
+# SIGNOFF_ARGS passes --record or --release to the sign-off command, and SIGNOFF_PARTS = frozen, eco
+# or compact runs some of them.
 SIGNOFF_ARGS ?=
-SIGNOFF_PARTS ?= frozen eco
+SIGNOFF_PARTS ?= frozen eco compact
 ECO_SIGNOFF_CONFIG = signoff/nectarine_cwb_eco.toml
 
 signoff:
-	$(MAKE) final-def
-	$(MAKE) eco
+	if echo "$(SIGNOFF_PARTS)" | grep -qwE "frozen|eco"; then $(MAKE) final-def; fi
+	if echo "$(SIGNOFF_PARTS)" | grep -qw eco; then $(MAKE) eco; fi
+	if echo "$(SIGNOFF_PARTS)" | grep -qw compact; then $(MAKE) compact-final-def; fi
 	status=0; \
 	if echo "$(SIGNOFF_PARTS)" | grep -qw frozen; then \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
@@ -40,6 +42,11 @@ signoff:
 	  signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k kit-update-check checks-eco || status=1; \
 	fi; \
+	if echo "$(SIGNOFF_PARTS)" | grep -qw compact; then \
+	  signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k compact-check-floorplan compact-checks-routed checks-rtl bench-4state \
+	    compact-clock-report compact-clock-tree-report compact-hold-class-report || status=1; \
+	fi; \
 	exit $$status
 
 # COMPACT DERIVATIVE
@@ -48,15 +55,23 @@ signoff:
 COMPACT_BUILD = $(BUILD_DIR)/compact
 COMPACT_SIGNOFF_CONFIG = signoff/nectarine_cwb_compact.toml
 # The planned placed cell count of the derivative, unit by unit in the specification's size section.
-COMPACT_PLANNED_CELLS = 58500
+COMPACT_PLANNED_CELLS = 62200
+RVT_ARC_MISMATCH = $(BUILD_DIR)/kit_rvt/arc_mismatch.txt
 COMPACT = $(MAKE) BUILD_DIR=$(COMPACT_BUILD) FLOW_CONFIG=flow/compact/config.mk FLOW_VARIANT=compact \
   KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) SYNTH_BANNED=$(abspath $(KIT_UPDATE_DIR))/banned_cells.txt \
-  LAYOUT_EXTRA_INPUTS="$(sort $(wildcard flow/compact/*.tcl)) $(addprefix $(abspath $(KIT_UPDATE_DIR))/,banned_cells.txt setRC.tcl rcx_patterns.rules)" \
+  RVT_ARC_MISMATCH=$(abspath $(RVT_ARC_MISMATCH)) \
+  LAYOUT_EXTRA_INPUTS="$(sort $(wildcard flow/compact/*.tcl)) $(abspath $(RVT_ARC_MISMATCH)) \
+    $(addprefix $(abspath $(KIT_UPDATE_DIR))/,banned_cells.txt setRC.tcl rcx_patterns.rules)" \
   SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) PLANNED_CELLS=$(COMPACT_PLANNED_CELLS) \
   BANNED_ARGS="--fail-on-banned --banned $(abspath $(KIT_UPDATE_DIR))/banned_cells.txt"
 
-compact-%: $(KIT_UPDATE)
+compact-%: $(KIT_UPDATE) $(RVT_ARC_MISMATCH)
 	$(COMPACT) $*
+
+# RVT cells whose arcs differ between the kit's slow and fast libraries, which the derivative bars.
+$(RVT_ARC_MISMATCH): scripts/rvt_arc_mismatch.py
+	mkdir -p $(dir $@)
+	python3 scripts/rvt_arc_mismatch.py $(FLOW_HOME)/platforms/asap7/lib/NLDM $@
 
 # PROOFS OF MUTANTS THAT CHANGE NO OUTPUT (outside CI)
 proofs:

@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time later on the same terms.
 Each row gives the failing case they showed, its severity, the fix or the reason for none, and the test or run that covers it.
 Rows R1 to R10 come from the first review and S1 to S6 from the second.
+Rows C1 to C10 come from the review of the compact derivative's plan (specification, section Compact derivative), which had only the requirements and that plan.
 
 .. list-table::
    :header-rows: 1
@@ -94,3 +95,53 @@ Rows R1 to R10 come from the first review and S1 to S6 from the second.
      - high
      - ``ring_in_ready`` and ``ring_out_ready`` are added, and the node holds ready low while in reset or busy.
      - ring reset run; directed case
+   * - C1
+     - The hub is 54.42 um wide, and each strip beside the tag columns is 16.85 um, so the hub has about 5,300 um2 of rows for logic that needs about 4,050 um2 (76% before layout, 85% after), where 1.0 had 41%.
+     - high
+     - No change to the floorplan. The placer moves part of the hub's logic into the bands above and below it: the routed layout fills the hub's strips to 63% and the bands to 53% (north) and 61% (south), and routes with no marker.
+     - routed layout of the derivative, cell area by region (run record "Compact derivative")
+   * - C2
+     - The hub is 27.00 um narrower, half an M5 pitch off a whole number, so the pins of the q2 and q3 data macros lie 20 nm off the nearest M5 track, where no data macro in 1.0 was more than 16 nm off.
+     - medium
+     - No change. The router reaches these pins without a marker on every layout of the derivative. The tag macros' y position is now stated; it meets the M4 tracks as in 1.0.
+     - routed layouts of the derivative (run record "Compact derivative"); sign-off routing
+   * - C3
+     - The south band is 21.07 um high, so at the hub's edges it has about 540 horizontal tracks after the router's reduction, against at least 695 nets from the skid buffers of ports 0 to 3 and the record bus back to the west slices.
+     - medium
+     - No change. Global routing shows its only overflow there (205 gcell edges in the south band between x = 96 and 160 um, each with free tracks on another layer), and detailed routing clears it.
+     - congestion report of the routed layout (run record "Compact derivative"); sign-off routing
+   * - C4
+     - The plan bars RVT XOR2 and XNOR2 for a second fast-corner library, but the kit has one (the 211120 name links to the 250407 file), and HAxp5 has the same extra arcs, so repair can still pick it.
+     - medium
+     - The reason is corrected, and the list is made from the installed libraries by ``scripts/rvt_arc_mismatch.py``: every RVT cell whose fast-corner arcs differ from its slow-corner arcs (seven cells).
+     - the script's list in each build of the derivative; sign-off slack at FF
+   * - C5
+     - The same power on 18% less area raises the current density by 1.22 over the die, 1.40 over the rows and 1.85 over the hub, which scales 1.0's 1.34% of static drop to 1.9% and, over the hub, 2.5%.
+     - medium
+     - The plan states the estimate, and the grid stays as in 1.0 unless sign-off's drop analysis on the routed derivative reads above the limit.
+     - sign-off ir of the derivative
+   * - C6
+     - Over the outer slices 256 pins share 47.44 um, 3.86 M5 tracks a pin, not four.
+     - low
+     - The pin table gives 3.9 tracks a pin there.
+     - floorplan check (pins)
+   * - C7
+     - The plan says signals route on M2 to M7 where the requirements say M1 to M7, and calls the grid 1.0's while listing M7 straps that 1.0's power section leaves out.
+     - low
+     - Both sections now say that signal wires use M2 to M7 and M1 only inside cells, and that sparse M7 straps join M6 to M8.
+     - floorplan check (routing layers); sign-off grid
+   * - C8
+     - The plan does not state what the derivative's floorplan check holds it to, and the 53% start of the requirements cannot be met within 33,000 um2.
+     - low
+     - The plan states the die, the core and 65% within one point, and that the area goal takes the place of the 53% start.
+     - floorplan check in CI (derivative)
+   * - C9
+     - The scan row's basis (a buffer for each clock gate and each four copies, and a driver for each chain) gives 222, not 180.
+     - low
+     - The basis is corrected: one test-enable buffer for each group of up to four gates of one enable (172) and eight chain drivers.
+     - routed cell counts (run record "Compact derivative")
+   * - C10
+     - The clock port lies below the macro row, so it is 172 um from the core's middle by the routing directions, not 128.
+     - low
+     - The distance is corrected. The tree's insertion is measured on the routed derivative.
+     - clock report of the derivative

@@ -397,7 +397,7 @@ Port budgets count from the mean clock arrival, and at the fast corner the 5% de
    * - scan
      - 180
      - 180
-     - a test-enable buffer for each clock gate and for each four gate copies, and a driver for each chain
+     - a test-enable buffer for each group of up to four clock gates of one enable (172 groups of 562 gates and copies), and a driver for each chain
    * - clock tree
      - 2,150
      - 2,138
@@ -449,11 +449,140 @@ The outline stayed when synthesis was opened to the weak drives and the eviction
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that carry power only, with the block's supply pins on M9.
+The grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps that join M6 to M8, and M8 and M9 straps that carry power only, with the block's supply pins on M9.
 Signals route on M1 to M7.
 For the static drop, each 256x128 macro is taken at 1.2 mW and each 128x64 macro at 0.6 mW.
 The block's own limit is 2.5% of the supply on each rail.
 The chip's grid above the block has its own share, and the two drops add.
+
+Compact derivative
+------------------
+
+The compact derivative is the same block in a smaller outline, laid out after the kit update.
+It keeps the frozen RTL of 1f7b15a with ``TRACKER_ENTRIES`` at 24, the 12 macros, the ports with their edges and order, both clocks and modes, and every target of this specification.
+Its outline is a goal of its own, a die of at most 33,000 um2, which is 17.9% below release 1.0's 40,186 um2.
+It uses the updated kit from synthesis on, so it needs no ECO.
+Its settings are in ``flow/compact/``, and it builds into ``build/compact/`` under the database name ``compact``.
+
+Kit and libraries
+~~~~~~~~~~~~~~~~~
+
+- Synthesis, scan insertion, the clock tree and every repair leave out the masters that the kit update bans (every xp33 drive and the AOI333 and OAI333 families, 120 masters in all VTs).
+  The list is built from the installed kit by ``make kit-update``.
+- Placement, repair and the final report use the kit update's RC values (wire capacitance +10% on M1 to M4 and +5% on M5 to M7), and extraction uses its scaled rules at every corner.
+- RVT is open to repair, except the cells whose fast-corner arcs differ from their slow-corner ones.
+  The kit's fast-corner RVT library of the simple gates (dated 250407, which the 211120 name links to) gives XOR2, XNOR2 and HAxp5 unconditional arcs that their slow-corner views lack, so the flow's timer passes those arcs by at the fast corner (STA-1122) and hold repair would not see them.
+  ``scripts/rvt_arc_mismatch.py`` lists such cells from the installed libraries at build time (seven today), and the derivative bars them.
+  Release 1.0 bars RVT altogether and reads it only for the clock gate and the port driver.
+
+Outline
+~~~~~~~
+
+The updated kit's netlist has 46,584 instances and 7,095.0 um2 of cells as synthesized.
+The ban replaces each AOI333 and OAI333 by two gates and each xp33 gate by a larger drive, so it has 2,564 instances more than the frozen netlist.
+With every flop counted as its scan twin and a buffer for each clock gate and chain, the scan-inserted netlist has 8,253.7 um2 of cells, and with the macros 20,613.1 um2.
+
+A 2:1 die of n rows of 0.27 um has 10n sites of 0.054 um and an area of 0.1458 n\ :sup:`2` um2.
+At most 33,000 um2 allows 475 rows, so the die is 475 rows by 4,750 sites, 256.50 by 128.25 um (32,895.1 um2, 18.1% below 1.0).
+The core keeps four rows north and south and 40 sites east and west, as in 1.0, so it is 467 rows by 4,670 sites and 2:1 as well.
+That is 252.18 by 126.09 um (31,797.4 um2), and the scan-inserted netlist fills 64.83% of it at the floorplan.
+The 53% starting utilization of release 1.0 would need a core of 38,893 um2, so the derivative's area goal takes its place, and the floorplan check holds the derivative to this die, this core and 65% within one point.
+The macro row needs four slices of 49.44 um and a hub of at least 50 um, which is 247.76 um, so 467 rows (a core of 252.18 um) is also close to the smallest core on which the row fits.
+
+Size
+~~~~
+
+The plan counts the units of the updated kit's netlist and adds what layout added to release 1.0.
+The flops are those of the frozen RTL, unit by unit as in the size section above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - planned
+     - basis
+   * - flops of the seven units
+     - 15,788
+     - as in release 1.0 (ingress 3,045, link 3,294, tracker 3,438, merge 2,854, tag pipeline 2,126, pseudo-LRU 384, snoop, registers and ring 647)
+   * - logic
+     - 30,700
+     - the 30,686 synthesized gates of the updated kit's netlist, 2,564 more than 1.0's
+   * - port buffers
+     - 2,700
+     - one for each switching signal port
+   * - scan
+     - 180
+     - a test-enable buffer for each group of up to four clock gates of one enable (172 groups of the 562 gates and copies in 1.0) and a driver for each chain
+   * - clock tree
+     - 2,150
+     - 1.0's routed tree (2,138)
+   * - hold buffers
+     - 5,500
+     - 1.0's routed count (5,541)
+   * - timing repair, net of removed gates
+     - 5,150
+     - 1.0's routed count (5,151)
+   * - total
+     - 62,200
+     -
+
+The project's placed-cell check holds the derivative's routed design to 62,200 within 5% (59,090 to 65,310).
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps 1.0's arrangement, because the data flow is unchanged and the row still fits.
+The link's 1,024 data pins stand above the slices that read and write them, the engine ports along the south edge feed the skid buffers under them, and the hub between the slices holds the tag macros, the tag pipeline, the tracker and the snoop engine.
+
+- The eight data macros stand in one row centred on the core, from y = 22.15 to 106.15 um, flush with the core's east and west edges.
+  Each slice is way pair 0's macro turned R180, a channel of 16 um, and way pair 1's macro mirrored MX, so both face the channel with their read pins at the top.
+- The hub is 54.42 um wide, from x = 101.04 to 155.46 um.
+  The four tag macros stand in two columns back to back at its centre, ways 0 and 1 facing west (R0) and ways 2 and 3 facing east (MY), which leaves about 17.5 um of rows on each side.
+- The columns stand 36 nm west of the centre, so that the tag pins meet the M4 cross tracks and the M5 tracks at the same offsets as in 1.0.
+  Their lower edges are at y = 30.528 and 64.128 um, which meet the M4 tracks as 1.0's do (36 nm past a track).
+  At the centred place the router left 1,309 markers at the tag pins and could not clear them (run record "Compact derivative").
+- The bands north and south of the row are 21.0 um high (27.8 um in 1.0).
+  The north band holds each slice's 128 bits of the link data registers under their pins, and the link control and snoop registers above the hub.
+  The south band holds the eight skid buffers in port order, the arbiter and the record register at the hub's south end, and the ring node at its west end.
+- Halos are 1 um east and west and 2 um north and south of every macro, free of rows.
+  Rows in the channels are 14 um wide and get taps.
+- Signal wires use M2 to M7, and M1 only inside the cells. The macros block M1 to M4, so the record data reaches the slices and the line data leaves them over M5 to M7 where it crosses a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - length
+     - pins
+     - layer, mean pitch
+   * - north, over each slice
+     - 49.44 um (47.44 at the outer slices)
+     - 256 (``link_wdata`` and ``link_rdata`` of one quarter, bit by bit)
+     - M5, 0.193 um (0.185), 4.0 tracks a pin (3.9 at the outer slices)
+   * - north, over the hub
+     - 54.42 um
+     - 163 (link request, response and tags, snoop request and response)
+     - M5, 0.334 um
+   * - south
+     - 8 x 31.52 um
+     - 8 x 178 (one engine port each)
+     - M5, 0.177 um
+   * - west, below the row
+     - 17.07 um
+     - 104 (ring)
+     - M4, 0.164 um
+   * - east, below the row
+     - 17.07 um
+     - 19 (``clk``, ``rst_n``, scan)
+     - M4, 0.90 um
+
+Power and clock
+~~~~~~~~~~~~~~~
+
+The grid is 1.0's: M1 and M2 rails, M5 and M6 straps at 5.4 um, sparse M7 straps that join M6 to M8, M8 and M9 straps at 10.8 um, and the supply pins on the M9 straps.
+The same power is drawn from 18% less area, so the current density and the static drop rise, most over the hub; scaled from 1.0's 1.34% by the density of the rows they reach 1.9% and, over the hub alone, 2.5%.
+The sign-off run measures it on the routed layout.
+``clk`` enters at the east edge below the row, about 128 um east and 44 um south of the core's middle, 172 um by the routing directions (1.0: 140 um to the middle), through the same root buffer, clock gate copies and macro clock taps.
 
 Protocol models
 ---------------

@@ -35,12 +35,41 @@ mkdir -p build/ci
 
 step "sign-off: lock, design, bench, mutants, coverage" \
     signoff_ok build/ci/signoff_function.log run signoff/nectarine_cwb.toml --only lock,design,bench,mutants,coverage
+# The compact derivative builds in a folder of its own, so its steps run beside the frozen design's.
+compact_steps() {
+    passed=0
+    failed=0
+    failures=()
+    step "derivative: synthesis and layout through global placement" make compact-place
+    step "derivative: sign-off early on the placed layout" make compact-early
+    step "derivative: floorplan and scan targets" make compact-check-floorplan
+    { echo "$passed $failed"; printf '%s\n' "${failures[@]}"; } > build/ci/compact.result
+}
+rm -f build/ci/compact.result
+compact_steps > build/ci/compact.log 2>&1 &
+compact_pid=$!
+
 step "synthesis" make synth
 step "layout through global placement" make place
 step "equivalence of the placed netlist" make equiv-place
 step "sign-off early on the placed layout" make early
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-fault
+
+wait $compact_pid
+echo "=== derivative steps (build/ci/compact.log)"
+grep "^=== " build/ci/compact.log
+if [ -s build/ci/compact.result ]; then
+    read -r compact_passed compact_failed < build/ci/compact.result
+    passed=$((passed + compact_passed))
+    failed=$((failed + compact_failed))
+    while IFS= read -r name; do
+        [ -n "$name" ] && failures+=("$name")
+    done < <(tail -n +2 build/ci/compact.result)
+else
+    failed=$((failed + 1))
+    failures+=("derivative steps: no result")
+fi
 
 echo
 for name in "${failures[@]}"; do

@@ -27,8 +27,14 @@ override export RCX_RULES = $(KIT_UPDATE)/rcx_patterns.rules
 
 # LIBRARIES
 # LVT comes first, so flops and clock buffers are LVT. RVT is open to repair, for hold and leakage,
-# except its XOR2 and XNOR2 gates: the kit's second fast-corner RVT library (SIMPLE_RVT_FF 250407)
-# gives them arcs that the first lacks, and the timer passes those arcs by (STA-1122).
+# except the cells whose fast-corner arcs differ from their slow-corner ones (XOR2, XNOR2, HAxp5 in
+# the kit as installed). The timer passes those arcs by at the fast corner (STA-1122), so hold repair
+# would not see them. scripts/rvt_arc_mismatch.py lists them from the installed libraries.
+RVT_ARC_MISMATCH ?= $(PROJECT_ROOT)/build/kit_rvt/arc_mismatch.txt
+ifeq ($(wildcard $(RVT_ARC_MISMATCH)),)
+$(error the list of RVT cells with differing arcs, $(RVT_ARC_MISMATCH), is missing)
+endif
+RVT_BARRED_CELLS := $(shell cat $(RVT_ARC_MISMATCH))
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -48,10 +54,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # The platform sets this list unconditionally, so only an override holds.
 # - SDF* and ICG*: scan flops and clock gates are placed only by the scan and clock gate scripts.
 # - DFFHQx4 and DFFLQx4: no scan twin has a true output, so plain flops stay DFFHQN until the swap.
-# - XOR2 and XNOR2 in RVT, for their fast-corner arcs (above).
+# - the RVT cells with differing fast-corner arcs (above).
 # - the kit update's ban: every xp33 drive and the AOI333 and OAI333 families, in every VT.
-override export DONT_USE_CELLS = SDF* ICG* DFFHQx4* DFFLQx4* XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R \
-  $(KIT_BANNED_CELLS)
+override export DONT_USE_CELLS = SDF* ICG* DFFHQx4* DFFLQx4* $(RVT_BARRED_CELLS) $(KIT_BANNED_CELLS)
 
 # FLOORPLAN
 export REMOVE_ABC_BUFFERS = 1
