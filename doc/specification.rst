@@ -479,7 +479,7 @@ Outline
 ~~~~~~~
 
 The updated kit's netlist has 46,584 instances and 7,095.0 um2 of cells as synthesized.
-The ban replaces each AOI333 and OAI333 by two gates and each xp33 gate by a larger drive, so it has 2,564 instances more than the frozen netlist.
+The ban takes the only drive of some functions (OAI322, AOI32 and others exist only as xp33), which synthesis then builds from two gates, so the netlist has 2,564 instances more than the frozen one.
 With every flop counted as its scan twin and a buffer for each clock gate and chain, the scan-inserted netlist has 8,253.7 um2 of cells, and with the macros 20,613.1 um2.
 
 A 2:1 die of n rows of 0.27 um has 10n sites of 0.054 um and an area of 0.1458 n\ :sup:`2` um2.

@@ -26,10 +26,10 @@ export LAYER_PARASITICS_FILE = $(KIT_UPDATE)/setRC.tcl
 override export RCX_RULES = $(KIT_UPDATE)/rcx_patterns.rules
 
 # LIBRARIES
-# LVT comes first, so flops and clock buffers are LVT. RVT is open to repair, for hold and leakage,
-# except the cells whose fast-corner arcs differ from their slow-corner ones (XOR2, XNOR2, HAxp5 in
-# the kit as installed). The timer passes those arcs by at the fast corner (STA-1122), so hold repair
-# would not see them. scripts/rvt_arc_mismatch.py lists them from the installed libraries.
+# LVT comes first, so flops are LVT, and the clock tree takes LVT buffers (CTS_ARGS). RVT is open to
+# repair, for hold and leakage, except the cells whose fast-corner arcs differ from their slow-corner
+# ones (XOR2, XNOR2, HAxp5 in the kit as installed). The timer passes those arcs by at the fast
+# corner (STA-1122), so hold repair would not see them. scripts/rvt_arc_mismatch.py lists them.
 RVT_ARC_MISMATCH ?= $(PROJECT_ROOT)/build/kit_rvt/arc_mismatch.txt
 ifeq ($(wildcard $(RVT_ARC_MISMATCH)),)
 $(error the list of RVT cells with differing arcs, $(RVT_ARC_MISMATCH), is missing)
@@ -95,7 +95,11 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/scripts/cts_prepare.tcl
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_GATE_GROUP = 32
 export GATE_ENABLE_GROUP = 4
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -root_buf BUFx24_ASAP7_75t_L
+# The tree is built from LVT buffers only. With RVT open to repair, the builder kept to the RVT
+# BUFx10 family, joined the slower tree in twos and fours, and put 9 to 12 cells before each register.
+CLOCK_TREE_BUFFERS = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {$(CLOCK_TREE_BUFFERS)}
 
 export MACRO_CLOCK_LEAD = 30
 export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
