@@ -120,12 +120,13 @@ layout-image: $(FINAL_DEF)
 
 # The placement picture: cells coloured by unit, macros named by way and quarter, pin edges.
 PYTHON_EXE ?= python3
+PLACEMENT_IMAGE ?= runs/placement.png
 
 placement-image: $(FINAL_DEF)
 	REPORT_DEF=$(FINAL_DEF) PLACEMENT_TABLE=$(FLOW_WORK)/placement_table.txt \
 	  openroad -exit -no_init scripts/placement_image.tcl > $(FLOW_WORK)/placement_image.log 2>&1 \
 	  || (tail -20 $(FLOW_WORK)/placement_image.log; exit 1)
-	$(PYTHON_EXE) scripts/placement_image.py $(FLOW_WORK)/placement_table.txt runs/placement.png
+	$(PYTHON_EXE) scripts/placement_image.py $(FLOW_WORK)/placement_table.txt $(PLACEMENT_IMAGE)
 	sed -n '/^PLACEMENT TABLE/,$$p' $(FLOW_WORK)/placement_image.log
 
 # REPORTS AND CHECKS OF THE PLACED DESIGN
