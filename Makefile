@@ -63,6 +63,7 @@ COMPACT = $(MAKE) BUILD_DIR=$(COMPACT_BUILD) FLOW_CONFIG=flow/compact/config.mk 
   LAYOUT_EXTRA_INPUTS="$(sort $(wildcard flow/compact/*.tcl)) $(abspath $(RVT_ARC_MISMATCH)) \
     $(addprefix $(abspath $(KIT_UPDATE_DIR))/,banned_cells.txt setRC.tcl rcx_patterns.rules)" \
   SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) PLANNED_CELLS=$(COMPACT_PLANNED_CELLS) \
+  PLACEMENT_IMAGE=runs/compact_placement.png \
   BANNED_ARGS="--fail-on-banned --banned $(abspath $(KIT_UPDATE_DIR))/banned_cells.txt"
 
 compact-%: $(KIT_UPDATE) $(RVT_ARC_MISMATCH)

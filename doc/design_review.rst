@@ -141,7 +141,7 @@ Rows C1 to C10 come from the review of the compact derivative's plan (specificat
      - The basis is corrected: one test-enable buffer for each group of up to four gates of one enable (172) and eight chain drivers.
      - routed cell counts (run record "Compact derivative")
    * - C10
-     - The clock port lies below the macro row, so it is 172 um from the core's middle by the routing directions, not 128.
+     - The clock port lies below the macro row, so it is about 172 um from the core's middle by the routing directions, not 128 (180 um on the layout).
      - low
      - The distance is corrected. The tree's insertion is measured on the routed derivative.
      - clock report of the derivative

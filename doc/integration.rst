@@ -5,17 +5,18 @@ The chip places two copies of ``nectarine_cwb``, one for each link.
 The copies are identical, and each gets its register ring node number on the ``ring_node_id`` strap, which must be static while ``ring_rst_n`` is high.
 The block is one flat level on ASAP7, 283.50 by 141.75 um, with its 12 SRAM macros inside.
 
-We hand off two databases.
+We hand off three databases.
 The frozen database is the layout of the frozen RTL that goes to sign-off (its state is in the README).
 The ECO database is the same layout after the kit update, which bans some cells and raises the extracted wire capacitance (see Changes at the ECO).
 Both have the same outline, pins and supply pins.
+The compact database is a derivative of the same RTL, laid out on the updated kit in a smaller outline, 256.50 by 128.25 um (see The compact derivative).
 
 Hand-off views
 --------------
 
-``make views`` writes the views of both databases, the frozen one into build/views/frozen/ and the ECO into build/views/eco/.
-``VIEW_DATABASES=frozen`` or ``VIEW_DATABASES=eco`` writes one of them.
-The run stops with an error when the ECO database or its extraction rules are missing, so a folder of views always comes from a complete database.
+``make views`` writes the views of the three databases, into build/views/frozen/, build/views/eco/ and build/views/compact/.
+``VIEW_DATABASES`` names some of them (``frozen``, ``eco``, ``compact``).
+The run stops with an error when a database or its extraction rules are missing, so a folder of views always comes from a complete database.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +61,7 @@ The block's clock uncertainty counts only in the models' minimum period, and the
 
 The kit has one set of extraction rules, so the three SPEF files of one database hold the same values.
 Each still comes from its own extraction run, with the rules of its database.
-The frozen database is extracted with the kit's rules as installed, and the ECO database with the kit update's scaled rules.
+The frozen database is extracted with the kit's rules as installed, and the ECO and compact databases with the kit update's scaled rules.
 
 The SDC files are written by the timer from the committed constraints, read as sign-off reads them, so they stand alone and need no helper script.
 Every port delay counts from a reference pin, the clock pin of the register whose arrival lies nearest the mean clock arrival at all three corners.
@@ -416,3 +417,69 @@ The figures come from the frozen database of 89740b6 and the ECO run on it at df
    * - changed ports, pins or supply pins
      - none
      - none (sign-off's frozen check on ports, pins, pin order, outline and clock tree)
+
+The compact derivative
+----------------------
+
+The compact database holds the same RTL, ports, clocks, modes and targets as the frozen one, in an outline 18% smaller.
+It was laid out on the updated kit from synthesis on, so it has no banned cell and needs no ECO.
+Its views come from ``make views`` like the others, and the same checks hold them.
+The figures below come from its layout of bb9b5a9; the sign-off figures are in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen and ECO
+     - compact
+   * - die
+     - 283.50 x 141.75 um (40,186 um2)
+     - 256.50 x 128.25 um (32,895 um2)
+   * - core
+     - 279.18 x 139.59 um at (2.16, 1.08)
+     - 252.18 x 126.09 um at (2.16, 1.08)
+   * - data macro row
+     - y = 28.9 to 112.9 um
+     - y = 22.15 to 106.15 um
+   * - extraction rules
+     - the kit's (frozen), the kit update's (ECO)
+     - the kit update's
+   * - placed cells
+     - 59,726 (frozen), 62,838 (ECO)
+     - 62,498
+   * - ``clk`` mean insertion at SS and FF (``make clock-report``)
+     - 356.9 and 216.7 ps (frozen)
+     - 339.0 and 205.6 ps
+   * - ``clk`` port registers from the mean at SS
+     - -9.4 to +8.7 ps (frozen)
+     - -13.5 to +19.8 ps
+   * - ``ring_clk`` mean insertion at SS and FF
+     - 152.8 and 89.8 ps (frozen)
+     - 122.8 and 67.2 ps
+
+The pins keep their edges, layers and order, and move with the shorter edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - place
+   * - south
+     - ``eng_*``, 1,424 pins
+     - each port's 178 pins over one eighth of the core's width, x = 2.27 to 254.27 um
+   * - north
+     - ``link_wdata``, ``link_rdata``, 1,024 pins
+     - quarters 0 and 1 at x = 4.24 to 100.96 um, quarters 2 and 3 at x = 155.58 to 252.25 um
+   * - north
+     - other ``link_*`` and ``snp_*``, 148 pins
+     - x = 101.24 to 155.29 um
+   * - west
+     - ``ring_*``, 106 pins
+     - y = 3.18 to 20.08 um, ``ring_clk`` at y = 11.20 um
+   * - east
+     - ``clk``, ``rst_n``, ``scan_*``, 19 pins
+     - y = 3.52 to 19.69 um, ``clk`` at y = 12.49 um
+
+The supply pins are the M9 straps at the same pitch of 10.8 um over the smaller outline.
+A top that places the compact block must take its own timing models and SDC, since the reference pins of the port delays are registers of its own netlist.

@@ -494,36 +494,46 @@ Size
 
 The plan counts the units of the updated kit's netlist and adds what layout added to release 1.0.
 The flops are those of the frozen RTL, unit by unit as in the size section above.
+The routed column is the derivative's layout of bb9b5a9 (run record "Compact derivative"), with the synthesized gates that repair removed or remapped counted against its row.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - planned
+     - routed, bb9b5a9
      - basis
    * - flops of the seven units
+     - 15,788
      - 15,788
      - as in release 1.0 (ingress 3,045, link 3,294, tracker 3,438, merge 2,854, tag pipeline 2,126, pseudo-LRU 384, snoop, registers and ring 647)
    * - logic
      - 30,700
-     - the 30,686 synthesized gates of the updated kit's netlist, 2,564 more than 1.0's
+     - 30,686
+     - the synthesized gates of the updated kit's netlist, 2,564 more than 1.0's
    * - port buffers
      - 2,700
+     - 2,704
      - one for each switching signal port
    * - scan
      - 180
-     - a test-enable buffer for each group of up to four clock gates of one enable (172 groups of the 562 gates and copies in 1.0) and a driver for each chain
+     - 180
+     - a test-enable buffer for each group of up to four clock gates of one enable (172 groups of the 562 gates and copies) and a driver for each chain
    * - clock tree
      - 2,150
-     - 1.0's routed tree (2,138)
+     - 2,268
+     - 1.0's routed tree (2,138); the derivative's has 562 gates and copies, 1,694 buffers and 12 macro clock buffers
    * - hold buffers
      - 5,500
-     - 1.0's routed count (5,541)
+     - 4,880
+     - 1.0's routed count (5,541); the derivative's are 3,265 on input-port paths, 761 between registers, 709 on scan paths and 145 at macro inputs
    * - timing repair, net of removed gates
      - 5,150
-     - 1.0's routed count (5,151)
+     - 5,992
+     - 1.0's routed count (5,151); the derivative's repair added 6,897 buffers and remapped gates and removed 905 synthesized gates
    * - total
      - 62,200
+     - 62,498
      -
 
 The project's placed-cell check holds the derivative's routed design to 62,200 within 5% (59,090 to 65,310).
@@ -561,16 +571,16 @@ The link's 1,024 data pins stand above the slices that read and write them, the 
      - M5, 0.193 um (0.185), 4.0 tracks a pin (3.9 at the outer slices)
    * - north, over the hub
      - 54.42 um
-     - 163 (link request, response and tags, snoop request and response)
-     - M5, 0.334 um
+     - 148 (link request, response and tags, snoop request and response)
+     - M5, 0.368 um
    * - south
      - 8 x 31.52 um
      - 8 x 178 (one engine port each)
      - M5, 0.177 um
    * - west, below the row
      - 17.07 um
-     - 104 (ring)
-     - M4, 0.164 um
+     - 106 (ring)
+     - M4, 0.161 um
    * - east, below the row
      - 17.07 um
      - 19 (``clk``, ``rst_n``, scan)
@@ -582,7 +592,7 @@ Power and clock
 The grid is 1.0's: M1 and M2 rails, M5 and M6 straps at 5.4 um, sparse M7 straps that join M6 to M8, M8 and M9 straps at 10.8 um, and the supply pins on the M9 straps.
 The same power is drawn from 18% less area, so the current density and the static drop rise, most over the hub; scaled from 1.0's 1.34% by the density of the rows they reach 1.9% and, over the hub alone, 2.5%.
 The sign-off run measures it on the routed layout.
-``clk`` enters at the east edge below the row, about 128 um east and 44 um south of the core's middle, 172 um by the routing directions (1.0: 140 um to the middle), through the same root buffer, clock gate copies and macro clock taps.
+``clk`` enters at the east edge below the row, about 128 um east and 52 um south of the core's middle, 180 um by the routing directions (1.0: 140 um to the middle), through the same root buffer, clock gate copies and macro clock taps.
 
 Protocol models
 ---------------
