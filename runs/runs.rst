@@ -129,3 +129,13 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 0
      - 62,838
      - 9,945
+   * - `compact <compact.rst>`_
+     - derivative, 5321c44 to bb9b5a9, five layouts
+     - GDS, routed; partial sign-off runs on run 4
+     - +26.1 to +28.7 (flow)
+     - 0
+     - +2.0 (run 4, sign-off)
+     - 89 edges (run 1)
+     - 1,322 to 0 router markers
+     - 62,498 to 62,902
+     - 9,905 (run 4)

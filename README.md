@@ -50,11 +50,12 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 
 | command | does |
 |---|---|
-| `make ci` | the test command that CI runs (from `.ci/run`): sign-off's lock, design, bench, mutants and coverage checks, synthesis, layout through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check with its fault cases |
+| `make ci` | the test command that CI runs (from `.ci/run`): sign-off's lock, design, bench, mutants and coverage checks, synthesis, layout through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check with its fault cases; beside them the compact derivative's synthesis, layout through global placement, `signoff run --early` and floorplan check |
 | `make place` | synthesis and layout through placement into build/ |
-| `make signoff` | the frozen layout to GDS and the kit-update ECO on it, the whole sign-off run and the project's own checks on both (outside CI); `SIGNOFF_PARTS=frozen` or `eco` runs one, `SIGNOFF_ARGS=--record` or `--release` goes to the sign-off command |
+| `make signoff` | the frozen layout to GDS, the kit-update ECO on it and the compact derivative, the whole sign-off run and the project's own checks on each (outside CI); `SIGNOFF_PARTS` names some of `frozen`, `eco` and `compact`, and `SIGNOFF_ARGS=--record` or `--release` goes to the sign-off command |
 | `make eco` | the kit update built from the installed kit, and the ECO on the routed frozen database |
-| `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) of the frozen and the ECO database into build/views/, each view checked; `VIEW_DATABASES=frozen` writes one, and `make views-fault` shows the checks failing on damaged views |
+| `make compact-TARGET` | any target on the compact derivative, in build/compact/ (`compact-place`, `compact-final-def`, `compact-checks-routed`, `compact-clock-report`) |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) of the frozen, the ECO and the compact database into build/views/, each view checked; `VIEW_DATABASES` names some of them, and `make views-fault` shows the checks failing on damaged views |
 | `make sweep` | the bench's random runs over 300 seeds (`SWEEP_SEEDS`), outside CI |
 | `make proofs` | the proofs that mutants 94 and 104 change no output (outside CI, about 25 minutes) |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
