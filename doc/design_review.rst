@@ -118,8 +118,8 @@ Rows C1 to C10 come from the review of the compact derivative's plan (specificat
    * - C5
      - The same power on 18% less area raises the current density by 1.22 over the die, 1.40 over the rows and 1.85 over the hub, which scales 1.0's 1.34% of static drop to 1.9% and, over the hub, 2.5%.
      - medium
-     - The plan states the estimate, and the grid stays as in 1.0 unless sign-off's drop analysis on the routed derivative reads above the limit.
-     - sign-off ir of the derivative
+     - The plan states the estimate, and the grid stays as in 1.0 unless sign-off's drop analysis on the routed derivative reads above the limit. It read 1.33% (9.3 mV), the same as 1.0's, so the scaling overstated the drop.
+     - sign-off ir in the derivative's whole run (run record "Compact derivative")
    * - C6
      - Over the outer slices 256 pins share 47.44 um, 3.86 M5 tracks a pin, not four.
      - low

@@ -591,7 +591,7 @@ Power and clock
 
 The grid is 1.0's: M1 and M2 rails, M5 and M6 straps at 5.4 um, sparse M7 straps that join M6 to M8, M8 and M9 straps at 10.8 um, and the supply pins on the M9 straps.
 The same power is drawn from 18% less area, so the current density and the static drop rise, most over the hub; scaled from 1.0's 1.34% by the density of the rows they reach 1.9% and, over the hub alone, 2.5%.
-The sign-off run measures it on the routed layout.
+The sign-off run measured 1.33% on the routed layout, about 1.0's figure, so this estimate was pessimistic.
 ``clk`` enters at the east edge below the row, about 128 um east and 52 um south of the core's middle, 180 um by the routing directions (1.0: 140 um to the middle), through the same root buffer, clock gate copies and macro clock taps.
 
 Protocol models

@@ -173,3 +173,54 @@ The placer spreads the hub's logic into the bands above and below it.
 Global routing's only overflow on run 4 is in the south band between x = 96 and 160 um (205 gcell edges, each with free tracks on another layer), where the skid buffers of the middle ports meet the arbiter (design review C3), and detailed routing clears it.
 
 Not run on runs 1 to 5: DRC, LVS and the project's scan and X checks; the whole sign-off run follows below.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_PARTS=compact SIGNOFF_ARGS=--record`` from a clean checkout of bb9b5a9, beside the project so that the lock compares, rebuilt run 5's layout and gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 510 s
+   PASS  ir           2 of 2 items passed, 1546 s
+   PASS  mutants      2 of 2 items passed, 1568 s
+   PASS  clocks       16 of 16 items passed, 7362 s
+   PASS  constrained  19 of 19 items passed, 7362 s
+   PASS  sdc          21 of 21 items passed, 7368 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS nectarine_cwb_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The sign-off command took 123 minutes, about 116 of them in the constraint audit, which started seven minutes in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - compact, bb9b5a9
+     - 1.0 frozen
+   * - setup at SS, hold at FF
+     - +32.2 ps, +7.9 ps
+     - +44.0 ps, +5.0 ps
+   * - clock latency, skew, port skew at SS
+     - 339.5, 43.1, 20.4 ps
+     - 355.7, 26.9, 10.2 ps
+   * - power, of it the clock
+     - 64.8 mW, 4.74 mW
+     - 64.5 mW, 4.67 mW
+   * - static IR drop
+     - 1.33% (9.3 mV)
+     - 1.34%
+   * - placed cells, cell area, utilization
+     - 62,498, 9,778 um2, 70.07%
+     - 59,726, 9,479 um2, 56.46%
+   * - wire length
+     - 577 mm
+     - not compared
+
+The tree reaches the registers 16 ps earlier than 1.0's, but its skew and port skew are larger.
+The builder's skew bound is 20 ps at its own estimate, and the extracted tree spreads the registers from 324 to 366 ps at SS; sign-off's clocks check passed on it.
+We did not trace which branches are late.
+Hold improved by 2.9 ps over 1.0 and setup lost 11.8 ps, with the same RTL and constraints on 18% less area and 10% more wire capacitance.
+
+The project's checks of the derivative passed in the same ``make signoff``: the floorplan check on its placed layout (2:1 die and core, 64.83% at the floorplan, pin edges and order, macro orientation, routing layers, eight scan chains), 62,498 placed cells within 5% of 62,200, 70.07% routed utilization, 1.30% SLVT, no banned instance among 137,002, 64 bits shifted through each of the eight chains, the wire-cap check, the X check and all 11 bench runs in the four-state simulator.
+The check lines are in runs/compact/checks_record.txt.

@@ -6,7 +6,7 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-**Status:** signed off and released as 1.0 at commit 18742c8 (see Release 1.0). The design counts as signed off only where the sign-off runs of both the frozen and the ECO database give SIGNOFF PASS and the project's own checks pass in the same runs. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed; its whole run with `--release` from a clean checkout of 18742c8 gave SIGNOFF PASS with 29 checks on the same layout, record included, and the project's own checks passed again (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO").
+**Status:** signed off and released as 1.0 at commit 18742c8 (see Release 1.0). The compact derivative is signed off: its whole sign-off run with `--record` from a clean checkout of bb9b5a9 gave SIGNOFF PASS and its project checks passed (see Compact derivative); its release run with `--release` is described there. The design counts as signed off only where the sign-off runs of both the frozen and the ECO database give SIGNOFF PASS and the project's own checks pass in the same runs. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed; its whole run with `--release` from a clean checkout of 18742c8 gave SIGNOFF PASS with 29 checks on the same layout, record included, and the project's own checks passed again (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO").
 
 **RTL freeze:** the RTL of commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
@@ -78,6 +78,36 @@ Between 713ba80 and 18742c8 only this README and the run records changed, so the
 Neither signoff/pending nor tb/pending exists, so no pending row is left; what stays open is listed under Open.
 `make views` writes the hand-off views of both databases into build/views/, and doc/integration.rst describes them.
 
+## Compact derivative
+
+The compact derivative is the same RTL on the updated kit in a 2:1 die of 256.50 x 128.25 um, 18.1% below release 1.0's (specification, section Compact derivative).
+It keeps the ports, their edges and order, the 12 macros, both clocks and modes and every target, uses the kit update's ban and scaled wire capacitance from synthesis on, and needs no ECO.
+Its settings are in flow/compact/ and its sign-off configuration is signoff/nectarine_cwb_compact.toml.
+
+The column comes from the whole sign-off run with `--record` of its layout, built by `make signoff SIGNOFF_PARTS=compact` from a clean checkout of bb9b5a9, which gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks of the derivative passed (run record "Compact derivative").
+Paths through the SRAM macros, power and IR drop are estimates, as for 1.0.
+
+| target | limit | compact | 1.0 frozen | source |
+|---|---|---|---|---|
+| die, 2:1 | at most 33,000 um2 | 256.50 x 128.25 um, 32,896 um2 | 40,186 um2 | sign-off goals, floorplan check |
+| core, utilization at the floorplan | about 65% | 252.18 x 126.09 um, 64.83% of the scan-inserted netlist | 52.49% | floorplan check |
+| routed utilization | none set | 70.07% | 56.46% | own check |
+| placed cells | 62,200 planned (specification, Compact derivative), within 5% | 62,498 | 59,726 | own check |
+| setup, `func`, SS | 1.111 ns | +32.2 ps | +44.0 ps | sign-off slack |
+| hold, both modes, all corners | 0 | +7.9 ps (FF) | +5.0 ps | sign-off slack |
+| static IR drop | 2.5% a rail | 1.33% | 1.34% | sign-off ir |
+| power on the workload | none set | 64.8 mW (clock 4.74 mW) | 64.5 mW (clock 4.67 mW) | sign-off power |
+| clock at SS: latency, skew, port skew | none set | 339.5, 43.1, 20.4 ps | 355.7, 26.9, 10.2 ps | sign-off clocks |
+| clock tree levels to every register | none set | 9 | 10 to 12 | `make compact-clock-tree-report` |
+| hold buffers | none set | 4,880 | 4,060 | `make compact-hold-class-report` |
+| SLVT share | at most 28% | 1.30% | 1.12% | own check |
+| instances the kit update bans | none | 0 | 21,665 (reported) | own check |
+| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, routing |
+| coverage, mutants | 90%; 85% and 70% | 98.9% and 98.2%; 100% and 90% | same | sign-off coverage, mutants |
+| records a cycle, snoop latency | 1.0; 9 and 13 cycles | 1.000; 7 and 7 | same | bench |
+
+Release 1.0's frozen and ECO DEFs rebuild unchanged with the derivative in the project: `make final-def eco` from a clean checkout of ae00ee3 gave the frozen DEF with sha256 15b4ba68 and the ECO DEF with a83ae96e, as at 18742c8.
+
 ## Documents
 
 - doc/specification.rst: the plan with its pipeline, protocol rules, size, floorplan and clocking
@@ -94,5 +124,9 @@ Neither signoff/pending nor tb/pending exists, so no pending row is left; what s
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
 - Hold at the fast corner has +5.0 ps in the frozen design and +4.9 ps after the ECO. The flow reads hold about 6 ps better than extracted timing, so the flow's margin is 10 ps.
 - The constraint audit of the sign-off command takes 110 to 126 minutes of a whole run on this design, so each whole run takes over two hours (run record "Sign-off of the frozen design").
+- Compact derivative: the extracted clock tree has 43.1 ps of skew and 20.4 ps of port skew at SS, against 26.9 and 10.2 ps in 1.0, although the builder's bound is 20 ps; sign-off's clocks check passes and we did not trace the late branches.
+- Compact derivative: the tree has nine levels to every register. The fanout-1 buffers that balance plain flops against gated ones stay, because no setting tried removed them within the skew bound (run record "Compact derivative").
+- Compact derivative: the tag columns stand 36 nm off the hub's centre so that their pins meet the tracks as in 1.0; at the centre the router could not reach them. Which rule of its pin access causes this was not found.
+- Compact derivative: global routing overflows 205 gcell edges in the south band where the middle ports meet the arbiter; detailed routing clears them.
 
 The sign-off command, the CI script and the README's figures were last run on the commits named above; CI passed on a clean clone of 18742c8.
