@@ -108,6 +108,8 @@ The RVT tree's figures other than clock power come from a layout with run 3's se
 Runs
 ----
 
+The placement picture of run 5 is runs/compact_placement.png.
+
 .. list-table::
    :header-rows: 1
 
