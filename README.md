@@ -129,4 +129,4 @@ Release 1.0's frozen and ECO DEFs rebuild unchanged with the derivative in the p
 - Compact derivative: the tag columns stand 36 nm off the hub's centre so that their pins meet the tracks as in 1.0; at the centre the router could not reach them. Which rule of its pin access causes this was not found.
 - Compact derivative: global routing overflows 205 gcell edges in the south band where the middle ports meet the arbiter; detailed routing clears them.
 
-The sign-off command, the CI script and the README's figures were last run on the commits named above; CI passed on a clean clone of bb9b5a9 (10 of 10 steps, 26 minutes while a whole sign-off run shared the machine); later commits change documents, run records and the name of the placement picture.
+The sign-off command, the CI script and the README's figures were last run on the commits named above; CI passed on a clean clone of 08a9468 (10 of 10 steps, 19 minutes while a whole sign-off run shared the machine).
