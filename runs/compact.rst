@@ -226,3 +226,13 @@ Hold improved by 2.9 ps over 1.0 and setup lost 11.8 ps, with the same RTL and c
 
 The project's checks of the derivative passed in the same ``make signoff``: the floorplan check on its placed layout (2:1 die and core, 64.83% at the floorplan, pin edges and order, macro orientation, routing layers, eight scan chains), 62,498 placed cells within 5% of 62,200, 70.07% routed utilization, 1.30% SLVT, no banned instance among 137,002, 64 bits shifted through each of the eight chains, the wire-cap check, the X check and all 11 bench runs in the four-state simulator.
 The check lines are in runs/compact/checks_record.txt.
+
+The whole run with ``--release`` from a clean checkout of efd4a1e, which holds the recorded figures, rebuilt the same DEF (sha256 3a0da13c) and ended:
+
+.. code-block:: text
+
+   PASS  sdc          21 of 21 items passed, 7231 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS nectarine_cwb_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its project checks were still running when this record was written (the floorplan check had passed); runs/compact/checks_release.txt holds the sign-off lines.

@@ -139,3 +139,13 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 1,322 to 0 router markers
      - 62,498 to 62,902
      - 9,905 (run 4)
+   * - `compact <compact.rst>`_, sign-off
+     - derivative, clean checkouts of bb9b5a9 and efd4a1e
+     - whole sign-off runs: with ``--record`` SIGNOFF PASS (28 checks), with ``--release`` SIGNOFF PASS (29 checks, record 23 of 23)
+     - +32.2
+     - 0
+     - +7.9
+     - 89 edges (run 1)
+     - 0
+     - 62,498
+     - 9,778

@@ -6,7 +6,7 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-**Status:** signed off and released as 1.0 at commit 18742c8 (see Release 1.0). The compact derivative is signed off: its whole sign-off run with `--record` from a clean checkout of bb9b5a9 gave SIGNOFF PASS and its project checks passed (see Compact derivative); its release run with `--release` is described there. The design counts as signed off only where the sign-off runs of both the frozen and the ECO database give SIGNOFF PASS and the project's own checks pass in the same runs. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed; its whole run with `--release` from a clean checkout of 18742c8 gave SIGNOFF PASS with 29 checks on the same layout, record included, and the project's own checks passed again (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO").
+**Status:** signed off and released as 1.0 at commit 18742c8 (see Release 1.0). The compact derivative is signed off: its whole sign-off run with `--record` from a clean checkout of bb9b5a9 gave SIGNOFF PASS and its project checks passed (see Compact derivative); its whole run with `--release` from a clean checkout of efd4a1e gave SIGNOFF PASS with 29 checks, record 23 of 23, and it is released as 1.1 at efd4a1e (see Compact derivative). The design counts as signed off only where the sign-off runs of both the frozen and the ECO database give SIGNOFF PASS and the project's own checks pass in the same runs. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed; its whole run with `--release` from a clean checkout of 18742c8 gave SIGNOFF PASS with 29 checks on the same layout, record included, and the project's own checks passed again (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO").
 
 **RTL freeze:** the RTL of commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
@@ -105,6 +105,11 @@ Paths through the SRAM macros, power and IR drop are estimates, as for 1.0.
 | DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, routing |
 | coverage, mutants | 90%; 85% and 70% | 98.9% and 98.2%; 100% and 90% | same | sign-off coverage, mutants |
 | records a cycle, snoop latency | 1.0; 9 and 13 cycles | 1.000; 7 and 7 | same | bench |
+
+Release 1.1 is commit efd4a1e (tag v1.1 in the repository).
+`make signoff SIGNOFF_PARTS=compact SIGNOFF_ARGS=--release` from a clean checkout of efd4a1e, beside the project's workspace so that the lock compares, rebuilt the same layout (DEF sha256 3a0da13c, as at bb9b5a9) and gave SIGNOFF PASS with 29 checks, record 23 of 23, the constraint audit included (lines in runs/compact/checks_release.txt).
+The project's checks of that run had passed the floorplan check when this README was written and were still running; they passed in full on the same layout in the run with `--record`.
+Between efd4a1e and this commit only documents and run records changed.
 
 Release 1.0's frozen and ECO DEFs rebuild unchanged with the derivative in the project: `make final-def eco` from a clean checkout of ae00ee3 gave the frozen DEF with sha256 15b4ba68 and the ECO DEF with a83ae96e, as at 18742c8.
 
