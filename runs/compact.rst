@@ -235,4 +235,4 @@ The whole run with ``--release`` from a clean checkout of efd4a1e, which holds t
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS nectarine_cwb_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its project checks were still running when this record was written (the floorplan check had passed); runs/compact/checks_release.txt holds the sign-off lines.
+Its project checks passed as in the run with ``--record`` (floorplan check, placed cells, SLVT, banned instances, scan chains and shift, wire cap, X check, 11 of 11 four-state bench runs); runs/compact/checks_release.txt holds the sign-off lines.

@@ -108,7 +108,7 @@ Paths through the SRAM macros, power and IR drop are estimates, as for 1.0.
 
 Release 1.1 is commit efd4a1e (tag v1.1 in the repository).
 `make signoff SIGNOFF_PARTS=compact SIGNOFF_ARGS=--release` from a clean checkout of efd4a1e, beside the project's workspace so that the lock compares, rebuilt the same layout (DEF sha256 3a0da13c, as at bb9b5a9) and gave SIGNOFF PASS with 29 checks, record 23 of 23, the constraint audit included (lines in runs/compact/checks_release.txt).
-The project's checks of that run had passed the floorplan check when this README was written and were still running; they passed in full on the same layout in the run with `--record`.
+The project's checks passed in the same run (floorplan, placed cells, utilization, SLVT, banned instances, scan chains and shift, wire cap, X check, 11 of 11 four-state bench runs).
 Between efd4a1e and this commit only documents and run records changed.
 
 Release 1.0's frozen and ECO DEFs rebuild unchanged with the derivative in the project: `make final-def eco` from a clean checkout of ae00ee3 gave the frozen DEF with sha256 15b4ba68 and the ECO DEF with a83ae96e, as at 18742c8.
