@@ -13,6 +13,12 @@ FLOW_CONFIG ?= flow/config.mk
 FLOW_VARIANT ?= base
 SYNTH_BANNED ?=
 LAYOUT_EXTRA_INPUTS ?=
+# Settings that the constraints read from the environment (period and port budgets), for synthesis,
+# layout and the reports alike.
+SDC_SETTINGS ?=
+ifneq ($(SDC_SETTINGS),)
+include $(SDC_SETTINGS)
+endif
 FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/nectarine_cwb/$(FLOW_VARIANT)
 EQUIV_DIR = $(BUILD_DIR)/equiv
 
@@ -35,7 +41,7 @@ ORFS_KEEP_SYNTH = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sd
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(SYNTH_BANNED)
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(SYNTH_BANNED) $(SDC_SETTINGS)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_BANNED=$(abspath $(SYNTH_BANNED)) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
@@ -61,7 +67,7 @@ route: cts
 # only through a stamp of its inputs' content: the netlist, the layout's settings, scripts and
 # constraints, this file, the platform's folder, the thread count and laypnr's version.
 LAYOUT_INPUTS = $(SYNTH_NETLIST) $(FLOW_CONFIG) $(sort $(wildcard flow/scripts/*.tcl)) \
-  $(sort $(wildcard constraints/*.sdc)) tools/flow.mk $(LAYOUT_EXTRA_INPUTS)
+  $(sort $(wildcard constraints/*.sdc)) tools/flow.mk $(SDC_SETTINGS) $(LAYOUT_EXTRA_INPUTS)
 LAYOUT_STAMP = $(FLOW_WORK)/layout_inputs.sha256
 
 layout: $(SYNTH_NETLIST)
