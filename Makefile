@@ -74,6 +74,24 @@ $(RVT_ARC_MISMATCH): scripts/rvt_arc_mismatch.py
 	mkdir -p $(dir $@)
 	python3 scripts/rvt_arc_mismatch.py $(FLOW_HOME)/platforms/asap7/lib/NLDM $@
 
+# SPEED GRADE
+# The compact derivative at a 1.0 ns core period, in a build folder of its own, as 1ghz-TARGET.
+GHZ_BUILD = $(BUILD_DIR)/1ghz
+GHZ_SIGNOFF_CONFIG = signoff/nectarine_cwb_1ghz.toml
+GHZ_PLANNED_CELLS = 62200
+GHZ = $(MAKE) BUILD_DIR=$(GHZ_BUILD) FLOW_CONFIG=flow/1ghz/config.mk FLOW_VARIANT=1ghz \
+  SDC_SETTINGS=flow/1ghz/clock.mk \
+  KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) SYNTH_BANNED=$(abspath $(KIT_UPDATE_DIR))/banned_cells.txt \
+  RVT_ARC_MISMATCH=$(abspath $(RVT_ARC_MISMATCH)) \
+  LAYOUT_EXTRA_INPUTS="$(sort $(wildcard flow/1ghz/*.mk flow/1ghz/*.tcl flow/compact/*)) $(abspath $(RVT_ARC_MISMATCH)) \
+    $(addprefix $(abspath $(KIT_UPDATE_DIR))/,banned_cells.txt setRC.tcl rcx_patterns.rules)" \
+  SIGNOFF_CONFIG=$(GHZ_SIGNOFF_CONFIG) PLANNED_CELLS=$(GHZ_PLANNED_CELLS) \
+  PLACEMENT_IMAGE=runs/1ghz_placement.png \
+  BANNED_ARGS="--fail-on-banned --banned $(abspath $(KIT_UPDATE_DIR))/banned_cells.txt"
+
+1ghz-%: $(KIT_UPDATE) $(RVT_ARC_MISMATCH)
+	$(GHZ) $*
+
 # PROOFS OF MUTANTS THAT CHANGE NO OUTPUT (outside CI)
 proofs:
 	$(MAKE) -C tests/proofs BUILD=$(abspath $(BUILD_DIR))/proofs

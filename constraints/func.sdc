@@ -1,7 +1,12 @@
 # Times in ps, capacitance in fF.
 
 # CLOCKS
+# A configuration may set the core period and the link and snoop budgets (CLK_PERIOD, LINK_DELAY,
+# SNOOP_DELAY in ps). Unset, they are the specification's 1111, 555 and 722 ps.
 set clk_period 1111
+if {[info exists ::env(CLK_PERIOD)]} {
+  set clk_period $::env(CLK_PERIOD)
+}
 set ring_period 10000
 
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -47,17 +52,25 @@ set link_inputs [get_ports {link_req_ready link_rsp_valid link_rsp_opcode[*] lin
 set link_outputs [get_ports {link_req_valid link_req_opcode[*] link_req_line[*] link_req_tag[*]
   link_rsp_ready link_rdata_ready link_wdata_valid link_wdata[*] link_wdata_tag[*]
   link_wdata_snoop link_wdata_bogus}]
-set_input_delay {*}$core_outside -max 555 $link_inputs
+set link_delay 555
+if {[info exists ::env(LINK_DELAY)]} {
+  set link_delay $::env(LINK_DELAY)
+}
+set_input_delay {*}$core_outside -max $link_delay $link_inputs
 set_input_delay {*}$core_outside -min 0 $link_inputs
-set_output_delay {*}$core_outside -max 555 $link_outputs
+set_output_delay {*}$core_outside -max $link_delay $link_outputs
 set_output_delay {*}$core_outside -min 0 $link_outputs
 
 # SNOOP PORTS (clk)
 set snoop_inputs [get_ports {snp_req_valid snp_req_opcode[*] snp_req_line[*] snp_req_id[*] snp_rsp_ready}]
 set snoop_outputs [get_ports {snp_req_ready snp_rsp_valid snp_rsp_opcode[*] snp_rsp_id[*]}]
-set_input_delay {*}$core_outside -max 722 $snoop_inputs
+set snoop_delay 722
+if {[info exists ::env(SNOOP_DELAY)]} {
+  set snoop_delay $::env(SNOOP_DELAY)
+}
+set_input_delay {*}$core_outside -max $snoop_delay $snoop_inputs
 set_input_delay {*}$core_outside -min 0 $snoop_inputs
-set_output_delay {*}$core_outside -max 722 $snoop_outputs
+set_output_delay {*}$core_outside -max $snoop_delay $snoop_outputs
 set_output_delay {*}$core_outside -min 0 $snoop_outputs
 
 # TEST AND RESET PORTS (clk)
