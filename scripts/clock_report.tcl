@@ -86,6 +86,12 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
   dict set port_registers [get_full_name $cell] 1
 }
 
+# LIMITS
+# With REPORT_SKEW_LIMIT (ps), the core clock's spread of register arrivals and its port registers'
+# spread around the mean are held to it at every corner, and a miss ends the run with an error.
+set skew_limit [expr {[info exists ::env(REPORT_SKEW_LIMIT)] ? $::env(REPORT_SKEW_LIMIT) : ""}]
+set misses 0
+
 # REPORT
 puts "CLOCK REPORT [file tail $def_file], [file tail $sdc_file], wires $wires"
 puts [format "%-9s %-5s %7s %7s %7s %7s %7s %7s %7s %6s" clock corner sinks min mean max ports \
@@ -109,7 +115,30 @@ foreach clock [lmap item [all_clocks] { get_name $item }] {
     puts [format "%-9s %-5s %7d %7.1f %7.1f %7.1f %7d %7.1f %7.1f %6.1f" $clock $corner [llength $times] \
       [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] [llength $port_times] \
       [expr {$low - $mean}] [expr {$high - $mean}] $spread]
+    if {$skew_limit ne "" && $clock eq "clk"} {
+      set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+      lappend limit_lines [list $corner $skew $spread]
+    }
   }
 }
 puts "Times in ps: register clock-pin arrivals from the clock port; port_lo and port_hi are the port"
 puts "registers' earliest and latest arrival against the clock's mean, spread the larger of the two."
+
+if {$skew_limit ne ""} {
+  if {![info exists limit_lines]} {
+    puts "FAIL skew: no clk registers"
+    exit 1
+  }
+  foreach line $limit_lines {
+    lassign $line corner skew spread
+    set verdict [expr {$skew <= $skew_limit && $spread <= $skew_limit ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      incr misses
+    }
+    puts [format "%s skew_%s: clk registers spread over %.1f ps, port registers within %.1f ps of the mean (at most %s)" \
+      $verdict $corner $skew $spread $skew_limit]
+  }
+  if {$misses > 0} {
+    exit 1
+  }
+}
