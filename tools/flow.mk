@@ -95,8 +95,11 @@ FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 $(FINAL_DEF):
 	$(MAKE) final-def
 
+# With CLOCK_SKEW_LIMIT (ps), the report also holds the core clock's skew and port spread to it.
+CLOCK_SKEW_LIMIT ?=
+
 clock-report: $(FINAL_DEF)
-	REPORT_DEF=$(FINAL_DEF) REPORT_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef REPORT_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef \
+	$(if $(CLOCK_SKEW_LIMIT),REPORT_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)) REPORT_DEF=$(FINAL_DEF) REPORT_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef REPORT_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef \
 	  openroad -exit -no_init scripts/clock_report.tcl > $(FLOW_WORK)/clock_report.log 2>&1 \
 	  || (tail -20 $(FLOW_WORK)/clock_report.log; exit 1)
 	sed -n '/^CLOCK REPORT/,$$p' $(FLOW_WORK)/clock_report.log
@@ -171,7 +174,7 @@ equiv: place
 # One folder for each database: the frozen layout and the ECO. VIEW_DATABASES picks one or both, and a
 # missing ECO database or rules file stops the run.
 VIEWS_DIR = $(BUILD_DIR)/views
-VIEW_DATABASES ?= frozen eco compact
+VIEW_DATABASES ?= frozen eco compact 1ghz
 VIEW_CORNERS = SS FF TT
 VIEW_MODES = func shift
 
@@ -186,8 +189,12 @@ VIEW_RULES_eco = $(abspath $(ECO_RCX_RULES))
 # The compact derivative is laid out on the updated kit, so it is extracted with the same scaled rules.
 VIEW_RESULTS_compact = $(abspath $(BUILD_DIR))/compact/flow/results/asap7/nectarine_cwb/compact
 VIEW_RULES_compact = $(abspath $(ECO_RCX_RULES))
+# The speed grade likewise, with its period and budgets in the environment of every view step.
+VIEW_RESULTS_1ghz = $(abspath $(BUILD_DIR))/1ghz/flow/results/asap7/nectarine_cwb/1ghz
+VIEW_RULES_1ghz = $(abspath $(ECO_RCX_RULES))
+VIEW_ENV_1ghz = $(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/1ghz/clock.mk)
 
-.PHONY: views views-frozen views-eco views-compact views-fault
+.PHONY: views views-frozen views-eco views-compact views-1ghz views-fault
 
 views: $(addprefix views-,$(VIEW_DATABASES))
 
@@ -196,7 +203,7 @@ views-frozen: $(FINAL_DEF)
 # The timing models take the functional constraints as layout reads them (LAYOUT_SCAN_FREE), so that
 # they also hold the shift paths through the scan inputs, and without the port driver, whose cell
 # would count into every arc. The mode constraints are written as sign-off reads them.
-views-frozen views-eco views-compact: views-%:
+views-frozen views-eco views-compact views-1ghz: views-%:
 	@for file in 6_final.odb 6_final.v 6_final.gds; do \
 	  test -s $(VIEW_RESULTS_$*)/$$file || { echo "views: the $* database has no $(VIEW_RESULTS_$*)/$$file"; exit 1; }; \
 	done
@@ -207,13 +214,13 @@ views-frozen views-eco views-compact: views-%:
 	cp $(VIEW_RESULTS_$*)/6_final.v $(VIEWS_DIR)/$*/nectarine_cwb.v
 	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_DIR)/logs/$*/timing_model.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  LAYOUT_SCAN_FREE=1 VIEW_CORNER=$$corner VIEW_DATABASE=$(VIEW_RESULTS_$*) VIEW_RCX_RULES=$(VIEW_RULES_$*) \
+	  $(VIEW_ENV_$*) LAYOUT_SCAN_FREE=1 VIEW_CORNER=$$corner VIEW_DATABASE=$(VIEW_RESULTS_$*) VIEW_RCX_RULES=$(VIEW_RULES_$*) \
 	    VIEW_DIR=$(abspath $(VIEWS_DIR)/$*) VIEW_SDC=$(abspath $(VIEWS_DIR)/logs/$*/timing_model.sdc) \
 	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scripts/write_views.tcl > $(VIEWS_DIR)/logs/$*/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/logs/$*/views_$$corner.log; exit 1; }; \
 	done
 	for mode in $(VIEW_MODES); do \
-	  env -u LAYOUT_SCAN_FREE VIEW_MODE=$$mode VIEW_DATABASE=$(VIEW_RESULTS_$*) VIEW_DIR=$(abspath $(VIEWS_DIR)/$*) \
+	  env -u LAYOUT_SCAN_FREE $(VIEW_ENV_$*) VIEW_MODE=$$mode VIEW_DATABASE=$(VIEW_RESULTS_$*) VIEW_DIR=$(abspath $(VIEWS_DIR)/$*) \
 	    VIEW_SDC=$(abspath constraints/$$mode.sdc) \
 	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scripts/write_view_sdc.tcl > $(VIEWS_DIR)/logs/$*/sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/logs/$*/sdc_$$mode.log; exit 1; }; \
@@ -221,7 +228,7 @@ views-frozen views-eco views-compact: views-%:
 	python3 scripts/check_views.py $(VIEWS_DIR)/$*
 	for check in $(foreach corner,$(VIEW_CORNERS),$(corner):func) SS:shift; do \
 	  corner=$${check%:*}; mode=$${check#*:}; \
-	  VIEW_CORNER=$$corner VIEW_NETLIST=$(VIEWS_DIR)/$*/nectarine_cwb.v VIEW_SPEF=$(VIEWS_DIR)/$*/nectarine_cwb_$$corner.spef \
+	  $(VIEW_ENV_$*) VIEW_CORNER=$$corner VIEW_NETLIST=$(VIEWS_DIR)/$*/nectarine_cwb.v VIEW_SPEF=$(VIEWS_DIR)/$*/nectarine_cwb_$$corner.spef \
 	    VIEW_SDC=$(VIEWS_DIR)/$*/nectarine_cwb_$$mode.sdc \
 	    openroad -exit -no_init scripts/check_view_timing.tcl > $(VIEWS_DIR)/logs/$*/check_$${corner}_$$mode.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/logs/$*/check_$${corner}_$$mode.log; exit 1; }; \
