@@ -31,14 +31,34 @@ if {![info exists ::env(CHECK_CONFIG)]} {
 }
 set config_file [require_file CHECK_CONFIG]
 
-set settings [dict create]
-set handle [open $config_file]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+# Settings are read in make's order, through the files that a configuration includes. A folder
+# variable set from the file's own place (X_ROOT := $(abspath $(dir ...))) is resolved for that.
+proc read_settings {file settings_name} {
+  upvar $settings_name settings
+  set folders [dict create]
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    if {[regexp {^\s*(\w+)\s*:=\s*\$\(abspath \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)\)\s*$} $line -> folder]} {
+      dict set folders $folder [file dirname [file normalize $file]]
+    } elseif {[regexp {^\s*include\s+(\S+)\s*$} $line -> included]} {
+      dict for {folder path} $folders {
+        set included [string map [list "\$($folder)" $path] $included]
+      }
+      if {![file exists $included]} {
+        puts "FAIL settings: $file includes $included, which does not exist"
+        exit 1
+      }
+      read_settings $included settings
+    } elseif {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
 }
-close $handle
+
+set settings [dict create]
+read_settings $config_file settings
 foreach name {CORE_UTILIZATION_TARGET MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y SLICE_CHANNEL_WIDTH
   HUB_MIN_WIDTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS} {
   if {![dict exists $settings $name]} {
@@ -215,9 +235,11 @@ dict for {key inst} $data_macros {
   }
 }
 set row_top [lindex [inst_box_um [dict get $data_macros 0,0]] 3]
-set centre_offset [expr {($row_y + $row_top) / 2.0 - ($core_y0 + $core_y1) / 2.0}]
+# A configuration may move the row north by MACRO_ROW_SHIFT (um) from the core's centre.
+set row_shift [expr {[dict exists $settings MACRO_ROW_SHIFT] ? [dict get $settings MACRO_ROW_SHIFT] : 0.0}]
+set centre_offset [expr {($row_y + $row_top) / 2.0 - ($core_y0 + $core_y1) / 2.0 - $row_shift}]
 if {abs($centre_offset) > 0.6} {
-  lappend bad [format "row centre %.2f um off the core centre" $centre_offset]
+  lappend bad [format "row centre %.2f um off the core centre moved by %s um" $centre_offset $row_shift]
 }
 if {abs([lindex [inst_box_um [dict get $data_macros 0,0]] 0] - $core_x0) > 1e-6} {
   lappend bad "the west macro is not flush with the core edge"
