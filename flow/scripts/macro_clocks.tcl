@@ -5,6 +5,15 @@
 set block [ord::get_db_block]
 set lead_target $::env(MACRO_CLOCK_LEAD)
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+
+# With MACRO_CLOCK_TAP, each macro's buffer is driven by a tap buffer of that master placed at the
+# driver of the tree net it hangs on, so the tree net carries one nearby input and not the long wire
+# to the macro. Hung directly, four macro buffers on one net of release 1.1's tree slowed its edge to
+# 87 ps and made 300 registers of the west slice 30 ps late.
+set tap_master ""
+if {[info exists ::env(MACRO_CLOCK_TAP)] && $::env(MACRO_CLOCK_TAP) ne ""} {
+  set tap_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_TAP)]
+}
 set scenes [lmap scene [sta::scenes] { $scene name }]
 
 # The rising-edge arrival at a pin, midway between early and late, for each scene.
@@ -127,9 +136,19 @@ dict for {inst_name pin_names} $by_macro {
   $buffer setPlacementStatus PLACED
   set macro_pin [sta::find_pin "$inst_name/[lindex $pin_names 0]"]
 
+  # Tap buffer
+  set input [$buffer findITerm A]
+  if {$tap_master ne ""} {
+    set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_$index"]
+    set tap_net [odb::dbNet_create $block "macro_clock_tap_$index"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    $input connect $tap_net
+    set input [$tap findITerm A]
+  }
+
   # Tree net: the buffer's own delay is measured on a first net, and the nets whose arrival then
   # comes nearest the lead are tried in turn.
-  set input [$buffer findITerm A]
   set tried {}
   set best ""
   set best_gap 1e9
@@ -148,6 +167,10 @@ dict for {inst_name pin_names} $by_macro {
     lappend tried $net
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $net
+    if {$tap_master ne ""} {
+      $tap setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+      $tap setPlacementStatus PLACED
+    }
     estimate_parasitics -placement
     set macro_arrival [clock_arrival $macro_pin $scenes]
     set offsets [lmap macro $macro_arrival arrival [dict get $net_arrival $net] { expr {$macro - $arrival} }]
@@ -162,6 +185,9 @@ dict for {inst_name pin_names} $by_macro {
   }
   $input disconnect
   $input connect $best
+  if {$tap_master ne ""} {
+    $tap setLocation {*}[[[$best getFirstOutput] getInst] getLocation]
+  }
   puts [format "Macro clock %s: %d pins on %s, %d driving registers, lead %s ps" $inst_name \
     [llength $pin_names] [$best getName] [llength $register_pins] \
     [join [lmap scene $scenes lead $best_leads { format "%s %.1f" $scene $lead }] ", "]]
