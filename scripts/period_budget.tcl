@@ -46,10 +46,10 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -end
   set endpoint [get_full_name [[$path_end path] pin]]
   set group [endpoint_group $endpoint]
   if {![dict exists $worst $group]} {
-    dict set worst $group [list $endpoint [expr {[$path_end slack] * 1e12}] 0]
+    dict set worst $group [list $endpoint [expr {[$path_end slack] * 1e12}] 0 [get_name [$path_end target_clk]]]
   }
-  lassign [dict get $worst $group] first slack count
-  dict set worst $group [list $first $slack [expr {$count + 1}]]
+  lassign [dict get $worst $group] first slack count clock
+  dict set worst $group [list $first $slack [expr {$count + 1}] $clock]
 }
 if {[dict size $worst] == 0} {
   puts "ERROR: no constrained endpoint"
@@ -73,10 +73,10 @@ proc pin_is_driver {name} {
 puts "PERIOD BUDGET"
 puts [format "%-48s %5s %8s %7s %7s %7s %7s %7s %7s %7s %7s" group count slack external macro logic wire derate skew setup uncert]
 foreach entry [lrange $groups 0 [expr {$group_count - 1}]] {
-  lassign $entry group endpoint slack count
+  lassign $entry group endpoint slack count clock
   set endpoint_pin [sta::find_pin $endpoint]
   sta::redirect_string_begin
-  report_checks -path_delay max -to $endpoint_pin -format full_clock_expanded -fields {input_pin}
+  report_checks -path_delay max -to $endpoint_pin -path_group $clock -format full_clock_expanded -fields {input_pin}
   set report [sta::redirect_string_end]
   if {![string match "*data arrival time*" $report]} {
     puts "ERROR: no path report for $endpoint"
@@ -94,6 +94,8 @@ foreach entry [lrange $groups 0 [expr {$group_count - 1}]] {
   set uncertainty 0.0
   set data_started 0
   set first_arc 1
+  set start ""
+  regexp {Startpoint: (\S+)} $report -> start
   foreach line [split $report \n] {
     if {[string match "*data arrival time*" $line]} {
       set section capture
@@ -146,4 +148,5 @@ foreach entry [lrange $groups 0 [expr {$group_count - 1}]] {
   set derate [expr {($logic + $wire) * 0.05 / 1.05 + $macro_derate}]
   set skew [expr {$launch_latency - ($capture_latency - [get_property [get_clocks clk] period]) - $crpr}]
   puts [format "%-48s %5d %8.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $group $count $slack $external $macro $logic $wire $derate $skew $setup $uncertainty]
+  puts "  from [endpoint_group $start]"
 }
