@@ -89,7 +89,8 @@ final-def: layout
 # REPORTS OF THE ROUTED DESIGN
 # They read the routed design as it stands and build it only when it is missing. The final report's
 # single extraction serves both corners, since the kit has one set of RC rules.
-.PHONY: clock-report clock-tree-report hold-report hold-class-report layout-image placement-image
+.PHONY: clock-report clock-tree-report hold-report hold-class-report layout-image placement-image \
+  period-budget clock-sink-trace
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 
 $(FINAL_DEF):
@@ -110,6 +111,21 @@ clock-tree-report: $(FINAL_DEF)
 	  openroad -exit -no_init flow/scripts/report_clock_tree.tcl > $(FLOW_WORK)/clock_tree_report.log 2>&1 \
 	  || (tail -20 $(FLOW_WORK)/clock_tree_report.log; exit 1)
 	grep -v '^\[' $(FLOW_WORK)/clock_tree_report.log | tail -40
+
+# The worst path of the ten worst endpoint groups, split into budget, logic, wire, derate and skew,
+# and the registers' clock arrivals traced by level, region and branch.
+period-budget: $(FINAL_DEF)
+	REPORT_DEF=$(FINAL_DEF) REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  openroad -exit -no_init scripts/period_budget.tcl > $(FLOW_WORK)/period_budget.log 2>&1 \
+	  || (tail -20 $(FLOW_WORK)/period_budget.log; exit 1)
+	sed -n '/^PERIOD BUDGET/,$$p' $(FLOW_WORK)/period_budget.log
+
+clock-sink-trace: $(FINAL_DEF)
+	REPORT_DEF=$(FINAL_DEF) REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  $(if $(LAYOUT_RC),LAYER_PARASITICS_FILE=$(LAYOUT_RC)) \
+	  openroad -exit -no_init scripts/clock_sink_trace.tcl > $(FLOW_WORK)/clock_sink_trace.log 2>&1 \
+	  || (tail -20 $(FLOW_WORK)/clock_sink_trace.log; exit 1)
+	grep -v '^\[' $(FLOW_WORK)/clock_sink_trace.log | tail -60
 
 hold-class-report: $(FINAL_DEF)
 	REPORT_DEF=$(FINAL_DEF) openroad -exit -no_init flow/scripts/report_hold_classes.tcl \
