@@ -21,18 +21,19 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # FULL SIGN-OFF (outside CI)
-# Rebuilds the frozen layout to GDS, the kit-update ECO on it and the compact derivative, runs every
-# check of the sign-off command and the project's own checks on each, and fails if any of them failed.
-# SIGNOFF_ARGS passes --record or --release to the sign-off command, and SIGNOFF_PARTS = frozen, eco
-# or compact runs some of them.
+# Rebuilds the frozen layout to GDS, the kit-update ECO on it, the compact derivative and its speed
+# grade, runs every check of the sign-off command and the project's own checks on each, and fails if
+# any of them failed. SIGNOFF_ARGS passes --record or --release to the sign-off command, and
+# SIGNOFF_PARTS = frozen, eco, compact or 1ghz runs some of them.
 SIGNOFF_ARGS ?=
-SIGNOFF_PARTS ?= frozen eco compact
+SIGNOFF_PARTS ?= frozen eco compact 1ghz
 ECO_SIGNOFF_CONFIG = signoff/nectarine_cwb_eco.toml
 
 signoff:
 	if echo "$(SIGNOFF_PARTS)" | grep -qwE "frozen|eco"; then $(MAKE) final-def; fi
 	if echo "$(SIGNOFF_PARTS)" | grep -qw eco; then $(MAKE) eco; fi
 	if echo "$(SIGNOFF_PARTS)" | grep -qw compact; then $(MAKE) compact-final-def; fi
+	if echo "$(SIGNOFF_PARTS)" | grep -qw 1ghz; then $(MAKE) 1ghz-final-def; fi
 	status=0; \
 	if echo "$(SIGNOFF_PARTS)" | grep -qw frozen; then \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
@@ -47,6 +48,11 @@ signoff:
 	  $(MAKE) -k compact-check-floorplan compact-checks-routed checks-rtl bench-4state \
 	    compact-clock-report compact-clock-tree-report compact-hold-class-report || status=1; \
 	fi; \
+	if echo "$(SIGNOFF_PARTS)" | grep -qw 1ghz; then \
+	  signoff run $(GHZ_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k 1ghz-check-floorplan 1ghz-checks-routed checks-rtl bench-4state \
+	    1ghz-clock-report 1ghz-clock-tree-report 1ghz-hold-class-report || status=1; \
+	fi; \
 	exit $$status
 
 # COMPACT DERIVATIVE
@@ -59,7 +65,7 @@ COMPACT_PLANNED_CELLS = 62200
 RVT_ARC_MISMATCH = $(BUILD_DIR)/kit_rvt/arc_mismatch.txt
 COMPACT = $(MAKE) BUILD_DIR=$(COMPACT_BUILD) FLOW_CONFIG=flow/compact/config.mk FLOW_VARIANT=compact \
   KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) SYNTH_BANNED=$(abspath $(KIT_UPDATE_DIR))/banned_cells.txt \
-  RVT_ARC_MISMATCH=$(abspath $(RVT_ARC_MISMATCH)) \
+  RVT_ARC_MISMATCH=$(abspath $(RVT_ARC_MISMATCH)) LAYOUT_RC=$(abspath $(KIT_UPDATE_DIR))/setRC.tcl \
   LAYOUT_EXTRA_INPUTS="$(sort $(wildcard flow/compact/*.tcl)) $(abspath $(RVT_ARC_MISMATCH)) \
     $(addprefix $(abspath $(KIT_UPDATE_DIR))/,banned_cells.txt setRC.tcl rcx_patterns.rules)" \
   SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) PLANNED_CELLS=$(COMPACT_PLANNED_CELLS) \
@@ -78,19 +84,25 @@ $(RVT_ARC_MISMATCH): scripts/rvt_arc_mismatch.py
 # The compact derivative at a 1.0 ns core period, in a build folder of its own, as 1ghz-TARGET.
 GHZ_BUILD = $(BUILD_DIR)/1ghz
 GHZ_SIGNOFF_CONFIG = signoff/nectarine_cwb_1ghz.toml
-GHZ_PLANNED_CELLS = 62200
+# The planned placed cell count of the speed grade, unit by unit in the specification.
+GHZ_PLANNED_CELLS = 63450
 GHZ = $(MAKE) BUILD_DIR=$(GHZ_BUILD) FLOW_CONFIG=flow/1ghz/config.mk FLOW_VARIANT=1ghz \
   SDC_SETTINGS=flow/1ghz/clock.mk \
   KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) SYNTH_BANNED=$(abspath $(KIT_UPDATE_DIR))/banned_cells.txt \
-  RVT_ARC_MISMATCH=$(abspath $(RVT_ARC_MISMATCH)) \
+  RVT_ARC_MISMATCH=$(abspath $(RVT_ARC_MISMATCH)) LAYOUT_RC=$(abspath $(KIT_UPDATE_DIR))/setRC.tcl \
   LAYOUT_EXTRA_INPUTS="$(sort $(wildcard flow/1ghz/*.mk flow/1ghz/*.tcl flow/compact/*)) $(abspath $(RVT_ARC_MISMATCH)) \
     $(addprefix $(abspath $(KIT_UPDATE_DIR))/,banned_cells.txt setRC.tcl rcx_patterns.rules)" \
-  SIGNOFF_CONFIG=$(GHZ_SIGNOFF_CONFIG) PLANNED_CELLS=$(GHZ_PLANNED_CELLS) \
+  SIGNOFF_CONFIG=$(GHZ_SIGNOFF_CONFIG) PLANNED_CELLS=$(GHZ_PLANNED_CELLS) CLOCK_SKEW_LIMIT=20 \
   PLACEMENT_IMAGE=runs/1ghz_placement.png \
   BANNED_ARGS="--fail-on-banned --banned $(abspath $(KIT_UPDATE_DIR))/banned_cells.txt"
 
 1ghz-%: $(KIT_UPDATE) $(RVT_ARC_MISMATCH)
 	$(GHZ) $*
+
+# The skew check must fail on release 1.1's tree, whose registers spread over 41 ps.
+clock-skew-fault:
+	! $(MAKE) compact-clock-report CLOCK_SKEW_LIMIT=20 > $(BUILD_DIR)/clock_skew_fault.log 2>&1
+	grep "^FAIL skew_slow" $(BUILD_DIR)/clock_skew_fault.log
 
 # PROOFS OF MUTANTS THAT CHANGE NO OUTPUT (outside CI)
 proofs:

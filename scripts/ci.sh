@@ -35,7 +35,8 @@ mkdir -p build/ci
 
 step "sign-off: lock, design, bench, mutants, coverage" \
     signoff_ok build/ci/signoff_function.log run signoff/nectarine_cwb.toml --only lock,design,bench,mutants,coverage
-# The compact derivative builds in a folder of its own, so its steps run beside the frozen design's.
+# The compact derivative and its speed grade build in folders of their own, so their steps run
+# beside the frozen design's, one after the other.
 compact_steps() {
     passed=0
     failed=0
@@ -43,6 +44,9 @@ compact_steps() {
     step "derivative: synthesis and layout through global placement" make compact-place
     step "derivative: sign-off early on the placed layout" make compact-early
     step "derivative: floorplan and scan targets" make compact-check-floorplan
+    step "speed grade: synthesis and layout through global placement" make 1ghz-place
+    step "speed grade: sign-off early on the placed layout" make 1ghz-early
+    step "speed grade: floorplan and scan targets" make 1ghz-check-floorplan
     { echo "$passed $failed"; printf '%s\n' "${failures[@]}"; } > build/ci/compact.result
 }
 rm -f build/ci/compact.result
@@ -57,7 +61,7 @@ step "floorplan and scan targets" make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-fault
 
 wait $compact_pid
-echo "=== derivative steps (build/ci/compact.log)"
+echo "=== derivative and speed grade steps (build/ci/compact.log)"
 grep "^=== " build/ci/compact.log
 if [ -s build/ci/compact.result ]; then
     read -r compact_passed compact_failed < build/ci/compact.result
@@ -68,7 +72,7 @@ if [ -s build/ci/compact.result ]; then
     done < <(tail -n +2 build/ci/compact.result)
 else
     failed=$((failed + 1))
-    failures+=("derivative steps: no result")
+    failures+=("derivative and speed grade steps: no result")
 fi
 
 echo
