@@ -140,7 +140,7 @@ dict for {inst_name pin_names} $by_macro {
   set input [$buffer findITerm A]
   if {$tap_master ne ""} {
     set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_$index"]
-    set tap_net [odb::dbNet_create $block "macro_clock_tap_$index"]
+    set tap_net [odb::dbNet_create $block "macro_clock_tap_net_$index"]
     $tap_net setSigType CLOCK
     [$tap findITerm Y] connect $tap_net
     $input connect $tap_net
