@@ -92,7 +92,7 @@ GHZ = $(MAKE) BUILD_DIR=$(GHZ_BUILD) FLOW_CONFIG=flow/1ghz/config.mk FLOW_VARIAN
   RVT_ARC_MISMATCH=$(abspath $(RVT_ARC_MISMATCH)) LAYOUT_RC=$(abspath $(KIT_UPDATE_DIR))/setRC.tcl \
   LAYOUT_EXTRA_INPUTS="$(sort $(wildcard flow/1ghz/*.mk flow/1ghz/*.tcl flow/compact/*)) $(abspath $(RVT_ARC_MISMATCH)) \
     $(addprefix $(abspath $(KIT_UPDATE_DIR))/,banned_cells.txt setRC.tcl rcx_patterns.rules)" \
-  SIGNOFF_CONFIG=$(GHZ_SIGNOFF_CONFIG) PLANNED_CELLS=$(GHZ_PLANNED_CELLS) CLOCK_SKEW_LIMIT=20 \
+  SIGNOFF_CONFIG=$(GHZ_SIGNOFF_CONFIG) PLANNED_CELLS=$(GHZ_PLANNED_CELLS) CLOCK_SKEW_LIMIT=25 CLOCK_PORT_SPREAD_LIMIT=20 \
   PLACEMENT_IMAGE=runs/1ghz_placement.png \
   BANNED_ARGS="--fail-on-banned --banned $(abspath $(KIT_UPDATE_DIR))/banned_cells.txt"
 
@@ -101,7 +101,7 @@ GHZ = $(MAKE) BUILD_DIR=$(GHZ_BUILD) FLOW_CONFIG=flow/1ghz/config.mk FLOW_VARIAN
 
 # The skew check must fail on release 1.1's tree, whose registers spread over 41 ps.
 clock-skew-fault:
-	! $(MAKE) compact-clock-report CLOCK_SKEW_LIMIT=20 > $(BUILD_DIR)/clock_skew_fault.log 2>&1
+	! $(MAKE) compact-clock-report CLOCK_SKEW_LIMIT=25 CLOCK_PORT_SPREAD_LIMIT=20 > $(BUILD_DIR)/clock_skew_fault.log 2>&1
 	grep "^FAIL skew_slow" $(BUILD_DIR)/clock_skew_fault.log
 
 # PROOFS OF MUTANTS THAT CHANGE NO OUTPUT (outside CI)

@@ -87,9 +87,11 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
 }
 
 # LIMITS
-# With REPORT_SKEW_LIMIT (ps), the core clock's spread of register arrivals and its port registers'
-# spread around the mean are held to it at every corner, and a miss ends the run with an error.
+# With REPORT_SKEW_LIMIT (ps), the core clock's spread of register arrivals is held to it at every
+# corner, and its port registers' spread around the mean to REPORT_PORT_SPREAD_LIMIT (ps, the same
+# limit unless set). A miss ends the run with an error.
 set skew_limit [expr {[info exists ::env(REPORT_SKEW_LIMIT)] ? $::env(REPORT_SKEW_LIMIT) : ""}]
+set port_limit [expr {[info exists ::env(REPORT_PORT_SPREAD_LIMIT)] ? $::env(REPORT_PORT_SPREAD_LIMIT) : $skew_limit}]
 set misses 0
 
 # REPORT
@@ -131,12 +133,12 @@ if {$skew_limit ne ""} {
   }
   foreach line $limit_lines {
     lassign $line corner skew spread
-    set verdict [expr {$skew <= $skew_limit && $spread <= $skew_limit ? "PASS" : "FAIL"}]
+    set verdict [expr {$skew <= $skew_limit && $spread <= $port_limit ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} {
       incr misses
     }
-    puts [format "%s skew_%s: clk registers spread over %.1f ps, port registers within %.1f ps of the mean (at most %s)" \
-      $verdict $corner $skew $spread $skew_limit]
+    puts [format "%s skew_%s: clk registers spread over %.1f ps (at most %s), port registers within %.1f ps of the mean (at most %s)" \
+      $verdict $corner $skew $skew_limit $spread $port_limit]
   }
   if {$misses > 0} {
     exit 1
