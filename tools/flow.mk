@@ -96,11 +96,14 @@ FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 $(FINAL_DEF):
 	$(MAKE) final-def
 
-# With CLOCK_SKEW_LIMIT (ps), the report also holds the core clock's skew and port spread to it.
+# With CLOCK_SKEW_LIMIT (ps), the report also holds the core clock's skew to it, and its port spread
+# to CLOCK_PORT_SPREAD_LIMIT (ps, the same unless set).
 CLOCK_SKEW_LIMIT ?=
+CLOCK_PORT_SPREAD_LIMIT ?=
 
 clock-report: $(FINAL_DEF)
-	$(if $(CLOCK_SKEW_LIMIT),REPORT_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)) REPORT_DEF=$(FINAL_DEF) REPORT_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef REPORT_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef \
+	$(if $(CLOCK_SKEW_LIMIT),REPORT_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)) \
+	  $(if $(CLOCK_PORT_SPREAD_LIMIT),REPORT_PORT_SPREAD_LIMIT=$(CLOCK_PORT_SPREAD_LIMIT)) REPORT_DEF=$(FINAL_DEF) REPORT_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef REPORT_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef \
 	  openroad -exit -no_init scripts/clock_report.tcl > $(FLOW_WORK)/clock_report.log 2>&1 \
 	  || (tail -20 $(FLOW_WORK)/clock_report.log; exit 1)
 	sed -n '/^CLOCK REPORT/,$$p' $(FLOW_WORK)/clock_report.log
