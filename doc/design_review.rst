@@ -5,6 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 Each row gives the failing case they showed, its severity, the fix or the reason for none, and the test or run that covers it.
 Rows R1 to R10 come from the first review and S1 to S6 from the second.
 Rows C1 to C10 come from the review of the compact derivative's plan (specification, section Compact derivative), which had only the requirements and that plan.
+Rows G1 to G8 come from the review of the speed grade's plan (specification, section Speed grade), on the same terms.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +146,43 @@ Rows C1 to C10 come from the review of the compact derivative's plan (specificat
      - low
      - The distance is corrected. The tree's insertion is measured on the routed derivative.
      - clock report of the derivative
+   * - G1
+     - The plan put the west tag column 36 nm west of the centred place and the east column 72 nm east of it. Mirrored columns back to back then put the east pin edge 98 nm past a multiple of 144 nm, with an M5 track 2 nm inside the pin, the case that left 1,309 markers in the derivative.
+     - high
+     - The offsets were stated against the wrong origin: the shared macro script already puts each edge next to an M4 cross track, and the speed grade's script moves each open macro from there by query to the phase with the widest M5 clearance. The specification now gives the rule, the measured edges (x = 119.782 and 136.700 um, 118 and 44 nm past a multiple of 144 nm) and the reason.
+     - the macro script's printed phases; 0 router markers at the tag pins in the speed grade's layouts (run record "Speed grade")
+   * - G2
+     - ``link_req_ready`` into ``u_push_requests.entry`` misses by 24.1 ps on release 1.1's tree, and at 10 ps per 100 ps of insertion a shorter tree alone would have to come down to about 100 ps.
+     - medium
+     - The fix of that group is sizing of the ready's fan-out and the request logic (372 ps of logic on the speed grade's first layout, against 420 ps), and the skew column is now counted against 1.1's 339.5 ps tree.
+     - period split of the speed grade's layouts (run record "Speed grade")
+   * - G3
+     - A trunk "on M7" cannot carry the east-west legs from the clock port to the hub and the bands, because M7 runs north-south.
+     - medium
+     - The trunk's east-west legs use M6 and its north-south legs M7.
+     - clock trunk trial (run record "Speed grade")
+   * - G4
+     - "Placement is unchanged" does not hold for the ingress group once the skid registers are held under their pins, since ports 0 and 7 then stand 100 to 110 um from the arbiter.
+     - low
+     - The ingress group is timed again on each placement with the registers held.
+     - period split of the skid-region runs (run record "Speed grade")
+   * - G5
+     - The input-port hold figure (24 ps at FF) leaves out the 8 ps of hold uncertainty, the register's lateness against the mean and the hold time, about 45 ps in all, which costs up to 90 ps of setup at SS.
+     - low
+     - The specification states the need as 0.1 M_FF + 8 ps + lateness + hold time and sizes the snoop window with it.
+     - sign-off hold at FF; worst snoop path of the speed grade's layouts
+   * - G6
+     - The sign-off band for port registers was given three ways.
+     - low
+     - Sign-off holds them within 5% of the period of the mean (its clocks check read "at most 0.05555 ns" at 1.111 ns), so 50 ps at 1.0 ns, and the project's clock report within 20 ps.
+     - sign-off clocks; ``make 1ghz-clock-report``
+   * - G7
+     - The core-ready figure of 14 ``ring_clk`` cycles is 12.8 at 1.0 ns.
+     - low
+     - Both figures are given; either covers the ring's two-flop synchronizer.
+     - reset tests of the bench (unchanged)
+   * - G8
+     - The compact die is 32,896.1 um2, not 32,895.1 um2.
+     - low
+     - Corrected.
+     - sign-off goals (``die_area_um2`` = 32,896.1)

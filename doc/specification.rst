@@ -273,7 +273,7 @@ The reset lengths are given in the Interface document, section Resets.
 The core reset needs two synchronizer cycles and one cycle to clear every flop, and a fourth cycle covers an assertion just after an edge.
 The ring reset needs the same four ``ring_clk`` cycles, and at 10 ns these cover the core's two-flop synchronizer of the ring request many times over.
 A core reset drives the core's acknowledge low at once, and the ring side sees core-ready fall through its synchronizer.
-The core-ready flag stays low for the 128-cycle tag clear after the core reset, about 14 ``ring_clk`` cycles, which covers the ring's synchronizer.
+The core-ready flag stays low for the 128-cycle tag clear after the core reset, about 14 ``ring_clk`` cycles at 1.111 ns (12.8 at the speed grade's 1.0 ns), which covers the ring's synchronizer.
 
 Modes and scan
 ~~~~~~~~~~~~~~
@@ -483,7 +483,7 @@ The ban takes the only drive of some functions (OAI322, AOI32 and others exist o
 With every flop counted as its scan twin and a buffer for each clock gate and chain, the scan-inserted netlist has 8,253.7 um2 of cells, and with the macros 20,613.1 um2.
 
 A 2:1 die of n rows of 0.27 um has 10n sites of 0.054 um and an area of 0.1458 n\ :sup:`2` um2.
-At most 33,000 um2 allows 475 rows, so the die is 475 rows by 4,750 sites, 256.50 by 128.25 um (32,895.1 um2, 18.1% below 1.0).
+At most 33,000 um2 allows 475 rows, so the die is 475 rows by 4,750 sites, 256.50 by 128.25 um (32,896.1 um2, 18.1% below 1.0).
 The core keeps four rows north and south and 40 sites east and west, as in 1.0, so it is 467 rows by 4,670 sites and 2:1 as well.
 That is 252.18 by 126.09 um (31,797.4 um2), and the scan-inserted netlist fills 64.83% of it at the floorplan.
 The 53% starting utilization of release 1.0 would need a core of 38,893 um2, so the derivative's area goal takes its place, and the floorplan check holds the derivative to this die, this core and 65% within one point.
@@ -593,6 +593,282 @@ The grid is 1.0's: M1 and M2 rails, M5 and M6 straps at 5.4 um, sparse M7 straps
 The same power is drawn from 18% less area, so the current density and the static drop rise, most over the hub; scaled from 1.0's 1.34% by the density of the rows they reach 1.9% and, over the hub alone, 2.5%.
 The sign-off run measured 1.33% on the routed layout, about 1.0's figure, so this estimate was pessimistic.
 ``clk`` enters at the east edge below the row, about 128 um east and 52 um south of the core's middle, 180 um by the routing directions (1.0: 140 um to the middle), through the same root buffer, clock gate copies and macro clock taps.
+
+Speed grade
+-----------
+
+The speed grade ``1ghz`` is the compact derivative with ``clk`` at 1.0 ns.
+It keeps the frozen RTL of 1f7b15a with ``TRACKER_ENTRIES`` at 24, the 12 macros, the ports with their edges and order, the compact outline, the updated kit from synthesis on, both modes and every other target.
+Its settings are in ``flow/1ghz/``, which takes the derivative's and changes what is listed below, and it builds into ``build/1ghz/`` under the database name ``1ghz``.
+The functional constraints read the period and the link and snoop budgets from the configuration (``CLK_PERIOD``, ``LINK_DELAY`` and ``SNOOP_DELAY`` in ``flow/1ghz/clock.mk`` and in the sign-off configuration), and keep 1111, 555 and 722 ps without them, so releases 1.0 and 1.1 build as before.
+
+Budgets
+~~~~~~~
+
+The engine budget is given in ps and stays 445 ps.
+The link budget stays half the period and the snoop budget 65% of it, so they become 500 and 650 ps.
+``ring_clk`` stays at 10 ns, and the shift mode at 10 ns for both clocks.
+The table gives what is left inside the block for an input path before the capturing flop's setup time, after the 33 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside
+     - left inside, before setup
+   * - engine (``eng_``)
+     - 445 ps
+     - 1000 - 445 - 33 = 522 ps
+   * - link (``link_``)
+     - 500 ps
+     - 1000 - 500 - 33 = 467 ps
+   * - snoop (``snp_``)
+     - 650 ps
+     - 1000 - 650 - 33 = 317 ps
+   * - register to register
+     -
+     - 1000 - 33 = 967 ps, less skew
+   * - ring (``ring_``)
+     - 5 ns
+     - 10 ns - 5 ns - 33 ps
+
+Every exception whose bound follows the period was checked again at 1.0 ns.
+The bounds on ``rst_n`` and on both clock crossings are one ``clk`` period, set from the period variable, and stay valid.
+A request from the ring is still held for at least two ``clk`` edges after its synchronized request, and the acknowledge, read data and core-ready flag cross back well inside two ``ring_clk`` edges.
+
+Where the period goes
+~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.1's routed database (bb9b5a9) at 1.0 ns with ``scripts/period_budget.tcl``, on the flow's extracted wires at SS.
+It missed by 54.1 ps (TNS 3.47 ns).
+The table splits the worst path of each of the ten worst endpoint groups (a group is one register name without its bit and entry indices).
+Logic is the cells' delay including the launching flop's clock-to-output, wire the nets' delay, and derate the 5% share of both that the late derate adds.
+Skew is the launching clock's arrival less the capturing clock's, after the reconvergence credit, and for a port path it is the mean arrival, from which the budget counts, less the capturing clock's.
+Paths under ``set_max_delay`` (the reset synchronizer and the ring crossing) are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint group, from
+     - slack
+     - outside
+     - logic
+     - wire
+     - of which derate
+     - skew
+     - setup
+   * - tag pipeline ``p3_word``, from ``p2_set``
+     - -54.1
+     - 0
+     - 942.9
+     - 20.5
+     - 45.9
+     - 32.8
+     - 24.9
+   * - tracker ``u_pulls.entry``, from itself
+     - -39.4
+     - 0
+     - 913.4
+     - 36.5
+     - 45.2
+     - 32.9
+     - 23.7
+   * - ingress ``rec_data``, from the skid valid bits
+     - -39.2
+     - 0
+     - 893.1
+     - 53.5
+     - 45.1
+     - 31.8
+     - 27.7
+   * - tracker ``fill_need``, from a data queue's write
+     - -37.3
+     - 0
+     - 917.5
+     - 16.5
+     - 44.5
+     - 37.8
+     - 32.4
+   * - tag pipeline ``p3_hit``, from ``p2_set``
+     - -36.4
+     - 0
+     - 909.3
+     - 26.7
+     - 44.6
+     - 39.1
+     - 28.4
+   * - registers ``snoop_count``, from itself
+     - -32.5
+     - 0
+     - 968.9
+     - 5.1
+     - 46.4
+     - 9.1
+     - 16.4
+   * - tracker ``fill_row``, from a data queue's write
+     - -31.8
+     - 0
+     - 916.2
+     - 19.6
+     - 44.6
+     - 35.8
+     - 27.2
+   * - tracker ``u_push_requests.entry``, from ``link_req_ready``
+     - -24.1
+     - 500
+     - 419.9
+     - 3.6
+     - 20.2
+     - 50.5
+     - 17.1
+   * - tracker ``fill_pair``, from a data queue's write
+     - -21.5
+     - 0
+     - 904.0
+     - 20.8
+     - 44.0
+     - 35.9
+     - 27.8
+   * - link ``read_row``, from the tracker's pulls
+     - -17.0
+     - 0
+     - 934.7
+     - 26.1
+     - 45.8
+     - 6.4
+     - 16.8
+
+All times are in ps, and every path also carries the 33 ps of uncertainty.
+What each group needs and its fix:
+
+- The nine register-to-register groups (tag pipeline, tracker, ingress arbiter, snoop counter, link read row) are logic, 890 to 970 ps of it, with 5 to 54 ps of wire.
+  Release 1.1 opened RVT to repair and met 1.111 ns largely with RVT gates (the ``p3_word`` path has 14 RVT gates of 19).
+  They need 20 to 55 ps, which sizing and the threshold-voltage mix give: repair at 1.0 ns puts LVT back on them and SLVT where LVT is not enough.
+  Placement is unchanged for all but the ingress group, because their wire is 1 to 6% of the path.
+  The ingress group's wire (53.5 ps) runs from the skid registers to the arbiter and grows when the skid registers are held under their pins (see South band), since port 0's and port 7's registers stand 100 to 110 um from the arbiter, so it is timed again on that placement.
+- The ``snoop_count`` group is the 32-bit counter's own carry, which sizing shortens as well.
+- Skew costs most register paths 32 to 39 ps, because the launching branch reaches its register later than the capturing one after the reconvergence credit.
+  The clock tree work below shortens the unshared branches.
+- The port group (``u_push_requests`` from ``link_req_ready``) loses 50.5 ps to skew, since the mean arrival from which the budget counts shares no tree with the register: the late derate on the mean and the early derate on the register's branch (5% of 1.1's 339.5 ps each, 34 ps together) are never credited back, and the register stands 17 ps before the mean.
+  Its fix is sizing: the ready's fan-out to the request entries and their queue logic (420 ps in 1.1) must give at least 25 ps.
+  Every 100 ps of insertion costs these paths another 10 ps, so the speed grade keeps the tree short as well.
+- No group needs RTL: the worst needs 54 ps of 943 ps of logic, which is one or two gate levels of upsizing.
+
+Threshold-voltage mix
+~~~~~~~~~~~~~~~~~~~~~
+
+Flops and clock buffers stay LVT.
+Repair takes LVT first, RVT where a path has slack to spare (hold buffers and leakage), and SLVT only on paths that LVT cannot meet.
+SLVT goes to the tag compare and word select, the tracker's address match and the ingress arbiter, the groups above.
+The specification holds SLVT to at most 28% of cells; release 1.1 had 1.30%, and we expect under 10%.
+
+Size
+~~~~
+
+The plan starts from release 1.1's routed count by unit and adds what the shorter period needs.
+The routed column is filled from the speed grade's routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - planned
+     - basis
+   * - flops, logic, port buffers and scan
+     - 49,350
+     - release 1.1's routed count (15,788 + 30,686 + 2,704 + 180); synthesis at 1.0 ns gives the same netlist within 0.1% of area
+   * - clock tree
+     - 2,300
+     - release 1.1's 2,268
+   * - hold buffers
+     - 4,900
+     - release 1.1's 4,880; a shorter tree needs fewer, upsized input paths need more
+   * - timing repair, net of removed gates
+     - 6,900
+     - release 1.1's 5,992, plus about 900 buffers and cloned gates on the paths above (upsizing changes no count)
+   * - total
+     - 63,450
+     -
+
+The project's placed-cell check holds the speed grade's routed design to 63,450 within 5% (60,278 to 66,623).
+
+Floorplan
+~~~~~~~~~
+
+The speed grade keeps the derivative's outline, macros, hub, pins and grid, with these changes.
+
+- Every macro whose M4 obstruction leaves the gap between its signal pins and its supply pins open (the four tag macros) stands with an M4 cross track 1 nm outside its pin edge and the M5 tracks as far from its pins as that allows.
+  With the platform's tracks (M4 cross tracks 9 nm past a multiple of 36 nm, M5 tracks 12 nm past a multiple of 48 nm, together repeating every 144 nm) that puts a pin edge facing west (ways 0 and 1) 118 nm past a multiple of 144 nm and one facing east (ways 2 and 3) 44 nm past one.
+  The M5 tracks then lie 10 and 16 nm outside the edge, and 14 and 8 nm beyond the 24 nm pins.
+  Where an M5 track crosses a pin 2 to 10 nm inside its outer edge, the router drops a via onto the pin there, and the via's M4 pad (23 nm either side of the track) overhangs the pin to within 24 nm of the supply pins 48 nm inside the edge, which breaks M4 spacing.
+  The data macros' M4 obstruction covers that gap, so their phase is free, and the outer ones stay flush with the core's edges.
+  The macro script reads the tracks and the macros' pins, supply pins and obstructions by query, moves each open macro from the place of the shared script (whose edges already meet an M4 cross track) to the nearest such phase, and prints every macro's offsets.
+  On the layout the west edges stand at x = 119.782 um and the east edges at x = 136.700 um, 36 nm west and 72 nm east of the shared script's places.
+  This replaces the derivative's fixed 36 nm shift of both columns, which gives the same west phase and an east phase with the nearest M5 track 20 nm inside the edge (4 nm past the pin), also clean; the speed grade derives both from the rule and keeps the widest clearance.
+- Each engine port's skid registers are held under that port's pins, and the macro row stands 4.32 um north of the core's centre (see South band).
+
+Port paths
+~~~~~~~~~~
+
+At 650 ps the snoop inputs leave 317 ps, and the first full sign-off of release 1.0 already found its worst setup path on ``snp_rsp_ready`` into ``u_snoop.snp_rsp_id[6]`` through a hold buffer.
+Setup and hold bind on the same port paths, because both count from the mean clock arrival, which shares no branch with the capturing register.
+At SS the late derate on the mean and the early derate on the register's branch cost a path about 10% of the insertion M in setup (40 ps at 400 ps).
+At FF an input path needs a minimum delay of 0.1 M_FF + 8 ps of uncertainty + the register's lateness against the mean + the flop's hold time, about 45 ps at M_FF = 240 ps with a register 12 ps late, and hold buffers fill what the port buffer and logic do not.
+A buffer that adds 20 ps at FF adds about 40 ps at SS, so that hold delay costs up to 90 ps of the setup window.
+The port paths meet both as follows:
+
+- Each port register stands at its port: the skid registers under their engine port's pins, and the snoop and link registers in the north band above the hub, under the hub's pins.
+  A port path then has one port buffer, a short wire and its own logic.
+- The valid and ready inputs fan out widely: ``snp_req_valid`` to 135 endpoints (the pinned line and its id among them), ``snp_rsp_ready`` to 71 (the snoop answer queue, its count and credit, and the response registers) and ``link_req_ready`` to 386 (the request queue and the tracker's request entries).
+  Repair sizes the fan-out tree from the port first, and a register that still needs hold delay gets it on its own branch after the fan-out.
+  That branch's setup then carries the hold delay: on the speed grade's first layout the worst snoop path, ``snp_req_valid`` into ``u_snoop.pin_line[2][0]``, has two HB1xp67 (88 ps at SS) after 79 ps of fan-out logic.
+- The port registers' clock arrivals stay within sign-off's band of 5% of the period around the mean (50 ps at 1.0 ns), and the project's own clock report holds them within 20 ps.
+- A shorter tree takes the derate share down on both sides (see below).
+
+At 1.0 ns the snoop input path then has 317 ps less about 57 ps of clock offset and derate and 27 ps of setup, so about 233 ps for its buffer, logic and hold delay, which covers the 90 ps of hold delay above.
+
+South band
+~~~~~~~~~~
+
+Release 1.1's global route ended with 178 gcell edges over capacity, the tightest at the south band's middle (x = 109 um, y = 11 um), where the middle ports meet the arbiter (205 on the run record's run 4).
+The speed grade's first layout had 36, all horizontal, under engine ports 3 and 4.
+The placer had pulled the skid registers of ports 2 to 6 up to 60 um toward the arbiter at the hub (port 2's pins span x = 65 to 97 um, its registers 69 to 155 um), so their pin wires ran along the south edge.
+Every port's 176 bits must still reach the arbiter, and in a band of 21 um they cross the middle ports' area on the same horizontal tracks.
+
+The speed grade fixes both:
+
+- Each engine port's skid registers, clock gates and port buffers stand in an exclusive region under the port's own pins, 14 um high from the core's edge.
+  Other cells (hold and repair buffers, gate copies, the arbiter) stand above it.
+- The macro row stands 4.32 um north of the core's centre (two steps of 2.16 um, the common multiple of the row height and the M2 to M6 track pitches), so the south band is 25.4 um high and the north band 16.7 um.
+  The north band holds the link data registers under their pins and needs less height than the south band's crossing wires.
+
+On their own, the regions moved the overflow into the middle ports' regions (72 edges with 8 um regions, 69 with 14 um), and the taller band let the placer pull the registers away again (140 edges).
+Together they leave 21 edges, none at the south edge, each with free tracks on another layer.
+
+IR drop and power
+~~~~~~~~~~~~~~~~~
+
+Power scales with the clock rate, so the 64.8 mW of release 1.1 becomes about 72 mW at 1.0 ns before upsizing, and the static drop, 1.33% in release 1.1, about 1.5%.
+The grid is unchanged, and the limit is 2.5%.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.1's extracted tree has 43.1 ps of skew and 20.4 ps of port skew at SS by sign-off's measure (41.3 and 19.8 ps by the project's clock report), against the 20 ps bound of the section Clock tree.
+We traced it register by register (``make compact-clock-sink-trace``).
+The 300 latest registers are gated flops of the west slice's channel, 278 of them under one upper net of the tree.
+After the builder had balanced the tree, the macro clock script hung four of the 12 macro clock buffers on that net, each at its macro's clock pin, so the net carried 240 um of wire to eight loads and its edge slowed to 87 ps.
+The stage below it took 65 ps against 34 ps on the earliest branches, which is the 30 ps between them.
+The builder's own estimate, before the macro buffers, had 14 ps of skew, and the router's layers were not the cause (the late branch's upper nets are 96% on M5 to M7, the early ones' 95%).
+
+The speed grade's first layout, with the derivative's settings at 1.0 ns, had 399.0 ps of mean insertion at SS and 32.7 ps between its earliest and latest register.
+The speed grade keeps the builder's tree and fixes that cause: each macro clock buffer is driven by a tap buffer (BUFx8) placed beside the driver of the tree net that the lead calls for, so that net carries one input nearby.
+We also tried a trunk built by script from the floorplan, with the builder below 15 taps in the hub and the bands and every gate copy and plain flop group driving its leaves through a level of its own (run record "Speed grade").
+It took the tree from 9 levels to 5 to 7 and removed the fanout-1 padding, but its taps could not be balanced on the estimated wires that the builder sees, and it left 53 ps of skew, so the speed grade does not use it.
+
+The section Clock tree bounds skew at 20 ps so that the port registers stay near the mean arrival, from which the port budgets count.
+For the speed grade the project's clock report holds the port registers within 20 ps of the mean at every corner, as before, and the spread of all registers within 25 ps.
+The extracted upper levels come out 11 to 21 ps faster than the builder estimates them, and differently on different branches, so a tree balanced to 20 ps on the builder's estimate spreads over 21 to 25 ps once extracted; every register-to-register path carries its own skew in sign-off's timing.
 
 Protocol models
 ---------------
