@@ -10,12 +10,13 @@ The frozen database is the layout of the frozen RTL that goes to sign-off (its s
 The ECO database is the same layout after the kit update, which bans some cells and raises the extracted wire capacitance (see Changes at the ECO).
 Both have the same outline, pins and supply pins.
 The compact database is a derivative of the same RTL, laid out on the updated kit in a smaller outline, 256.50 by 128.25 um (see The compact derivative).
+The 1ghz database is its speed grade, the same block in the same outline with ``clk`` at 1.0 ns (see The speed grade).
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the three databases, into build/views/frozen/, build/views/eco/ and build/views/compact/.
-``VIEW_DATABASES`` names some of them (``frozen``, ``eco``, ``compact``).
+``make views`` writes the views of the four databases, into build/views/frozen/, build/views/eco/, build/views/compact/ and build/views/1ghz/.
+``VIEW_DATABASES`` names some of them (``frozen``, ``eco``, ``compact``, ``1ghz``).
 The run stops with an error when a database or its extraction rules are missing, so a folder of views always comes from a complete database.
 
 .. list-table::
@@ -483,3 +484,49 @@ The pins keep their edges, layers and order, and move with the shorter edges:
 
 The supply pins are the M9 straps at the same pitch of 10.8 um over the smaller outline.
 A top that places the compact block must take its own timing models and SDC, since the reference pins of the port delays are registers of its own netlist.
+
+The speed grade
+---------------
+
+The 1ghz database is the compact block with ``clk`` at 1.0 ns.
+It has the compact database's outline, ports, pin edges and order, macros, supply pins and extraction rules, and its views come from ``make views`` with the same checks.
+Its constraints carry the speed grade's period and budgets, so a top must take its SDC and timing models, not the compact ones.
+The figures below come from its layout of 4341b62; the sign-off figures are in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact (1.1)
+     - 1ghz
+   * - ``clk`` period
+     - 1.111 ns
+     - 1.0 ns
+   * - port budgets, outside the block: engine, link, snoop, ring
+     - 445, 555, 722 ps, 5 ns
+     - 445, 500, 650 ps, 5 ns
+   * - data macro row
+     - y = 22.15 to 106.15 um
+     - y = 26.47 to 110.47 um
+   * - tag macros, west edges of the columns
+     - x = 119.782 and 128.232 um
+     - x = 119.782 and 128.340 um
+   * - placed cells, SLVT share
+     - 62,498, 1.30%
+     - 64,120, 6.84%
+   * - ``clk`` mean insertion at SS and FF (``make clock-report``)
+     - 339.0 and 205.6 ps
+     - 341.8 and 205.2 ps
+   * - ``clk`` registers at SS: spread, port registers from the mean
+     - 41.3 ps, -13.5 to +19.8 ps
+     - 24.2 ps, -11.1 to +12.8 ps
+   * - ``ring_clk`` mean insertion at SS and FF
+     - 122.8 and 67.2 ps
+     - 105.6 and 56.3 ps
+   * - clock tree
+     - 9 levels to every register, macro clock buffers hung on the tree nets
+     - 7 to 8 levels, each macro clock buffer behind a tap at its tree net's driver
+
+The ring and east pins move with the macro row, since they stand below it: ``ring_*`` at y = 3.18 to 24.35 um with ``ring_clk`` at y = 13.26 um, and ``clk``, ``rst_n`` and ``scan_*`` at y = 3.66 to 23.92 um with ``clk`` at y = 14.89 um.
+The south, north and supply pins are where the compact database has them.
+Power at 1.0 ns is in the README.

@@ -149,3 +149,33 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 0
      - 62,498
      - 9,778
+   * - `1ghz <1ghz.rst>`_, runs 1 and 2
+     - speed grade, 101f621, the derivative's settings at 1.0 ns
+     - GDS, routed; sign-off slack and electrical on run 1
+     - +0.5 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 36 edges
+     - 0 router markers
+     - 63,524
+     - 9,997
+   * - `1ghz <1ghz.rst>`_, runs 3 to 6
+     - speed grade, skid regions and row shift trials
+     - GDS, routed
+     - +16.8 to +29.0 (flow)
+     - 0
+     - not judged
+     - 69 to 140 edges
+     - 0 router markers (runs 3 and 6; 4 and 5 not kept)
+     - not counted
+     - not counted
+   * - `1ghz <1ghz.rst>`_, run 7
+     - speed grade, 4341b62
+     - GDS, routed; sign-off slack and electrical
+     - +22.1 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 21 edges
+     - 0 router markers
+     - 64,120
+     - 10,016
