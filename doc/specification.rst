@@ -766,28 +766,34 @@ Size
 ~~~~
 
 The plan starts from release 1.1's routed count by unit and adds what the shorter period needs.
-The routed column is filled from the speed grade's routed layout.
+The routed column is the speed grade's layout of 4341b62 (run record "Speed grade, run 7"), with the synthesized gates that repair removed or remapped (886) counted against the first row.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - planned
+     - routed, 4341b62
      - basis
    * - flops, logic, port buffers and scan
      - 49,350
+     - 48,469
      - release 1.1's routed count (15,788 + 30,686 + 2,704 + 180); synthesis at 1.0 ns gives the same netlist within 0.1% of area
    * - clock tree
      - 2,300
-     - release 1.1's 2,268
+     - 2,469
+     - release 1.1's 2,268; the speed grade's has 562 gates and copies, 1,883 buffers, 12 macro clock buffers and 12 taps
    * - hold buffers
      - 4,900
+     - 6,026
      - release 1.1's 4,880; a shorter tree needs fewer, upsized input paths need more
-   * - timing repair, net of removed gates
+   * - timing repair
      - 6,900
-     - release 1.1's 5,992, plus about 900 buffers and cloned gates on the paths above (upsizing changes no count)
+     - 7,156
+     - release 1.1's 5,992 net of removed gates, plus about 900 buffers and cloned gates on the paths above (upsizing changes no count)
    * - total
      - 63,450
+     - 64,120
      -
 
 The project's placed-cell check holds the speed grade's routed design to 63,450 within 5% (60,278 to 66,623).
