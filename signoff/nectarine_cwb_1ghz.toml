@@ -33,6 +33,10 @@ vars = { CLK_PERIOD = "1000", LINK_DELAY = "500", SNOOP_DELAY = "650" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The workload runs the bench's clock at the speed grade's period.
+[power]
+workload = "test=workload +period_ns=1.0"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
