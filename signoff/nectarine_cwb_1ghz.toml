@@ -35,7 +35,7 @@ sdc = ["constraints/shift.sdc"]
 
 # The workload runs the bench's clock at the speed grade's period.
 [power]
-workload = "test=workload +period_ns=1.0"
+workload = "+test=workload +seed=1 +period_ns=1.0"
 
 [[macro]]
 name = "fakeram_256x128"
