@@ -192,3 +192,44 @@ The worst groups are all port paths, with 19.7 to 41.0 ps:
    u_tracker.u_push_requests.entry[*][*]  151   40.7     500.0  343.4   6.0  53.8   23.1
 
 Run 7 has 64,120 placed cells (plan 63,450, within 5%), 6.84% SLVT, 64.86% utilization at the floorplan and 70.37% routed, and passes the floorplan, scan, banned-instance and skew checks.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_PARTS=1ghz SIGNOFF_ARGS=--record`` from a clean checkout of 4341b62 rebuilt run 7's layout (DEF sha256 ea62a088) and ran the whole sign-off (constraint audit 161 minutes).
+It passed 26 checks and failed two:
+
+.. code-block:: text
+
+   FAIL  power  fail period/clk: the workload test=workload,seed=1 runs clk at 1.111 ns, and the mode func signs it off at 1 ns; pass the bench that period in power.workload
+   ERROR ir     (takes the power check's activity)
+
+The bench takes its clock period as ``+period_ns``, so the configuration now names the workload as ``+test=workload +seed=1 +period_ns=1.0`` (b55f33a); its first form, a run name with a plusarg, was refused.
+``--only power,ir --record`` from a clean checkout of b55f33a on the same layout then passed both: 71.0 mW (5.69 mW of clock) and 1.50% of static drop (10.5 mV).
+The project's checks passed on that layout in ``make signoff`` at b55f33a, whose sign-off command had stopped at once because an interrupted run still held its folder.
+The check lines are in runs/1ghz/checks_record.txt, and the record in runs/signoff.csv comes from these two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - speed grade
+   * - setup at SS, hold at FF
+     - +32.2 ps (1.111 ns), +7.9 ps
+     - +22.1 ps (1.0 ns), +7.7 ps
+   * - clock latency, skew, port skew, slew (sign-off clocks)
+     - 339.5, 43.1, 20.4 ps
+     - 341.9, 22.9, 12.2 ps, 26.6 ps
+   * - power, clock power
+     - 64.8, 4.74 mW
+     - 71.0, 5.69 mW
+   * - static IR drop
+     - 1.33%
+     - 1.50%
+   * - wire length
+     - 577,338 um
+     - 610,452 um
+
+No single run has given SIGNOFF PASS, and the release run was not made; both wait for one whole run with ``--release``.
+Not run on the speed grade: the ``--release`` run.

@@ -179,3 +179,13 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 0 router markers
      - 64,120
      - 10,016
+   * - `1ghz <1ghz.rst>`_, sign-off
+     - speed grade, clean checkouts of 4341b62 and b55f33a
+     - whole run with ``--record``: 26 passed, power and IR failed on the workload's period; ``--only power,ir --record`` passed at b55f33a
+     - +22.1
+     - 0
+     - +7.7
+     - 21 edges
+     - 0
+     - 64,120
+     - 9,874

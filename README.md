@@ -6,7 +6,7 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-**Status:** signed off and released as 1.0 at commit 18742c8 (see Release 1.0). The compact derivative is signed off: its whole sign-off run with `--record` from a clean checkout of bb9b5a9 gave SIGNOFF PASS and its project checks passed (see Compact derivative); its whole run with `--release` from a clean checkout of efd4a1e gave SIGNOFF PASS with 29 checks, record 23 of 23, and it is released as 1.1 at efd4a1e (see Compact derivative). The design counts as signed off only where the sign-off runs of both the frozen and the ECO database give SIGNOFF PASS and the project's own checks pass in the same runs. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed; its whole run with `--release` from a clean checkout of 18742c8 gave SIGNOFF PASS with 29 checks on the same layout, record included, and the project's own checks passed again (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO").
+**Status:** signed off and released as 1.0 at commit 18742c8 (see Release 1.0). The 1.0 GHz speed grade passed every sign-off check in two runs on one layout but has no single SIGNOFF PASS and no release run yet (see Speed grade). The compact derivative is signed off: its whole sign-off run with `--record` from a clean checkout of bb9b5a9 gave SIGNOFF PASS and its project checks passed (see Compact derivative); its whole run with `--release` from a clean checkout of efd4a1e gave SIGNOFF PASS with 29 checks, record 23 of 23, and it is released as 1.1 at efd4a1e (see Compact derivative). The design counts as signed off only where the sign-off runs of both the frozen and the ECO database give SIGNOFF PASS and the project's own checks pass in the same runs. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed; its whole run with `--release` from a clean checkout of 18742c8 gave SIGNOFF PASS with 29 checks on the same layout, record included, and the project's own checks passed again (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO").
 
 **RTL freeze:** the RTL of commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
@@ -50,12 +50,13 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 
 | command | does |
 |---|---|
-| `make ci` | the test command that CI runs (from `.ci/run`): sign-off's lock, design, bench, mutants and coverage checks, synthesis, layout through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check with its fault cases; beside them the compact derivative's synthesis, layout through global placement, `signoff run --early` and floorplan check |
+| `make ci` | the test command that CI runs (from `.ci/run`): sign-off's lock, design, bench, mutants and coverage checks, synthesis, layout through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check with its fault cases; beside them the compact derivative's and then the speed grade's synthesis, layout through global placement, `signoff run --early` and floorplan check |
 | `make place` | synthesis and layout through placement into build/ |
-| `make signoff` | the frozen layout to GDS, the kit-update ECO on it and the compact derivative, the whole sign-off run and the project's own checks on each (outside CI); `SIGNOFF_PARTS` names some of `frozen`, `eco` and `compact`, and `SIGNOFF_ARGS=--record` or `--release` goes to the sign-off command |
+| `make signoff` | the frozen layout to GDS, the kit-update ECO on it, the compact derivative and its speed grade, the whole sign-off run and the project's own checks on each (outside CI); `SIGNOFF_PARTS` names some of `frozen`, `eco`, `compact` and `1ghz`, and `SIGNOFF_ARGS=--record` or `--release` goes to the sign-off command |
 | `make eco` | the kit update built from the installed kit, and the ECO on the routed frozen database |
 | `make compact-TARGET` | any target on the compact derivative, in build/compact/ (`compact-place`, `compact-final-def`, `compact-checks-routed`, `compact-clock-report`) |
-| `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) of the frozen, the ECO and the compact database into build/views/, each view checked; `VIEW_DATABASES` names some of them, and `make views-fault` shows the checks failing on damaged views |
+| `make 1ghz-TARGET` | any target on the speed grade, in build/1ghz/ (`1ghz-final-def`, `1ghz-checks-routed`, `1ghz-clock-report` with its skew limits, `1ghz-period-budget`); `make clock-skew-fault` shows the skew check failing on release 1.1's tree |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) of the frozen, the ECO, the compact and the 1ghz database into build/views/, each view checked; `VIEW_DATABASES` names some of them, and `make views-fault` shows the checks failing on damaged views |
 | `make sweep` | the bench's random runs over 300 seeds (`SWEEP_SEEDS`), outside CI |
 | `make proofs` | the proofs that mutants 94 and 104 change no output (outside CI, about 25 minutes) |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
@@ -113,6 +114,38 @@ Between efd4a1e and this commit only documents and run records changed.
 
 Release 1.0's frozen and ECO DEFs rebuild unchanged with the derivative in the project: `make final-def eco` from a clean checkout of ae00ee3 gave the frozen DEF with sha256 15b4ba68 and the ECO DEF with a83ae96e, as at 18742c8.
 
+## Speed grade
+
+The speed grade `1ghz` is the compact derivative with `clk` at 1.0 ns (specification, section Speed grade).
+It keeps the frozen RTL, the compact outline, ports, macros, kit update and every other target; the link and snoop budgets follow the period (500 and 650 ps) and the engine budget stays 445 ps.
+Its settings are in flow/1ghz/, its sign-off configuration is signoff/nectarine_cwb_1ghz.toml, and `make 1ghz-TARGET` runs any target on it.
+Against the derivative it places the tag macros by a pin-edge rule derived from the track grid, holds each engine port's skid registers under its pins with the macro row 4.32 um north for a taller south band, and drives the macro clock buffers from taps, which removed the cause of 1.1's clock skew (run record "Speed grade").
+
+**Not signed off yet, not released.** The whole sign-off run with `--record`, built by `make signoff SIGNOFF_PARTS=1ghz` from a clean checkout of 4341b62, passed 26 checks, the constraint audit included, and failed two: power, because its workload still ran the bench at 1.111 ns, and IR drop, which takes that power. With the workload at 1.0 ns (b55f33a, same layout, DEF sha256 ea62a088) `--only power,ir --record` passed both, and the project's checks passed on that layout (lines in runs/1ghz/checks_record.txt). The record in runs/signoff.csv is complete from these two runs. No single run has given SIGNOFF PASS, and `signoff run --release` has not been run; release 1.2 waits for `make signoff SIGNOFF_PARTS=1ghz SIGNOFF_ARGS=--release` from a clean checkout.
+
+| target | limit | 1ghz | compact (1.1) | source |
+|---|---|---|---|---|
+| `clk` period | 1.0 ns | 1.0 ns | 1.111 ns | sign-off slack |
+| setup, `func`, SS | 0 | +22.1 ps | +32.2 ps | sign-off slack |
+| hold, both modes, all corners | 0 | +7.7 ps (FF) | +7.9 ps (FF) | sign-off slack |
+| die, 2:1 | at most 33,000 um2 | 256.50 x 128.25 um, 32,896 um2 | same | sign-off goals, floorplan check |
+| utilization at the floorplan, routed | about 65%; none set | 64.86%, 70.37% | 64.83%, 70.07% | floorplan check, own check |
+| placed cells | 63,450 planned (specification, Speed grade), within 5% | 64,120 | 62,498 | own check |
+| SLVT share | at most 28% | 6.84% | 1.30% | own check |
+| static IR drop | 2.5% a rail | 1.50% (b55f33a) | 1.33% | sign-off ir |
+| power on the workload | none set | 71.0 mW (clock 5.69 mW) (b55f33a) | 64.8 mW (clock 4.74 mW) | sign-off power |
+| clock at SS: latency, skew, port skew | none set | 341.9, 22.9, 12.2 ps | 339.5, 43.1, 20.4 ps | sign-off clocks |
+| `clk` registers at SS: spread, port registers from the mean | 25 ps; 20 ps | 24.2 ps; 12.8 ps | 41.3 ps; 19.8 ps | `make 1ghz-clock-report` |
+| clock tree levels to every register | none set | 7 to 8 | 9 | `make 1ghz-clock-tree-report` |
+| hold buffers: input port / register / scan / macro | none set | 6,026: 4,624 / 572 / 712 / 118 | 4,880: 3,265 / 761 / 709 / 145 | `make 1ghz-hold-class-report` |
+| global route, gcell edges over capacity | none | 21 (none at the south edge) | 178 | flow log |
+| instances the kit update bans | none | 0 | 0 | own check |
+| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, routing |
+| coverage, mutants | 90%; 85% and 70% | 98.9% and 98.2%; 100% and 90% | 98.9% and 98.2%; 100% and 90% | sign-off coverage, mutants |
+| records a cycle, snoop latency | 1.0; 9 and 13 cycles | 1.000; 7 and 7 | 1.000; 7 and 7 | bench |
+
+Worst paths at 1.0 ns, before and after (`scripts/period_budget.tcl`, flow extraction at SS): release 1.1's layout missed by 54.1 ps on the tag compare (`u_tag_pipe.p2_set` to `p3_word`); the speed grade's worst are the snoop inputs with +19.7 ps (`snp_req_line` to `u_snoop.pin_line`), and its worst register-to-register group has over 41 ps.
+
 ## Documents
 
 - doc/specification.rst: the plan with its pipeline, protocol rules, size, floorplan and clocking
@@ -129,9 +162,15 @@ Release 1.0's frozen and ECO DEFs rebuild unchanged with the derivative in the p
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
 - Hold at the fast corner has +5.0 ps in the frozen design and +4.9 ps after the ECO. The flow reads hold about 6 ps better than extracted timing, so the flow's margin is 10 ps.
 - The constraint audit of the sign-off command takes 110 to 126 minutes of a whole run on this design, so each whole run takes over two hours (run record "Sign-off of the frozen design").
-- Compact derivative: the extracted clock tree has 43.1 ps of skew and 20.4 ps of port skew at SS, against 26.9 and 10.2 ps in 1.0, although the builder's bound is 20 ps; sign-off's clocks check passes and we did not trace the late branches.
+- Compact derivative: the extracted clock tree has 43.1 ps of skew and 20.4 ps of port skew at SS, against 26.9 and 10.2 ps in 1.0. The cause was traced on the speed grade's work: four macro clock buffers hung on one upper tree net slow 300 registers of the west slice by 30 ps (run record "Speed grade"). Release 1.1 stays as released; the speed grade fixes it with macro clock taps.
 - Compact derivative: the tree has nine levels to every register. The fanout-1 buffers that balance plain flops against gated ones stay, because no setting tried removed them within the skew bound (run record "Compact derivative").
-- Compact derivative: the tag columns stand 36 nm off the hub's centre so that their pins meet the tracks as in 1.0; at the centre the router could not reach them. Which rule of its pin access causes this was not found.
-- Compact derivative: global routing overflows 205 gcell edges in the south band where the middle ports meet the arbiter; detailed routing clears them.
+- Compact derivative: the tag columns stand 36 nm off the hub's centre so that their pins meet the tracks as in 1.0. The rule behind it was found on the speed grade's work (an M5 track 2 to 10 nm inside a tag pin's edge draws a via whose pad reaches the supply pins; specification, Speed grade), and the speed grade places the tag macros by it; release 1.1 keeps its shift.
+- Compact derivative: global routing overflows 178 gcell edges (205 on its run 4) in the south band where the middle ports meet the arbiter; detailed routing clears them. The speed grade's skid regions and taller south band leave 21, none at the south edge.
+- Speed grade: the project's measure of register spread is 24.2 ps at SS, within the 25 ps that the specification sets for the speed grade (section Speed grade, with its reason) but not the 20 ps of the section Clock tree, which the speed grade keeps for its port registers (12.8 ps). The extracted upper levels differ from the builder's estimate by 11 to 21 ps, and neither a tighter builder bound, the router's tree repair nor a trunk built by script brought the spread under 20 ps.
+- Speed grade: the builder's tree keeps its fanout-1 padding (7 to 8 levels); the trunk trial removed it but left 53 ps of skew.
+- Speed grade: hold buffers on input-port paths rose to 4,624 from 1.1's 3,265; run 1 without the floorplan changes had as many in all, and the growth was not split further.
+- Speed grade: not signed off in one run and not released; the release run is the next step (see Speed grade).
+- Speed grade: its worst paths are the snoop inputs (+19.7 ps on the flow's extraction), each carrying up to 88 ps of hold delay after its fan-out.
 
-The sign-off command, the CI script and the README's figures were last run on the commits named above; CI passed on a clean clone of 08a9468 (10 of 10 steps, 19 minutes while a whole sign-off run shared the machine).
+The sign-off command, the CI script and the README's figures were last run on the commits named above; CI passed on a clean clone of fdcf2fc (13 of 13 steps, 35 minutes while two sign-off runs shared the machine).
+Releases 1.0 and 1.1 rebuild unchanged with the speed grade in the project: `make final-def eco compact-final-def` from a clean checkout of 4341b62 gave the frozen DEF 15b4ba68, the ECO DEF a83ae96e and the compact DEF 3a0da13c.
