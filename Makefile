@@ -9,7 +9,7 @@ include scripts/checks.mk
 include tools/eco.mk
 include scripts/sweep.mk
 
-.PHONY: all ci model proofs signoff signoff-function early check-floorplan check-floorplan-fault equiv-place clean
+.PHONY: all ci model proofs signoff signoff-function early check-floorplan check-floorplan-fault equiv-place clean port-hold-report
 
 all: place
 
@@ -141,3 +141,11 @@ equiv-place: equiv
 
 clean:
 	rm -rf $(BUILD_DIR)/*
+
+# REPORTS
+# Hold of the input-port paths at FF by port group, with the hold buffers and wire on them.
+port-hold-report: $(FINAL_DEF)
+	REPORT_DEF=$(FINAL_DEF) REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  openroad -exit -no_init scripts/port_hold_report.tcl > $(FLOW_WORK)/port_hold_report.log 2>&1 \
+	  || (tail -20 $(FLOW_WORK)/port_hold_report.log; exit 1)
+	sed -n '/^PORT HOLD AT FF/,$$p' $(FLOW_WORK)/port_hold_report.log

@@ -175,7 +175,43 @@ The speed grade keeps the builder's tree with the macro taps, and the specificat
 The clock power of these trials is not compared, since it came from the router's estimate and not from sign-off's workload.
 
 Hold buffers by class on run 7 are 4,624 on input-port paths, 572 between registers, 712 on scan paths and 118 at macro inputs (6,026), against 3,265, 761, 709 and 145 (4,880) in release 1.1.
-The input-port class grew by 1,359. Run 1, without regions or macro taps, already had 6,002 hold buffers in all, so the growth came with the shorter period rather than with the floorplan changes; we did not split it further.
+The input-port class grew by 1,359. Run 1, without regions or macro taps, already had 6,002 hold buffers in all, so the growth came with the shorter period rather than with the floorplan changes.
+
+``make 1ghz-port-hold-report`` splits that class by port group and times each input-port path at FF on the flow's extraction, with that corner alone loaded.
+Distance is from the port's pin to the first cell past its buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, paths
+     - hold buffers, 1.1 / speed grade
+     - mean hold slack at FF (ps)
+     - mean required time (ps)
+     - distance to the first logic (um)
+   * - engine, 1,416
+     - 2,387 / 3,476
+     - +24.8 / +33.8
+     - 236.6 / 235.4
+     - 17.5 / 14.0
+   * - link, 532
+     - 844 / 1,074
+     - +22.6 / +33.1
+     - 231.0 / 232.8
+     - 11.4 / 19.2
+   * - snoop, 51
+     - 32 / 71
+     - +23.4 / +33.9
+     - 228.6 / 232.0
+     - 21.9 / 29.8
+
+The engine inputs took 1,089 of the 1,359 buffers.
+Their requirement is unchanged (capture clock, uncertainty and hold time against the reference register), and the link and snoop paths are longer than in 1.1 but got more buffers too, so neither the requirement nor the wire explains the growth.
+What grew is the surplus: every group ends with about 10 ps more hold slack than in 1.1.
+The flow's logs place the extra buffers at the repair after global routing, which found 1,714 endpoints under its 10 ps hold margin (worst -6.5 ps) against 254 in 1.1 (worst +1.8 ps), and added 3,333 hold buffers against 2,240.
+The repair after the tree added about as many in both layouts (2,693 and 2,640).
+So at global routing the speed grade's estimate put the port registers about 8 to 10 ps later against the mean arrival than its extraction does, the same kind of gap as the tree's upper levels above.
+Taking the surplus out would need hold repair against the extraction, for example a scripted stage that removes hold buffers where the extracted slack allows; that was not tried, and sign-off's hold at FF is +7.7 ps.
+The same report on release 1.0's frozen layout gives 2,544 / 1,284 / 77 buffers with +30.1 / +36.3 / +31.1 ps of mean slack; 1.0's frozen count of 3,906 input-port buffers replaces the 2,395 that an earlier record of the derivative took from a clock tree trial.
 
 Run 7 at sign-off
 -----------------

@@ -94,7 +94,7 @@ Insertion and port spread come from ``make compact-clock-report`` on extracted w
      - 28.7
      - 19.8
    * - hold buffers, input port / register / scan / macro
-     - 4,060 (2,395 / 999 / 658 / 8)
+     - 5,541 (3,906 / 953 / 637 / 45)
      - not counted
      - 4,880 (3,265 / 761 / 709 / 145)
    * - clock power, sign-off workload (mW)

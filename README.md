@@ -55,7 +55,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make signoff` | the frozen layout to GDS, the kit-update ECO on it, the compact derivative and its speed grade, the whole sign-off run and the project's own checks on each (outside CI); `SIGNOFF_PARTS` names some of `frozen`, `eco`, `compact` and `1ghz`, and `SIGNOFF_ARGS=--record` or `--release` goes to the sign-off command |
 | `make eco` | the kit update built from the installed kit, and the ECO on the routed frozen database |
 | `make compact-TARGET` | any target on the compact derivative, in build/compact/ (`compact-place`, `compact-final-def`, `compact-checks-routed`, `compact-clock-report`) |
-| `make 1ghz-TARGET` | any target on the speed grade, in build/1ghz/ (`1ghz-final-def`, `1ghz-checks-routed`, `1ghz-clock-report` with its skew limits, `1ghz-period-budget`); `make clock-skew-fault` shows the skew check failing on release 1.1's tree |
+| `make 1ghz-TARGET` | any target on the speed grade, in build/1ghz/ (`1ghz-final-def`, `1ghz-checks-routed`, `1ghz-clock-report` with its skew limits, `1ghz-period-budget`, `1ghz-port-hold-report`); `make clock-skew-fault` shows the skew check failing on release 1.1's tree |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) of the frozen, the ECO, the compact and the 1ghz database into build/views/, each view checked; `VIEW_DATABASES` names some of them, and `make views-fault` shows the checks failing on damaged views |
 | `make sweep` | the bench's random runs over 300 seeds (`SWEEP_SEEDS`), outside CI |
 | `make proofs` | the proofs that mutants 94 and 104 change no output (outside CI, about 25 minutes) |
@@ -100,7 +100,7 @@ Paths through the SRAM macros, power and IR drop are estimates, as for 1.0.
 | power on the workload | none set | 64.8 mW (clock 4.74 mW) | 64.5 mW (clock 4.67 mW) | sign-off power |
 | clock at SS: latency, skew, port skew | none set | 339.5, 43.1, 20.4 ps | 355.7, 26.9, 10.2 ps | sign-off clocks |
 | clock tree levels to every register | none set | 9 | 10 to 12 | `make compact-clock-tree-report` |
-| hold buffers | none set | 4,880 | 4,060 | `make compact-hold-class-report` |
+| hold buffers | none set | 4,880 | 5,541 | `make compact-hold-class-report` |
 | SLVT share | at most 28% | 1.30% | 1.12% | own check |
 | instances the kit update bans | none | 0 | 21,665 (reported) | own check |
 | DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, routing |
@@ -168,7 +168,7 @@ Worst paths at 1.0 ns, before and after (`scripts/period_budget.tcl`, flow extra
 - Compact derivative: global routing overflows 178 gcell edges (205 on its run 4) in the south band where the middle ports meet the arbiter; detailed routing clears them. The speed grade's skid regions and taller south band leave 21, none at the south edge.
 - Speed grade: the project's measure of register spread is 24.2 ps at SS, within the 25 ps that the specification sets for the speed grade (section Speed grade, with its reason) but not the 20 ps of the section Clock tree, which the speed grade keeps for its port registers (12.8 ps). The extracted upper levels differ from the builder's estimate by 11 to 21 ps, and neither a tighter builder bound, the router's tree repair nor a trunk built by script brought the spread under 20 ps.
 - Speed grade: the builder's tree keeps its fanout-1 padding (7 to 8 levels); the trunk trial removed it but left 53 ps of skew.
-- Speed grade: hold buffers on input-port paths rose to 4,624 from 1.1's 3,265; run 1 without the floorplan changes had as many in all, and the growth was not split further.
+- Speed grade: hold buffers on input-port paths rose to 4,624 from 1.1's 3,265, 1,089 of them on engine inputs. `make 1ghz-port-hold-report` shows the same hold requirement at FF as in 1.1 but about 10 ps more surplus slack on every port group; the extra buffers came from the repair after global routing, whose estimate put the port registers later against the mean than extraction does (run record "Speed grade"). No stage removes the surplus against the extraction.
 - Speed grade: not signed off in one run and not released; the release run is the next step (see Speed grade).
 - Speed grade: its worst paths are the snoop inputs (+19.7 ps on the flow's extraction), each carrying up to 88 ps of hold delay after its fan-out.
 
