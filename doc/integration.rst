@@ -488,7 +488,7 @@ A top that places the compact block must take its own timing models and SDC, sin
 The speed grade
 ---------------
 
-The 1ghz database is the compact block with ``clk`` at 1.0 ns.
+The 1ghz database is the compact block with ``clk`` at 1.0 ns, released as 1.2 (commit 77c92d7).
 It has the compact database's outline, ports, pin edges and order, macros, supply pins and extraction rules, and its views come from ``make views`` with the same checks.
 Its constraints carry the speed grade's period and budgets, so a top must take its SDC and timing models, not the compact ones.
 The figures below come from its layout of 4341b62; the sign-off figures are in the README.

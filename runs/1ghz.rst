@@ -267,5 +267,19 @@ The check lines are in runs/1ghz/checks_record.txt, and the record in runs/signo
      - 577,338 um
      - 610,452 um
 
-No single run has given SIGNOFF PASS, and the release run was not made; both wait for one whole run with ``--release``.
-Not run on the speed grade: the ``--release`` run.
+Release run
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_PARTS=1ghz SIGNOFF_ARGS=--release`` from a clean checkout of 77c92d7 rebuilt the same layout (DEF sha256 ea62a088) in about eight minutes and gave SIGNOFF PASS with 29 checks, record 23 of 23, in 155 minutes; the constraint audit ended 135 minutes after the other checks:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 906 s
+   PASS  ir           2 of 2 items passed, 1230 s
+   PASS  exceptions   3 of 3 items passed, 9333 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS nectarine_cwb_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the record's (setup +22.1 ps at SS, hold +7.7 ps at FF, 71.0 mW, 68,710 timed endpoints, 18 exceptions).
+The project's checks passed in the same run, the register spread at 24.2 ps (SS) and 21.5 ps (FF) and the port registers within 12.8 and 11.3 ps of the mean; the lines are in runs/1ghz/checks_release.txt.
+This run is release 1.2.

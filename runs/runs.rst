@@ -189,3 +189,13 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 0
      - 64,120
      - 9,874
+   * - `1ghz <1ghz.rst>`_, release run
+     - speed grade, clean checkout of 77c92d7
+     - whole sign-off run with ``--release``: SIGNOFF PASS (29 checks, record 23 of 23)
+     - +22.1
+     - 0
+     - +7.7
+     - 21 edges
+     - 0
+     - 64,120
+     - 9,874

@@ -6,7 +6,7 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-**Status:** signed off and released as 1.0 at commit 18742c8 (see Release 1.0). The 1.0 GHz speed grade passed every sign-off check in two runs on one layout but has no single SIGNOFF PASS and no release run yet (see Speed grade). The compact derivative is signed off: its whole sign-off run with `--record` from a clean checkout of bb9b5a9 gave SIGNOFF PASS and its project checks passed (see Compact derivative); its whole run with `--release` from a clean checkout of efd4a1e gave SIGNOFF PASS with 29 checks, record 23 of 23, and it is released as 1.1 at efd4a1e (see Compact derivative). The design counts as signed off only where the sign-off runs of both the frozen and the ECO database give SIGNOFF PASS and the project's own checks pass in the same runs. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed; its whole run with `--release` from a clean checkout of 18742c8 gave SIGNOFF PASS with 29 checks on the same layout, record included, and the project's own checks passed again (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO").
+**Status:** signed off and released as 1.0 at commit 18742c8 (see Release 1.0). The 1.0 GHz speed grade is signed off and released as 1.2 at commit 77c92d7: its whole sign-off run with `--release` from a clean checkout gave SIGNOFF PASS with 29 checks, and its project checks passed (see Speed grade). The compact derivative is signed off: its whole sign-off run with `--record` from a clean checkout of bb9b5a9 gave SIGNOFF PASS and its project checks passed (see Compact derivative); its whole run with `--release` from a clean checkout of efd4a1e gave SIGNOFF PASS with 29 checks, record 23 of 23, and it is released as 1.1 at efd4a1e (see Compact derivative). The design counts as signed off only where the sign-off runs of both the frozen and the ECO database give SIGNOFF PASS and the project's own checks pass in the same runs. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed; its whole run with `--release` from a clean checkout of 18742c8 gave SIGNOFF PASS with 29 checks on the same layout, record included, and the project's own checks passed again (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO").
 
 **RTL freeze:** the RTL of commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
@@ -121,7 +121,13 @@ It keeps the frozen RTL, the compact outline, ports, macros, kit update and ever
 Its settings are in flow/1ghz/, its sign-off configuration is signoff/nectarine_cwb_1ghz.toml, and `make 1ghz-TARGET` runs any target on it.
 Against the derivative it places the tag macros by a pin-edge rule derived from the track grid, holds each engine port's skid registers under its pins with the macro row 4.32 um north for a taller south band, and drives the macro clock buffers from taps, which removed the cause of 1.1's clock skew (run record "Speed grade").
 
-**Not signed off yet, not released.** The whole sign-off run with `--record`, built by `make signoff SIGNOFF_PARTS=1ghz` from a clean checkout of 4341b62, passed 26 checks, the constraint audit included, and failed two: power, because its workload still ran the bench at 1.111 ns, and IR drop, which takes that power. With the workload at 1.0 ns (b55f33a, same layout, DEF sha256 ea62a088) `--only power,ir --record` passed both, and the project's checks passed on that layout (lines in runs/1ghz/checks_record.txt). The record in runs/signoff.csv is complete from these two runs. No single run has given SIGNOFF PASS, and `signoff run --release` has not been run; release 1.2 waits for `make signoff SIGNOFF_PARTS=1ghz SIGNOFF_ARGS=--release` from a clean checkout.
+Release 1.2 is commit 77c92d7 (tag v1.2 in the repository).
+`make signoff SIGNOFF_PARTS=1ghz SIGNOFF_ARGS=--release` from a clean checkout of 77c92d7, beside the project's workspace so that the lock compares, rebuilt the speed grade's layout (DEF sha256 ea62a088, as at 4341b62) and gave SIGNOFF PASS with 29 checks, record 23 of 23, the constraint audit included (155 minutes in all; lines in runs/1ghz/checks_release.txt).
+The project's checks passed in the same run (floorplan, placed cells, utilization, SLVT, banned instances, scan chains and shift, wire cap, X check, 11 of 11 four-state bench runs, register spread and port spread).
+The record in runs/signoff.csv comes from the earlier whole run with `--record` at 4341b62, which failed power and IR drop only because its workload still ran the bench at 1.111 ns, and from `--only power,ir --record` at b55f33a with the workload at 1.0 ns (runs/1ghz/checks_record.txt); the release run's figures equal that record.
+Between 77c92d7 and this commit only documents, run records and a report of port hold (`make port-hold-report`) changed.
+
+The column comes from the release run at 77c92d7, and the clock-tree and hold-buffer figures from the project's reports in the same `make signoff`.
 
 | target | limit | 1ghz | compact (1.1) | source |
 |---|---|---|---|---|
@@ -132,8 +138,8 @@ Against the derivative it places the tag macros by a pin-edge rule derived from 
 | utilization at the floorplan, routed | about 65%; none set | 64.86%, 70.37% | 64.83%, 70.07% | floorplan check, own check |
 | placed cells | 63,450 planned (specification, Speed grade), within 5% | 64,120 | 62,498 | own check |
 | SLVT share | at most 28% | 6.84% | 1.30% | own check |
-| static IR drop | 2.5% a rail | 1.50% (b55f33a) | 1.33% | sign-off ir |
-| power on the workload | none set | 71.0 mW (clock 5.69 mW) (b55f33a) | 64.8 mW (clock 4.74 mW) | sign-off power |
+| static IR drop | 2.5% a rail | 1.50% | 1.33% | sign-off ir |
+| power on the workload | none set | 71.0 mW (clock 5.69 mW) | 64.8 mW (clock 4.74 mW) | sign-off power |
 | clock at SS: latency, skew, port skew | none set | 341.9, 22.9, 12.2 ps | 339.5, 43.1, 20.4 ps | sign-off clocks |
 | `clk` registers at SS: spread, port registers from the mean | 25 ps; 20 ps | 24.2 ps; 12.8 ps | 41.3 ps; 19.8 ps | `make 1ghz-clock-report` |
 | clock tree levels to every register | none set | 7 to 8 | 9 | `make 1ghz-clock-tree-report` |
@@ -169,8 +175,7 @@ Worst paths at 1.0 ns, before and after (`scripts/period_budget.tcl`, flow extra
 - Speed grade: the project's measure of register spread is 24.2 ps at SS, within the 25 ps that the specification sets for the speed grade (section Speed grade, with its reason) but not the 20 ps of the section Clock tree, which the speed grade keeps for its port registers (12.8 ps). The extracted upper levels differ from the builder's estimate by 11 to 21 ps, and neither a tighter builder bound, the router's tree repair nor a trunk built by script brought the spread under 20 ps.
 - Speed grade: the builder's tree keeps its fanout-1 padding (7 to 8 levels); the trunk trial removed it but left 53 ps of skew.
 - Speed grade: hold buffers on input-port paths rose to 4,624 from 1.1's 3,265, 1,089 of them on engine inputs. `make 1ghz-port-hold-report` shows the same hold requirement at FF as in 1.1 but about 10 ps more surplus slack on every port group; the extra buffers came from the repair after global routing, whose estimate put the port registers later against the mean than extraction does (run record "Speed grade"). No stage removes the surplus against the extraction.
-- Speed grade: not signed off in one run and not released; the release run is the next step (see Speed grade).
 - Speed grade: its worst paths are the snoop inputs (+19.7 ps on the flow's extraction), each carrying up to 88 ps of hold delay after its fan-out.
 
-The sign-off command, the CI script and the README's figures were last run on the commits named above; CI passed on a clean clone of fdcf2fc (13 of 13 steps, 35 minutes while two sign-off runs shared the machine).
+The sign-off command, the CI script and the README's figures were last run on the commits named above; CI passed on a clean clone of 77c92d7 (24 minutes).
 Releases 1.0 and 1.1 rebuild unchanged with the speed grade in the project: `make final-def eco compact-final-def` from a clean checkout of 4341b62 gave the frozen DEF 15b4ba68, the ECO DEF a83ae96e and the compact DEF 3a0da13c.
