@@ -177,5 +177,5 @@ Worst paths at 1.0 ns, before and after (`scripts/period_budget.tcl`, flow extra
 - Speed grade: hold buffers on input-port paths rose to 4,624 from 1.1's 3,265, 1,089 of them on engine inputs. `make 1ghz-port-hold-report` shows the same hold requirement at FF as in 1.1 but about 10 ps more surplus slack on every port group; the extra buffers came from the repair after global routing, whose estimate put the port registers later against the mean than extraction does (run record "Speed grade"). No stage removes the surplus against the extraction.
 - Speed grade: its worst paths are the snoop inputs (+19.7 ps on the flow's extraction), each carrying up to 88 ps of hold delay after its fan-out.
 
-The sign-off command, the CI script and the README's figures were last run on the commits named above; CI passed on a clean clone of 77c92d7 (24 minutes).
+The sign-off command, the CI script and the README's figures were last run on the commits named above; CI passed on a clean clone of 1436e26 (13 of 13 steps, 24 minutes).
 Releases 1.0 and 1.1 rebuild unchanged with the speed grade in the project: `make final-def eco compact-final-def` from a clean checkout of 4341b62 gave the frozen DEF 15b4ba68, the ECO DEF a83ae96e and the compact DEF 3a0da13c.
