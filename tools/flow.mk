@@ -170,6 +170,47 @@ floorplan-check: place
 	CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_NETLIST=$(abspath $(SYNTH_NETLIST)) CHECK_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	  openroad -exit -no_init flow/check_floorplan.tcl
 
+# SPARE CELLS
+# The check reads a saved database and builds none: SPARE_CHECK_DB names a file of the results
+# (6_final.odb after routing) or any path. SPARE_USED_OK=1 admits spares that a fix in metal has used.
+.PHONY: spare-check spare-check-fault
+SPARE_CHECK_DB ?= 3_place.odb
+SPARE_MIN_CLUSTERS ?= 40
+SPARE_MAX_DISTANCE ?= 60
+SPARE_USED_OK ?=
+SPARE_CHECK_DIR = $(BUILD_DIR)/checks
+SPARE_CHECK_FILE = $(if $(filter /%,$(SPARE_CHECK_DB)),$(SPARE_CHECK_DB),$(FLOW_RESULTS)/$(SPARE_CHECK_DB))
+
+# Database, log and SPARE_USED_OK
+spare_check = CHECK_DB=$(1) SPARE_CONFIG=$(abspath $(FLOW_CONFIG)) SPARE_MIN_CLUSTERS=$(SPARE_MIN_CLUSTERS) \
+  SPARE_MAX_DISTANCE=$(SPARE_MAX_DISTANCE) SPARE_USED_OK=$(3) \
+  $(LAYPNR) -threads 4 -exit scripts/check_spares.tcl > $(2) 2>&1
+
+spare-check:
+	@test -s $(SPARE_CHECK_FILE) || { echo "spare-check: no database $(SPARE_CHECK_FILE)"; exit 1; }
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@log=$(SPARE_CHECK_DIR)/spare_check_$(basename $(notdir $(SPARE_CHECK_FILE))).log; \
+	$(call spare_check,$(SPARE_CHECK_FILE),$$log,$(SPARE_USED_OK)); status=$$?; \
+	if grep -q '^SPARE CHECK' $$log; then sed -n '/^SPARE CHECK/,$$p' $$log; else tail -20 $$log; fi; \
+	exit $$status
+
+# The check must fail on a copy of the placed database with one spare removed, one without
+# dont_touch, one with an input on a signal net and one on a macro.
+SPARE_FAULT_DB = $(abspath $(SPARE_CHECK_DIR))/spare_fault.odb
+
+spare-check-fault:
+	@test -s $(FLOW_RESULTS)/3_place.odb || { echo "spare-check-fault: no database $(FLOW_RESULTS)/3_place.odb"; exit 1; }
+	mkdir -p $(SPARE_CHECK_DIR)
+	FAULT_DB=$(FLOW_RESULTS)/3_place.odb FAULT_OUT=$(SPARE_FAULT_DB) FAULT_EXPECTED=$(SPARE_CHECK_DIR)/spare_fault_expected.txt \
+	  $(LAYPNR) -threads 4 -exit tests/faults/spare_faults.tcl > $(SPARE_CHECK_DIR)/spare_fault.log 2>&1 \
+	  || (tail -20 $(SPARE_CHECK_DIR)/spare_fault.log; exit 1)
+	! $(call spare_check,$(SPARE_FAULT_DB),$(SPARE_CHECK_DIR)/spare_check_fault.log,)
+	grep -q '^SPARE CHECK' $(SPARE_CHECK_DIR)/spare_check_fault.log
+	@while IFS= read -r line; do \
+	  grep -F -- "$$line" $(SPARE_CHECK_DIR)/spare_check_fault.log \
+	    || { echo "spare-check-fault: the check did not report: $$line"; exit 1; }; \
+	done < $(SPARE_CHECK_DIR)/spare_fault_expected.txt
+
 # EQUIVALENCE
 # eqcheck refuses paths through symbolic links and inputs in its working folder, so it runs in the
 # real folder with its inputs one level below.

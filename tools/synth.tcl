@@ -25,6 +25,16 @@ if {[info exists ::env(SYNTH_BANNED)] && $::env(SYNTH_BANNED) ne ""} {
   lappend dont_use {*}[split [string trim [read $handle]] \n]
   close $handle
 }
+
+# A fix in metal alone is mapped onto the spare cells' masters and nothing else (SYNTH_ONLY_CELLS).
+if {[info exists ::env(SYNTH_ONLY_CELLS)] && $::env(SYNTH_ONLY_CELLS) ne ""} {
+  foreach cell [get_lib_cells *] {
+    set name [get_property $cell name]
+    if {[lsearch -exact $::env(SYNTH_ONLY_CELLS) $name] < 0 && ![string match fake* $name]} {
+      lappend dont_use $name
+    }
+  }
+}
 set_dont_use $dont_use
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
