@@ -621,10 +621,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 }
+# Spare flops stay off the chains until a fix uses them, and the spare check holds them.
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
-  if {[string match DFF* [[$inst getMaster] getName]]} { lappend bad "[$inst getName] is no scan flop" }
+  if {[string match DFF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    lappend bad "[$inst getName] is no scan flop"
+  }
 }
 if {[dict size $seen] != $scan_flops} {
   lappend bad "[expr {$scan_flops - [dict size $seen]}] scan flops are on no chain"

@@ -17,6 +17,7 @@ UNIT_COLOURS = {
     "u_core_reset": 0x9C755F,
     "u_ring_reset": 0x9C755F,
     "none": 0xA0A0A0,
+    "spare": 0x000000,
 }
 LEGEND = [
     ("u_ingress", "u_ingress"),
@@ -29,6 +30,7 @@ LEGEND = [
     ("u_regs", "u_regs"),
     ("u_core_reset", "reset synchronizers"),
     ("none", "clock tree, scan buffers"),
+    ("spare", "spare cells"),
 ]
 
 # Port groups by name, in the order that an edge label lists them
@@ -137,10 +139,17 @@ def main():
     text_height = die.width() / 90.0
 
     # CELLS
+    # Spare cells are drawn last and a little larger, so that their clusters show.
+    spares = []
     for box, unit in table["cell"]:
         if unit not in UNIT_COLOURS:
             sys.exit(f"unit {unit} has no colour")
+        if unit == "spare":
+            spares.append(box.enlarged(0.4, 0.4))
+            continue
         canvas.box(("cell", unit), box)
+    for box in spares:
+        canvas.box(("cell", "spare"), box)
 
     # MACROS
     for box, label in table["macro"]:
@@ -208,6 +217,8 @@ def main():
     x = die.left
     y = die.bottom - offset - text_height * 2.5
     for unit, label in LEGEND:
+        if unit == "spare" and not spares:
+            continue
         width = swatch * 1.5 + text_width(label, text_height) + swatch * 2
         if x + width > die.right:
             x = die.left

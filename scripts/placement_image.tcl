@@ -39,7 +39,9 @@ foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
   if {$type ne "CORE" && ![string match CORE_TIE* $type]} continue
   lappend cells $inst
-  if {[regexp {^(u_[a-z_]+)\.} [$inst getName] -> name]} {
+  if {[string match spare_* [$inst getName]]} {
+    set unit($inst) spare
+  } elseif {[regexp {^(u_[a-z_]+)\.} [$inst getName] -> name]} {
     set unit($inst) $name
     lappend frontier $inst
   }
