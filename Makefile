@@ -4,6 +4,16 @@ NPROC ?= 8
 BUILD_DIR ?= build
 SIGNOFF_CONFIG = signoff/nectarine_cwb.toml
 
+# HALT ON ERROR
+# Release 1.3's functional change: eco/halt_on_error/rtl.patch applied to a copy of the frozen RTL in
+# the metal-only ECO's build folder, with a design file that names the copy.
+MECO_BUILD = $(BUILD_DIR)/1ghz_meco
+# The spare-cell base that the change is made on.
+SPARE_BUILD = $(BUILD_DIR)/1ghz_spare
+MECO_RTL_PATCH = eco/halt_on_error/rtl.patch
+MECO_RTL_FILES = $(addprefix $(MECO_BUILD)/,$(RTL_FILES))
+MECO_DESIGN = $(MECO_BUILD)/design.json
+
 include tools/flow.mk
 include scripts/checks.mk
 include tools/eco.mk
@@ -22,11 +32,12 @@ signoff-function:
 
 # FULL SIGN-OFF (outside CI)
 # Rebuilds the frozen layout to GDS, the kit-update ECO on it, the compact derivative and its speed
-# grade, runs every check of the sign-off command and the project's own checks on each, and fails if
-# any of them failed. SIGNOFF_ARGS passes --record or --release to the sign-off command, and
-# SIGNOFF_PARTS = frozen, eco, compact or 1ghz runs some of them.
+# grade, its spare-cell base and the metal-only ECO on that, runs every check of the sign-off command
+# and the project's own checks on each, and fails if any of them failed. SIGNOFF_ARGS passes --record
+# or --release to the sign-off command, and SIGNOFF_PARTS = frozen, eco, compact, 1ghz, 1ghz_spare or
+# 1ghz_meco runs some of them.
 SIGNOFF_ARGS ?=
-SIGNOFF_PARTS ?= frozen eco compact 1ghz
+SIGNOFF_PARTS ?= frozen eco compact 1ghz 1ghz_spare 1ghz_meco
 ECO_SIGNOFF_CONFIG = signoff/nectarine_cwb_eco.toml
 
 signoff:
@@ -34,6 +45,8 @@ signoff:
 	if echo "$(SIGNOFF_PARTS)" | grep -qw eco; then $(MAKE) eco; fi
 	if echo "$(SIGNOFF_PARTS)" | grep -qw compact; then $(MAKE) compact-final-def; fi
 	if echo "$(SIGNOFF_PARTS)" | grep -qw 1ghz; then $(MAKE) 1ghz-final-def; fi
+	if echo "$(SIGNOFF_PARTS)" | grep -qwE "1ghz_spare|1ghz_meco"; then $(MAKE) 1ghz_spare-final-def; fi
+	if echo "$(SIGNOFF_PARTS)" | grep -qw 1ghz_meco; then $(MAKE) meco meco-synth; fi
 	status=0; \
 	if echo "$(SIGNOFF_PARTS)" | grep -qw frozen; then \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
@@ -52,6 +65,18 @@ signoff:
 	  signoff run $(GHZ_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k 1ghz-check-floorplan 1ghz-checks-routed checks-rtl bench-4state \
 	    1ghz-clock-report 1ghz-clock-tree-report 1ghz-hold-class-report || status=1; \
+	fi; \
+	if echo "$(SIGNOFF_PARTS)" | grep -qw 1ghz_spare; then \
+	  signoff run $(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k 1ghz_spare-check-floorplan 1ghz_spare-checks-routed checks-rtl bench-4state \
+	    1ghz_spare-clock-report 1ghz_spare-clock-tree-report 1ghz_spare-hold-class-report || status=1; \
+	  $(MAKE) 1ghz_spare-spare-check SPARE_CHECK_DB=6_final.odb || status=1; \
+	fi; \
+	if echo "$(SIGNOFF_PARTS)" | grep -qw 1ghz_meco; then \
+	  signoff run $(MECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k 1ghz_meco-checks-routed halt-bench 1ghz_meco-clock-report 1ghz_meco-hold-class-report \
+	    meco-layer-report || status=1; \
+	  $(MAKE) 1ghz_meco-spare-check SPARE_CHECK_DB=6_final.odb SPARE_USED_OK=1 || status=1; \
 	fi; \
 	exit $$status
 
@@ -99,10 +124,60 @@ GHZ = $(MAKE) BUILD_DIR=$(GHZ_BUILD) FLOW_CONFIG=flow/1ghz/config.mk FLOW_VARIAN
 1ghz-%: $(KIT_UPDATE) $(RVT_ARC_MISMATCH)
 	$(GHZ) $*
 
+# SPARE-CELL BASE
+# The speed grade with clusters of spare cells (specification, section Spare cells), as
+# 1ghz_spare-TARGET in build/1ghz_spare/.
+SPARE_SIGNOFF_CONFIG = signoff/nectarine_cwb_1ghz_spare.toml
+# The speed grade's plan and the spare cells with their tie cells (specification, section Spare cells).
+SPARE_PLANNED_CELLS = 64090
+SPARE = $(GHZ) BUILD_DIR=$(SPARE_BUILD) FLOW_CONFIG=flow/1ghz_spare/config.mk FLOW_VARIANT=1ghz_spare \
+  LAYOUT_EXTRA_INPUTS="$(sort $(wildcard flow/1ghz_spare/* flow/1ghz/*.mk flow/1ghz/*.tcl flow/compact/*)) $(abspath $(RVT_ARC_MISMATCH)) \
+    $(addprefix $(abspath $(KIT_UPDATE_DIR))/,banned_cells.txt setRC.tcl rcx_patterns.rules)" \
+  SIGNOFF_CONFIG=$(SPARE_SIGNOFF_CONFIG) PLANNED_CELLS=$(SPARE_PLANNED_CELLS) \
+  CLOCK_SKEW_LIMIT=20 CLOCK_PORT_SPREAD_LIMIT=20 SPARE_MIN_CLUSTERS=40 SPARE_MAX_DISTANCE=62 \
+  PLACEMENT_IMAGE=runs/1ghz_spare_placement.png
+
+1ghz_spare-%: $(KIT_UPDATE) $(RVT_ARC_MISMATCH)
+	$(SPARE) $*
+
+# METAL-ONLY ECO
+# Release 1.3's halt-on-error change on the spare base (make meco, in tools/eco.mk), whose routed
+# database takes any report or check of this Makefile as 1ghz_meco-TARGET.
+MECO_SIGNOFF_CONFIG = signoff/nectarine_cwb_1ghz_meco.toml
+MECO = $(SPARE) BUILD_DIR=$(MECO_BUILD) FLOW_VARIANT=1ghz_meco SIGNOFF_CONFIG=$(MECO_SIGNOFF_CONFIG) \
+  PLACEMENT_IMAGE=runs/1ghz_meco_placement.png
+
+1ghz_meco-%: $(KIT_UPDATE) $(RVT_ARC_MISMATCH)
+	$(MECO) $*
+
+# The wiring of the ECO against the spare base, layer by layer.
+.PHONY: meco-layer-report
+meco-layer-report:
+	python3 scripts/route_layer_diff.py $(SPARE_RESULTS)/6_final.def $(MECO_RESULTS)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
 # The skew check must fail on release 1.1's tree, whose registers spread over 41 ps.
 clock-skew-fault:
 	! $(MAKE) compact-clock-report CLOCK_SKEW_LIMIT=25 CLOCK_PORT_SPREAD_LIMIT=20 > $(BUILD_DIR)/clock_skew_fault.log 2>&1
 	grep "^FAIL skew_slow" $(BUILD_DIR)/clock_skew_fault.log
+
+.PHONY: meco-rtl
+meco-rtl: $(MECO_DESIGN)
+
+$(MECO_DESIGN): $(RTL_FILES) $(MECO_RTL_PATCH) design.json
+	rm -rf $(MECO_BUILD)/rtl && mkdir -p $(MECO_BUILD)
+	cp -r rtl $(MECO_BUILD)/rtl
+	patch -d $(MECO_BUILD) -p1 --no-backup-if-mismatch < $(MECO_RTL_PATCH)
+	python3 -c 'import json,sys; d=json.load(open("design.json")); d["files"]=["$(MECO_BUILD)/"+f for f in d["files"]]; json.dump(d,open(sys.argv[1],"w"),indent=2)' $@
+
+# The halt-on-error bench on the patched RTL. It must fail on the frozen RTL, where CTRL bit 2 reads 0.
+.PHONY: halt-bench halt-bench-fault
+halt-bench: $(MECO_DESIGN)
+	scripts/halt_bench.sh $(MECO_BUILD)/halt_bench $(MECO_RTL_FILES)
+
+halt-bench-fault:
+	! scripts/halt_bench.sh $(BUILD_DIR)/halt_bench_frozen $(RTL_FILES) > $(BUILD_DIR)/halt_bench_frozen.log 2>&1
+	grep "^FAIL halt_bench halt: .*CTRL written 0x5" $(BUILD_DIR)/halt_bench_frozen.log
 
 # PROOFS OF MUTANTS THAT CHANGE NO OUTPUT (outside CI)
 proofs:
@@ -149,3 +224,25 @@ port-hold-report: $(FINAL_DEF)
 	  openroad -exit -no_init scripts/port_hold_report.tcl > $(FLOW_WORK)/port_hold_report.log 2>&1 \
 	  || (tail -20 $(FLOW_WORK)/port_hold_report.log; exit 1)
 	sed -n '/^PORT HOLD AT FF/,$$p' $(FLOW_WORK)/port_hold_report.log
+
+# Clock wire length, R and C by tree level from the routed wires and the extraction, against the
+# price that the tree builder is given (CLOCK_WIRE, options of set_wire_rc -clock).
+.PHONY: clock-wire-rc clock-wire-rc-fault
+CLOCK_WIRE ?= -layer M5
+
+clock-wire-rc: $(FINAL_DEF)
+	REPORT_DEF=$(FINAL_DEF) REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef REPORT_WORK=$(BUILD_DIR)/clock_rc \
+	  REPORT_CLOCK_WIRE="$(CLOCK_WIRE)" $(if $(LAYOUT_RC),LAYER_PARASITICS_FILE=$(LAYOUT_RC)) \
+	  openroad -exit -no_init scripts/clock_wire_rc.tcl > $(FLOW_WORK)/clock_wire_rc.log 2>&1 \
+	  || (tail -20 $(FLOW_WORK)/clock_wire_rc.log; exit 1)
+	sed -n '/^CLOCK WIRE RC/,$$p' $(FLOW_WORK)/clock_wire_rc.log
+
+# The report must stop on an extraction that lacks the net on the clk port.
+clock-wire-rc-fault: $(FINAL_DEF)
+	mkdir -p $(BUILD_DIR)/clock_rc
+	awk '/^\*[0-9]+ clk$$/ { id = $$1 } /^\*D_NET / { skip = ($$2 == id || $$2 == "clk") } !skip' \
+	  $(FLOW_RESULTS)/6_final.spef > $(BUILD_DIR)/clock_rc/no_clk_net.spef
+	! REPORT_DEF=$(FINAL_DEF) REPORT_SPEF=$(BUILD_DIR)/clock_rc/no_clk_net.spef REPORT_WORK=$(BUILD_DIR)/clock_rc \
+	  $(if $(LAYOUT_RC),LAYER_PARASITICS_FILE=$(LAYOUT_RC)) \
+	  openroad -exit -no_init scripts/clock_wire_rc.tcl > $(BUILD_DIR)/clock_rc/no_clk_net.log 2>&1
+	grep "^FAIL clock_wire_rc: 1 of [0-9]* clock nets are missing from the SPEF" $(BUILD_DIR)/clock_rc/no_clk_net.log

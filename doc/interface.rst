@@ -362,7 +362,7 @@ A read of an unmapped address returns 0 with status ERROR, and a write there is 
      - CTRL
      - RW
      - 0x1
-     - bit 0 enable; bit 1 flush (write 1 to start, reads 1 while the flush runs)
+     - bit 0 enable; bit 1 flush (write 1 to start, reads 1 while the flush runs); bit 2 halt on error (configuration ``1ghz_meco`` only, reset 0)
    * - 0x04
      - STATUS
      - RO
@@ -404,7 +404,19 @@ Records already in the skid buffers still enter the pipeline.
 A flush stops the record ports, pushes every owned line, pushes every pending line as soon as its GO arrives, and ends when no line is pending, owned or pushing.
 While the flush meets no owned line with every push entry busy, it sends the DirtyEvict of every owned line within 512 + S + 32 cycles of the flush write, where S is the number of snoops taken meanwhile.
 It ends within 32 cycles of the later of that and the last write data accepted.
-Records are accepted again when the flush ends.
+Records are accepted again when the flush ends, if enable is 1.
+
+Halt on error
+~~~~~~~~~~~~~
+
+CTRL bit 2 exists in the configuration ``1ghz_meco`` (release 1.3, a metal-only change), and everywhere else it reads 0 and ignores writes.
+In every cycle in which bit 2 and ERR_INFO bit 31 (valid) are both 1, enable is written 0 at the end of the cycle, and this wins over a write of CTRL in the same cycle, including one that clears bit 2.
+An error captured in cycle C makes ERR_INFO valid from cycle C+1, so with bit 2 set enable reads 0 from cycle C+2, as if software had written enable low in cycle C+1, and no record is accepted from cycle C+3.
+Records already in the skid buffers still enter, and snoops, link responses and a running flush go on as usual.
+A write of CTRL in cycle C itself takes effect in C+1. If it leaves bit 2 set, enable is cleared at the end of C+1, and if it clears bit 2, the error does not halt the engine.
+Setting bit 2 while ERR_INFO already holds an error clears enable in the same way, one cycle after the write.
+To resume, software clears ERR_INFO and then writes enable to 1, with bit 2 as it wants it.
+With bit 2 at 0 an error changes nothing but the error registers.
 
 Resets
 ------

@@ -876,6 +876,111 @@ The section Clock tree bounds skew at 20 ps so that the port registers stay near
 For the speed grade the project's clock report holds the port registers within 20 ps of the mean at every corner, as before, and the spread of all registers within 25 ps.
 The extracted upper levels come out 11 to 21 ps faster than the builder estimates them, and differently on different branches, so a tree balanced to 20 ps on the builder's estimate spreads over 21 to 25 ps once extracted; every register-to-register path carries its own skew in sign-off's timing.
 
+Spare cells
+-----------
+
+The configuration ``1ghz_spare`` is the speed grade with clusters of spare cells, so that a late functional fix can be made in metal alone.
+It keeps the speed grade's frozen RTL of 1f7b15a, settings, outline, pins, macros, kit update, 1.0 ns clock and limits.
+Its settings are in ``flow/1ghz_spare/``, which takes the speed grade's and adds the spare stage, and it builds into ``build/1ghz_spare/`` under the database name ``1ghz_spare``.
+
+Count and mix
+~~~~~~~~~~~~~
+
+We plan 40 clusters of 15 spare cells and one tie cell each, 640 instances, 1.0% of the speed grade's 63,450 planned cells.
+A first fix after tape-out is usually a few register bits with their next-state logic, about 10 to 25 gates, and 1% leaves room for two or three such fixes in one region.
+The placed plan of ``1ghz_spare`` is the speed grade's plus the spares, 64,090 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - use
+   * - ``inv``
+     - INVx2
+     - 3
+     - polarity, and the select of a multiplexer
+   * - ``buf``
+     - BUFx2
+     - 1
+     - a long leg or a hold delay
+   * - ``nand``
+     - NAND2x1
+     - 3
+     - and, or with inverted inputs
+   * - ``nor``
+     - NOR2x1
+     - 3
+     - or, and with inverted inputs
+   * - ``aoi21_``, ``oai21_``
+     - AOI21x1, OAI21x1
+     - 1 each
+     - and-or logic and register enables
+   * - ``aoi22_``
+     - AOI22x1
+     - 2
+     - a two-input multiplexer with an inverter, since the kit has no MUX2
+   * - ``dff``
+     - DFFHQNx1
+     - 1
+     - a new state bit
+   * - tie cell
+     - TIELOx1
+     - 1
+     - holds every spare input low
+
+Every spare is LVT at x1 or x2, as the speed grade's logic is, so that a path through a spare closes at 1.0 ns.
+None is an xp33 drive or an AOI333 or OAI333, which the kit update bans.
+
+Placement
+~~~~~~~~~
+
+The spares are placed after global placement by ``flow/1ghz_spare/spare_cells.tcl``, so that the clusters can follow the placed logic, and detailed placement legalizes them with the rest.
+Ten clusters sit at the registers of the control units, found by k-means over each unit's registers: two at the registers (``u_regs``), four at the tracker, two at the snoop engine and two at the ingress arbiter (``u_ingress`` outside its skid buffers).
+The other 30 are spread over the free core, each at the free point farthest from every cluster placed before it, which keeps the largest distance to a spare near its least.
+A cluster keeps 3 um from every macro and placement region, so the engine ports' skid regions stay clear, and stays out of every gap between two macros narrower than 20 um and 10 um beyond its ends.
+The gaps are the slice channels and the channels beside the tag macros, whose pin routes pinch there.
+
+The spare check measures, over the core outside the macros on a 2 um grid, the largest distance to the nearest spare of each kind.
+It is 58 to 60 um, at mid-height of the 16 um slice channels, where the merge data path lies and which no cluster may enter.
+We hold it to 62 um, which a lost cluster in the open core exceeds.
+A spare that far away costs about 60 ps at SS through an x2 driver, so a fix there must use a path with that much slack or a buffer on the long leg.
+
+Ties, clocks and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cluster's 31 spare inputs (the flop's data input among them) hang on its one tie cell, within about 5 um.
+The resizer reports the 40 tie outputs as holding too many pins (RSZ-9918) and leaves them, since the tie nets are dont_touch.
+
+The spare flops are clocked, on the tree like any register, with their data input tied.
+A fix that uses one then needs no clock wire, and the builder balances it with the rest.
+The 40 clock pins add about 10 uW (their pin capacitance at 1 GHz, an estimate), and the base's register spread is 16.1 ps at SS and 15.0 ps at FF.
+A tied clock would cost nothing, but the flop would be an unclocked register until used, and a fix would have to reach a clock leaf in metal.
+
+Spare gates, tie cells and tie nets are dont_touch from their insertion, so repair, the tree builder and hold repair neither size, buffer nor remove them, and filler only fills the sites between them.
+The flops are left free until the tree is built, since the builder must move their clock pins to its leaves (a dont_touch flop stops it with ODB-0370), and are dont_touch from then on (``flow/1ghz_spare/spare_flops.tcl``).
+Without that, repair after the tree swapped all 40 for the RVT flop.
+Detailed placement moves spares by up to a few microns, like any cell.
+
+Halt on error
+-------------
+
+Release 1.3 adds CTRL bit 2, halt on error, as a metal-only change on the spare base, in the configuration ``1ghz_meco`` (the Interface document, section Halt on error).
+The RTL change is ``eco/halt_on_error/rtl.patch``, which make applies to a copy of the frozen RTL in ``build/1ghz_meco/``, so that releases 1.0 to 1.2 and the spare base build from the frozen RTL as before.
+The bit is a new register, ``u_regs.halt_on_error``, and the enable's next state takes one more term: it is written 0 in every cycle in which the bit and ``err_valid`` are both 1.
+CTRL reads the bit back at bit 2.
+
+The change is made by a scripted stage on the spare base's routed database (``make meco``):
+
+- The patched RTL is synthesized twice: as the speed grade is, for the equivalence checks, and with only the spare cells' masters, as the patch.
+- ``eco/spare_patch.py`` simulates both netlists on random register and port values, finds the registers whose next state differs (``u_regs.enable``, ``u_regs.reg_rdata[2]``) or that are new (``u_regs.halt_on_error``), and takes their fan-in cones from the patch back to nets that the base already has.
+- Each cone gate goes onto the nearest free spare of its master, and the new register onto the spare flop nearest the enable register.
+- ``eco/halt_on_error/meco.tcl`` removes the spares' tie connections, makes the connections, and routes the nets whose pins changed, with new wires kept to M2 to M4.
+
+No instance is added, removed, moved or resized, and no fill changes.
+The sign-off configuration's frozen check proves it, and lists the metal layers that keep every wire.
+
 Protocol models
 ---------------
 

@@ -1,0 +1,100 @@
+include = "signoff/nectarine_cwb_1ghz.limits.toml"
+design = "build/1ghz_meco/design.json"
+# The constraint audit reads every one of the 2,716 ports twice, before and after the clock tree,
+# in one thread a mode (about two and a half hours on the speed grade). 10 gives 200 minutes.
+patience = 10
+
+[files]
+synth = "build/1ghz_meco/synth/nectarine_cwb.v"
+def = "build/1ghz_meco/flow/results/asap7/nectarine_cwb/1ghz_meco/6_final.def"
+gds = "build/1ghz_meco/flow/results/asap7/nectarine_cwb/1ghz_meco/6_final.gds"
+
+# The halt-on-error change is made on the spare-cell base in metal alone: every instance keeps its
+# master and place, fill included, and the listed layers keep every wire and via.
+[frozen]
+start = "build/1ghz_spare/flow/results/asap7/nectarine_cwb/1ghz_spare/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8", "V9"]
+reason = "The change rewires spare cells for CTRL bit 2, halt on error, so the netlist and the logic differ from the base by design. The equivalence checks compare the layout with the resynthesized patched RTL instead."
+
+# The new register bit has a bench of its own, written from the interface's section Halt on error.
+[[extra_bench]]
+top = "cwb_halt_tb"
+files = ["models/fakeregfile_128x64.v", "models/fakeram_256x128.v", "tests/halt_on_error/cwb_halt_tb.sv"]
+plusargs = ["+test=halt +seed=1", "+test=flush +seed=2", "+test=sweep +seed=3"]
+
+# The speed grade is laid out on the updated kit, so every corner is extracted with its scaled rules.
+[[corner]]
+name = "SS"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+# The functional constraints take the speed grade's period and link and snoop budgets (ps), as the
+# layout does (flow/1ghz/clock.mk).
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "1000", LINK_DELAY = "500", SNOOP_DELAY = "650" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The workload runs the bench's clock at the speed grade's period.
+[power]
+workload = "+test=workload +seed=1 +period_ns=1.0"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the eight chains stitched during layout"
+
+[[allow]]
+what = "unread_input"
+names = ["snp_req_opcode"]
+reason = "every snoop opcode is taken as SnpInv, as the interface specifies, so the opcode is not read"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1_reg"]
+modes = ["func"]
+reason = "the core reset is an asynchronous pin that reaches only its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage1_reg"]
+modes = ["func"]
+reason = "the ring reset is an asynchronous pin that reaches only its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.reg_req", "u_regs.reg_ack", "u_tag_pipe.core_ready"]
+reason = "the request and acknowledge of the four-phase register handshake and the core-ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.reg_addr", "u_ring.reg_wdata", "u_ring.reg_write"]
+reason = "held stable by the ring node while its request is high, and sampled by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_rdata", "u_regs.status_error"]
+reason = "held stable by the core while its acknowledge is high, and sampled by the ring node only after the synchronized acknowledge"
