@@ -234,7 +234,7 @@ equiv: place
 # One folder for each database: the frozen layout and the ECO. VIEW_DATABASES picks one or both, and a
 # missing ECO database or rules file stops the run.
 VIEWS_DIR = $(BUILD_DIR)/views
-VIEW_DATABASES ?= frozen eco compact 1ghz
+VIEW_DATABASES ?= frozen eco compact 1ghz 1ghz_spare 1ghz_meco
 VIEW_CORNERS = SS FF TT
 VIEW_MODES = func shift
 
@@ -253,8 +253,15 @@ VIEW_RULES_compact = $(abspath $(ECO_RCX_RULES))
 VIEW_RESULTS_1ghz = $(abspath $(BUILD_DIR))/1ghz/flow/results/asap7/nectarine_cwb/1ghz
 VIEW_RULES_1ghz = $(abspath $(ECO_RCX_RULES))
 VIEW_ENV_1ghz = $(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/1ghz/clock.mk)
+# The spare-cell base and the metal-only change on it, with the speed grade's period and budgets.
+VIEW_RESULTS_1ghz_spare = $(abspath $(BUILD_DIR))/1ghz_spare/flow/results/asap7/nectarine_cwb/1ghz_spare
+VIEW_RULES_1ghz_spare = $(abspath $(ECO_RCX_RULES))
+VIEW_ENV_1ghz_spare = $(VIEW_ENV_1ghz)
+VIEW_RESULTS_1ghz_meco = $(abspath $(BUILD_DIR))/1ghz_meco/flow/results/asap7/nectarine_cwb/1ghz_meco
+VIEW_RULES_1ghz_meco = $(abspath $(ECO_RCX_RULES))
+VIEW_ENV_1ghz_meco = $(VIEW_ENV_1ghz)
 
-.PHONY: views views-frozen views-eco views-compact views-1ghz views-fault
+.PHONY: views views-frozen views-eco views-compact views-1ghz views-1ghz_spare views-1ghz_meco views-fault
 
 views: $(addprefix views-,$(VIEW_DATABASES))
 
@@ -263,7 +270,7 @@ views-frozen: $(FINAL_DEF)
 # The timing models take the functional constraints as layout reads them (LAYOUT_SCAN_FREE), so that
 # they also hold the shift paths through the scan inputs, and without the port driver, whose cell
 # would count into every arc. The mode constraints are written as sign-off reads them.
-views-frozen views-eco views-compact views-1ghz: views-%:
+views-frozen views-eco views-compact views-1ghz views-1ghz_spare views-1ghz_meco: views-%:
 	@for file in 6_final.odb 6_final.v 6_final.gds; do \
 	  test -s $(VIEW_RESULTS_$*)/$$file || { echo "views: the $* database has no $(VIEW_RESULTS_$*)/$$file"; exit 1; }; \
 	done
