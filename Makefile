@@ -75,7 +75,7 @@ signoff:
 	if echo "$(SIGNOFF_PARTS)" | grep -qw 1ghz_meco; then \
 	  signoff run $(MECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k 1ghz_meco-checks-routed halt-bench 1ghz_meco-clock-report 1ghz_meco-hold-class-report \
-	    meco-layer-report || status=1; \
+	    meco-layer-report meco-path-report || status=1; \
 	  $(MAKE) 1ghz_meco-spare-check SPARE_CHECK_DB=6_final.odb SPARE_USED_OK=1 || status=1; \
 	fi; \
 	exit $$status
@@ -149,6 +149,18 @@ MECO = $(SPARE) BUILD_DIR=$(MECO_BUILD) FLOW_VARIANT=1ghz_meco SIGNOFF_CONFIG=$(
 
 1ghz_meco-%: $(KIT_UPDATE) $(RVT_ARC_MISMATCH)
 	$(MECO) $*
+
+# The worst setup path at SS and hold path at FF into each register of the change, on the ECO and on
+# the spare base, each corner in a session of its own, with the speed grade's period and budgets.
+.PHONY: meco-path-report
+meco-path-report:
+	@for corner in SS FF; do for results in $(SPARE_RESULTS) $(MECO_RESULTS); do \
+	  $(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/1ghz/clock.mk) \
+	  REPORT_DEF=$$results/6_final.def REPORT_SPEF=$$results/6_final.spef REPORT_CORNER=$$corner \
+	    openroad -exit -no_init scripts/meco_paths.tcl > $(MECO_BUILD)/meco_paths_$$corner.log 2>&1 \
+	    || { tail -20 $(MECO_BUILD)/meco_paths_$$corner.log; exit 1; }; \
+	  echo "$$(basename $$results):"; sed -n '/^MECO PATHS/,/^worst/p' $(MECO_BUILD)/meco_paths_$$corner.log; \
+	done; done
 
 # The wiring of the ECO against the spare base, layer by layer.
 .PHONY: meco-layer-report

@@ -11,12 +11,13 @@ The ECO database is the same layout after the kit update, which bans some cells 
 Both have the same outline, pins and supply pins.
 The compact database is a derivative of the same RTL, laid out on the updated kit in a smaller outline, 256.50 by 128.25 um (see The compact derivative).
 The 1ghz database is its speed grade, the same block in the same outline with ``clk`` at 1.0 ns (see The speed grade).
+The 1ghz_spare database is the speed grade with spare cells, and the 1ghz_meco database is that layout after a metal-only change that adds CTRL bit 2, halt on error (see Spare cells and the metal-only change).
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the four databases, into build/views/frozen/, build/views/eco/, build/views/compact/ and build/views/1ghz/.
-``VIEW_DATABASES`` names some of them (``frozen``, ``eco``, ``compact``, ``1ghz``).
+``VIEW_DATABASES`` names some of them (``frozen``, ``eco``, ``compact``, ``1ghz``, ``1ghz_spare``, ``1ghz_meco``).
 The run stops with an error when a database or its extraction rules are missing, so a folder of views always comes from a complete database.
 
 .. list-table::
@@ -530,3 +531,50 @@ The figures below come from its layout of 4341b62; the sign-off figures are in t
 The ring and east pins move with the macro row, since they stand below it: ``ring_*`` at y = 3.18 to 24.35 um with ``ring_clk`` at y = 13.26 um, and ``clk``, ``rst_n`` and ``scan_*`` at y = 3.66 to 23.92 um with ``clk`` at y = 14.89 um.
 The south, north and supply pins are where the compact database has them.
 Power at 1.0 ns is in the README.
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The 1ghz_spare database is the 1ghz block with 40 clusters of spare cells, 600 cells and 40 tie cells (specification, section Spare cells).
+It has the 1ghz database's outline, pins, macros, supply pins, extraction rules and constraints, and a top takes its own views, since its netlist differs.
+Its clock tree has 324.2 ps of mean insertion at SS and 195.8 ps at FF (``make 1ghz_spare-clock-report``), 17.6 and 9.4 ps less than the 1ghz database's, with every register within 16.1 ps at SS.
+
+The 1ghz_meco database is the 1ghz_spare layout with CTRL bit 2, halt on error (Interface document, section Halt on error).
+The change was made in metal alone: every instance, fill included, keeps its master and place, and the pins, outline and timing of the ports are unchanged.
+The masks that change are M1 to M6 and the vias V1 to V5; M7, M8, M9 and V6 to V9 are as in 1ghz_spare, which sign-off's frozen check proves.
+The new wires are on M2 to M4, and M5 and M6 change only where a net whose pins changed had wire there before and was routed again.
+The ECO used 22 spares (21 gates and the flop that holds the bit) in four clusters near the register unit (``regs0``, ``s27``, ``s28``, ``s04``), and left 578:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - used
+     - left
+   * - INVx2
+     - 5
+     - 115
+   * - BUFx2
+     - 0
+     - 40
+   * - NAND2x1
+     - 3
+     - 117
+   * - NOR2x1
+     - 3
+     - 117
+   * - AOI21x1
+     - 2
+     - 38
+   * - OAI21x1
+     - 4
+     - 36
+   * - AOI22x1
+     - 4
+     - 76
+   * - DFFHQNx1
+     - 1
+     - 39
+
+The flop that holds CTRL bit 2 is on no scan chain, so the chains and their lengths are those of 1ghz_spare.
+A further fix can use the spares left, of which the clusters ``regs1``, ``arbiter0`` and ``arbiter1`` stand nearest the register unit and the arbiter.

@@ -1,7 +1,8 @@
 # CLOCK WIRES
 # The platform estimates clock wires at the resistance of the lower layers. Nets of the tree that
 # reach no register are kept to M5 to M7, which have a quarter to a half of the resistance of M2 and
-# M3, where the router had put half of this wire. The tree builder prices them by these layers too.
+# M3, where the router had put half of this wire. The estimate serves the timing before routing; the
+# tree builder keeps its own model and does not read it.
 set_wire_rc -clock -layer M5
 set_routing_layers -clock M5-M7
 

@@ -44,25 +44,40 @@ Paths through the SRAM macros rest on their typical-only timing views, and power
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
+## Releases
+
+Each release is named by its commit; the repository holds no release tags.
+
+| release | configurations | commit | sign-off |
+|---|---|---|---|
+| 1.0 | frozen design and kit-update ECO (signoff/nectarine_cwb.toml, nectarine_cwb_eco.toml) | 18742c8 | `--release` runs: SIGNOFF PASS, 29 and 30 checks (see Release 1.0) |
+| 1.1 | compact derivative (nectarine_cwb_compact.toml) | efd4a1e | `--release` run: SIGNOFF PASS, 29 checks (see Compact derivative) |
+| 1.2 | speed grade `1ghz` (nectarine_cwb_1ghz.toml) | 77c92d7 | `--release` run: SIGNOFF PASS, 29 checks (see Speed grade) |
+| 1.3 | spare-cell base `1ghz_spare` and halt-on-error ECO `1ghz_meco` | not released | see Spare cells and a metal-only change |
+
 ## Using it
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Verilator, Icarus Verilog, KLayout, SymbiYosys for the mutant proofs, and the synthesis, layout, simulation and equivalence tools that tools/README.rst lists with their versions and steps.
 
 | command | does |
 |---|---|
-| `make ci` | the test command that CI runs (from `.ci/run`): sign-off's lock, design, bench, mutants and coverage checks, synthesis, layout through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check with its fault cases; beside them the compact derivative's and then the speed grade's synthesis, layout through global placement, `signoff run --early` and floorplan check |
+| `make ci` | the test command that CI runs (from `.ci/run`): sign-off's lock, design, bench, mutants and coverage checks, synthesis, layout through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check with its fault cases; beside them, in two groups, the compact derivative's and the speed grade's synthesis, layout through global placement, `signoff run --early` and floorplan check, the locked bench and the halt-on-error bench on the patched RTL (with that bench failing on the frozen RTL), and the spare base through spare insertion and placement with the spare check and its fault case |
 | `make place` | synthesis and layout through placement into build/ |
-| `make signoff` | the frozen layout to GDS, the kit-update ECO on it, the compact derivative and its speed grade, the whole sign-off run and the project's own checks on each (outside CI); `SIGNOFF_PARTS` names some of `frozen`, `eco`, `compact` and `1ghz`, and `SIGNOFF_ARGS=--record` or `--release` goes to the sign-off command |
+| `make signoff` | the frozen layout to GDS, the kit-update ECO on it, the compact derivative, its speed grade, the spare-cell base and the metal-only ECO on it, the whole sign-off run and the project's own checks on each (outside CI); `SIGNOFF_PARTS` names some of `frozen`, `eco`, `compact`, `1ghz`, `1ghz_spare` and `1ghz_meco`, and `SIGNOFF_ARGS=--record` or `--release` goes to the sign-off command |
 | `make eco` | the kit update built from the installed kit, and the ECO on the routed frozen database |
 | `make compact-TARGET` | any target on the compact derivative, in build/compact/ (`compact-place`, `compact-final-def`, `compact-checks-routed`, `compact-clock-report`) |
 | `make 1ghz-TARGET` | any target on the speed grade, in build/1ghz/ (`1ghz-final-def`, `1ghz-checks-routed`, `1ghz-clock-report` with its skew limits, `1ghz-period-budget`, `1ghz-port-hold-report`); `make clock-skew-fault` shows the skew check failing on release 1.1's tree |
-| `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) of the frozen, the ECO, the compact and the 1ghz database into build/views/, each view checked; `VIEW_DATABASES` names some of them, and `make views-fault` shows the checks failing on damaged views |
+| `make 1ghz_spare-TARGET` | any target on the spare-cell base, in build/1ghz_spare/ (`1ghz_spare-final-def`, `1ghz_spare-spare-check` with `SPARE_CHECK_DB=6_final.odb` after routing, `1ghz_spare-spare-check-fault`) |
+| `make meco` | release 1.3's halt-on-error change in metal alone on the routed spare base, into build/1ghz_meco/; `make 1ghz_meco-TARGET` runs any report or check on it, `make meco-layer-report` and `make meco-path-report` give the layers it changed and its new paths |
+| `make halt-bench` | the halt-on-error bench on the patched RTL; `make halt-bench-fault` shows it failing on the frozen RTL |
+| `make 1ghz-clock-wire-rc` | R and C per micron of the routed clock tree by level, against the price of the builder's estimate |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) of the frozen, the ECO, the compact, the 1ghz, the 1ghz_spare and the 1ghz_meco database into build/views/, each view checked; `VIEW_DATABASES` names some of them, and `make views-fault` shows the checks failing on damaged views |
 | `make sweep` | the bench's random runs over 300 seeds (`SWEEP_SEEDS`), outside CI |
 | `make proofs` | the proofs that mutants 94 and 104 change no output (outside CI, about 25 minutes) |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make checks-rtl`, `make bench-4state` | no unknown control output after reset, and every bench run in the four-state simulator |
 
-The ECO script is eco/eco.tcl with eco/replacements.tcl; it is part of the hand-off.
+The ECO script is eco/eco.tcl with eco/replacements.tcl, and release 1.3's metal-only change is eco/halt_on_error/ with eco/spare_patch.py; they are part of the hand-off.
 build/ is best a link to a folder outside the checkout, since a layout run writes a few GB. A saved layout is kept as long as the content of its inputs is unchanged.
 
 ## Release 1.0
@@ -107,7 +122,7 @@ Paths through the SRAM macros, power and IR drop are estimates, as for 1.0.
 | coverage, mutants | 90%; 85% and 70% | 98.9% and 98.2%; 100% and 90% | same | sign-off coverage, mutants |
 | records a cycle, snoop latency | 1.0; 9 and 13 cycles | 1.000; 7 and 7 | same | bench |
 
-Release 1.1 is commit efd4a1e (tag v1.1 in the repository).
+Release 1.1 is commit efd4a1e.
 `make signoff SIGNOFF_PARTS=compact SIGNOFF_ARGS=--release` from a clean checkout of efd4a1e, beside the project's workspace so that the lock compares, rebuilt the same layout (DEF sha256 3a0da13c, as at bb9b5a9) and gave SIGNOFF PASS with 29 checks, record 23 of 23, the constraint audit included (lines in runs/compact/checks_release.txt).
 The project's checks passed in the same run (floorplan, placed cells, utilization, SLVT, banned instances, scan chains and shift, wire cap, X check, 11 of 11 four-state bench runs).
 Between efd4a1e and this commit only documents and run records changed.
@@ -121,7 +136,7 @@ It keeps the frozen RTL, the compact outline, ports, macros, kit update and ever
 Its settings are in flow/1ghz/, its sign-off configuration is signoff/nectarine_cwb_1ghz.toml, and `make 1ghz-TARGET` runs any target on it.
 Against the derivative it places the tag macros by a pin-edge rule derived from the track grid, holds each engine port's skid registers under its pins with the macro row 4.32 um north for a taller south band, and drives the macro clock buffers from taps, which removed the cause of 1.1's clock skew (run record "Speed grade").
 
-Release 1.2 is commit 77c92d7 (tag v1.2 in the repository).
+Release 1.2 is commit 77c92d7.
 `make signoff SIGNOFF_PARTS=1ghz SIGNOFF_ARGS=--release` from a clean checkout of 77c92d7, beside the project's workspace so that the lock compares, rebuilt the speed grade's layout (DEF sha256 ea62a088, as at 4341b62) and gave SIGNOFF PASS with 29 checks, record 23 of 23, the constraint audit included (155 minutes in all; lines in runs/1ghz/checks_release.txt).
 The project's checks passed in the same run (floorplan, placed cells, utilization, SLVT, banned instances, scan chains and shift, wire cap, X check, 11 of 11 four-state bench runs, register spread and port spread).
 The record in runs/signoff.csv comes from the earlier whole run with `--record` at 4341b62, which failed power and IR drop only because its workload still ran the bench at 1.111 ns, and from `--only power,ir --record` at b55f33a with the workload at 1.0 ns (runs/1ghz/checks_record.txt); the release run's figures equal that record.
@@ -151,6 +166,29 @@ The column comes from the release run at 77c92d7, and the clock-tree and hold-bu
 | records a cycle, snoop latency | 1.0; 9 and 13 cycles | 1.000; 7 and 7 | 1.000; 7 and 7 | bench |
 
 Worst paths at 1.0 ns, before and after (`scripts/period_budget.tcl`, flow extraction at SS): release 1.1's layout missed by 54.1 ps on the tag compare (`u_tag_pipe.p2_set` to `p3_word`); the speed grade's worst are the snoop inputs with +19.7 ps (`snp_req_line` to `u_snoop.pin_line`), and its worst register-to-register group has over 41 ps.
+
+## Spare cells and a metal-only change
+
+Release 1.3 is being closed in two configurations (specification, sections Spare cells and Halt on error):
+
+- `1ghz_spare`: the speed grade with 40 clusters of 15 spare cells and a tie cell each (600 spares, 1.01% of the cells), placed after global placement at the control units' registers and spread over the free core. It keeps the frozen RTL, the speed grade's settings, limits, outline, pins, macros, kit update and 1.0 ns clock. Settings in flow/1ghz_spare/, sign-off configuration signoff/nectarine_cwb_1ghz_spare.toml.
+- `1ghz_meco`: CTRL bit 2, halt on error (interface, section Halt on error), added to the routed spare base in metal alone by `make meco`: the patched RTL (eco/halt_on_error/rtl.patch, applied to a copy) is synthesized onto the spare masters, its changed cones are mapped onto 22 free spares, and the changed nets are routed again. Sign-off configuration signoff/nectarine_cwb_1ghz_meco.toml, whose frozen check starts from the spare base's DEF and holds cells, fill, pins, pin order, outline and the layers M7 to M9 with V6 to V9.
+
+The figures come from the layouts of 5ba7c21d (spare base DEF) and its ECO, built in the workspace at the commit that added this section (run record "Spare cells and a metal-only change"); the sign-off runs are listed below.
+Paths through the SRAM macros, power and IR drop are estimates, as for the earlier releases.
+
+| target | limit | 1ghz_spare | 1ghz_meco | source |
+|---|---|---|---|---|
+| `clk` period | 1.0 ns | 1.0 ns | 1.0 ns | sign-off slack |
+| setup at SS, flow extraction | 0 | +24.7 ps | +24.7 ps | `make meco-path-report` |
+| hold at FF, flow extraction | 0 | +8.7 ps | +8.7 ps | `make meco-path-report` |
+| placed cells | 64,090 planned (speed grade's 63,450 and 640 spares), within 5% | 63,600 | 63,600 (no instance added) | own check |
+| SLVT share | at most 28% | 6.98% | 6.98% | own check |
+| `clk` registers at SS: spread, port registers from the mean | 20 ps; 20 ps | 16.1 ps; 7.8 ps | same tree | `make 1ghz_spare-clock-report` |
+| spares: clusters, cells, largest distance to one of each kind | 40; about 1%; 62 um | 40; 600 and 40 tie cells, 1.01%; 58.4 to 59.9 um | 22 used, 578 left | `make 1ghz_spare-spare-check` |
+| masks changed by the ECO | only those the change needs | | M1 to M6, V1 to V5 | `make meco-layer-report`, sign-off frozen |
+| nets routed again | | | 50 (22 new) | ECO log |
+| halt-on-error bench | passes; fails on the frozen RTL | | 3 of 3 runs pass; all 3 fail on the frozen RTL | `make halt-bench`, `make halt-bench-fault` |
 
 ## Documents
 
