@@ -944,8 +944,8 @@ The gaps are the slice channels and the channels beside the tag macros, whose pi
 
 The spare check measures, over the core outside the macros on a 2 um grid, the largest distance to the nearest spare of each kind.
 It is 58 to 60 um, at mid-height of the 16 um slice channels, where the merge data path lies and which no cluster may enter.
-We hold it to 62 um, which a lost cluster in the open core exceeds.
-A spare that far away costs about 60 ps at SS through an x2 driver, so a fix there must use a path with that much slack or a buffer on the long leg.
+We hold it to 62 um, that floor with 2 um for legalization, and the check also counts the 40 clusters, since a lost cluster moves the largest distance by only a micron or two.
+A path of four x1 spares wired 60 um out and back takes about 140 ps more at SS than one beside its registers (an estimate from the wire capacitance alone), so a fix there needs that much slack, or the x2 inverters and buffers on the long legs.
 
 Ties, clocks and protection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -247,3 +247,6 @@ foreach centre $centres {
   $tie_net setDoNotTouch 1
 }
 puts "Spare cells: $cells in [llength $centres] clusters, with $ties tie cells"
+
+# The supplies were joined at the floorplan, before the spares existed.
+global_connect

@@ -214,6 +214,12 @@ Paths through the SRAM macros, power and IR drop are estimates, as for the earli
 - Speed grade: the builder's tree keeps its fanout-1 padding (7 to 8 levels); the trunk trial removed it but left 53 ps of skew.
 - Speed grade: hold buffers on input-port paths rose to 4,624 from 1.1's 3,265, 1,089 of them on engine inputs. `make 1ghz-port-hold-report` shows the same hold requirement at FF as in 1.1 but about 10 ps more surplus slack on every port group; the extra buffers came from the repair after global routing, whose estimate put the port registers later against the mean than extraction does (run record "Speed grade"). No stage removes the surplus against the extraction.
 - Speed grade: its worst paths are the snoop inputs (+19.7 ps on the flow's extraction), each carrying up to 88 ps of hold delay after its fan-out.
+- Release 1.3 is not released. A release needs a whole `--release` run of each configuration (about 2.6 hours each, most of it the constraint audit), after a record of its figures; see Spare cells and a metal-only change for the runs made so far.
+- Release 1.3: the flop that holds CTRL bit 2 is a spare DFFHQNx1 on no scan chain, so that bit is not tested by scan.
+- Release 1.3: the ECO changes M5 and M6 as well as M1 to M4, because the router routes again the whole of each net whose pins change, and eight of the 28 existing nets it touched had wire there (run record "Spare cells and a metal-only change"). M7 to M9 and V6 to V9 are unchanged.
+- Release 1.3: the tree builder of this flow does not read the clock-wire price, so pricing its wires at the routed trunk's measured R and C (15.9 ohm/um and 0.138 fF/um, against M5's 19.3 and 0.180) changed nothing in the tree. The spare base meets the 20 ps of the section Clock tree (16.1 ps at SS), but its first run spread over 28.9 ps: the spread moves by several picoseconds with any change of the sinks.
+- Release 1.3: the largest distance from a point of the core to a spare is 58 to 60 um, in the 16 um slice channels, which the clusters must not enter.
+- Release 1.3: the halt-on-error bench is an `[[extra_bench]]` of the ECO's configuration, which sign-off counts in coverage and mutants but does not run in its bench check, nor at a release; CI and `make signoff` run it by `make halt-bench`.
 
 The sign-off command, the CI script and the README's figures were last run on the commits named above; CI passed on a clean clone of 1436e26 (13 of 13 steps, 24 minutes).
 Releases 1.0 and 1.1 rebuild unchanged with the speed grade in the project: `make final-def eco compact-final-def` from a clean checkout of 4341b62 gave the frozen DEF 15b4ba68, the ECO DEF a83ae96e and the compact DEF 3a0da13c.
