@@ -540,6 +540,8 @@ It has the 1ghz database's outline, pins, macros, supply pins, extraction rules 
 Its clock tree has 324.2 ps of mean insertion at SS and 195.8 ps at FF (``make 1ghz_spare-clock-report``), 17.6 and 9.4 ps less than the 1ghz database's, with every register within 16.1 ps at SS.
 
 The 1ghz_meco database is the 1ghz_spare layout with CTRL bit 2, halt on error (Interface document, section Halt on error).
+Software that sets the bit stops the engine taking records one cycle after an error is captured, and resumes it by clearing ERR_INFO and writing enable; with the bit at 0, which is its reset value, the block behaves as 1ghz_spare does, so drivers written for the earlier releases need no change.
+Its netlist, SPEF, timing models and SDC are its own: the ECO adds no port, but 50 nets have new wiring.
 The change was made in metal alone: every instance, fill included, keeps its master and place, and the pins, outline and timing of the ports are unchanged.
 The masks that change are M1 to M6 and the vias V1 to V5; M7, M8, M9 and V6 to V9 are as in 1ghz_spare, which sign-off's frozen check proves.
 The new wires are on M2 to M4, and M5 and M6 change only where a net whose pins changed had wire there before and was routed again.

@@ -199,3 +199,33 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 0
      - 64,120
      - 9,874
+   * - `1ghz_spare <1ghz_spare.rst>`_, run 1
+     - spare base, workspace before d95c663
+     - GDS, routed
+     - +18.7
+     - 0
+     - not judged
+     - not read
+     - 0 router markers
+     - not read
+     - not read
+   * - `1ghz_spare <1ghz_spare.rst>`_, run 3
+     - spare base, d95c663 to d68d7ac (DEF 5ba7c21d)
+     - GDS, routed; sign-off partial runs
+     - +20.9 (flow); +24.7 at SS on the flow's extraction
+     - 0
+     - +8.7 at FF on the flow's extraction
+     - 22 edges
+     - 0 router markers
+     - 63,600
+     - 9,856
+   * - `1ghz_meco <1ghz_spare.rst>`_
+     - metal-only ECO on run 3, ac205c8
+     - GDS, routed; sign-off partial runs with ``--record``
+     - +22.5 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - not rerun (50 nets routed again)
+     - 0 router markers
+     - 63,600 (none added)
+     - 9,856
