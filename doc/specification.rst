@@ -957,6 +957,8 @@ The spare flops are clocked, on the tree like any register, with their data inpu
 A fix that uses one then needs no clock wire, and the builder balances it with the rest.
 The 40 clock pins add about 10 uW (their pin capacitance at 1 GHz, an estimate), and the base's register spread is 16.1 ps at SS and 15.0 ps at FF.
 A tied clock would cost nothing, but the flop would be an unclocked register until used, and a fix would have to reach a clock leaf in metal.
+The spare flops are plain flops, inserted after the chains are stitched, so they stand on no scan chain, and a bit that a fix puts on one is not reached by scan.
+Stitching one into a chain in metal would change that chain's length and order, which the scan check and the test patterns hold.
 
 Spare gates, tie cells and tie nets are dont_touch from their insertion, so repair, the tree builder and hold repair neither size, buffer nor remove them, and filler only fills the sites between them.
 The flops are left free until the tree is built, since the builder must move their clock pins to its leaves (a dont_touch flop stops it with ODB-0370), and are dont_touch from then on (``flow/1ghz_spare/spare_flops.tcl``).
