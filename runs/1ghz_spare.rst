@@ -112,6 +112,8 @@ New wires stay on M2 to M4, but M5 and M6 change where eight of the nets that ga
 Keeping those nets' wires and letting the router add the branches (a trial run) changed the same layers, since the router routed the nets again all the same.
 Two neighbouring nets (``_007409_``, ``_043963_``) moved on M5 and M6 as well.
 M7, M8, M9 and the vias V6 to V9 keep every wire, and the configuration's frozen check holds them.
+Sign-off's frozen check, run once from a scratch copy of the configuration with every layer listed, saw the same (runs/1ghz_meco/frozen_layers.txt): 54, 75, 77, 52, 8 and 4 nets changed on M1 to M6, and none on M7 to M9 or V6 to V9, with 0 cells added, removed, resized or moved.
+It counts 78 nets rerouted, the 50 whose pins changed and 28 neighbours that the router moved, on M1 to M4 and for one each on M5 and M6.
 
 New paths (``make meco-path-report``, flow extraction; the worst path into each changed register):
 
