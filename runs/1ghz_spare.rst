@@ -149,3 +149,13 @@ New paths (``make meco-path-report``, flow extraction; the worst path into each 
 The worst setup paths into the changed registers start at the ring node's held address (``u_ring.reg_addr``), a qualified crossing bounded to one ``clk`` period.
 The design's worst paths are those of the base, unchanged by the ECO.
 Sign-off's ``--only frozen,equiv,structure,placement`` passed on the ECO (frozen 11 of 11).
+
+Sign-off runs
+-------------
+
+``make signoff SIGNOFF_PARTS=1ghz_spare SIGNOFF_ARGS=--record`` from a clean checkout of d68d7ac rebuilt run 3's layout (DEF 5ba7c21d) and gave SIGNOFF PASS with 28 checks, setup +22.5 ps at SS, hold +8.4 ps at FF, 70.8 mW and 1.50% of drop (runs/1ghz_spare/checks_record.txt).
+Its constraint audit took 167 minutes with another audit beside it.
+A first attempt of this run was ended by the machine's memory limit during its bench checks, while partial runs of the ECO and the views ran beside it, and was started again with less beside it.
+
+The ECO has no whole run yet: two partial runs with ``--record`` between them ran every check and passed (runs/1ghz_meco/checks_record.txt), with setup +22.5 ps, hold +8.4 ps, 70.8 mW and 1.50%, the same as the base within 0.1 ps.
+Neither configuration has had its ``--release`` run.

@@ -229,3 +229,13 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 0 router markers
      - 63,600 (none added)
      - 9,856
+   * - `1ghz_spare <1ghz_spare.rst>`_, sign-off
+     - spare base, clean checkout of d68d7ac
+     - whole sign-off run with ``--record``: SIGNOFF PASS (28 checks)
+     - +22.5
+     - 0
+     - +8.4
+     - 22 edges
+     - 0
+     - 63,600
+     - 9,856

@@ -6,7 +6,7 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-**Status:** signed off and released as 1.0 at commit 18742c8 (see Release 1.0). The 1.0 GHz speed grade is signed off and released as 1.2 at commit 77c92d7: its whole sign-off run with `--release` from a clean checkout gave SIGNOFF PASS with 29 checks, and its project checks passed (see Speed grade). The compact derivative is signed off: its whole sign-off run with `--record` from a clean checkout of bb9b5a9 gave SIGNOFF PASS and its project checks passed (see Compact derivative); its whole run with `--release` from a clean checkout of efd4a1e gave SIGNOFF PASS with 29 checks, record 23 of 23, and it is released as 1.1 at efd4a1e (see Compact derivative). The design counts as signed off only where the sign-off runs of both the frozen and the ECO database give SIGNOFF PASS and the project's own checks pass in the same runs. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed; its whole run with `--release` from a clean checkout of 18742c8 gave SIGNOFF PASS with 29 checks on the same layout, record included, and the project's own checks passed again (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO").
+**Status:** signed off and released as 1.0 at commit 18742c8 (see Release 1.0). Release 1.3, the speed grade with spare cells and a metal-only change that adds CTRL bit 2 (halt on error), is built and checked but not released (see Spare cells and a metal-only change). The 1.0 GHz speed grade is signed off and released as 1.2 at commit 77c92d7: its whole sign-off run with `--release` from a clean checkout gave SIGNOFF PASS with 29 checks, and its project checks passed (see Speed grade). The compact derivative is signed off: its whole sign-off run with `--record` from a clean checkout of bb9b5a9 gave SIGNOFF PASS and its project checks passed (see Compact derivative); its whole run with `--release` from a clean checkout of efd4a1e gave SIGNOFF PASS with 29 checks, record 23 of 23, and it is released as 1.1 at efd4a1e (see Compact derivative). The design counts as signed off only where the sign-off runs of both the frozen and the ECO database give SIGNOFF PASS and the project's own checks pass in the same runs. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed; its whole run with `--release` from a clean checkout of 18742c8 gave SIGNOFF PASS with 29 checks on the same layout, record included, and the project's own checks passed again (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO").
 
 **RTL freeze:** the RTL of commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
@@ -177,11 +177,19 @@ Release 1.3 is being closed in two configurations (specification, sections Spare
 The figures come from the layouts of 5ba7c21d (spare base DEF) and its ECO, built in the workspace at the commit that added this section (run record "Spare cells and a metal-only change"); the sign-off runs are listed below.
 Paths through the SRAM macros, power and IR drop are estimates, as for the earlier releases.
 
+Sign-off runs so far:
+
+- `1ghz_spare`: a whole run with `--record`, `make signoff SIGNOFF_PARTS=1ghz_spare SIGNOFF_ARGS=--record` from a clean checkout of d68d7ac beside the workspace, rebuilt the layout (DEF 5ba7c21d) and gave SIGNOFF PASS with 28 checks, the constraint audit included (runs/1ghz_spare/checks_record.txt). Its project checks had passed for the floorplan (supplies included), SLVT, utilization, placed cells, banned instances, scan chains and the 64-bit shift when this was landed; the wire-capacitance what-if, the four-state runs, the clock reports and the spare check of that run were still running and are not counted here (the same checks passed in the workspace on the same DEF: clock report, spare check). The record is in runs/signoff.csv; the `--release` run is still to be made.
+- `1ghz_meco`: two partial runs with `--record` in the workspace on its layout (ac205c8 to bd66885), which between them ran every check: all but the constraint audit gave 25 passed, frozen 11 of 11 included, and the audit (exceptions, constrained, clocks, sdc) passed after 178 minutes (runs/1ghz_meco/checks_record.txt). No whole run has been made, so the ECO is not signed off.
+
 | target | limit | 1ghz_spare | 1ghz_meco | source |
 |---|---|---|---|---|
 | `clk` period | 1.0 ns | 1.0 ns | 1.0 ns | sign-off slack |
-| setup at SS, flow extraction | 0 | +24.7 ps | +24.7 ps | `make meco-path-report` |
-| hold at FF, flow extraction | 0 | +8.7 ps | +8.7 ps | `make meco-path-report` |
+| setup, `func`, SS | 0 | +22.5 ps | +22.5 ps | sign-off slack |
+| hold, both modes, all corners | 0 | +8.4 ps (FF) | +8.4 ps (FF) | sign-off slack |
+| setup at SS and hold at FF on the flow's extraction | 0 | +24.7 ps, +8.7 ps | +24.7 ps, +8.7 ps; the changed registers' worst +323.7 ps and +45.9 ps | `make meco-path-report` |
+| power on the workload, static IR drop | none set; 2.5% a rail | 70.8 mW (clock 5.42 mW), 1.50% | 70.8 mW (clock 5.42 mW), 1.50% | sign-off power, ir |
+| cells added, removed, resized, moved by the ECO | none | | 0, 0, 0, 0 | sign-off frozen |
 | placed cells | 64,090 planned (speed grade's 63,450 and 640 spares), within 5% | 63,600 | 63,600 (no instance added) | own check |
 | SLVT share | at most 28% | 6.98% | 6.98% | own check |
 | `clk` registers at SS: spread, port registers from the mean | 20 ps; 20 ps | 16.1 ps; 7.8 ps | same tree | `make 1ghz_spare-clock-report` |
@@ -221,5 +229,5 @@ Paths through the SRAM macros, power and IR drop are estimates, as for the earli
 - Release 1.3: the largest distance from a point of the core to a spare is 58 to 60 um, in the 16 um slice channels, which the clusters must not enter.
 - Release 1.3: the halt-on-error bench is an `[[extra_bench]]` of the ECO's configuration, which sign-off counts in coverage and mutants but does not run in its bench check, nor at a release; CI and `make signoff` run it by `make halt-bench`.
 
-The sign-off command, the CI script and the README's figures were last run on the commits named above; CI passed on a clean clone of 1436e26 (13 of 13 steps, 24 minutes).
-Releases 1.0 and 1.1 rebuild unchanged with the speed grade in the project: `make final-def eco compact-final-def` from a clean checkout of 4341b62 gave the frozen DEF 15b4ba68, the ECO DEF a83ae96e and the compact DEF 3a0da13c.
+The sign-off command, the CI script and the README's figures were last run on the commits named above; CI (`.ci/run` with an empty HOME) passed on a clean clone of bd66885 (20 of 20 steps, 21 minutes, with other runs on the machine).
+Releases 1.0, 1.1 and 1.2 rebuild unchanged with release 1.3's work in the project: `make final-def eco compact-final-def 1ghz-final-def` from a clean checkout of d68d7ac gave the frozen DEF 15b4ba68, the ECO DEF a83ae96e, the compact DEF 3a0da13c and the speed grade's DEF ea62a088 (sha256); the commits after it change only documents.
