@@ -340,8 +340,11 @@ A packet has 48 bits.
 
 A request whose node field equals ``ring_node_id`` is taken off the ring, and its response is sent downstream later.
 Every other packet is forwarded with one ``ring_clk`` cycle of delay.
-While the node holds a request of its own, it takes no other packet (``ring_in_ready`` is low), so the upstream node holds it.
-While the core is in reset or clearing its tags, a request to this node is answered at once with NOT_READY, and so is a request that was crossing to the core when the core reset was asserted.
+From the take of a request of its own until its response is loaded into ``ring_out``, the node takes no other packet (``ring_in_ready`` is low), so the upstream node holds it.
+While the response waits on ``ring_out``, the node can take one more packet, which leaves after the response.
+A response carries the request's write and address fields.
+While the core is in reset or clearing its tags, a request to this node is answered with NOT_READY without a core access, and so is a request that was crossing to the core when the core reset was asserted.
+With ``ring_out_ready`` high, the NOT_READY response to a request that finds the core in reset or clearing leaves on the third ``ring_clk`` edge after the take, and the response of a core access on the sixth.
 
 Registers
 ---------
@@ -349,6 +352,8 @@ Registers
 Registers are 32 bits wide and live in the ``clk`` domain.
 A core reset sets them to their reset values, and a ring reset leaves them alone.
 A read of an unmapped address returns 0 with status ERROR, and a write there is ignored with status ERROR.
+A write to a read-only register is ignored with status OK.
+Bits that the table does not name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +367,7 @@ A read of an unmapped address returns 0 with status ERROR, and a write there is 
      - CTRL
      - RW
      - 0x1
-     - bit 0 enable; bit 1 flush (write 1 to start, reads 1 while the flush runs); bit 2 halt on error (configuration ``1ghz_meco`` only, reset 0)
+     - bit 0 enable; bit 1 flush (write 1 to start, reads 1 while the flush runs, and a write of 1 while a flush runs is ignored); bit 2 halt on error (configuration ``1ghz_meco`` only, reset 0)
    * - 0x04
      - STATUS
      - RO
@@ -372,7 +377,7 @@ A read of an unmapped address returns 0 with status ERROR, and a write there is 
      - ERR_INFO
      - RW1C
      - 0x0
-     - bit 31 valid (write 1 to clear); bits 29:28 cause (1 misaligned record, 2 unexpected link response); bits 26:24 port; bits 15:0 address bits 47:32
+     - bit 31 valid (a write of 1 to bit 31 clears bit 31 only, and the other fields and ERR_ADDR keep their values until the next capture); bits 29:28 cause (1 misaligned record, 2 unexpected link response); bits 26:24 port; bits 15:0 address bits 47:32; port and bits 15:0 are 0 for cause 2
    * - 0x0C
      - ERR_ADDR
      - RO
@@ -402,8 +407,9 @@ A read of an unmapped address returns 0 with status ERROR, and a write there is 
 From the second cycle after enable is written low, no record is accepted, and snoops and link responses are handled as usual.
 Records already in the skid buffers still enter the pipeline.
 A flush stops the record ports, pushes every owned line, pushes every pending line as soon as its GO arrives, and ends when no line is pending, owned or pushing.
-While the flush meets no owned line with every push entry busy, it sends the DirtyEvict of every owned line within 512 + S + 32 cycles of the flush write, where S is the number of snoops taken meanwhile.
-It ends within 32 cycles of the later of that and the last write data accepted.
+The flush first waits until every record accepted before it has merged or allocated its line, and a record that waits for a push waits for that push's write data.
+From the later of the flush write and that point, while the flush meets no owned line with every push entry busy, it sends the DirtyEvict of every owned line within 512 + S + 32 cycles, where S is the number of snoops taken meanwhile.
+It ends within 32 cycles of the later of that deadline and the last write data accepted.
 Records are accepted again when the flush ends, if enable is 1.
 
 Halt on error
@@ -443,6 +449,7 @@ A record offered in the first cycle after the clear can be accepted.
 A core reset drops every line and every outstanding request, so the link must be reset with the core.
 From the third ``ring_clk`` edge after ``ring_rst_n`` falls until the second edge after it rises, ``ring_in_ready`` and ``ring_out_valid`` are low.
 The first two edges are the reset synchronizer's, and a request taken in them is dropped with the node's state.
+The node takes its first packet at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 Throughput and latency
 ----------------------
