@@ -41,6 +41,7 @@ Engine side (south edge)
 A record address must be 16-byte aligned (bits 3:0 zero).
 Bits 47:6 are the line address and bits 5:4 the quarter of the line.
 A misaligned record is accepted and dropped, and the first one is captured in the error registers.
+It is captured when the arbiter takes it from its skid buffer, which can be later than its acceptance while the pipeline head is held, and records accepted meanwhile still enter.
 
 Link side (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -267,17 +268,19 @@ Conflicts and their outcomes
    * - case
      - outcome
    * - record to an invalid line with no free way
-     - while a line of the set is pushing, the record waits for that way; otherwise the owned line that the set's pseudo-LRU bits point at, or the lowest-numbered owned way if that line is not owned, is pushed (DirtyEvict) whatever its record count, and the record waits for that way
-   * - record to an invalid or released line
-     - a way is taken (an invalid way without history first, the first at or after a two-bit counter that a core reset clears and each allocation advances, then the lowest-numbered released way); RdOwn is sent and the record is merged while the line is pending
+     - while a line of the set is pushing, the record waits for that way; otherwise the owned line that the set's pseudo-LRU bits point at, or the lowest-numbered owned way if that line is not owned, is pushed (DirtyEvict) whatever its record count, and the record waits for that way; a waiting record chooses its way again each time it is replayed, so it takes a way of the set that frees meanwhile, and the push goes on
+   * - record to an invalid line that is not released
+     - a way is taken (an invalid way without history first, the first at or after a two-bit counter that a core reset clears and every RdOwn, a released line's included, advances, then the lowest-numbered released way); RdOwn is sent and the record is merged while the line is pending
+   * - record to a released line
+     - it takes ownership in its own way and resumes its record count
    * - record to a pending line
      - merged; the later fill leaves that quarter alone
    * - record to an owned line
      - merged; with all four record bits set, the line becomes pushing and DirtyEvict is sent
    * - record to a pushing line
      - waits until the push has completed (write data accepted), then takes a new ownership
-   * - two records to one quarter of one line
-     - records from one port land in the order accepted; records from different ports in the same cycle land in arbitration order; the later one wins
+   * - records to one line
+     - records from one port land in the order accepted, whatever their quarters; records from different ports land in the order in which the arbiter takes them from the skid buffers, which can differ from the order accepted; of two records to one quarter, the later to land wins
    * - record and fill on one quarter
      - the record wins, whether its data is written before or after the fill
    * - GO to a line with four record bits set
@@ -298,15 +301,14 @@ Conflicts and their outcomes
      - the snoop follows the merge and its data holds that record; records accepted after the snoop reached the pipeline head wait for it
    * - two snoops to one line
      - answered in the order accepted
-   * - push and snoop data for ``link_wdata`` in the same cycle
-     - snoop data goes first
+   * - snoop and push data waiting for ``link_wdata``
+     - a snoop's line read goes ahead of waiting push reads; data already read leaves in the order read
 
 Each set has three pseudo-LRU bits. Bit 0 picks the way pair, bit 1 the way within pair 0 and bit 2 the way within pair 1.
 A record that merges into or allocates a way points the bits away from that way, and evictions, snoops and flush pushes leave them as they are.
 
-A released line that gets a record again takes ownership in the same way and resumes its record count.
 If the way of a released line is taken by another line, its history is lost, and its later records start a new count.
-Such a line is pushed when it is evicted, flushed or snooped.
+In either case the line is pushed when it is evicted, flushed or snooped.
 
 Register ring
 -------------

@@ -222,7 +222,7 @@ The head issues the replay queue's oldest record when no snoop is waiting, one a
 Way choice
 ~~~~~~~~~~
 
-A new line takes an invalid way without history first, the first at or after a global two-bit counter that advances on each allocation.
+A new line takes an invalid way without history first, the first at or after a global two-bit counter that every RdOwn advances, a released line's included.
 Successive lines therefore use different tag macros, and the response writes of one way never pile up behind a stream of P4 writes to that way.
 With no such way, it takes a released way.
 With no invalid way at all, the least recently used owned line (pseudo-LRU, three bits a set, in flops) is pushed, and the record waits for the way.
@@ -249,7 +249,7 @@ A GO whose data has not been transferred at all is a protocol error, and it is d
 
 Requests leave from one output register at the pins.
 RdOwn requests go ahead of DirtyEvicts, because an ownership entry has half the engine cycles of a push entry in its round trip, and a burst of GOs that starts eight pushes must not hold back the RdOwns of the next eight lines.
-On ``link_wdata``, snoop data goes ahead of push data.
+A snoop's line read goes ahead of waiting push reads, and lines already read leave on ``link_wdata`` in the order read.
 The line read has four places in front of the pins (the output register and a three-entry skid queue), because a place is taken for the five cycles from the read decision to its release, and eight write pulls can come in a burst.
 
 Snoop engine
