@@ -234,7 +234,8 @@ The host must keep these rules, and the engine relies on them:
 
 A response whose tag is not outstanding, or whose opcode does not fit its tag, is dropped and captured in the error registers.
 A second GO_WritePull for a push entry whose first has been taken, before its write data is accepted, answers no outstanding request and is dropped and captured in the same way.
-The engine raises ``link_rsp_ready`` and ``link_rdata_ready`` at all times after the tag clear, except for a bounded number of cycles while the fill path is busy.
+``link_rsp_ready`` stays high after the tag clear.
+``link_rdata_ready`` is low for at most 8 + 2R cycles at a time, where R is the number of lines read for ``link_wdata`` in that time.
 Neither depends on records.
 
 Line states
@@ -456,7 +457,7 @@ The node takes its first packet at the fourth ``ring_clk`` edge after ``ring_rst
 Throughput and latency
 ----------------------
 
-With N ownership entries and N push entries (N = ``TRACKER_ENTRIES``), the engine sustains one record a cycle across all ports, without snoops, while each host round trip stays within its bound:
+With N ownership entries and N push entries (N = ``TRACKER_ENTRIES``), the engine sustains one record a cycle across all ports, without snoops, while no record meets a line whose previous push has not completed and each host round trip stays within its bound:
 
 - RdOwn: from the ``link_req`` transfer to the GO transfer, at most 4N - 8 cycles;
 - DirtyEvict: from the ``link_req`` transfer to the GO_WritePull transfer, at most 4N - 16 cycles.

@@ -243,7 +243,10 @@ Link interface
 --------------
 
 Fill data lands in a pin register and then moves to the fill register, which feeds the four slices.
-The move waits while the fill register still holds a line whose quarters are not all queued.
+The move waits while the fill register still holds a line whose quarters are not all queued, and ``link_rdata_ready`` is low while both registers hold a line.
+A quarter is queued once its macro's write queue keeps a free place after that cycle's write.
+A fill that has waited two cycles stops new records at the head, the last record taken reaches its write queue five cycles after the head, and the queue frees a place in the next cycle, so the fill is queued by its eighth cycle (2 + 5 + 1) and ``link_rdata_ready`` is low for at most 8 cycles at a time.
+A line read of the fill's way pair takes the macro for a cycle, and a replayed record can take the place freed after it, so each line read in that time adds at most two cycles (the Interface document's 8 + 2R).
 The host may send a GO in the cycle after its data transfer, so data that still waits in the pin register counts as arrived when its GO is checked.
 A GO whose data has not been transferred at all is a protocol error, and it is dropped and captured in the error registers.
 
@@ -308,6 +311,7 @@ A push entry is held from its allocation to its release after the write data, an
 Six of these run from the GO_WritePull transfer to the data offer (response register, pull queue, read issue, issue register, macro read, output register).
 So the host's round trips must stay within 4N - 8 cycles for RdOwn and 4N - 16 for DirtyEvict, as the Interface document states.
 Snoops take head slots and line reads, so the rate is stated without them.
+A record to a pushing line waits for the push, so the rate also needs lines that are not reused before their previous push has completed.
 
 The link channels carry one RdOwn and one DirtyEvict every four cycles, one fill and one push every four cycles, so none of them limits the rate.
 Each data macro sees at most three operations a line of its way pair (a record write, a fill write and the push read), about one operation in three cycles.
