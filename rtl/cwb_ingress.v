@@ -1,6 +1,7 @@
 // Record ingress with a two-entry skid buffer on each engine port and a round-robin arbiter.
 module cwb_ingress (
   input  wire          clk,
+  input  wire          port_rst,         // clears eng_ready an edge ahead of rst
   input  wire          rst,
   input  wire          scan_en,
   input  wire          enable,
@@ -52,12 +53,18 @@ module cwb_ingress (
       entry1_valid <= 8'd0;
       write_ptr <= 8'd0;
       read_ptr <= 8'd0;
-      eng_ready <= 8'd0;
     end else begin
       entry0_valid <= entry0_valid_next;
       entry1_valid <= entry1_valid_next;
       write_ptr <= write_ptr ^ port_push;
       read_ptr <= read_ptr ^ port_pop;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (port_rst | rst) begin
+      eng_ready <= 8'd0;
+    end else begin
       eng_ready <= {8{port_open}} & ~(entry0_valid_next & entry1_valid_next);
     end
   end

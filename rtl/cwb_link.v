@@ -1,6 +1,7 @@
 // Link channel registers with request and line-read arbitration.
 module cwb_link (
   input  wire         clk,
+  input  wire         port_rst,           // clears the pin readies and valids an edge ahead of rst
   input  wire         rst,
   input  wire         scan_en,
   input  wire         core_ready,
@@ -90,7 +91,7 @@ module cwb_link (
   assign push_req_take = req_load & ~own_req_valid & push_req_valid;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (port_rst | rst) begin
       link_req_valid <= 1'b0;
     end else if (req_load) begin
       link_req_valid <= push_req_valid | own_req_valid;
@@ -118,11 +119,17 @@ module cwb_link (
   // RESPONSE REGISTER
   // Every response is taken by the tracker in the cycle after it arrives.
   always @(posedge clk) begin
-    if (rst) begin
+    if (port_rst | rst) begin
       link_rsp_ready <= 1'b0;
-      rsp_valid <= 1'b0;
     end else begin
       link_rsp_ready <= core_ready;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rsp_valid <= 1'b0;
+    end else begin
       rsp_valid <= link_rsp_valid & link_rsp_ready;
     end
   end
@@ -154,9 +161,15 @@ module cwb_link (
   always @(posedge clk) begin
     if (rst) begin
       rdata_valid <= 1'b0;
-      link_rdata_ready <= 1'b0;
     end else begin
       rdata_valid <= rdata_valid_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (port_rst | rst) begin
+      link_rdata_ready <= 1'b0;
+    end else begin
       link_rdata_ready <= core_ready & ~(rdata_valid_next & fill_valid_next);
     end
   end
@@ -306,13 +319,17 @@ module cwb_link (
   assign skid_slot = skid_count - {1'b0, skid_pop};
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (port_rst | rst) begin
       link_wdata_valid <= 1'b0;
+    end else if (out_free) begin
+      link_wdata_valid <= skid_any | arrive;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
       skid_count <= 2'd0;
     end else begin
-      if (out_free) begin
-        link_wdata_valid <= skid_any | arrive;
-      end
       skid_count <= skid_slot + {1'b0, skid_push};
     end
   end

@@ -1,6 +1,7 @@
 // Register ring node that forwards packets and passes its own requests to the core.
 module cwb_ring (
   input  wire        ring_clk,
+  input  wire        ring_port_rst,   // clears ring_in_ready and ring_out_valid an edge ahead of ring_rst
   input  wire        ring_rst,
   input  wire [3:0]  ring_node_id,
 
@@ -145,16 +146,22 @@ module cwb_ring (
   end
 
   always @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (ring_port_rst | ring_rst) begin
       ring_out_valid <= 1'b0;
-      skid_valid <= 1'b0;
       ring_in_ready <= 1'b0;
     end else begin
       if (out_free) begin
         ring_out_valid <= skid_valid | take_forward | send_response;
       end
-      skid_valid <= skid_valid_next;
       ring_in_ready <= ~skid_valid_next & (state_next == STATE_IDLE);
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
     end
   end
 

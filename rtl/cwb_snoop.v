@@ -3,6 +3,7 @@ module cwb_snoop #(
   parameter TRACKER_ENTRIES = 24
 ) (
   input  wire                    clk,
+  input  wire                    port_rst,         // clears the pin readies and valids an edge ahead of rst
   input  wire                    rst,
   input  wire                    core_ready,
 
@@ -56,9 +57,15 @@ module cwb_snoop #(
   always @(posedge clk) begin
     if (rst) begin
       pin_valid <= 1'b0;
-      snp_req_ready <= 1'b0;
     end else begin
       pin_valid <= pin_valid_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (port_rst | rst) begin
+      snp_req_ready <= 1'b0;
+    end else begin
       snp_req_ready <= core_ready & ~pin_valid_next;
     end
   end
@@ -167,7 +174,7 @@ module cwb_snoop #(
   endgenerate
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (port_rst | rst) begin
       snp_rsp_valid <= 1'b0;
       snp_rsp_opcode <= 2'd0;
       snp_rsp_id <= 7'd0;
