@@ -66,6 +66,7 @@ module cwb_link (
   input  wire [7:0]   snoop_read_row,
   input  wire [6:0]   snoop_read_id,
   output wire [39:0]  snoop_pending,      // {valid, pair, row} of each queued snoop read
+  output wire         snoop_read_start,   // the head snoop read leaves the queue
 
   // LINE READ
   output reg          read_valid,
@@ -200,7 +201,8 @@ module cwb_link (
   // SNOOP READ QUEUE
   // A snoop's line read waits here, ahead of every push read. P3 sends a record back to the
   // replay FIFO while its slot has a snoop read queued, so the read sits between the data writes of
-  // the records ahead of the snoop and behind it. The snoop engine lets at most four snoops in.
+  // the records ahead of the snoop and behind it. The snoop engine lets a snoop in only while this
+  // queue has a place for its read, so the queue never overflows.
   reg  [2:0]  snoop_count;
   reg  [15:0] snoop_queue [0:3];
   wire        snoop_pop;
@@ -252,6 +254,7 @@ module cwb_link (
   assign pick_pull = credit & ~snoop_head_valid & pull_valid & (pull_pair ? read_ok[1] : read_ok[0]);
   assign read_start = pick_snoop | pick_pull;
   assign snoop_pop = pick_snoop;
+  assign snoop_read_start = snoop_pop;
   assign pull_take = pick_pull;
   assign line_sent = link_wdata_valid & link_wdata_ready;
 

@@ -33,6 +33,9 @@ module cwb_snoop #(
   input  wire                    answer_forward,   // RspIFwdM, with a line read
   input  wire [6:0]              answer_id,
 
+  // SNOOP READ QUEUE OF THE LINK
+  input  wire                    read_start,
+
   output wire                    ev_snoop
 );
 
@@ -121,21 +124,28 @@ module cwb_snoop #(
     end
   end
 
-  // ANSWER CREDIT
-  // A snoop enters the pipeline only with a place for its answer.
+  // ANSWER AND READ CREDITS
+  // A snoop enters the pipeline only with a place for its answer here and a place for its line read
+  // in the link's four-entry snoop read queue. The read place comes back when the read leaves that
+  // queue, which can be long after the answer while link_wdata is stalled, or with an RspIHitI answer.
   reg  [2:0] answer_credit;
+  reg  [2:0] read_credit;
   wire       rsp_sent;
+  wire       hit_answer;
 
   assign rsp_sent = snp_rsp_valid & snp_rsp_ready;
-  assign head_valid = (queue_count != 2'd0) & (answer_credit != 3'd0);
+  assign hit_answer = answer_valid & ~answer_forward;
+  assign head_valid = (queue_count != 2'd0) & (answer_credit != 3'd0) & (read_credit != 3'd0);
   assign head_line = queue_line[0];
   assign head_id = queue_id[0];
 
   always @(posedge clk) begin
     if (rst) begin
       answer_credit <= 3'd4;
+      read_credit <= 3'd4;
     end else begin
       answer_credit <= answer_credit - {2'b00, head_take} + {2'b00, rsp_sent};
+      read_credit <= read_credit - {2'b00, head_take} + {2'b00, read_start} + {2'b00, hit_answer};
     end
   end
 

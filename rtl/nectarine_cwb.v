@@ -202,6 +202,7 @@ module nectarine_cwb #(
   wire [7:0]                snoop_read_row;
   wire [6:0]                snoop_read_id;
   wire [39:0]               snoop_pending;
+  wire                      snoop_read_start;
 
   cwb_snoop #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
@@ -228,6 +229,7 @@ module nectarine_cwb #(
     .answer_valid   (answer_valid),
     .answer_forward (answer_forward),
     .answer_id      (answer_id),
+    .read_start     (snoop_read_start),
     .ev_snoop       (ev_snoop)
   );
 
@@ -532,6 +534,7 @@ module nectarine_cwb #(
     .snoop_read_row    (snoop_read_row),
     .snoop_read_id     (snoop_read_id),
     .snoop_pending     (snoop_pending),
+    .snoop_read_start  (snoop_read_start),
     .read_valid        (read_valid),
     .read_pair         (read_pair),
     .read_row          (read_row),
