@@ -57,6 +57,8 @@ module cwb_link (
   input  wire [7:0]   pull_row,
   input  wire         pull_bogus,
   output wire         pull_take,
+  input  wire         snoop_push,         // from P3: a snoop takes the line of this push entry
+  input  wire [5:0]   snoop_push_index,
   output wire         push_sent,          // write data of a push transferred in this cycle
   output wire [5:0]   push_sent_index,
 
@@ -268,11 +270,41 @@ module cwb_link (
     end
   end
 
+  // SNOOPED PUSHES
+  // Whether write-pull data is bogus is fixed when the line is loaded to be offered, from its push
+  // entry's snooped mark at that time. A line takes the mark when its read is issued and adds each
+  // snoop to its entry while it waits in the read pipeline or the skid queue. The snoop is registered
+  // here, so a line sees it one cycle after P3, when the tracker sets its mark too.
+  reg       snooped_valid;
+  reg [5:0] snooped_index;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      snooped_valid <= 1'b0;
+    end else begin
+      snooped_valid <= snoop_push;
+    end
+  end
+
+  always @(posedge clk) begin
+    snooped_index <= snoop_push_index;
+  end
+
   // ISSUE REGISTER AND LINE READ PIPELINE
   reg       meta_snoop   [0:2];
   reg       meta_bogus   [0:2];
   reg [6:0] meta_tag     [0:2];
   reg [2:0] meta_valid;
+  wire      meta_bogus_now [0:2];
+
+  generate
+    for (e = 0; e < 3; e = e + 1) begin : g_meta_mark
+      wire marked;
+
+      assign marked = snooped_valid & ~meta_snoop[e] & (meta_tag[e][5:0] == snooped_index);
+      assign meta_bogus_now[e] = meta_bogus[e] | marked;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst) begin
@@ -291,10 +323,10 @@ module cwb_link (
     meta_bogus[0] <= ~pick_snoop & pull_bogus;
     meta_tag[0] <= pick_snoop ? snoop_queue[0][6:0] : {1'b1, pull_index};
     meta_snoop[1] <= meta_snoop[0];
-    meta_bogus[1] <= meta_bogus[0];
+    meta_bogus[1] <= meta_bogus_now[0];
     meta_tag[1] <= meta_tag[0];
     meta_snoop[2] <= meta_snoop[1];
-    meta_bogus[2] <= meta_bogus[1];
+    meta_bogus[2] <= meta_bogus_now[1];
     meta_tag[2] <= meta_tag[1];
   end
 
@@ -310,7 +342,7 @@ module cwb_link (
   wire [511:0] skid_data  [0:3];
   wire [6:0]   skid_tag   [0:3];
   wire         skid_snoop [0:3];
-  wire         skid_bogus [0:3];
+  wire         skid_bogus_now [0:3];
   wire         out_gclk;
 
   assign arrive = meta_valid[2];
@@ -356,14 +388,14 @@ module cwb_link (
     end else if (out_load) begin
       link_wdata_tag <= skid_any ? skid_tag[0] : meta_tag[2];
       link_wdata_snoop <= skid_any ? skid_snoop[0] : meta_snoop[2];
-      link_wdata_bogus <= skid_any ? skid_bogus[0] : meta_bogus[2];
+      link_wdata_bogus <= skid_any ? skid_bogus_now[0] : meta_bogus_now[2];
     end
   end
 
   assign skid_data[3] = 512'd0;
   assign skid_tag[3] = 7'd0;
   assign skid_snoop[3] = 1'b0;
-  assign skid_bogus[3] = 1'b0;
+  assign skid_bogus_now[3] = 1'b0;
 
   generate
     for (e = 0; e < 3; e = e + 1) begin : g_skid
@@ -372,6 +404,7 @@ module cwb_link (
       reg          entry_snoop;
       reg          entry_bogus;
       wire         entry_new;
+      wire         entry_marked;
       wire         entry_load;
       wire         entry_gclk;
 
@@ -389,13 +422,24 @@ module cwb_link (
         entry_data <= entry_new ? read_data : skid_data[e + 1];
         entry_tag <= entry_new ? meta_tag[2] : skid_tag[e + 1];
         entry_snoop <= entry_new ? meta_snoop[2] : skid_snoop[e + 1];
-        entry_bogus <= entry_new ? meta_bogus[2] : skid_bogus[e + 1];
+      end
+
+      // The bogus mark is on the free clock, because a waiting line can be marked in any cycle.
+      always @(posedge clk) begin
+        if (entry_new) begin
+          entry_bogus <= meta_bogus_now[2];
+        end else if (skid_pop & (e < 2)) begin
+          entry_bogus <= skid_bogus_now[e + 1];
+        end else begin
+          entry_bogus <= skid_bogus_now[e];
+        end
       end
 
       assign skid_data[e] = entry_data;
       assign skid_tag[e] = entry_tag;
       assign skid_snoop[e] = entry_snoop;
-      assign skid_bogus[e] = entry_bogus;
+      assign entry_marked = snooped_valid & ~entry_snoop & (entry_tag[5:0] == snooped_index);
+      assign skid_bogus_now[e] = entry_bogus | entry_marked;
     end
   endgenerate
 

@@ -527,6 +527,8 @@ module nectarine_cwb #(
     .pull_row          (pull_row),
     .pull_bogus        (pull_bogus),
     .pull_take         (pull_take),
+    .snoop_push        (snoop_push),
+    .snoop_push_index  (snoop_push_index),
     .push_sent         (push_sent),
     .push_sent_index   (push_sent_index),
     .snoop_read_valid  (snoop_read_valid),
