@@ -1,6 +1,7 @@
 // Link channel registers with request and line-read arbitration.
 module cwb_link (
   input  wire         clk,
+  input  wire         port_rst,           // clears the pin readies and valids an edge ahead of rst
   input  wire         rst,
   input  wire         scan_en,
   input  wire         core_ready,
@@ -56,6 +57,8 @@ module cwb_link (
   input  wire [7:0]   pull_row,
   input  wire         pull_bogus,
   output wire         pull_take,
+  input  wire         snoop_push,         // from P3: a snoop takes the line of this push entry
+  input  wire [5:0]   snoop_push_index,
   output wire         push_sent,          // write data of a push transferred in this cycle
   output wire [5:0]   push_sent_index,
 
@@ -65,6 +68,7 @@ module cwb_link (
   input  wire [7:0]   snoop_read_row,
   input  wire [6:0]   snoop_read_id,
   output wire [39:0]  snoop_pending,      // {valid, pair, row} of each queued snoop read
+  output wire         snoop_read_start,   // the head snoop read leaves the queue
 
   // LINE READ
   output reg          read_valid,
@@ -90,7 +94,7 @@ module cwb_link (
   assign push_req_take = req_load & ~own_req_valid & push_req_valid;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (port_rst | rst) begin
       link_req_valid <= 1'b0;
     end else if (req_load) begin
       link_req_valid <= push_req_valid | own_req_valid;
@@ -118,11 +122,17 @@ module cwb_link (
   // RESPONSE REGISTER
   // Every response is taken by the tracker in the cycle after it arrives.
   always @(posedge clk) begin
-    if (rst) begin
+    if (port_rst | rst) begin
       link_rsp_ready <= 1'b0;
-      rsp_valid <= 1'b0;
     end else begin
       link_rsp_ready <= core_ready;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rsp_valid <= 1'b0;
+    end else begin
       rsp_valid <= link_rsp_valid & link_rsp_ready;
     end
   end
@@ -154,9 +164,15 @@ module cwb_link (
   always @(posedge clk) begin
     if (rst) begin
       rdata_valid <= 1'b0;
-      link_rdata_ready <= 1'b0;
     end else begin
       rdata_valid <= rdata_valid_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (port_rst | rst) begin
+      link_rdata_ready <= 1'b0;
+    end else begin
       link_rdata_ready <= core_ready & ~(rdata_valid_next & fill_valid_next);
     end
   end
@@ -187,7 +203,8 @@ module cwb_link (
   // SNOOP READ QUEUE
   // A snoop's line read waits here, ahead of every push read. P3 sends a record back to the
   // replay FIFO while its slot has a snoop read queued, so the read sits between the data writes of
-  // the records ahead of the snoop and behind it. The snoop engine lets at most four snoops in.
+  // the records ahead of the snoop and behind it. The snoop engine lets a snoop in only while this
+  // queue has a place for its read, so the queue never overflows.
   reg  [2:0]  snoop_count;
   reg  [15:0] snoop_queue [0:3];
   wire        snoop_pop;
@@ -239,6 +256,7 @@ module cwb_link (
   assign pick_pull = credit & ~snoop_head_valid & pull_valid & (pull_pair ? read_ok[1] : read_ok[0]);
   assign read_start = pick_snoop | pick_pull;
   assign snoop_pop = pick_snoop;
+  assign snoop_read_start = snoop_pop;
   assign pull_take = pick_pull;
   assign line_sent = link_wdata_valid & link_wdata_ready;
 
@@ -252,11 +270,41 @@ module cwb_link (
     end
   end
 
+  // SNOOPED PUSHES
+  // Whether write-pull data is bogus is fixed when the line is loaded to be offered, from its push
+  // entry's snooped mark at that time. A line takes the mark when its read is issued and adds each
+  // snoop to its entry while it waits in the read pipeline or the skid queue. The snoop is registered
+  // here, so a line sees it one cycle after P3, when the tracker sets its mark too.
+  reg       snooped_valid;
+  reg [5:0] snooped_index;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      snooped_valid <= 1'b0;
+    end else begin
+      snooped_valid <= snoop_push;
+    end
+  end
+
+  always @(posedge clk) begin
+    snooped_index <= snoop_push_index;
+  end
+
   // ISSUE REGISTER AND LINE READ PIPELINE
   reg       meta_snoop   [0:2];
   reg       meta_bogus   [0:2];
   reg [6:0] meta_tag     [0:2];
   reg [2:0] meta_valid;
+  wire      meta_bogus_now [0:2];
+
+  generate
+    for (e = 0; e < 3; e = e + 1) begin : g_meta_mark
+      wire marked;
+
+      assign marked = snooped_valid & ~meta_snoop[e] & (meta_tag[e][5:0] == snooped_index);
+      assign meta_bogus_now[e] = meta_bogus[e] | marked;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst) begin
@@ -275,10 +323,10 @@ module cwb_link (
     meta_bogus[0] <= ~pick_snoop & pull_bogus;
     meta_tag[0] <= pick_snoop ? snoop_queue[0][6:0] : {1'b1, pull_index};
     meta_snoop[1] <= meta_snoop[0];
-    meta_bogus[1] <= meta_bogus[0];
+    meta_bogus[1] <= meta_bogus_now[0];
     meta_tag[1] <= meta_tag[0];
     meta_snoop[2] <= meta_snoop[1];
-    meta_bogus[2] <= meta_bogus[1];
+    meta_bogus[2] <= meta_bogus_now[1];
     meta_tag[2] <= meta_tag[1];
   end
 
@@ -294,7 +342,7 @@ module cwb_link (
   wire [511:0] skid_data  [0:3];
   wire [6:0]   skid_tag   [0:3];
   wire         skid_snoop [0:3];
-  wire         skid_bogus [0:3];
+  wire         skid_bogus_now [0:3];
   wire         out_gclk;
 
   assign arrive = meta_valid[2];
@@ -306,13 +354,17 @@ module cwb_link (
   assign skid_slot = skid_count - {1'b0, skid_pop};
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (port_rst | rst) begin
       link_wdata_valid <= 1'b0;
+    end else if (out_free) begin
+      link_wdata_valid <= skid_any | arrive;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
       skid_count <= 2'd0;
     end else begin
-      if (out_free) begin
-        link_wdata_valid <= skid_any | arrive;
-      end
       skid_count <= skid_slot + {1'b0, skid_push};
     end
   end
@@ -336,14 +388,14 @@ module cwb_link (
     end else if (out_load) begin
       link_wdata_tag <= skid_any ? skid_tag[0] : meta_tag[2];
       link_wdata_snoop <= skid_any ? skid_snoop[0] : meta_snoop[2];
-      link_wdata_bogus <= skid_any ? skid_bogus[0] : meta_bogus[2];
+      link_wdata_bogus <= skid_any ? skid_bogus_now[0] : meta_bogus_now[2];
     end
   end
 
   assign skid_data[3] = 512'd0;
   assign skid_tag[3] = 7'd0;
   assign skid_snoop[3] = 1'b0;
-  assign skid_bogus[3] = 1'b0;
+  assign skid_bogus_now[3] = 1'b0;
 
   generate
     for (e = 0; e < 3; e = e + 1) begin : g_skid
@@ -352,6 +404,7 @@ module cwb_link (
       reg          entry_snoop;
       reg          entry_bogus;
       wire         entry_new;
+      wire         entry_marked;
       wire         entry_load;
       wire         entry_gclk;
 
@@ -369,13 +422,24 @@ module cwb_link (
         entry_data <= entry_new ? read_data : skid_data[e + 1];
         entry_tag <= entry_new ? meta_tag[2] : skid_tag[e + 1];
         entry_snoop <= entry_new ? meta_snoop[2] : skid_snoop[e + 1];
-        entry_bogus <= entry_new ? meta_bogus[2] : skid_bogus[e + 1];
+      end
+
+      // The bogus mark is on the free clock, because a waiting line can be marked in any cycle.
+      always @(posedge clk) begin
+        if (entry_new) begin
+          entry_bogus <= meta_bogus_now[2];
+        end else if (skid_pop & (e < 2)) begin
+          entry_bogus <= skid_bogus_now[e + 1];
+        end else begin
+          entry_bogus <= skid_bogus_now[e];
+        end
       end
 
       assign skid_data[e] = entry_data;
       assign skid_tag[e] = entry_tag;
       assign skid_snoop[e] = entry_snoop;
-      assign skid_bogus[e] = entry_bogus;
+      assign entry_marked = snooped_valid & ~entry_snoop & (entry_tag[5:0] == snooped_index);
+      assign skid_bogus_now[e] = entry_bogus | entry_marked;
     end
   endgenerate
 

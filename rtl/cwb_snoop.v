@@ -3,6 +3,7 @@ module cwb_snoop #(
   parameter TRACKER_ENTRIES = 24
 ) (
   input  wire                    clk,
+  input  wire                    port_rst,         // clears the pin readies and valids an edge ahead of rst
   input  wire                    rst,
   input  wire                    core_ready,
 
@@ -32,6 +33,9 @@ module cwb_snoop #(
   input  wire                    answer_forward,   // RspIFwdM, with a line read
   input  wire [6:0]              answer_id,
 
+  // SNOOP READ QUEUE OF THE LINK
+  input  wire                    read_start,
+
   output wire                    ev_snoop
 );
 
@@ -56,9 +60,15 @@ module cwb_snoop #(
   always @(posedge clk) begin
     if (rst) begin
       pin_valid <= 1'b0;
-      snp_req_ready <= 1'b0;
     end else begin
       pin_valid <= pin_valid_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (port_rst | rst) begin
+      snp_req_ready <= 1'b0;
+    end else begin
       snp_req_ready <= core_ready & ~pin_valid_next;
     end
   end
@@ -114,21 +124,28 @@ module cwb_snoop #(
     end
   end
 
-  // ANSWER CREDIT
-  // A snoop enters the pipeline only with a place for its answer.
+  // ANSWER AND READ CREDITS
+  // A snoop enters the pipeline only with a place for its answer here and a place for its line read
+  // in the link's four-entry snoop read queue. The read place comes back when the read leaves that
+  // queue, which can be long after the answer while link_wdata is stalled, or with an RspIHitI answer.
   reg  [2:0] answer_credit;
+  reg  [2:0] read_credit;
   wire       rsp_sent;
+  wire       hit_answer;
 
   assign rsp_sent = snp_rsp_valid & snp_rsp_ready;
-  assign head_valid = (queue_count != 2'd0) & (answer_credit != 3'd0);
+  assign hit_answer = answer_valid & ~answer_forward;
+  assign head_valid = (queue_count != 2'd0) & (answer_credit != 3'd0) & (read_credit != 3'd0);
   assign head_line = queue_line[0];
   assign head_id = queue_id[0];
 
   always @(posedge clk) begin
     if (rst) begin
       answer_credit <= 3'd4;
+      read_credit <= 3'd4;
     end else begin
       answer_credit <= answer_credit - {2'b00, head_take} + {2'b00, rsp_sent};
+      read_credit <= read_credit - {2'b00, head_take} + {2'b00, read_start} + {2'b00, hit_answer};
     end
   end
 
@@ -167,7 +184,7 @@ module cwb_snoop #(
   endgenerate
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (port_rst | rst) begin
       snp_rsp_valid <= 1'b0;
       snp_rsp_opcode <= 2'd0;
       snp_rsp_id <= 7'd0;

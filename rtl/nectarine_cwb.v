@@ -65,19 +65,24 @@ module nectarine_cwb #(
   assign scan_out = 8'd0;
 
   // RESETS
+  // Each ready and valid flop at the ports clears one edge before the logic behind it.
+  wire port_rst;
   wire rst;
+  wire ring_port_rst;
   wire ring_rst;
 
   cwb_reset_sync u_core_reset (
-    .clk      (clk),
-    .rst_n_in (rst_n),
-    .rst_out  (rst)
+    .clk             (clk),
+    .rst_n_in        (rst_n),
+    .rst_out         (port_rst),
+    .rst_delayed_out (rst)
   );
 
   cwb_reset_sync u_ring_reset (
-    .clk      (ring_clk),
-    .rst_n_in (ring_rst_n),
-    .rst_out  (ring_rst)
+    .clk             (ring_clk),
+    .rst_n_in        (ring_rst_n),
+    .rst_out         (ring_port_rst),
+    .rst_delayed_out (ring_rst)
   );
 
   // REGISTER RING AND REGISTERS
@@ -104,6 +109,7 @@ module nectarine_cwb #(
 
   cwb_ring u_ring (
     .ring_clk       (ring_clk),
+    .ring_port_rst  (ring_port_rst),
     .ring_rst       (ring_rst),
     .ring_node_id   (ring_node_id),
     .ring_in_valid  (ring_in_valid),
@@ -158,6 +164,7 @@ module nectarine_cwb #(
 
   cwb_ingress u_ingress (
     .clk            (clk),
+    .port_rst       (port_rst),
     .rst            (rst),
     .scan_en        (scan_en),
     .enable         (enable),
@@ -195,11 +202,13 @@ module nectarine_cwb #(
   wire [7:0]                snoop_read_row;
   wire [6:0]                snoop_read_id;
   wire [39:0]               snoop_pending;
+  wire                      snoop_read_start;
 
   cwb_snoop #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
   ) u_snoop (
     .clk            (clk),
+    .port_rst       (port_rst),
     .rst            (rst),
     .core_ready     (core_ready),
     .snp_req_valid  (snp_req_valid),
@@ -220,6 +229,7 @@ module nectarine_cwb #(
     .answer_valid   (answer_valid),
     .answer_forward (answer_forward),
     .answer_id      (answer_id),
+    .read_start     (snoop_read_start),
     .ev_snoop       (ev_snoop)
   );
 
@@ -471,6 +481,7 @@ module nectarine_cwb #(
 
   cwb_link u_link (
     .clk               (clk),
+    .port_rst          (port_rst),
     .rst               (rst),
     .scan_en           (scan_en),
     .core_ready        (core_ready),
@@ -516,6 +527,8 @@ module nectarine_cwb #(
     .pull_row          (pull_row),
     .pull_bogus        (pull_bogus),
     .pull_take         (pull_take),
+    .snoop_push        (snoop_push),
+    .snoop_push_index  (snoop_push_index),
     .push_sent         (push_sent),
     .push_sent_index   (push_sent_index),
     .snoop_read_valid  (snoop_read_valid),
@@ -523,6 +536,7 @@ module nectarine_cwb #(
     .snoop_read_row    (snoop_read_row),
     .snoop_read_id     (snoop_read_id),
     .snoop_pending     (snoop_pending),
+    .snoop_read_start  (snoop_read_start),
     .read_valid        (read_valid),
     .read_pair         (read_pair),
     .read_row          (read_row),
