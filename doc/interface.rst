@@ -231,6 +231,7 @@ The host must keep these rules, and the engine relies on them:
 - The host answers every request. It may snoop a line for which an RdOwn or a DirtyEvict is outstanding.
 - The host grants a line (data and GO) only after its own earlier snoop to that line has its response and its data.
 - The host sends no snoop to a line between the transfer of that line's fill data and its GO.
+- The host does not hold ``link_wdata_ready`` low until a snoop response arrives. While four snoop line reads wait for ``link_wdata``, the engine takes no further snoop into its pipeline, so later snoops are answered only once write data moves.
 
 A response whose tag is not outstanding, or whose opcode does not fit its tag, is dropped and captured in the error registers.
 A second GO_WritePull for a push entry whose first has been taken, before its write data is accepted, answers no outstanding request and is dropped and captured in the same way.
@@ -297,7 +298,7 @@ Conflicts and their outcomes
    * - snoop to an owned line
      - RspIFwdM with the whole line (records and fill), the line becomes invalid and keeps its record bits
    * - snoop to a pushing line
-     - RspIFwdM with the whole line, the line becomes invalid; the later GO_WritePull is answered with ``link_wdata_bogus`` set
+     - RspIFwdM with the whole line, the line becomes invalid; write-pull data of the line that is first offered after the snoop took the line has ``link_wdata_bogus`` set, which always includes data first offered in or after the first cycle of the snoop's ``snp_rsp_valid``; data first offered earlier can go out unmarked, and it then comes ahead of the snoop's data
    * - snoop and a merge to the same line in flight
      - the snoop follows the merge and its data holds that record; records accepted after the snoop reached the pipeline head wait for it
    * - two snoops to one line
@@ -430,8 +431,9 @@ With bit 2 at 0 an error changes nothing but the error registers.
 Resets
 ------
 
-Both resets are asynchronous inputs.
-Each is synchronized in its own domain by two flops and then applied synchronously, so its clock must run during reset.
+Both resets are asynchronous inputs, and each clock must run while its reset is asserted.
+Each reset is synchronized in its own domain by two flops.
+The synchronized reset clears the ready and valid flops at the ports at once, and a copy one cycle later resets the rest of the domain, so no port takes a transfer at an edge where the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -446,13 +448,17 @@ Each is synchronized in its own domain by two flops and then applied synchronous
      - 4 ``ring_clk`` cycles
      - the ring node and its side of the handshake; the core keeps working
 
-After ``rst_n`` rises, the synchronizer takes two or three cycles, and the tag clear takes 128 more (one set a cycle, all four ways at once).
-Until the clear ends, the readies ``eng_ready``, ``link_rsp_ready``, ``link_rdata_ready`` and ``snp_req_ready`` and the valids ``link_req_valid``, ``link_wdata_valid`` and ``snp_rsp_valid`` are low.
+Below, edge 1 is the first clock edge that samples the reset input at its new level.
+
+After ``rst_n`` falls, the readies ``eng_ready``, ``link_rsp_ready``, ``link_rdata_ready`` and ``snp_req_ready`` and the valids ``link_req_valid``, ``link_wdata_valid`` and ``snp_rsp_valid`` are low from ``clk`` edge 4 on, and the core is reset from edge 4 on.
+A transfer taken at edges 1 to 3 is accepted and then dropped with the core's state.
+After ``rst_n`` rises, the synchronizer and the reset stage behind it take three or four cycles, and the tag clear takes 128 more (one set a cycle, all four ways at once).
+The readies and valids stay low until the clear ends.
 A record offered in the first cycle after the clear can be accepted.
 A core reset drops every line and every outstanding request, so the link must be reset with the core.
-From the third ``ring_clk`` edge after ``ring_rst_n`` falls until the second edge after it rises, ``ring_in_ready`` and ``ring_out_valid`` are low.
-The first two edges are the reset synchronizer's, and a request taken in them is dropped with the node's state.
-The node takes its first packet at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises.
+
+After ``ring_rst_n`` falls, ``ring_in_ready`` and ``ring_out_valid`` are low from ``ring_clk`` edge 4 on, and the node is reset from edge 4 on, so a request taken at edges 1 to 3 is dropped with the node's state.
+After ``ring_rst_n`` rises, both stay low up to edge 4, and the node takes its first packet at edge 5 at the earliest.
 
 Throughput and latency
 ----------------------
@@ -467,5 +473,6 @@ For RdOwn it is at most 8 cycles, from the tracker entry's allocation to the req
 For DirtyEvict it is at most 16 cycles, of which 6 run from the GO_WritePull transfer to the first cycle of ``link_wdata_valid``.
 Snoops take head slots and line reads, and while they run, these parts can grow by a few cycles.
 
-A snoop is answered within 9 cycles, counted from the ``snp_req`` transfer to the first cycle of ``snp_rsp_valid``, when the snoop queue is empty, no merge to the line is in the pipeline, and ``snp_rsp_ready`` and ``link_wdata_ready`` are high.
+A snoop is answered within 9 cycles, counted from the ``snp_req`` transfer to the first cycle of ``snp_rsp_valid``, when no earlier snoop is waiting for its response or its data, no merge to the line is in the pipeline, and ``snp_rsp_ready`` and ``link_wdata_ready`` are high.
 A snoop that meets a merge to its line waits behind that one merge, and is answered within 13 cycles.
+At most four snoops wait for their responses and at most four for their line reads, and a further snoop waits in the snoop queue and then in the pin register with ``snp_req_ready`` low.

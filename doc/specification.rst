@@ -93,7 +93,7 @@ Units
    * - wrappers
      - ``cwb_tag_ram``, ``cwb_data_ram``, ``cwb_icg``, ``cwb_sync``, ``cwb_reset_sync``
      - both
-     - the SRAM macros, the kit's clock gate, two-flop synchronizers, reset synchronizers
+     - the SRAM macros, the kit's clock gate, two-flop synchronizers, reset synchronizers with their logic reset stage
 
 Cache organization
 ------------------
@@ -182,7 +182,7 @@ Line states
      - invalid, record bits cleared if all four were set, else kept as history
    * - pushing
      - snoop
-     - invalid; the later write pull sends data marked bogus
+     - invalid; write-pull data first offered after the snoop is marked bogus
 
 A pending line whose GO has been accepted is owned for every operation behind the GO, even before its tag word is written.
 A pending line whose GO has not been accepted answers a snoop with RspIHitI and stays pending.
@@ -254,6 +254,10 @@ Requests leave from one output register at the pins.
 RdOwn requests go ahead of DirtyEvicts, because an ownership entry has half the engine cycles of a push entry in its round trip, and a burst of GOs that starts eight pushes must not hold back the RdOwns of the next eight lines.
 A snoop's line read goes ahead of waiting push reads, and lines already read leave on ``link_wdata`` in the order read.
 The line read has four places in front of the pins (the output register and a three-entry skid queue), because a place is taken for the five cycles from the read decision to its release, and eight write pulls can come in a burst.
+A snoop's line read waits in a four-entry queue ahead of the line read arbiter, and the snoop engine lets a snoop in only with a place in it, so the queue does not overflow while ``link_wdata`` is stalled.
+Whether write-pull data is bogus is fixed when the line is loaded into the output register, from its push entry's snooped mark at that time.
+The line takes the mark when its read is issued, and the link registers each snoop that P3 marks on a push entry, so a line waiting in the read pipeline or the skid queue also takes a later mark.
+A snoop after the load is answered with its own data after the push data.
 
 Snoop engine
 ------------
@@ -261,7 +265,11 @@ Snoop engine
 A snoop lands in a pin register, where its line is compared with every ownership entry in one cycle, from one copy of the line for each group of eight entries.
 A snoop to a line whose GO is in but whose fill is not yet queued waits in the pin register, because the line counts as owned only once both are in.
 The snoop then enters a two-entry queue, and from its head the pipeline head with top priority.
-Its line read waits in a four-entry queue in the link interface ahead of push reads, and P3 sends to the replay queue any record whose slot still has a snoop read waiting, so the snoop's data holds exactly the records merged before it.
+It enters the pipeline only with two credits, each one of four.
+The first is a place for its answer (three answer queue entries and the response flops), which comes back when the response is transferred.
+The second is a place for its line read in the link interface's snoop read queue, which comes back when the read leaves that queue, or at once with an RspIHitI answer.
+Both are needed because the response and the data leave on different channels, and with ``link_wdata`` stalled, responses go on while reads wait.
+The line read waits in that queue ahead of push reads, and P3 sends to the replay queue any record whose slot still has a snoop read waiting, so the snoop's data holds exactly the records merged before it.
 
 Clocking and resets
 -------------------
@@ -270,10 +278,13 @@ Clocking and resets
 A register access crosses between them by a four-phase request/acknowledge handshake whose data is held stable while the request or acknowledge is high.
 The request, the acknowledge and the core-ready flag cross through two-flop synchronizers, and the data they qualify is sampled only after the synchronized control.
 
-Each reset is synchronized in its own domain by a two-flop reset synchronizer and applied synchronously.
+Each reset is synchronized in its own domain by a two-flop reset synchronizer.
+Its output clears the ready and valid flops at the ports, and one more flop behind it resets the rest of the domain a cycle later, so no port takes a transfer at an edge where the logic behind it is in reset.
+That flop samples a synchronized signal and may be copied by region, and the synchronizer's first stage drives nothing but the second.
+Gating each ready with the synchronized reset would keep the reset latency, but it puts the reset net, which reaches every core flop, on the port paths, and the engine ports leave 445 ps of the speed grade's 1.0 ns period to the outside.
 ASAP7's scan flops have no asynchronous reset, so no flop in the design has one, and each clock must run while its reset is asserted.
 The reset lengths are given in the Interface document, section Resets.
-The core reset needs two synchronizer cycles and one cycle to clear every flop, and a fourth cycle covers an assertion just after an edge.
+The core reset needs two synchronizer cycles, one in which the port flops clear and one in which the rest of the core is reset, so a reset of four cycles has acted on every flop by the time it ends, whatever its phase to ``clk``.
 The ring reset needs the same four ``ring_clk`` cycles, and at 10 ns these cover the core's two-flop synchronizer of the ring request many times over.
 A core reset drives the core's acknowledge low at once, and the ring side sees core-ready fall through its synchronizer.
 The core-ready flag stays low for the 128-cycle tag clear after the core reset, about 14 ``ring_clk`` cycles at 1.111 ns (12.8 at the speed grade's 1.0 ns), which covers the ring's synchronizer.
