@@ -221,7 +221,7 @@ The minimum lengths are those of the Interface document, section Resets.
      - the ring node only
 
 A core reset drops every line and every outstanding link request, so the link layer must be reset together with ``rst_n``.
-From the fourth ``clk`` edge after ``rst_n`` falls, and the fourth ``ring_clk`` edge after ``ring_rst_n`` falls, the readies and valids of that domain are low, and the logic behind them is reset from that edge on.
+From the third ``clk`` edge after ``rst_n`` falls, and the third ``ring_clk`` edge after ``ring_rst_n`` falls, the readies of that domain are low and the logic behind them is reset.
 After ``rst_n`` rises the core clears its tags for about 130 cycles, and its readies and valids stay low until then.
 The ring may stay up during a core reset, and the node answers requests with NOT_READY until the core is ready again.
 Either reset may be asserted and released at any time, since each is synchronized inside the block.

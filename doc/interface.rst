@@ -28,7 +28,7 @@ Engine side (south edge)
    * - ``eng_ready``
      - out
      - 8
-     - one bit per port, driven from a flop
+     - one bit per port, driven from a flop masked by the synchronized core reset
    * - ``eng_addr``
      - in
      - 384
@@ -116,7 +116,7 @@ Link side (north edge)
    * - ``snp_req_valid``, ``snp_req_ready``
      - in, out
      - 1, 1
-     - snoop request channel, host to engine; ready is driven from a flop
+     - snoop request channel, host to engine; ready is driven from a flop masked by the synchronized core reset
    * - ``snp_req_opcode``
      - in
      - 2
@@ -155,7 +155,7 @@ Register ring (west edge, ``ring_clk``)
    * - ``ring_in_valid``, ``ring_in_ready``
      - in, out
      - 1, 1
-     - packet from the upstream node; ready is driven from a flop
+     - packet from the upstream node; ready is driven from a flop masked by the synchronized ring reset
    * - ``ring_in``
      - in
      - 48
@@ -433,7 +433,7 @@ Resets
 
 Both resets are asynchronous inputs, and each clock must run while its reset is asserted.
 Each reset is synchronized in its own domain by two flops.
-The synchronized reset clears the ready and valid flops at the ports at once, and a copy one cycle later resets the rest of the domain, so no port takes a transfer at an edge where the logic behind it is in reset.
+Each ready at the ports is a flop masked by the synchronized reset, so no port takes a transfer at an edge where the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -450,15 +450,15 @@ The synchronized reset clears the ready and valid flops at the ports at once, an
 
 Below, edge 1 is the first clock edge that samples the reset input at its new level.
 
-After ``rst_n`` falls, the readies ``eng_ready``, ``link_rsp_ready``, ``link_rdata_ready`` and ``snp_req_ready`` and the valids ``link_req_valid``, ``link_wdata_valid`` and ``snp_rsp_valid`` are low from ``clk`` edge 4 on, and the core is reset from edge 4 on.
-A transfer taken at edges 1 to 3 is accepted and then dropped with the core's state.
-After ``rst_n`` rises, the synchronizer and the reset stage behind it take three or four cycles, and the tag clear takes 128 more (one set a cycle, all four ways at once).
+After ``rst_n`` falls, the readies ``eng_ready``, ``link_rsp_ready``, ``link_rdata_ready`` and ``snp_req_ready`` are low from ``clk`` edge 3 on, the edge at which the core is first reset, so a transfer taken at edges 1 and 2 is dropped with the core's state.
+The valids ``link_req_valid``, ``link_wdata_valid`` and ``snp_rsp_valid`` are low from edge 4 on, and a transfer that the link takes at edge 3 is dropped by the engine.
+After ``rst_n`` rises, the synchronizer takes two or three cycles, and the tag clear takes 128 more (one set a cycle, all four ways at once).
 The readies and valids stay low until the clear ends.
 A record offered in the first cycle after the clear can be accepted.
 A core reset drops every line and every outstanding request, so the link must be reset with the core.
 
-After ``ring_rst_n`` falls, ``ring_in_ready`` and ``ring_out_valid`` are low from ``ring_clk`` edge 4 on, and the node is reset from edge 4 on, so a request taken at edges 1 to 3 is dropped with the node's state.
-After ``ring_rst_n`` rises, both stay low up to edge 4, and the node takes its first packet at edge 5 at the earliest.
+After ``ring_rst_n`` falls, ``ring_in_ready`` is low from ``ring_clk`` edge 3 on, the edge at which the node is first reset, and ``ring_out_valid`` from edge 4 on, so a request taken at edges 1 and 2 is dropped with the node's state.
+Both stay low until the second edge after ``ring_rst_n`` rises, and the node takes its first packet at the fourth edge after the rise.
 
 Throughput and latency
 ----------------------

@@ -93,7 +93,7 @@ Units
    * - wrappers
      - ``cwb_tag_ram``, ``cwb_data_ram``, ``cwb_icg``, ``cwb_sync``, ``cwb_reset_sync``
      - both
-     - the SRAM macros, the kit's clock gate, two-flop synchronizers, reset synchronizers with their logic reset stage
+     - the SRAM macros, the kit's clock gate, two-flop synchronizers, reset synchronizers
 
 Cache organization
 ------------------
@@ -278,13 +278,12 @@ Clocking and resets
 A register access crosses between them by a four-phase request/acknowledge handshake whose data is held stable while the request or acknowledge is high.
 The request, the acknowledge and the core-ready flag cross through two-flop synchronizers, and the data they qualify is sampled only after the synchronized control.
 
-Each reset is synchronized in its own domain by a two-flop reset synchronizer.
-Its output clears the ready and valid flops at the ports, and one more flop behind it resets the rest of the domain a cycle later, so no port takes a transfer at an edge where the logic behind it is in reset.
-That flop samples a synchronized signal and may be copied by region, and the synchronizer's first stage drives nothing but the second.
-Gating each ready with the synchronized reset would keep the reset latency, but it puts the reset net, which reaches every core flop, on the port paths, and the engine ports leave 445 ps of the speed grade's 1.0 ns period to the outside.
+Each reset is synchronized in its own domain by a two-flop reset synchronizer and applied synchronously.
+Each ready flop at the ports is computed an edge ahead, so it is masked by the synchronized reset, which keeps the port closed at the edge at which the reset first clears the logic behind it.
+The mask puts the synchronizer's output on the ready port paths, which have the whole period less the output budget, and the synchronizer's first stage still drives nothing but the second.
 ASAP7's scan flops have no asynchronous reset, so no flop in the design has one, and each clock must run while its reset is asserted.
 The reset lengths are given in the Interface document, section Resets.
-The core reset needs two synchronizer cycles, one in which the port flops clear and one in which the rest of the core is reset, so a reset of four cycles has acted on every flop by the time it ends, whatever its phase to ``clk``.
+The core reset needs two synchronizer cycles and one cycle to clear every flop, and a fourth cycle covers an assertion just after an edge.
 The ring reset needs the same four ``ring_clk`` cycles, and at 10 ns these cover the core's two-flop synchronizer of the ring request many times over.
 A core reset drives the core's acknowledge low at once, and the ring side sees core-ready fall through its synchronizer.
 The core-ready flag stays low for the 128-cycle tag clear after the core reset, about 14 ``ring_clk`` cycles at 1.111 ns (12.8 at the speed grade's 1.0 ns), which covers the ring's synchronizer.

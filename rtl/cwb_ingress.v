@@ -1,7 +1,6 @@
 // Record ingress with a two-entry skid buffer on each engine port and a round-robin arbiter.
 module cwb_ingress (
   input  wire          clk,
-  input  wire          port_rst,         // clears eng_ready an edge ahead of rst
   input  wire          rst,
   input  wire          scan_en,
   input  wire          enable,
@@ -10,7 +9,7 @@ module cwb_ingress (
 
   // ENGINE PORTS
   input  wire [7:0]    eng_valid,
-  output reg  [7:0]    eng_ready,
+  output wire [7:0]    eng_ready,
   input  wire [383:0]  eng_addr,
   input  wire [1023:0] eng_record,
 
@@ -42,6 +41,13 @@ module cwb_ingress (
   wire [7:0] entry1_valid_next;
   wire       port_open;
 
+  reg  [7:0] eng_ready_q;
+
+  // PORT READY
+  // The ready flop is computed an edge ahead, so the synchronized reset masks it to keep the port
+  // closed at the edge at which the reset first clears the logic behind it.
+  assign eng_ready = eng_ready_q & {8{~rst}};
+
   assign port_push = eng_valid & eng_ready;
   assign entry0_valid_next = (entry0_valid & ~(port_pop & ~read_ptr)) | (port_push & ~write_ptr);
   assign entry1_valid_next = (entry1_valid & ~(port_pop & read_ptr)) | (port_push & write_ptr);
@@ -53,19 +59,13 @@ module cwb_ingress (
       entry1_valid <= 8'd0;
       write_ptr <= 8'd0;
       read_ptr <= 8'd0;
+      eng_ready_q <= 8'd0;
     end else begin
       entry0_valid <= entry0_valid_next;
       entry1_valid <= entry1_valid_next;
       write_ptr <= write_ptr ^ port_push;
       read_ptr <= read_ptr ^ port_pop;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (port_rst | rst) begin
-      eng_ready <= 8'd0;
-    end else begin
-      eng_ready <= {8{port_open}} & ~(entry0_valid_next & entry1_valid_next);
+      eng_ready_q <= {8{port_open}} & ~(entry0_valid_next & entry1_valid_next);
     end
   end
 

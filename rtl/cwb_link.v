@@ -1,7 +1,6 @@
 // Link channel registers with request and line-read arbitration.
 module cwb_link (
   input  wire         clk,
-  input  wire         port_rst,           // clears the pin readies and valids an edge ahead of rst
   input  wire         rst,
   input  wire         scan_en,
   input  wire         core_ready,
@@ -13,11 +12,11 @@ module cwb_link (
   output reg  [41:0]  link_req_line,
   output reg  [6:0]   link_req_tag,
   input  wire         link_rsp_valid,
-  output reg          link_rsp_ready,
+  output wire         link_rsp_ready,
   input  wire [1:0]   link_rsp_opcode,
   input  wire [6:0]   link_rsp_tag,
   input  wire         link_rdata_valid,
-  output reg          link_rdata_ready,
+  output wire         link_rdata_ready,
   input  wire [511:0] link_rdata,
   input  wire [6:0]   link_rdata_tag,
   output reg          link_wdata_valid,
@@ -94,7 +93,7 @@ module cwb_link (
   assign push_req_take = req_load & ~own_req_valid & push_req_valid;
 
   always @(posedge clk) begin
-    if (port_rst | rst) begin
+    if (rst) begin
       link_req_valid <= 1'b0;
     end else if (req_load) begin
       link_req_valid <= push_req_valid | own_req_valid;
@@ -119,20 +118,23 @@ module cwb_link (
     end
   end
 
+  // PORT READIES
+  // The ready flop is computed an edge ahead, so the synchronized reset masks it to keep the port
+  // closed at the edge at which the reset first clears the logic behind it.
+  reg  link_rsp_ready_q;
+  reg  link_rdata_ready_q;
+
+  assign link_rsp_ready = link_rsp_ready_q & ~rst;
+  assign link_rdata_ready = link_rdata_ready_q & ~rst;
+
   // RESPONSE REGISTER
   // Every response is taken by the tracker in the cycle after it arrives.
   always @(posedge clk) begin
-    if (port_rst | rst) begin
-      link_rsp_ready <= 1'b0;
-    end else begin
-      link_rsp_ready <= core_ready;
-    end
-  end
-
-  always @(posedge clk) begin
     if (rst) begin
+      link_rsp_ready_q <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
+      link_rsp_ready_q <= core_ready;
       rsp_valid <= link_rsp_valid & link_rsp_ready;
     end
   end
@@ -164,16 +166,10 @@ module cwb_link (
   always @(posedge clk) begin
     if (rst) begin
       rdata_valid <= 1'b0;
+      link_rdata_ready_q <= 1'b0;
     end else begin
       rdata_valid <= rdata_valid_next;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (port_rst | rst) begin
-      link_rdata_ready <= 1'b0;
-    end else begin
-      link_rdata_ready <= core_ready & ~(rdata_valid_next & fill_valid_next);
+      link_rdata_ready_q <= core_ready & ~(rdata_valid_next & fill_valid_next);
     end
   end
 
@@ -354,17 +350,13 @@ module cwb_link (
   assign skid_slot = skid_count - {1'b0, skid_pop};
 
   always @(posedge clk) begin
-    if (port_rst | rst) begin
-      link_wdata_valid <= 1'b0;
-    end else if (out_free) begin
-      link_wdata_valid <= skid_any | arrive;
-    end
-  end
-
-  always @(posedge clk) begin
     if (rst) begin
+      link_wdata_valid <= 1'b0;
       skid_count <= 2'd0;
     end else begin
+      if (out_free) begin
+        link_wdata_valid <= skid_any | arrive;
+      end
       skid_count <= skid_slot + {1'b0, skid_push};
     end
   end

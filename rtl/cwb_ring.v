@@ -1,13 +1,12 @@
 // Register ring node that forwards packets and passes its own requests to the core.
 module cwb_ring (
   input  wire        ring_clk,
-  input  wire        ring_port_rst,   // clears ring_in_ready and ring_out_valid an edge ahead of ring_rst
   input  wire        ring_rst,
   input  wire [3:0]  ring_node_id,
 
   // RING
   input  wire        ring_in_valid,
-  output reg         ring_in_ready,
+  output wire        ring_in_ready,
   input  wire [47:0] ring_in,
   output reg         ring_out_valid,
   input  wire        ring_out_ready,
@@ -66,6 +65,13 @@ module cwb_ring (
   wire       complete;
   wire       abort;
   wire [47:0] response;
+
+  reg         ring_in_ready_q;
+
+  // PORT READY
+  // The ready flop is computed an edge ahead, so the synchronized reset masks it to keep the port
+  // closed at the edge at which the reset first clears the logic behind it.
+  assign ring_in_ready = ring_in_ready_q & ~ring_rst;
 
   assign take = ring_in_valid & ring_in_ready;
   assign take_own = take & ~ring_in[43] & (ring_in[47:44] == ring_node_id);
@@ -146,22 +152,16 @@ module cwb_ring (
   end
 
   always @(posedge ring_clk) begin
-    if (ring_port_rst | ring_rst) begin
+    if (ring_rst) begin
       ring_out_valid <= 1'b0;
-      ring_in_ready <= 1'b0;
+      skid_valid <= 1'b0;
+      ring_in_ready_q <= 1'b0;
     end else begin
       if (out_free) begin
         ring_out_valid <= skid_valid | take_forward | send_response;
       end
-      ring_in_ready <= ~skid_valid_next & (state_next == STATE_IDLE);
-    end
-  end
-
-  always @(posedge ring_clk) begin
-    if (ring_rst) begin
-      skid_valid <= 1'b0;
-    end else begin
       skid_valid <= skid_valid_next;
+      ring_in_ready_q <= ~skid_valid_next & (state_next == STATE_IDLE);
     end
   end
 

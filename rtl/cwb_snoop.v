@@ -3,13 +3,12 @@ module cwb_snoop #(
   parameter TRACKER_ENTRIES = 24
 ) (
   input  wire                    clk,
-  input  wire                    port_rst,         // clears the pin readies and valids an edge ahead of rst
   input  wire                    rst,
   input  wire                    core_ready,
 
   // SNOOP PINS
   input  wire                    snp_req_valid,
-  output reg                     snp_req_ready,
+  output wire                    snp_req_ready,
   input  wire [1:0]              snp_req_opcode,   // every opcode is taken as SnpInv
   input  wire [41:0]             snp_req_line,
   input  wire [6:0]              snp_req_id,
@@ -54,22 +53,23 @@ module cwb_snoop #(
   wire        pin_move;
   wire        pin_valid_next;
 
+  reg         snp_req_ready_q;
+
+  // PORT READY
+  // The ready flop is computed an edge ahead, so the synchronized reset masks it to keep the port
+  // closed at the edge at which the reset first clears the logic behind it.
+  assign snp_req_ready = snp_req_ready_q & ~rst;
+
   assign pin_take = snp_req_valid & snp_req_ready;
   assign pin_valid_next = pin_take | (pin_valid & ~pin_move);
 
   always @(posedge clk) begin
     if (rst) begin
       pin_valid <= 1'b0;
+      snp_req_ready_q <= 1'b0;
     end else begin
       pin_valid <= pin_valid_next;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (port_rst | rst) begin
-      snp_req_ready <= 1'b0;
-    end else begin
-      snp_req_ready <= core_ready & ~pin_valid_next;
+      snp_req_ready_q <= core_ready & ~pin_valid_next;
     end
   end
 
@@ -184,7 +184,7 @@ module cwb_snoop #(
   endgenerate
 
   always @(posedge clk) begin
-    if (port_rst | rst) begin
+    if (rst) begin
       snp_rsp_valid <= 1'b0;
       snp_rsp_opcode <= 2'd0;
       snp_rsp_id <= 7'd0;

@@ -65,24 +65,19 @@ module nectarine_cwb #(
   assign scan_out = 8'd0;
 
   // RESETS
-  // Each ready and valid flop at the ports clears one edge before the logic behind it.
-  wire port_rst;
   wire rst;
-  wire ring_port_rst;
   wire ring_rst;
 
   cwb_reset_sync u_core_reset (
-    .clk             (clk),
-    .rst_n_in        (rst_n),
-    .rst_out         (port_rst),
-    .rst_delayed_out (rst)
+    .clk      (clk),
+    .rst_n_in (rst_n),
+    .rst_out  (rst)
   );
 
   cwb_reset_sync u_ring_reset (
-    .clk             (ring_clk),
-    .rst_n_in        (ring_rst_n),
-    .rst_out         (ring_port_rst),
-    .rst_delayed_out (ring_rst)
+    .clk      (ring_clk),
+    .rst_n_in (ring_rst_n),
+    .rst_out  (ring_rst)
   );
 
   // REGISTER RING AND REGISTERS
@@ -109,7 +104,6 @@ module nectarine_cwb #(
 
   cwb_ring u_ring (
     .ring_clk       (ring_clk),
-    .ring_port_rst  (ring_port_rst),
     .ring_rst       (ring_rst),
     .ring_node_id   (ring_node_id),
     .ring_in_valid  (ring_in_valid),
@@ -164,7 +158,6 @@ module nectarine_cwb #(
 
   cwb_ingress u_ingress (
     .clk            (clk),
-    .port_rst       (port_rst),
     .rst            (rst),
     .scan_en        (scan_en),
     .enable         (enable),
@@ -208,7 +201,6 @@ module nectarine_cwb #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
   ) u_snoop (
     .clk            (clk),
-    .port_rst       (port_rst),
     .rst            (rst),
     .core_ready     (core_ready),
     .snp_req_valid  (snp_req_valid),
@@ -481,7 +473,6 @@ module nectarine_cwb #(
 
   cwb_link u_link (
     .clk               (clk),
-    .port_rst          (port_rst),
     .rst               (rst),
     .scan_en           (scan_en),
     .core_ready        (core_ready),
