@@ -191,6 +191,14 @@ halt-bench-fault:
 	! scripts/halt_bench.sh $(BUILD_DIR)/halt_bench_frozen $(RTL_FILES) > $(BUILD_DIR)/halt_bench_frozen.log 2>&1
 	grep "^FAIL halt_bench halt: .*CTRL written 0x5" $(BUILD_DIR)/halt_bench_frozen.log
 
+# DIRECTED BENCH
+# Snoop data with more than four snoop reads waiting, the record count of released lines, the bogus
+# flag of late write-pull data, the record rate at round trips within the bounds (24 and 40 tracker
+# entries), and the readies at reset entry, on the RTL that design.json lists.
+.PHONY: directed-bench
+directed-bench:
+	scripts/directed_bench.sh $(BUILD_DIR)/directed_bench $(RTL_FILES)
+
 # PROOFS OF MUTANTS THAT CHANGE NO OUTPUT (outside CI)
 proofs:
 	$(MAKE) -C tests/proofs BUILD=$(abspath $(BUILD_DIR))/proofs
