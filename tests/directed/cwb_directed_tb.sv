@@ -21,8 +21,13 @@ module cwb_directed_tb;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int RING_RESET_CYCLES = 4;
   localparam int CLEAR_CYCLES = 128;
-  // Edge after a fall at which the synchronized reset acts (two synchronizer flops, then the reset).
-  localparam int RESET_ACTS_EDGE = 3;
+  // Interface, section Resets: ring_in_ready and ring_out_valid are low from the third ring_clk edge
+  // after ring_rst_n falls until the second edge after it rises. The section gives no edge for rst_n,
+  // so the core readies are held low from the third clk edge, where two synchronizer flops let the
+  // reset act.
+  localparam int RING_LOW_FROM = 3;
+  localparam int RING_LOW_UNTIL = 2;
+  localparam int CORE_LOW_FROM = 3;
   localparam int CORE_PHASES = 8;
   localparam int RING_PHASES = 8;
   localparam int RING_TAKE_BOUND = 4;   // ring edges after the second edge after the rise
@@ -669,7 +674,6 @@ module cwb_directed_tb;
   localparam int CORE_RESET = 3;   // from the edge at which the reset acts to the end of the clear
 
   int core_state = CORE_START;
-  real core_fall_time = 0.0;
   int core_edges = 0;
   int rise_edges = 0;
   int reset_kind = 0;
@@ -681,6 +685,10 @@ module cwb_directed_tb;
   bit [41:0] reset_fill_line;
   bit [6:0] reset_pull_tag;
   longint clear_end_at = 0;
+  int clear_shortest = 1 << 30;
+  int clear_longest = 0;
+  int ring_take_first = 1 << 30;
+  int ring_take_last = 0;
   bit [7:0] clear_end_offers = '0;
   bit [7:0] clear_end_taken = '0;
   bit clear_end_snoop = 0;
@@ -725,13 +733,15 @@ module cwb_directed_tb;
     if (core_state != CORE_DROP && core_state != CORE_RESET) return;
     core_edges++;
     if (rst_n === 1'b1) rise_edges++;
-    if (core_edges == 2) reset_offers();
-    if (core_edges < RESET_ACTS_EDGE) return;
+    if (core_edges == CORE_LOW_FROM - 1) reset_offers();
+    if (core_edges < CORE_LOW_FROM) return;
     core_state = CORE_RESET;
     r = readies_now();
     if (rise_edges > CLEAR_CYCLES && r != '0) begin
       core_state = CORE_LIVE;
       clear_end_at = cyc;
+      if (rise_edges < clear_shortest) clear_shortest = rise_edges;
+      if (rise_edges > clear_longest) clear_longest = rise_edges;
       clear_end_offers = eng_valid;
       clear_end_taken = eng_valid & eng_ready;
       clear_end_snoop = snp_req_valid && snp_req_ready === 1'b1;
@@ -1463,16 +1473,18 @@ module cwb_directed_tb;
       wait_cycles(20 + 7 * phase);
     end
 
-    // fall between two edges, for the minimum length
+    // fall between two edges, for the minimum length, with the link reset at the same time
     offset = period_ns * (real'(phase) + 0.5) / real'(CORE_PHASES);
     @(posedge clk);
     #(offset);
     reset_faulty = 0;
     core_edges = 0;
     rise_edges = 0;
-    core_fall_time = $realtime;
     core_state = CORE_DROP;
     rst_n = 1'b0;
+    rsp_offer = 0;
+    fill_offer = 0;
+    snp_offer = 0;
     resets_total++;
     #(real'(length) * period_ns);
     rst_n = 1'b1;
@@ -1549,13 +1561,13 @@ module cwb_directed_tb;
     after_rise = 0;
     taken_edge = -1;
     reported = 0;
-    while (taken_edge < 0 && after_rise <= 2 + RING_TAKE_BOUND) begin
+    while (taken_edge < 0 && after_rise <= RING_LOW_UNTIL + RING_TAKE_BOUND) begin
       bit taken;
       @(posedge ring_clk);
       edges++;
       if (ring_rst_n === 1'b1) after_rise++;
       taken = ring_in_valid && ring_in_ready === 1'b1;
-      if (edges >= RESET_ACTS_EDGE && after_rise <= 2) begin
+      if (edges >= RING_LOW_FROM && after_rise <= RING_LOW_UNTIL) begin
         if ((ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0) && !reported) begin
           string took;
           took = "";
@@ -1565,20 +1577,22 @@ module cwb_directed_tb;
           reported = 1;
         end
         if (taken) taken_edge = -2;
-      end else if (edges >= RESET_ACTS_EDGE && taken) begin
+      end else if (edges >= RING_LOW_FROM && taken) begin
         taken_edge = after_rise;
       end
-      if (ring_out_valid === 1'b1 && ring_rst_n === 1'b1 && after_rise > 2 && ring_out[43] && ring_out[47:44] == NODE)
+      if (ring_out_valid === 1'b1 && ring_rst_n === 1'b1 && after_rise > RING_LOW_UNTIL && ring_out[43] && ring_out[47:44] == NODE)
         ring_answers.push_back(ring_out);
       #(0.05);
       if (taken) ring_in_valid = 1'b0;
-      if (edges == RESET_ACTS_EDGE - 1) begin
+      if (edges == RING_LOW_FROM - 1) begin
         ring_in = ring_request(0, REG_CTRL, 0);
         ring_in_valid = 1'b1;
       end
       if (taken_edge == -2) break;
     end
     rise_cycle = cyc;
+    if (taken_edge >= 0 && taken_edge < ring_take_first) ring_take_first = taken_edge;
+    if (taken_edge > ring_take_last) ring_take_last = taken_edge;
     if (taken_edge == -1)
       fail($sformatf("%s: the request offered during the reset was not taken within %0d edges after the reset ended",
                      name, RING_TAKE_BOUND));
@@ -1614,7 +1628,8 @@ module cwb_directed_tb;
       for (int phase = 0; phase < CORE_PHASES; phase++)
         core_reset_round(kind, phase, phase == CORE_PHASES - 1 ? CORE_RESET_CYCLES + 3 : CORE_RESET_CYCLES);
     $display("reset_ready: %0d of %0d core resets had a ready high at or after edge %0d after rst_n fell",
-             resets_faulty, resets_total, RESET_ACTS_EDGE);
+             resets_faulty, resets_total, CORE_LOW_FROM);
+    $display("reset_ready: the readies rose at edge %0d to %0d after rst_n rose", clear_shortest, clear_longest);
     for (int kind = 0; kind < 3; kind++)
       for (int phase = 0; phase < RING_PHASES; phase++) begin
         int e;
@@ -1623,6 +1638,8 @@ module cwb_directed_tb;
         if (errors != e) ring_bad++;
       end
     $display("reset_ready: %0d of %0d ring resets failed a check", ring_bad, 3 * RING_PHASES);
+    $display("reset_ready: the request offered during a ring reset was taken at edge %0d to %0d after ring_rst_n rose",
+             ring_take_first, ring_take_last);
   endtask
 
   // ===================================================================
