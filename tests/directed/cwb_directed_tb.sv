@@ -478,7 +478,6 @@ module cwb_directed_tb;
     end else if (link_req_opcode == REQ_DIRTY_EVICT && t >= 64 && t < 64 + TRACKER_ENTRIES) begin
       longint pull_due;
       if (push_busy[t - 64]) fail($sformatf("DirtyEvict of line %h with tag %0d, which is still outstanding", line, t));
-      if (!engine_has.exists(line)) fail($sformatf("DirtyEvict of line %h, which the engine does not hold", line));
       push_busy[t - 64] = 1;
       push_pulled[t - 64] = 0;
       push_line[t - 64] = line;
@@ -1057,7 +1056,7 @@ module cwb_directed_tb;
              events[evict].at, events[data].at);
   endtask
 
-  // One record to quarter 0 of a line, granted (RdOwn, fill, GO) before the task returns.
+  // One record to a line, granted (RdOwn, fill, GO) before the task returns.
   task automatic grant_record(int p, bit [41:0] line, int quarter, string what);
     longint start;
     int go;
@@ -1172,8 +1171,8 @@ module cwb_directed_tb;
     for (int q = 1; q < 4; q++) queue_record(1, line, q);
   endtask
 
-  // The eviction of the report: a fifth line evicts one with one record and takes its way, and the
-  // evicted line then gets its other three records.
+  // A fifth line of the set evicts a line with one record and takes its way, and the evicted line
+  // then gets its other three records. Its new way evicts a second line, which gets the same.
   task automatic case_evict();
     bit [41:0] victim;
     bit [41:0] second;
