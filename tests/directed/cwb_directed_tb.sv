@@ -346,6 +346,10 @@ module cwb_directed_tb;
   longint first_offer_of[bit [41:0]];
   int max_rdown_trip = 0;
   int max_evict_trip = 0;
+  int own_outstanding = 0;
+  int push_outstanding = 0;
+  int max_own_outstanding = 0;
+  int max_push_outstanding = 0;
 
   response_t responses[$];
   fill_t fills[$];
@@ -414,6 +418,8 @@ module cwb_directed_tb;
     rsp_offer = 0;
     fill_offer = 0;
     snp_offer = 0;
+    own_outstanding = 0;
+    push_outstanding = 0;
     for (int t = 0; t < 64; t++) begin
       own_busy[t] = 0;
       push_busy[t] = 0;
@@ -465,6 +471,8 @@ module cwb_directed_tb;
       if (own_busy[t]) fail($sformatf("RdOwn of line %h with tag %0d, which is still outstanding", line, t));
       if (engine_has.exists(line)) fail($sformatf("RdOwn of line %h, which the engine already holds", line));
       own_busy[t] = 1;
+      own_outstanding++;
+      if (own_outstanding > max_own_outstanding) max_own_outstanding = own_outstanding;
       own_line[t] = line;
       own_req_at[t] = cyc;
       fill_done_at[t] = -1;
@@ -479,6 +487,8 @@ module cwb_directed_tb;
       longint pull_due;
       if (push_busy[t - 64]) fail($sformatf("DirtyEvict of line %h with tag %0d, which is still outstanding", line, t));
       push_busy[t - 64] = 1;
+      push_outstanding++;
+      if (push_outstanding > max_push_outstanding) max_push_outstanding = push_outstanding;
       push_pulled[t - 64] = 0;
       push_line[t - 64] = line;
       push_req_at[t - 64] = cyc;
@@ -526,6 +536,7 @@ module cwb_directed_tb;
         engine_has.delete(line);
       end
       push_busy[t - 64] = 0;
+      push_outstanding--;
       push_pulled[t - 64] = 0;
       log_event(EV_PUSH_DATA, line, t, link_wdata_bogus === 1'b1);
       note($sformatf("push data %h tag %0d bogus %0d", line, t, link_wdata_bogus));
@@ -544,6 +555,7 @@ module cwb_directed_tb;
         trip = int'(cyc - own_req_at[t]);
         if (trip > max_rdown_trip) max_rdown_trip = trip;
         own_busy[t] = 0;
+        own_outstanding--;
         last_go_at[own_line[t]] = cyc;
         log_event(EV_GO, own_line[t], t, 0);
         note($sformatf("GO %h tag %0d", own_line[t], t));
@@ -1415,6 +1427,8 @@ module cwb_directed_tb;
              TRACKER_ENTRIES, rdown_trip, evict_trip, queue_kib, records, window, rate);
     $display("rate: longest round trips seen %0d and %0d cycles, %0d responses moved earlier and %0d later for one a cycle",
              max_rdown_trip, max_evict_trip, moved_early, moved_late);
+    $display("rate: at most %0d RdOwn and %0d DirtyEvict requests outstanding at once", max_own_outstanding,
+             max_push_outstanding);
     if (records < window) fail($sformatf("%0d records in %0d cycles (%0.4f), below one a cycle", records, window, rate));
   endtask
 
