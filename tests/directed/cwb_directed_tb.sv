@@ -814,7 +814,14 @@ module cwb_directed_tb;
     prev_srsp_payload = {snp_rsp_opcode, snp_rsp_id};
   endtask
 
+  // Cycles of the rate window in which no record was taken, the first few with the requests open.
+  bit rate_window = 0;
+  int idle_cycles = 0;
+  string idle_list = "";
+
   task automatic take_records();
+    longint taken_before;
+    taken_before = accepted_total;
     for (int p = 0; p < 8; p++) begin
       if (offer[p] && eng_ready[p] === 1'b1) begin
         bit [47:0] addr;
@@ -825,6 +832,11 @@ module cwb_directed_tb;
         accepted_total++;
         log_event(EV_RECORD, addr[47:6], p, int'(addr[5:4]));
       end
+    end
+    if (rate_window && accepted_total == taken_before) begin
+      if (idle_cycles < 6)
+        idle_list = {idle_list, $sformatf(" %0d (%0d RdOwn, %0d DirtyEvict open)", cyc, own_outstanding, push_outstanding)};
+      idle_cycles++;
     end
   endtask
 
@@ -1420,7 +1432,9 @@ module cwb_directed_tb;
     stream = 8'hFF;
     wait_cycles(warm);
     records_start = accepted_total;
+    rate_window = 1;
     wait_cycles(window);
+    rate_window = 0;
     records = accepted_total - records_start;
     rate = real'(records) / real'(window);
     $display("rate: N %0d, RdOwn round trip %0d, DirtyEvict round trip %0d, queues %0d KiB apart: %0d records in %0d cycles (%0.4f)",
@@ -1429,6 +1443,7 @@ module cwb_directed_tb;
              max_rdown_trip, max_evict_trip, moved_early, moved_late);
     $display("rate: at most %0d RdOwn and %0d DirtyEvict requests outstanding at once", max_own_outstanding,
              max_push_outstanding);
+    if (idle_cycles > 0) $display("rate: no record taken in %0d cycles, first at%s", idle_cycles, idle_list);
     if (records < window) fail($sformatf("%0d records in %0d cycles (%0.4f), below one a cycle", records, window, rate));
   endtask
 
