@@ -50,31 +50,31 @@ signoff:
 	status=0; \
 	if echo "$(SIGNOFF_PARTS)" | grep -qw frozen; then \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k checks-routed checks-rtl bench-4state clock-report hold-report || status=1; \
+	  $(MAKE) -k checks-routed checks-rtl bench-4state directed-bench clock-report hold-report || status=1; \
 	fi; \
 	if echo "$(SIGNOFF_PARTS)" | grep -qw eco; then \
 	  signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k kit-update-check checks-eco || status=1; \
+	  $(MAKE) -k kit-update-check checks-eco directed-bench || status=1; \
 	fi; \
 	if echo "$(SIGNOFF_PARTS)" | grep -qw compact; then \
 	  signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k compact-check-floorplan compact-checks-routed checks-rtl bench-4state \
+	  $(MAKE) -k compact-check-floorplan compact-checks-routed checks-rtl bench-4state directed-bench \
 	    compact-clock-report compact-clock-tree-report compact-hold-class-report || status=1; \
 	fi; \
 	if echo "$(SIGNOFF_PARTS)" | grep -qw 1ghz; then \
 	  signoff run $(GHZ_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k 1ghz-check-floorplan 1ghz-checks-routed checks-rtl bench-4state \
+	  $(MAKE) -k 1ghz-check-floorplan 1ghz-checks-routed checks-rtl bench-4state directed-bench \
 	    1ghz-clock-report 1ghz-clock-tree-report 1ghz-hold-class-report || status=1; \
 	fi; \
 	if echo "$(SIGNOFF_PARTS)" | grep -qw 1ghz_spare; then \
 	  signoff run $(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k 1ghz_spare-check-floorplan 1ghz_spare-checks-routed checks-rtl bench-4state \
+	  $(MAKE) -k 1ghz_spare-check-floorplan 1ghz_spare-checks-routed checks-rtl bench-4state directed-bench \
 	    1ghz_spare-clock-report 1ghz_spare-clock-tree-report 1ghz_spare-hold-class-report || status=1; \
 	  $(MAKE) 1ghz_spare-spare-check SPARE_CHECK_DB=6_final.odb || status=1; \
 	fi; \
 	if echo "$(SIGNOFF_PARTS)" | grep -qw 1ghz_meco; then \
 	  signoff run $(MECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k 1ghz_meco-checks-routed halt-bench 1ghz_meco-clock-report 1ghz_meco-hold-class-report \
+	  $(MAKE) -k 1ghz_meco-checks-routed halt-bench meco-directed-bench 1ghz_meco-clock-report 1ghz_meco-hold-class-report \
 	    meco-layer-report meco-path-report || status=1; \
 	  $(MAKE) 1ghz_meco-spare-check SPARE_CHECK_DB=6_final.odb SPARE_USED_OK=1 || status=1; \
 	fi; \
@@ -194,10 +194,14 @@ halt-bench-fault:
 # DIRECTED BENCH
 # Snoop data with more than four snoop reads waiting, the record count of released lines, the bogus
 # flag of late write-pull data, the record rate at round trips within the bounds (24 and 40 tracker
-# entries), and the readies at reset entry, on the RTL that design.json lists.
-.PHONY: directed-bench
+# entries), and the readies at reset entry, on the RTL that design.json lists, and as
+# meco-directed-bench on the halt-on-error copy.
+.PHONY: directed-bench meco-directed-bench
 directed-bench:
 	scripts/directed_bench.sh $(BUILD_DIR)/directed_bench $(RTL_FILES)
+
+meco-directed-bench: $(MECO_DESIGN)
+	scripts/directed_bench.sh $(MECO_BUILD)/directed_bench $(MECO_RTL_FILES)
 
 # PROOFS OF MUTANTS THAT CHANGE NO OUTPUT (outside CI)
 proofs:

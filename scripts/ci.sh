@@ -56,6 +56,8 @@ derivative_steps() {
         signoff_ok build/ci/signoff_meco_function.log run signoff/nectarine_cwb_1ghz_meco.toml --only lock,design,bench
     step "halt on error: its own bench on the patched RTL" make halt-bench
     step "halt on error: its bench fails on the frozen RTL" make halt-bench-fault
+    step "directed bench on the RTL" make directed-bench
+    step "directed bench on the halt-on-error copy of the RTL" make meco-directed-bench
 }
 
 speed_grade_steps() {
