@@ -1,4 +1,4 @@
-// One data macro with its two-entry write queue, macro input registers and read bypass.
+// One data macro with its write queue, macro input registers and read bypass.
 module cwb_merge_queue (
   input  wire         clk,
   input  wire         rst,
@@ -12,6 +12,7 @@ module cwb_merge_queue (
   input  wire         fill_in,      // fill quarter enqueued at the end of this cycle, ahead of rec_in
   input  wire [7:0]   fill_row,
   input  wire [127:0] fill_data,
+  input  wire         fill_want,    // a fill quarter for this macro waits, taken or not
   output wire         fill_ok,
 
   // READS
@@ -21,12 +22,14 @@ module cwb_merge_queue (
   output wire [127:0] read_data     // two cycles after read_in
 );
 
+  // Four entries hold the writes that pile up on a macro of slice 1, where a lap's fills and second
+  // records meet a burst of line reads.
+  localparam DEPTH = 4;
+
   // QUEUE STATE
-  reg  [1:0]   count;
-  reg  [7:0]   row0;
-  reg  [7:0]   row1;
-  reg  [127:0] data0;
-  reg  [127:0] data1;
+  reg  [2:0]   count;
+  wire [7:0]   row  [0:DEPTH-1];
+  wire [127:0] data [0:DEPTH-1];
 
   // MACRO INPUT REGISTERS
   reg          ram_en;
@@ -35,86 +38,99 @@ module cwb_merge_queue (
 
   wire         write_now;
   wire         read_now;
-  wire [1:0]   keep;        // entries left after this cycle's write
-  wire [1:0]   base;        // entries at the end of this cycle without the fill
-  wire [1:0]   count_next;
+  wire [2:0]   keep;        // entries left after this cycle's write
+  wire [2:0]   base;        // entries at the end of this cycle without the fill
+  wire [2:0]   count_next;
 
   assign write_now = ram_en & ram_wr;
   assign read_now = ram_en & ~ram_wr;
-  assign keep = count - {1'b0, write_now};
-  assign base = keep + {1'b0, rec_in};
-  assign count_next = base + {1'b0, fill_in};
+  assign keep = count - {2'b00, write_now};
+  assign base = keep + {2'b00, rec_in};
+  assign count_next = base + {2'b00, fill_in};
 
-  // A read issued now leaves the next cycle without a write, so the queue must keep room for
-  // the record that can arrive then.
-  wire [1:0] next_keep;
-  wire       next_write;
+  // ADMISSION
+  // Records are never refused, and one can arrive in every cycle, so a read, which leaves one cycle
+  // without a write, needs a free entry for the record of that cycle. A waiting fill goes ahead of a
+  // read decided in the same cycle. The read test counts the fill whether or not it is taken, which
+  // keeps the two tests independent of each other's outcome.
+  wire [2:0]   wanted;      // entries at the end of this cycle with a waiting fill
+  wire [2:0]   later;       // entries at the end of next cycle, before a read decided now
 
-  assign fill_ok = read_in ? (base == 2'd0) : (base <= 2'd1);
-  assign next_write = ~read_in & (count_next != 2'd0);
-  assign next_keep = count_next - {1'b0, next_write};
-  assign read_ok = ({1'b0, next_keep} + {2'b00, rec_next}) <= 3'd1;
+  assign wanted = base + {2'b00, fill_want};
+  assign later = wanted - {2'b00, ~read_in & (wanted != 3'd0)} + {2'b00, rec_next};
+
+  assign fill_ok = (base < DEPTH) & (base + {2'b00, read_in} + {2'b00, rec_next} <= DEPTH);
+  assign read_ok = (wanted <= DEPTH) & (later < DEPTH);
 
   // ENTRY LOADS
-  // The fill is older than a record enqueued in the same cycle, so it goes first.
-  wire         load0;
-  wire         load1;
-  wire [7:0]   row0_next;
-  wire [7:0]   row1_next;
-  wire [127:0] data0_next;
-  wire [127:0] data1_next;
+  // Entry 0 is the head, which the macro writes, and the queue moves up by one with every macro
+  // write. The fill is older than a record enqueued in the same cycle, so it goes first.
   wire         append;
+  wire         both;
 
   assign append = fill_in | rec_in;
-  assign load0 = ((keep == 2'd0) & append) | (write_now & (count == 2'd2));
-  assign load1 = ((keep == 2'd0) & fill_in & rec_in) | ((keep == 2'd1) & append);
+  assign both = fill_in & rec_in;
 
-  assign row0_next = (keep != 2'd0) ? row1 : (fill_in ? fill_row : rec_row);
-  assign data0_next = (keep != 2'd0) ? data1 : (fill_in ? fill_data : rec_data);
-  assign row1_next = ((keep == 2'd1) & fill_in) ? fill_row : rec_row;
-  assign data1_next = ((keep == 2'd1) & fill_in) ? fill_data : rec_data;
+  genvar e;
+  generate
+    for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+      reg  [7:0]   entry_row;
+      reg  [127:0] entry_data;
+      wire         shift;
+      wire         first;
+      wire         second;
+      wire         load;
+      wire [7:0]   new_row;
+      wire [127:0] new_data;
+      wire         gclk;
 
-  wire gclk0;
-  wire gclk1;
+      assign shift = write_now & (keep > e);
+      assign first = append & (keep == e);
+      assign second = both & (keep + 3'd1 == e);
+      assign load = shift | first | second;
+      assign new_row = (first & fill_in) ? fill_row : rec_row;
+      assign new_data = (first & fill_in) ? fill_data : rec_data;
 
-  cwb_icg u_icg0 (
-    .clk     (clk),
-    .en      (load0),
-    .scan_en (scan_en),
-    .gclk    (gclk0)
-  );
+      cwb_icg u_icg (
+        .clk     (clk),
+        .en      (load),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
 
-  cwb_icg u_icg1 (
-    .clk     (clk),
-    .en      (load1),
-    .scan_en (scan_en),
-    .gclk    (gclk1)
-  );
+      if (e < DEPTH - 1) begin : g_next
+        always @(posedge gclk) begin
+          entry_row <= shift ? row[e + 1] : new_row;
+          entry_data <= shift ? data[e + 1] : new_data;
+        end
+      end else begin : g_last
+        always @(posedge gclk) begin
+          entry_row <= new_row;
+          entry_data <= new_data;
+        end
+      end
 
-  always @(posedge gclk0) begin
-    row0 <= row0_next;
-    data0 <= data0_next;
-  end
-
-  always @(posedge gclk1) begin
-    row1 <= row1_next;
-    data1 <= data1_next;
-  end
+      assign row[e] = entry_row;
+      assign data[e] = entry_data;
+    end
+  endgenerate
 
   // CONTROL
   wire [7:0] head_row_next;
+  wire       next_write;
 
-  assign head_row_next = load0 ? row0_next : row0;
+  assign head_row_next = (keep == 3'd0) ? (fill_in ? fill_row : rec_row) : (write_now ? row[1] : row[0]);
+  assign next_write = ~read_in & (count_next != 3'd0);
 
   always @(posedge clk) begin
     if (rst) begin
-      count <= 2'd0;
+      count <= 3'd0;
       ram_en <= 1'b0;
       ram_wr <= 1'b0;
       ram_addr <= 8'd0;
     end else begin
       count <= count_next;
-      ram_en <= read_in | (count_next != 2'd0);
+      ram_en <= read_in | (count_next != 3'd0);
       ram_wr <= next_write;
       ram_addr <= read_in ? read_row : head_row_next;
     end
@@ -128,28 +144,44 @@ module cwb_merge_queue (
     .en      (ram_en),
     .wr      (ram_wr),
     .addr    (ram_addr),
-    .wr_data (data0),
+    .wr_data (data[0]),
     .rd_data (ram_data)
   );
 
   // READ BYPASS
-  // Entries queued before the read are still in place when its data leaves the macro, because
-  // the queue does not shift in a read cycle and appends only behind them.
-  reg  [1:0] bypass;
-  wire       hit0;
-  wire       hit1;
+  // The newest queued write to the row wins over the macro. Entries queued before the read are still
+  // in place when its data leaves the macro, because the queue does not move in a read cycle and
+  // appends only behind them.
+  reg  [DEPTH-1:0] newest;
+  reg  [DEPTH-1:0] bypass;
+  reg  [127:0]     queued;
+  integer          i;
 
-  assign hit0 = (count != 2'd0) & (row0 == ram_addr);
-  assign hit1 = (count == 2'd2) & (row1 == ram_addr);
-
-  always @(posedge clk) begin
-    if (rst) begin
-      bypass <= 2'd0;
-    end else begin
-      bypass <= {read_now & hit1, read_now & hit0 & ~hit1};
+  always @(*) begin
+    newest = {DEPTH{1'b0}};
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      if ((count > i[2:0]) && (row[i] == ram_addr)) begin
+        newest = {DEPTH{1'b0}};
+        newest[i] = 1'b1;
+      end
     end
   end
 
-  assign read_data = bypass[1] ? data1 : (bypass[0] ? data0 : ram_data);
+  always @(posedge clk) begin
+    if (rst) begin
+      bypass <= {DEPTH{1'b0}};
+    end else begin
+      bypass <= read_now ? newest : {DEPTH{1'b0}};
+    end
+  end
+
+  always @(*) begin
+    queued = 128'd0;
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      queued = queued | (data[i] & {128{bypass[i]}});
+    end
+  end
+
+  assign read_data = (bypass != {DEPTH{1'b0}}) ? queued : ram_data;
 
 endmodule
