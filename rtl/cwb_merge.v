@@ -105,7 +105,6 @@ module cwb_merge (
         .fill_in   (take & ~fill_pair),
         .fill_row  (fill_row),
         .fill_data (fill_data[128*q+127:128*q]),
-        .fill_want (need & ~fill_pair),
         .fill_ok   (ok[0]),
         .read_in   (read_valid & ~read_pair),
         .read_row  (read_row),
@@ -124,7 +123,6 @@ module cwb_merge (
         .fill_in   (take & fill_pair),
         .fill_row  (fill_row),
         .fill_data (fill_data[128*q+127:128*q]),
-        .fill_want (need & fill_pair),
         .fill_ok   (ok[1]),
         .read_in   (read_valid & read_pair),
         .read_row  (read_row),
@@ -148,20 +146,21 @@ module cwb_merge (
   assign read_ok = {&slice_ok1, &slice_ok0};
 
   // RECORD HOLD
-  // A fill or a line read refused for two cycles in a row stops new records at the head, so that
-  // a stream of records to one macro cannot keep its queue full.
-  reg  fill_waiting;
-  wire starved;
+  // A fill or a line read refused for four cycles in a row stops new records at the head, so that a
+  // stream of records to one macro cannot keep its queue full. Shorter waits are normal where a lap's
+  // fills meet a burst of line reads on one macro, and the head must not stop for them.
+  reg  [1:0] refused;       // cycles in a row with a fill or a read refused, up to 3
+  wire       starved;
 
   assign starved = (fill_valid & ~fill_done) | read_waiting;
 
   always @(posedge clk) begin
     if (rst) begin
-      fill_waiting <= 1'b0;
+      refused <= 2'd0;
       rec_hold <= 1'b0;
     end else begin
-      fill_waiting <= starved;
-      rec_hold <= starved & fill_waiting;
+      refused <= starved ? ((refused == 2'd3) ? refused : refused + 2'd1) : 2'd0;
+      rec_hold <= starved & (refused == 2'd3);
     end
   end
 

@@ -12,7 +12,6 @@ module cwb_merge_queue (
   input  wire         fill_in,      // fill quarter enqueued at the end of this cycle, ahead of rec_in
   input  wire [7:0]   fill_row,
   input  wire [127:0] fill_data,
-  input  wire         fill_want,    // a fill quarter for this macro waits, taken or not
   output wire         fill_ok,
 
   // READS
@@ -22,9 +21,7 @@ module cwb_merge_queue (
   output wire [127:0] read_data     // two cycles after read_in
 );
 
-  // Four entries hold the writes that pile up on a macro of slice 1, where a lap's fills and second
-  // records meet a burst of line reads.
-  localparam DEPTH = 4;
+  localparam DEPTH = 3;
 
   // QUEUE STATE
   reg  [2:0]   count;
@@ -49,18 +46,16 @@ module cwb_merge_queue (
   assign count_next = base + {2'b00, fill_in};
 
   // ADMISSION
-  // Records are never refused, and one can arrive in every cycle, so a read, which leaves one cycle
-  // without a write, needs a free entry for the record of that cycle. A waiting fill goes ahead of a
-  // read decided in the same cycle. The read test counts the fill whether or not it is taken, which
-  // keeps the two tests independent of each other's outcome.
-  wire [2:0]   wanted;      // entries at the end of this cycle with a waiting fill
-  wire [2:0]   later;       // entries at the end of next cycle, before a read decided now
+  // Records are never refused, and one can arrive in every cycle, so a line read, which leaves one
+  // cycle without a write, needs a free entry for the record of that cycle. Reads go first. A fill
+  // is let in only if that entry stays free for a read decided in the same cycle, so neither test
+  // depends on the other's outcome.
+  wire [2:0]   later;       // entries at the end of next cycle, without the fill
 
-  assign wanted = base + {2'b00, fill_want};
-  assign later = wanted - {2'b00, ~read_in & (wanted != 3'd0)} + {2'b00, rec_next};
+  assign later = base - {2'b00, ~read_in & (base != 3'd0)} + {2'b00, rec_next};
 
-  assign fill_ok = (base < DEPTH) & (base + {2'b00, read_in} + {2'b00, rec_next} <= DEPTH);
-  assign read_ok = (wanted <= DEPTH) & (later < DEPTH);
+  assign read_ok = later < DEPTH;
+  assign fill_ok = base + {2'b00, read_in} + {2'b00, rec_next} < DEPTH;
 
   // ENTRY LOADS
   // Entry 0 is the head, which the macro writes, and the queue moves up by one with every macro
