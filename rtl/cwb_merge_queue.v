@@ -21,10 +21,11 @@ module cwb_merge_queue (
   output wire [127:0] read_data     // two cycles after read_in
 );
 
-  localparam DEPTH = 3;
+  localparam DEPTH = 3;     // the admission terms below are written out for three entries
 
   // QUEUE STATE
-  reg  [2:0]   count;
+  reg  [1:0]   count;
+  reg  [1:0]   base;        // entries at the end of this cycle without the fill, set a cycle ahead
   wire [7:0]   row  [0:DEPTH-1];
   wire [127:0] data [0:DEPTH-1];
 
@@ -35,27 +36,22 @@ module cwb_merge_queue (
 
   wire         write_now;
   wire         read_now;
-  wire [2:0]   keep;        // entries left after this cycle's write
-  wire [2:0]   base;        // entries at the end of this cycle without the fill
-  wire [2:0]   count_next;
+  wire [1:0]   keep;        // entries left after this cycle's write
+  wire [1:0]   count_next;
 
   assign write_now = ram_en & ram_wr;
   assign read_now = ram_en & ~ram_wr;
-  assign keep = count - {2'b00, write_now};
-  assign base = keep + {2'b00, rec_in};
-  assign count_next = base + {2'b00, fill_in};
+  assign keep = count - {1'b0, write_now};
+  assign count_next = base + {1'b0, fill_in};
 
   // ADMISSION
   // Records are never refused, and one can arrive in every cycle, so a line read, which leaves one
   // cycle without a write, needs a free entry for the record of that cycle. Reads go first. A fill
   // is let in only if that entry stays free for a read decided in the same cycle, so neither test
-  // depends on the other's outcome.
-  wire [2:0]   later;       // entries at the end of next cycle, without the fill
-
-  assign later = base - {2'b00, ~read_in & (base != 3'd0)} + {2'b00, rec_next};
-
-  assign read_ok = later < DEPTH;
-  assign fill_ok = base + {2'b00, read_in} + {2'b00, rec_next} < DEPTH;
+  // depends on the other's outcome. Both tests are written out by the registered entry count,
+  // because they lead into the line read arbiter and the tracker's fill lookup.
+  assign read_ok = read_in ? ((base != 2'd3) & ~((base == 2'd2) & rec_next)) : ~((base == 2'd3) & rec_next);
+  assign fill_ok = (base == 2'd0) | ((base == 2'd1) & ~(read_in & rec_next)) | ((base == 2'd2) & ~read_in & ~rec_next);
 
   // ENTRY LOADS
   // Entry 0 is the head, which the macro writes, and the queue moves up by one with every macro
@@ -81,7 +77,7 @@ module cwb_merge_queue (
 
       assign shift = write_now & (keep > e);
       assign first = append & (keep == e);
-      assign second = both & (keep + 3'd1 == e);
+      assign second = both & (keep + 2'd1 == e);
       assign load = shift | first | second;
       assign new_row = (first & fill_in) ? fill_row : rec_row;
       assign new_data = (first & fill_in) ? fill_data : rec_data;
@@ -114,18 +110,20 @@ module cwb_merge_queue (
   wire [7:0] head_row_next;
   wire       next_write;
 
-  assign head_row_next = (keep == 3'd0) ? (fill_in ? fill_row : rec_row) : (write_now ? row[1] : row[0]);
-  assign next_write = ~read_in & (count_next != 3'd0);
+  assign head_row_next = (keep == 2'd0) ? (fill_in ? fill_row : rec_row) : (write_now ? row[1] : row[0]);
+  assign next_write = ~read_in & (count_next != 2'd0);
 
   always @(posedge clk) begin
     if (rst) begin
-      count <= 3'd0;
+      count <= 2'd0;
+      base <= 2'd0;
       ram_en <= 1'b0;
       ram_wr <= 1'b0;
       ram_addr <= 8'd0;
     end else begin
       count <= count_next;
-      ram_en <= read_in | (count_next != 3'd0);
+      base <= count_next - {1'b0, next_write} + {1'b0, rec_next};
+      ram_en <= read_in | (count_next != 2'd0);
       ram_wr <= next_write;
       ram_addr <= read_in ? read_row : head_row_next;
     end
@@ -155,7 +153,7 @@ module cwb_merge_queue (
   always @(*) begin
     newest = {DEPTH{1'b0}};
     for (i = 0; i < DEPTH; i = i + 1) begin
-      if ((count > i[2:0]) && (row[i] == ram_addr)) begin
+      if ((count > i[1:0]) && (row[i] == ram_addr)) begin
         newest = {DEPTH{1'b0}};
         newest[i] = 1'b1;
       end
