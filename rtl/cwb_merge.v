@@ -146,9 +146,9 @@ module cwb_merge (
   assign read_ok = {&slice_ok1, &slice_ok0};
 
   // RECORD HOLD
-  // A fill or a line read refused for four cycles in a row stops new records at the head, so that a
-  // stream of records to one macro cannot keep its queue full. Shorter waits are normal where a lap's
-  // fills meet a burst of line reads on one macro, and the head must not stop for them.
+  // A fill or a line read refused for four cycles in a row stops new records at the head, so that
+  // a stream of records to one macro cannot keep its queue full. Shorter waits are normal where a
+  // lap's fills meet a burst of line reads on one macro, and the head must not stop for them.
   reg  [1:0] refused;       // cycles in a row with a fill or a read refused, up to 3
   wire       starved;
 

@@ -48,10 +48,13 @@ module cwb_merge_queue (
   // Records are never refused, and one can arrive in every cycle, so a line read, which leaves one
   // cycle without a write, needs a free entry for the record of that cycle. Reads go first. A fill
   // is let in only if that entry stays free for a read decided in the same cycle, so neither test
-  // depends on the other's outcome. Both tests are written out by the registered entry count,
-  // because they lead into the line read arbiter and the tracker's fill lookup.
-  assign read_ok = read_in ? ((base != 2'd3) & ~((base == 2'd2) & rec_next)) : ~((base == 2'd3) & rec_next);
-  assign fill_ok = (base == 2'd0) | ((base == 2'd1) & ~(read_in & rec_next)) | ((base == 2'd2) & ~read_in & ~rec_next);
+  // depends on the other's outcome. Both tests are written out over the registered count, because
+  // they lead into the line read arbiter and the tracker's fill lookup.
+  assign read_ok = read_in ? ((base != 2'd3) & ~((base == 2'd2) & rec_next))
+                           : ~((base == 2'd3) & rec_next);
+  assign fill_ok = (base == 2'd0)
+                   | ((base == 2'd1) & ~(read_in & rec_next))
+                   | ((base == 2'd2) & ~read_in & ~rec_next);
 
   // ENTRY LOADS
   // Entry 0 is the head, which the macro writes, and the queue moves up by one with every macro
@@ -110,7 +113,8 @@ module cwb_merge_queue (
   wire [7:0] head_row_next;
   wire       next_write;
 
-  assign head_row_next = (keep == 2'd0) ? (fill_in ? fill_row : rec_row) : (write_now ? row[1] : row[0]);
+  assign head_row_next = (keep == 2'd0) ? (fill_in ? fill_row : rec_row)
+                                        : (write_now ? row[1] : row[0]);
   assign next_write = ~read_in & (count_next != 2'd0);
 
   always @(posedge clk) begin
@@ -142,9 +146,9 @@ module cwb_merge_queue (
   );
 
   // READ BYPASS
-  // The newest queued write to the row wins over the macro. Entries queued before the read are still
-  // in place when its data leaves the macro, because the queue does not move in a read cycle and
-  // appends only behind them.
+  // The newest queued write to the row wins over the macro. Entries queued before the read are
+  // still in place when its data leaves the macro, because the queue does not move in a read cycle
+  // and appends only behind them.
   reg  [DEPTH-1:0] newest;
   reg  [DEPTH-1:0] bypass;
   reg  [127:0]     queued;
