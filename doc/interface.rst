@@ -236,7 +236,7 @@ The host must keep these rules, and the engine relies on them:
 A response whose tag is not outstanding, or whose opcode does not fit its tag, is dropped and captured in the error registers.
 A second GO_WritePull for a push entry whose first has been taken, before its write data is accepted, answers no outstanding request and is dropped and captured in the same way.
 ``link_rsp_ready`` stays high after the tag clear.
-``link_rdata_ready`` is low for at most 8 + 2R cycles at a time, where R is the number of lines read for ``link_wdata`` in that time.
+``link_rdata_ready`` is low for at most 10 + 2R cycles at a time, where R is the number of lines read for ``link_wdata`` in that time.
 Neither depends on records.
 
 Line states

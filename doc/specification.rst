@@ -145,7 +145,16 @@ Macro (p, q) holds quarter q of ways 2p and 2p+1, at row {set, way bit 0}.
 A record writes one macro.
 A fill writes up to four macros, those of its way pair.
 A push or a snoop reads the four macros of its way pair.
-Each macro has a write queue in front of it, and a read checks that queue and takes the newest queued data for its row, so no read misses an earlier write.
+
+Each macro has a three-entry write queue in front of it.
+The macro writes the oldest entry in every cycle in which it does not read, so writes reach the macro in the order in which they entered the queue, and a fill quarter goes ahead of a record that enters in the same cycle.
+A read takes the macro for one cycle, and the newest queued data for its row wins over the macro's, so no read misses an earlier write.
+
+A record has passed P3 when it reaches the queue, so the queue never refuses one, and one can arrive in every cycle.
+A line read is let in only if an entry stays free for the record of the cycle in which the macro reads.
+A fill quarter is let in only if that entry stays free also for a read decided in the same cycle, so reads go ahead of fills and neither test waits for the other.
+Both tests use the entry count before the fill, which is known a cycle ahead and held in a register.
+When a fill or a read has been refused for four cycles in a row, the pipeline head takes no new record until it is let in, so a stream of records to one macro cannot hold it off.
 
 Line states
 -----------
@@ -235,8 +244,8 @@ Both proofs hold with ``scan_en`` low and start from every register at zero. The
 Fill and record on one quarter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A record that merges into a pending line sets its quarter in the ownership entry's fill mask at P3, before its data write is queued.
-The fill reads the fill mask when it queues its writes, and each macro's write queue keeps the order in which writes were queued.
+A record that merges into a pending line sets its quarter in the ownership entry's fill mask at P3, two cycles before its data enters the macro's write queue.
+The fill reads the fill mask again in every cycle in which some of its quarters wait for room, and each write queue keeps the order in which writes entered it, with the fill ahead of a record that enters in the same cycle.
 So the record wins over the fill whether its data comes before or after.
 
 Link interface
@@ -245,8 +254,8 @@ Link interface
 Fill data lands in a pin register and then moves to the fill register, which feeds the four slices.
 The move waits while the fill register still holds a line whose quarters are not all queued, and ``link_rdata_ready`` is low while both registers hold a line.
 A quarter is queued once its macro's write queue keeps a free place after that cycle's write.
-A fill that has waited two cycles stops new records at the head, the last record taken reaches its write queue five cycles after the head, and the queue frees a place in the next cycle, so the fill is queued by its eighth cycle (2 + 5 + 1) and ``link_rdata_ready`` is low for at most 8 cycles at a time.
-A line read of the fill's way pair takes the macro for a cycle, and a replayed record can take the place freed after it, so each line read in that time adds at most two cycles (the Interface document's 8 + 2R).
+A fill that has waited four cycles stops new records at the head, the last record taken reaches its write queue five cycles after the head, and the queue frees a place in the next cycle, so the fill is queued by its tenth cycle (4 + 5 + 1) and ``link_rdata_ready`` is low for at most 10 cycles at a time.
+A line read of the fill's way pair takes the macro for a cycle, and a replayed record can take the place freed after it, so each line read in that time adds at most two cycles (the Interface document's 10 + 2R).
 The host may send a GO in the cycle after its data transfer, so data that still waits in the pin register counts as arrived when its GO is checked.
 A GO whose data has not been transferred at all is a protocol error, and it is dropped and captured in the error registers.
 
@@ -324,7 +333,16 @@ Snoops take head slots and line reads, so the rate is stated without them.
 A record to a pushing line waits for the push, so the rate also needs lines that are not reused before their previous push has completed.
 
 The link channels carry one RdOwn and one DirtyEvict every four cycles, one fill and one push every four cycles, so none of them limits the rate.
-Each data macro sees at most three operations a line of its way pair (a record write, a fill write and the push read), about one operation in three cycles.
+Each data macro sees at most three operations for each line of its way pair (a record write, a fill write and the push read), about one in three cycles, but they come in bursts, and the write queue is sized by the bursts.
+
+- The eight lines of a lap take consecutive values of the way counter, so each burst of a lap meets a way pair's macro in two cycles out of four, for its records to one quarter, its fills and its write pulls alike.
+- On slice 1 the bursts meet. A line's fill enters the queue 6 to 9 cycles after the line's first record leaves P3, and its second record 10 cycles after, so a macro there takes eight writes in about ten cycles.
+- Write pulls come in bursts as well, and at some round trips four line reads of an earlier lap fall into the same cycles.
+
+With reads first, at most four writes are then queued at once.
+Three entries hold all but the last, a fill, which waits in the fill register, and the head stops only after four refused cycles.
+We simulated the round trips over the whole range at 24 and 40 tracker entries, with the queues 4 KiB, 32 KiB and 1 MiB apart, and no fill or read waited more than three cycles in a row, so the head never stopped for the data macros.
+A fourth entry would take every write at once, for 1,088 more flops.
 
 Snoop latency
 -------------

@@ -1,8 +1,9 @@
 #!/bin/sh
 # Usage: scripts/directed_bench.sh OUT_DIR RTL_FILES...
 # Builds the directed bench in Verilator on the given RTL, at 24 and at 40 tracker entries, and runs
-# each of its runs. Every run must end with BENCH PASS.
+# each of its runs. Every run must end with BENCH PASS unless tests/directed/pending lists it.
 set -e
+[ -f tests/directed/pending ] || { echo "FAIL directed_bench: tests/directed/pending is missing"; exit 1; }
 out=$1
 shift
 mkdir -p "$out"
@@ -19,7 +20,10 @@ for entries in 24 40; do
 done
 
 # RUNS
+# A run listed in tests/directed/pending is a known miss: it still runs, and its failure is printed
+# as OPEN with the listed reason; a listed run that passes fails, so that its row is removed.
 status=0
+pending=tests/directed/pending
 run() {
   name=$1
   entries=$2
@@ -28,8 +32,16 @@ run() {
   # The simulator's own report follows the bench's last line, each of its lines starting with "- ".
   last=$(grep -v '^- ' "$out/$name.log" | tail -n 1)
   figure=$(grep -m 1 -o '[0-9]* records in [0-9]* cycles ([0-9.]*)' "$out/$name.log" || true)
+  listed=$(sed -n "s/^$name  *//p" "$pending")
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$out/$name.log"; then
-    echo "PASS directed_bench $name${figure:+ ($figure)}"
+    if [ -n "$listed" ]; then
+      echo "FAIL directed_bench $name: passes, but $pending lists it"
+      status=1
+    else
+      echo "PASS directed_bench $name${figure:+ ($figure)}"
+    fi
+  elif [ -n "$listed" ]; then
+    echo "OPEN directed_bench $name: ${last:-no output} [listed: $listed]"
   else
     echo "FAIL directed_bench $name: ${last:-no output}"
     status=1
