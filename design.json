@@ -7,6 +7,7 @@
     "rtl/cwb_tag_ram.v",
     "rtl/cwb_data_ram.v",
     "rtl/cwb_ingress.v",
+    "rtl/cwb_released_table.v",
     "rtl/cwb_tag_pipe.v",
     "rtl/cwb_tracker.v",
     "rtl/cwb_index_fifo.v",

@@ -104,6 +104,8 @@ module cwb_tag_pipe (
   localparam [1:0] FLUSH_WALK = 2'd2;
   localparam [1:0] FLUSH_WAIT = 2'd3;
 
+  localparam RELEASED_ENTRIES = 8;
+
   // A tag word holds the tag (byte address 47:13) in 34:0, the state in 36:35, the record bits
   // in 40:37 and in 41 a flag that the way has held a line since the tag clear.
   localparam [63:0] STATE_MASK = 64'h0000_03f8_0000_0000;
@@ -530,6 +532,7 @@ module cwb_tag_pipe (
   reg  [3:0] target_bits;
   reg  [3:0] new_bits;
   reg  [1:0] rotated;
+  wire [3:0] kept_bits;           // left by the line's last ownership, if another line took its way
 
   always @(*) begin
     hit_any = |p3_hit;
@@ -677,12 +680,13 @@ module cwb_tag_pipe (
                 // take ownership: RdOwn from a new ownership entry
                 if (own_free) begin
                   dec_write = 1'b1;
-                  dec_word = {1'b1, new_bits, STATE_PENDING, p3_line[41:7]};
+                  dec_word = {1'b1, new_bits | kept_bits, STATE_PENDING, p3_line[41:7]};
                   dec_own_valid = 1'b1;
                   dec_own_index = own_free_index;
                   dec_data = 1'b1;
                   dec_touch = 1'b1;
                   alloc_own = 1'b1;
+                  alloc_bits = new_bits | kept_bits;
                   cancel_push = p3_push_valid[target];
                 end else begin
                   dec_replay = 1'b1;
@@ -717,6 +721,28 @@ module cwb_tag_pipe (
       endcase
     end
   end
+
+  // RELEASED LINES
+  // A new line that takes a released way moves that line's record bits into the table, and every
+  // allocation takes its own line's bits back. The lookup reads only P3's line and the table's flops,
+  // so it runs beside the way choice and feeds nothing but the record bits of the word and the entry.
+  wire keep_released;
+
+  assign keep_released = alloc_own & ~hit_any & ~fresh_found;
+
+  cwb_released_table #(
+    .ENTRIES (RELEASED_ENTRIES)
+  ) u_released (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .find_line (p3_line),
+    .find_bits (kept_bits),
+    .take      (alloc_own),
+    .keep      (keep_released),
+    .keep_line (line_of(p3_word[released_way][34:0], p3_set)),
+    .keep_bits (p3_word[released_way][40:37])
+  );
 
   assign alloc_set = p3_set;
   assign alloc_fill_mask = quarter_mask;
