@@ -104,7 +104,7 @@ module cwb_tag_pipe (
   localparam [1:0] FLUSH_WALK = 2'd2;
   localparam [1:0] FLUSH_WAIT = 2'd3;
 
-  localparam RELEASED_ENTRIES = 8;
+  localparam RELEASED_ENTRIES = 16;
 
   // A tag word holds the tag (byte address 47:13) in 34:0, the state in 36:35, the record bits
   // in 40:37 and in 41 a flag that the way has held a line since the tag clear.
@@ -724,8 +724,8 @@ module cwb_tag_pipe (
 
   // RELEASED LINES
   // A new line that takes a released way moves that line's record bits into the table, and every
-  // allocation takes its own line's bits back. The lookup reads only P3's line and the table's flops,
-  // so it runs beside the way choice and feeds nothing but the record bits of the word and the entry.
+  // allocation takes its own line's bits back. The table is searched for the line at P2 and hands
+  // P3 the bits in a flop, because a compare at P3 would join the bypass of P3's word into P2.
   wire keep_released;
 
   assign keep_released = alloc_own & ~hit_any & ~fresh_found;
@@ -733,15 +733,15 @@ module cwb_tag_pipe (
   cwb_released_table #(
     .ENTRIES (RELEASED_ENTRIES)
   ) u_released (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .find_line (p3_line),
-    .find_bits (kept_bits),
-    .take      (alloc_own),
-    .keep      (keep_released),
-    .keep_line (line_of(p3_word[released_way][34:0], p3_set)),
-    .keep_bits (p3_word[released_way][40:37])
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .find_line  (p2_line),
+    .found_bits (kept_bits),
+    .take       (alloc_own),
+    .keep       (keep_released),
+    .keep_line  (line_of(p3_word[released_way][34:0], p3_set)),
+    .keep_bits  (p3_word[released_way][40:37])
   );
 
   assign alloc_set = p3_set;
