@@ -259,7 +259,7 @@ Each of the 512 lines of the cache (128 sets, 4 ways) is in one of four states.
      - DirtyEvict sent or queued, write data not yet accepted
 
 Each line keeps four record bits, one for each quarter, that count the records received since the line was last pushed.
-The bits survive a snoop, so that a line that was snooped part-filled is pushed as soon as its last record comes in.
+The bits survive a snoop, an eviction and a flush, so that a line released part-filled is pushed as soon as its last record comes in.
 
 Conflicts and their outcomes
 ----------------------------
@@ -309,8 +309,10 @@ Conflicts and their outcomes
 Each set has three pseudo-LRU bits. Bit 0 picks the way pair, bit 1 the way within pair 0 and bit 2 the way within pair 1.
 A record that merges into or allocates a way points the bits away from that way, and evictions, snoops and flush pushes leave them as they are.
 
-If the way of a released line is taken by another line, its history is lost, and its later records start a new count.
-In either case the line is pushed when it is evicted, flushed or snooped.
+A line released with fewer than four record bits (by an eviction, a flush or a snoop) keeps its count when another line takes its way, and resumes it at its next RdOwn, so it is pushed after the GO of that ownership once its four records are in.
+The engine keeps the counts of up to 16 such lines.
+When another line's count must be kept while 16 are held, the count held longest is dropped, and that line's later records start a new count.
+A line whose count is not complete is pushed when it is evicted, flushed or snooped.
 
 Register ring
 -------------

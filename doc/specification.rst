@@ -65,7 +65,7 @@ Units
    * - tag pipeline
      - ``cwb_tag_pipe``
      - ``clk``
-     - head arbiter, replay queue, stages P0 to P5, four tag macros, replacement state, response tag writes, tag clear
+     - head arbiter, replay queue, stages P0 to P5, four tag macros, replacement state, released-line table, response tag writes, tag clear
    * - tracker
      - ``cwb_tracker``
      - ``clk``
@@ -123,7 +123,8 @@ Each way has one 128x64 two-port tag macro (one read port, one masked write port
 
 P3 and the tag clear write whole words, and response writes change only bits 41:35 through the write mask.
 The record bits count the records received since the line was last pushed.
-A snoop or an early eviction leaves the tag and the record bits in place with the state invalid, and we call such a line released.
+A snoop, an early eviction or a flush leaves the tag and the record bits in place with the state invalid, and we call such a line released.
+When P3 gives a released way whose record bits are not zero to another line, the released line and its bits move into the released-line table, and every allocation looks its own line up there.
 
 Set index
 ~~~~~~~~~
@@ -166,7 +167,7 @@ Line states
      - event
      - to
    * - invalid
-     - record, way taken, RdOwn queued
+     - record, way taken, RdOwn queued; a released line resumes its record bits from its way or from the released-line table
      - pending
    * - pending
      - record merged
@@ -240,6 +241,17 @@ The pseudo-LRU bits need no reset value, since a set evicts only when all four w
 ``make proofs`` shows this for the reset value inverted in two k-induction proofs, each on one free set: the tracker views and writes only ways allocated since the reset, and, with that as given, the tag pipeline with the inverted reset value gives the outputs of the design.
 Both proofs hold with ``scan_en`` low and start from every register at zero. The same miter does not pass on a variant that also inverts the root bit's update on a touch.
 ``push_pulled`` in the tracker has no reset of its own either. It is cleared at every push-entry allocation and read only together with ``push_valid``, so its value in a free entry never reaches an output. Its reset branch stands for ``own_valid`` and ``push_valid``.
+
+Released-line table
+~~~~~~~~~~~~~~~~~~~
+
+The tag word has room for one line, so the record bits of a released line whose way another line takes are kept in a table of 16 entries in flops, each a line address, four record bits and a valid bit.
+P3 writes an entry when an allocation takes a released way whose record bits are not zero and whose line differs.
+Every record at P2 is compared with every entry, and the match, corrected for the entry that P3 frees or writes in the same cycle, is held in flops for P3.
+An allocation at P3 ORs the bits of its entry into the new tag word and frees the entry, so the line resumes its count at its next RdOwn and is pushed at the GO if its four records are in.
+A new entry enters at the newest end and moves the entries ahead of the first free one down by one, so with all 16 valid the oldest drops out, and that line's later records start a new count.
+The table is the only state that a released line keeps outside the tag macros, and a core reset clears it.
+Each entry is loaded through its own clock gate, enabled only when the entries move.
 
 Fill and record on one quarter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1046,7 +1058,7 @@ The models settled these rules, which the RTL follows.
 - The choice between owned and pushing at a GO is made from the entry when its tag write lands, not when the GO is accepted.
 - Bypasses rank from oldest to newest: the macro read, P5, P4, live tracker entries, and the word that P3 writes in this cycle.
 - A record to a line with a live ownership entry sets the fill-mask bit even after the GO, and an ownership entry is released only after its fill has been written.
-- A released line keeps its record bits unless all four are set, in which case they are cleared.
+- A released line keeps its record bits unless all four are set, in which case they are cleared, and it keeps them in the released-line table when another line takes its way.
 - A snooped push writes no tag word when its data completes, and its entry is released at the data transfer.
 - Whether write-pull data is bogus is fixed when it is first offered on ``link_wdata``. A snoop after that is answered with its own data after the push data.
 - A flush also waits until the replay queue is empty.
