@@ -63,7 +63,7 @@ Units
      - ``clk``
      - eight skid buffers, round-robin arbiter, alignment check
    * - tag pipeline
-     - ``cwb_tag_pipe``
+     - ``cwb_tag_pipe``, ``cwb_released_table``
      - ``clk``
      - head arbiter, replay queue, stages P0 to P5, four tag macros, replacement state, released-line table, response tag writes, tag clear
    * - tracker
@@ -252,6 +252,14 @@ An allocation at P3 ORs the bits of its entry into the new tag word and frees th
 A new entry enters at the newest end and moves the entries ahead of the first free one down by one, so with all 16 valid the oldest drops out, and that line's later records start a new count.
 The table is the only state that a released line keeps outside the tag macros, and a core reset clears it.
 Each entry is loaded through its own clock gate, enabled only when the entries move.
+
+We sized the table with the reference model's cache shadow, which keeps such lines without a bound.
+Over 2,000 seeds of the bench's ways run and every other run of the bench, the model held at most 10 lines at once (6 in all but 33 seeds), and the RTL agreed.
+The ways run holds 18 lines in three groups of six, so at most 14 wait outside the cache, when all three groups share a set, and 16 is the smallest power of two above that.
+A table of 8 dropped a live count in 2 of 75 seeds of the ways run.
+The queue workloads never use the table.
+The random runs write a pool of 900 lines in random order, where a line returns after any number of others, so no bounded table serves them; they pass, because a dropped line's records still reach the host at its eviction, flush or snoop.
+The table adds 772 flops and about 2,700 cells in synthesis.
 
 Fill and record on one quarter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1058,10 +1066,10 @@ The models settled these rules, which the RTL follows.
 - The choice between owned and pushing at a GO is made from the entry when its tag write lands, not when the GO is accepted.
 - Bypasses rank from oldest to newest: the macro read, P5, P4, live tracker entries, and the word that P3 writes in this cycle.
 - A record to a line with a live ownership entry sets the fill-mask bit even after the GO, and an ownership entry is released only after its fill has been written.
-- A released line keeps its record bits unless all four are set, in which case they are cleared, and it keeps them in the released-line table when another line takes its way.
+- A released line keeps its record bits unless all four are set, in which case they are cleared.
 - A snooped push writes no tag word when its data completes, and its entry is released at the data transfer.
 - Whether write-pull data is bogus is fixed when it is first offered on ``link_wdata``. A snoop after that is answered with its own data after the push data.
 - A flush also waits until the replay queue is empty.
 
-The models leave out the following, which the testbench covers instead: the ring, the registers and resets, a full set with its eviction, the way counter and the set index, the write queues of the data macros (taken as writes in decision order), back-pressure on the link and snoop channels, the snoop conflict-check stage and pin flops, and the latency bounds.
+The models leave out the following, which the testbench covers instead: the ring, the registers and resets, a full set with its eviction, a released line whose way another line takes (the released-line table), the way counter and the set index, the write queues of the data macros (taken as writes in decision order), back-pressure on the link and snoop channels, the snoop conflict-check stage and pin flops, and the latency bounds.
 Each counterexample is a directed testbench case in tests/cases.

@@ -2,7 +2,7 @@
 BUILD ?= ../../build/proofs
 RTL = ../../rtl
 TRACKER_FILES = $(RTL)/cwb_icg.v $(RTL)/cwb_tracker.v $(RTL)/cwb_index_fifo.v
-TAG_PIPE_FILES = $(RTL)/cwb_icg.v $(RTL)/cwb_tag_pipe.v $(RTL)/cwb_tag_ram.v tag_macro_one_set.sv
+TAG_PIPE_FILES = $(RTL)/cwb_icg.v $(RTL)/cwb_released_table.v $(RTL)/cwb_tag_pipe.v $(RTL)/cwb_tag_ram.v tag_macro_one_set.sv
 
 .PHONY: all mutant94 mutant94-broken mutant104 mutant104-broken
 

@@ -233,6 +233,17 @@ module proof_mutant104 (
     assert (gold.u_icg_p2.u_cell.enable_latch == gate.u_icg_p2.u_cell.enable_latch);
     assert (gold.u_icg_p3.u_cell.enable_latch == gate.u_icg_p3.u_cell.enable_latch);
     assert (gold.u_icg_p4.u_cell.enable_latch == gate.u_icg_p4.u_cell.enable_latch);
+    assert (gold.u_released.valid == gate.u_released.valid && gold.u_released.found == gate.u_released.found);
+    assert (gold.u_released.found_bits == gate.u_released.found_bits);
+  end
+
+  for (g = 0; g < 16; g = g + 1) begin : g_released_equal
+    always @(*) begin
+      assert (gold.u_released.g_entry[g].line_reg == gate.u_released.g_entry[g].line_reg);
+      assert (gold.u_released.g_entry[g].bits_reg == gate.u_released.g_entry[g].bits_reg);
+      assert (gold.u_released.g_entry[g].u_icg.u_cell.enable_latch
+              == gate.u_released.g_entry[g].u_icg.u_cell.enable_latch);
+    end
   end
 
   generate
