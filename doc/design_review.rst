@@ -6,6 +6,7 @@ Each row gives the failing case they showed, its severity, the fix or the reason
 Rows R1 to R10 come from the first review and S1 to S6 from the second.
 Rows C1 to C10 come from the review of the compact derivative's plan (specification, section Compact derivative), which had only the requirements and that plan.
 Rows G1 to G8 come from the review of the speed grade's plan (specification, section Speed grade), on the same terms.
+Rows M1 to M13 come from the review of four later changes on the same terms: the released-line table, the snoop read credit, the readies masked by the synchronized reset, and the three-entry write queues.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +187,68 @@ Rows G1 to G8 come from the review of the speed grade's plan (specification, sec
      - low
      - Corrected.
      - sign-off goals (``die_area_um2`` = 32,896.1)
+   * - M1
+     - A line resumed with four record bits is pushed at its GO while its fill waits behind a record stream, and its line read, let in ahead of the fill, sends another line's old quarter.
+     - high
+     - No fault in the design: the GO tag write that starts the push, and every view that takes the line as owned, wait until the fill is queued, so a push reads after its fill. The specification said the line was owned from the GO and now names the fill.
+     - ``go_behind_fill`` case of the bench; released-line runs of the directed bench
+   * - M2
+     - Seventeen part-filled lines lose their ways to other lines, the oldest count is dropped, and that line's fourth record brings no DirtyEvict.
+     - high
+     - No bounded table keeps every count, and stalling instead can deadlock. The interface states the limit of 16 and its outcome, and the specification sizes the table from the workloads. The reviewer's counter of drops is not added.
+     - open item in the README; ways runs over 2,000 seeds (specification, Released-line table)
+   * - M3
+     - With the queue at three entries and a record every cycle, a fill is queued in its eleventh cycle, not its tenth.
+     - medium
+     - The bound is 11 + 2R cycles outside reset and the tag clear (4 + 5 + 2), with one fill test in both sections.
+     - none beyond the locked bench's 64-cycle check
+   * - M4
+     - A snoop sent just after a GO waits in the pin register for the held-off fill and is answered after about 17 cycles.
+     - medium
+     - The snoop bound's conditions now include that no fill of the line waits to be queued.
+     - snoop runs of the bench (uncontended 7 cycles)
+   * - M5
+     - A line read refused for three cycles offers its data nine cycles after the GO_WritePull, so the engine's parts of the round trips leave out write-queue waits.
+     - medium
+     - Open. At the bounds of 40 entries the rate is 0.9712 (directed run ``rate_40_152_144``, listed as a miss), where push entries are held past 4N.
+     - directed bench, listed miss
+   * - M6
+     - With a full table, a free and an insert in one cycle drop a count, and a held match that ignores the shift frees another line's entry.
+     - medium
+     - The entry freed in the same cycle counts as free, and the held match moves with the entries and is cleared when its entry drops out; the specification now says so.
+     - released-line runs of the directed bench; ways runs
+   * - M7
+     - A free in a cycle without an insert leaves the entry valid, because its clock gate is closed.
+     - medium
+     - No fault: only the line and bits are gated, and the valid bits are plain flops; the specification now says so.
+     - ways runs
+   * - M8
+     - The table and the queues add about 1,700 flops to RTL that every configuration said it kept.
+     - medium
+     - Every configuration carries the mended RTL; the README and the size sections give the new counts.
+     - placed-cell check (a listed miss)
+   * - M9
+     - The pipeline model has two lines in two ways and writes data in decision order, so it reaches neither the table nor the order of reads and fills.
+     - medium
+     - Open: the model is not extended yet.
+     - none
+   * - M10
+     - Eight snoop lines wait for a stalled ``link_wdata`` while snoops are still taken, not four.
+     - low
+     - The interface counts the reads not yet issued, and up to eight lines waiting for ``link_wdata``.
+     - ``snoop_reads`` run of the directed bench
+   * - M11
+     - A host that waits for a snoop to be accepted before it raises ``link_wdata_ready`` deadlocks.
+     - low
+     - The host rule names it.
+     - none needed
+   * - M12
+     - The path from the reset synchronizer through the mask to ``snp_req_ready`` has about 120 ps at 1.0 ns.
+     - low
+     - Timed at sign-off on each layout.
+     - sign-off slack of each configuration
+   * - M13
+     - The record bits were said to count from the last push, which contradicts the eviction rule, and a snoop was said to push.
+     - low
+     - Reworded: since the last push with all four, and a snoop takes the line with RspIFwdM.
+     - none needed

@@ -231,12 +231,12 @@ The host must keep these rules, and the engine relies on them:
 - The host answers every request. It may snoop a line for which an RdOwn or a DirtyEvict is outstanding.
 - The host grants a line (data and GO) only after its own earlier snoop to that line has its response and its data.
 - The host sends no snoop to a line between the transfer of that line's fill data and its GO.
-- The host does not hold ``link_wdata_ready`` low until a snoop response arrives. While four snoop line reads wait for ``link_wdata``, the engine takes no further snoop into its pipeline, so later snoops are answered only once write data moves.
+- The host does not hold ``link_wdata_ready`` low until a snoop response arrives or a snoop is accepted. While four snoop line reads wait to be issued, the engine takes no further snoop into its pipeline, and with ``link_wdata`` stalled up to eight snoop lines can wait for it, so later snoops are answered only once write data moves.
 
 A response whose tag is not outstanding, or whose opcode does not fit its tag, is dropped and captured in the error registers.
 A second GO_WritePull for a push entry whose first has been taken, before its write data is accepted, answers no outstanding request and is dropped and captured in the same way.
 ``link_rsp_ready`` stays high after the tag clear.
-``link_rdata_ready`` is low for at most 10 + 2R cycles at a time, where R is the number of lines read for ``link_wdata`` in that time.
+Outside reset and the tag clear, ``link_rdata_ready`` is low for at most 11 + 2R cycles at a time, where R is the number of lines read for ``link_wdata`` in that time.
 Neither depends on records.
 
 Line states
@@ -258,7 +258,7 @@ Each of the 512 lines of the cache (128 sets, 4 ways) is in one of four states.
    * - pushing
      - DirtyEvict sent or queued, write data not yet accepted
 
-Each line keeps four record bits, one for each quarter, that count the records received since the line was last pushed.
+Each line keeps four record bits, one for each quarter, that count the records received since the line was last pushed with all four.
 The bits survive a snoop, an eviction and a flush, so that a line released part-filled is pushed as soon as its last record comes in.
 
 Conflicts and their outcomes
@@ -312,7 +312,7 @@ A record that merges into or allocates a way points the bits away from that way,
 A line released with fewer than four record bits (by an eviction, a flush or a snoop) keeps its count when another line takes its way, and resumes it at its next RdOwn, so it is pushed after the GO of that ownership once its four records are in.
 The engine keeps the counts of up to 16 such lines.
 When another line's count must be kept while 16 are held, the count held longest is dropped, and that line's later records start a new count.
-A line whose count is not complete is pushed when it is evicted, flushed or snooped.
+A line whose count is not complete is pushed when it is evicted or flushed, and a snoop takes it with RspIFwdM.
 
 Register ring
 -------------
@@ -475,6 +475,6 @@ For RdOwn it is at most 8 cycles, from the tracker entry's allocation to the req
 For DirtyEvict it is at most 16 cycles, of which 6 run from the GO_WritePull transfer to the first cycle of ``link_wdata_valid``.
 Snoops take head slots and line reads, and while they run, these parts can grow by a few cycles.
 
-A snoop is answered within 9 cycles, counted from the ``snp_req`` transfer to the first cycle of ``snp_rsp_valid``, when no earlier snoop is waiting for its response or its data, no merge to the line is in the pipeline, and ``snp_rsp_ready`` and ``link_wdata_ready`` are high.
+A snoop is answered within 9 cycles, counted from the ``snp_req`` transfer to the first cycle of ``snp_rsp_valid``, when no earlier snoop is waiting for its response or its data, no merge to the line is in the pipeline, no fill of the line waits to be queued, and ``snp_rsp_ready`` and ``link_wdata_ready`` are high.
 A snoop that meets a merge to its line waits behind that one merge, and is answered within 13 cycles.
-At most four snoops wait for their responses and at most four for their line reads, and a further snoop waits in the snoop queue and then in the pin register with ``snp_req_ready`` low.
+At most four snoops wait for their responses and at most four for their line reads to be issued, and a further snoop waits in the snoop queue and then in the pin register with ``snp_req_ready`` low.

@@ -122,7 +122,7 @@ Each way has one 128x64 two-port tag macro (one read port, one masked write port
      - zero
 
 P3 and the tag clear write whole words, and response writes change only bits 41:35 through the write mask.
-The record bits count the records received since the line was last pushed.
+The record bits count the records received since the line was last pushed with all four.
 A snoop, an early eviction or a flush leaves the tag and the record bits in place with the state invalid, and we call such a line released.
 When P3 gives a released way whose record bits are not zero to another line, the released line and its bits move into the released-line table, and every allocation looks its own line up there.
 
@@ -194,7 +194,7 @@ Line states
      - snoop
      - invalid; write-pull data first offered after the snoop is marked bogus
 
-A pending line whose GO has been accepted is owned for every operation behind the GO, even before its tag word is written.
+A pending line whose GO has been accepted and whose fill has been queued is owned for every operation behind them, even before its tag word is written, and its GO tag write waits until the fill is queued, so no push of the line reads a macro ahead of its fill.
 A pending line whose GO has not been accepted answers a snoop with RspIHitI and stays pending.
 
 Pipeline
@@ -249,9 +249,10 @@ The tag word has room for one line, so the record bits of a released line whose 
 P3 writes an entry when an allocation takes a released way whose record bits are not zero and whose line differs.
 Every record at P2 is compared with every entry, and the match, corrected for the entry that P3 frees or writes in the same cycle, is held in flops for P3.
 An allocation at P3 ORs the bits of its entry into the new tag word and frees the entry, so the line resumes its count at its next RdOwn and is pushed at the GO if its four records are in.
-A new entry enters at the newest end and moves the entries ahead of the first free one down by one, so with all 16 valid the oldest drops out, and that line's later records start a new count.
+A new entry enters at the newest end and moves the entries ahead of the first free one down by one, and an entry that P3 frees in the same cycle counts as free, so the oldest drops out only when all 16 stay valid, and that line's later records start a new count.
+The match held for P3 moves with the entries, and it is cleared when its entry drops out.
 The table is the only state that a released line keeps outside the tag macros, and a core reset clears it.
-Each entry is loaded through its own clock gate, enabled only when the entries move.
+Each entry's line and bits are loaded through its own clock gate, enabled only when the entries move, and the valid bits are plain flops, so a free clears its entry in any cycle.
 
 We sized the table with the reference model's cache shadow, which keeps such lines without a bound.
 Over 2,000 seeds of the bench's ways run and every other run of the bench, the model held at most 10 lines at once (6 in all but 33 seeds), and the RTL agreed.
@@ -273,9 +274,9 @@ Link interface
 
 Fill data lands in a pin register and then moves to the fill register, which feeds the four slices.
 The move waits while the fill register still holds a line whose quarters are not all queued, and ``link_rdata_ready`` is low while both registers hold a line.
-A quarter is queued once its macro's write queue keeps a free place after that cycle's write.
-A fill that has waited four cycles stops new records at the head, the last record taken reaches its write queue five cycles after the head, and the queue frees a place in the next cycle, so the fill is queued by its tenth cycle (4 + 5 + 1) and ``link_rdata_ready`` is low for at most 10 cycles at a time.
-A line read of the fill's way pair takes the macro for a cycle, and a replayed record can take the place freed after it, so each line read in that time adds at most two cycles (the Interface document's 10 + 2R).
+A quarter is queued once its macro's write queue keeps a free place after that cycle's write and one more for a read decided in the same cycle.
+A fill that has waited four cycles stops new records at the head, the last record taken reaches its write queue five cycles after the head, and the queue frees the two places that the fill needs in the next two cycles, so the fill is queued by its eleventh cycle (4 + 5 + 2) and ``link_rdata_ready`` is low for at most 11 cycles at a time outside reset and the tag clear.
+A line read of the fill's way pair takes the macro for a cycle, and a replayed record can take the place freed after it, so each line read in that time adds at most two cycles (the Interface document's 11 + 2R).
 The host may send a GO in the cycle after its data transfer, so data that still waits in the pin register counts as arrived when its GO is checked.
 A GO whose data has not been transferred at all is a protocol error, and it is dropped and captured in the error registers.
 
