@@ -168,7 +168,7 @@ place-report: place
 
 floorplan-check: place
 	CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_NETLIST=$(abspath $(SYNTH_NETLIST)) CHECK_CONFIG=$(abspath $(FLOW_CONFIG)) \
-	  openroad -exit -no_init flow/check_floorplan.tcl
+	  python3 scripts/listed_misses.py --prefix floorplan_ -- openroad -exit -no_init flow/check_floorplan.tcl
 
 # SPARE CELLS
 # The check reads a saved database and builds none: SPARE_CHECK_DB names a file of the results
