@@ -398,7 +398,8 @@ We counted cells at the first synthesis and placement and set ``TRACKER_ENTRIES`
      - 54,536
      - 49,721
 
-The plan's estimate of 50,000 placed cells was low, and we correct the planned size below rather than count the difference as a miss.
+Every layout misses the requirements' size of about 50,000 placed cells, which the project's placed-cell check takes as 42,500 to 57,500, and the miss stands in the open list of the sign-off.
+The count below, unit by unit on the frozen layout of 89740b6, is its cause, and the later mends of the RTL add the released-line table (772 flops) and a third write-queue entry in front of each data macro (1,088 flops) to it.
 The estimate took 10,500 flops, with no inverters behind them, and left out hold repair on port paths and the clock gate copies.
 The interface sets most flops: every register that holds a record, a line quarter or an address is as wide as its port, and the tracker holds 24 entries of about 143 bits.
 The kit's scan flop has only an inverted output, and synthesis keeps every register's polarity so that the equivalence checks can pair them, so some flops drive an inverter.
@@ -408,7 +409,7 @@ Port budgets count from the mean clock arrival, and at the fast corner the 5% de
    :header-rows: 1
 
    * - part
-     - planned
+     - by unit
      - routed, 89740b6
      - basis
    * - ingress skid buffers and arbiter
@@ -468,9 +469,9 @@ Port budgets count from the mean clock arrival, and at the fast corner the 5% de
      - 59,726
      - against the estimate of 50,000
 
-The planned counts come from the frozen RTL, its synthesized netlist and the routed design of b00bbcb.
+The counts by unit come from the frozen RTL, its synthesized netlist and the routed design of b00bbcb.
 The last column is the routed design of the final sign-off runs, after the eviction fix, the restored port buffers and the 10 ps hold margin (run record "Closure of the frozen design").
-The project's placed-cell check holds the routed design to 58,500 within 5%, so that growth shows.
+The project's placed-cell check holds every layout to 50,000 within 15%, so it fails while the count misses, and the open list names the miss.
 At 32 tracker entries the tracker alone would add about 1,150 flops and their logic.
 
 Floorplan
@@ -489,7 +490,8 @@ The die is the outline that integration sees in the LEF abstract, so it must be 
 It adds four rows (1.08 um) north and south and 40 sites (2.16 um) east and west, which gives 525 rows by 5,250 sites, 283.50 by 141.75 um (40,186 um2).
 The four slices take 4 x 49.44 um, which leaves a hub of 81.42 um for the tag macros and the logic between them, above the 50 um that the floorplan requires, so the macro row fits (review finding R8).
 The flow settings hold these figures, and the floorplan check compares every layout with them.
-The outline stayed when synthesis was opened to the weak drives and the eviction fix changed the RTL (1f7b15a): that netlist fills 52.49% of the core at the floorplan.
+The outline stayed when synthesis was opened to the weak drives and the eviction fix changed the RTL (1f7b15a): that netlist filled 52.49% of the core at the floorplan.
+It stays fixed through the later mends of the RTL, whose released-line table and write queues fill the core to 55.30% at the floorplan, so the floorplan check's utilization item is an open miss.
 
 - The eight data macros stand in one row across the middle, in four quarter slices, q0 and q1 west of the hub and q2 and q3 east.
   A slice is way pair 0's macro with its pins east (R180), a channel of about 16 um, and way pair 1's macro with its pins west (MX), so both read their pins toward the channel and the link.
@@ -512,7 +514,7 @@ Compact derivative
 ------------------
 
 The compact derivative is the same block in a smaller outline, laid out after the kit update.
-It keeps the frozen RTL of 1f7b15a with ``TRACKER_ENTRIES`` at 24, the 12 macros, the ports with their edges and order, both clocks and modes, and every target of this specification.
+It takes the RTL of the frozen design with ``TRACKER_ENTRIES`` at 24, the 12 macros, the ports with their edges and order, both clocks and modes, and every target of this specification.
 Its outline is a goal of its own, a die of at most 33,000 um2, which is 17.9% below release 1.0's 40,186 um2.
 It uses the updated kit from synthesis on, so it needs no ECO.
 Its settings are in ``flow/compact/``, and it builds into ``build/compact/`` under the database name ``compact``.
@@ -545,7 +547,7 @@ The macro row needs four slices of 49.44 um and a hub of at least 50 um, which i
 Size
 ~~~~
 
-The plan counts the units of the updated kit's netlist and adds what layout added to release 1.0.
+The count by unit takes the updated kit's netlist and adds what layout added to release 1.0.
 The flops are those of the frozen RTL, unit by unit as in the size section above.
 The routed column is the derivative's layout of bb9b5a9 (run record "Compact derivative"), with the synthesized gates that repair removed or remapped counted against its row.
 
@@ -553,7 +555,7 @@ The routed column is the derivative's layout of bb9b5a9 (run record "Compact der
    :header-rows: 1
 
    * - part
-     - planned
+     - by unit
      - routed, bb9b5a9
      - basis
    * - flops of the seven units
@@ -589,7 +591,7 @@ The routed column is the derivative's layout of bb9b5a9 (run record "Compact der
      - 62,498
      -
 
-The project's placed-cell check holds the derivative's routed design to 62,200 within 5% (59,090 to 65,310).
+The derivative's count misses the requirements' size as the frozen design's does, and the placed-cell check holds it to the same 50,000 within 15%.
 
 Floorplan
 ~~~~~~~~~
@@ -651,7 +653,7 @@ Speed grade
 -----------
 
 The speed grade ``1ghz`` is the compact derivative with ``clk`` at 1.0 ns.
-It keeps the frozen RTL of 1f7b15a with ``TRACKER_ENTRIES`` at 24, the 12 macros, the ports with their edges and order, the compact outline, the updated kit from synthesis on, both modes and every other target.
+It takes the RTL of the frozen design with ``TRACKER_ENTRIES`` at 24, the 12 macros, the ports with their edges and order, the compact outline, the updated kit from synthesis on, both modes and every other target.
 Its settings are in ``flow/1ghz/``, which takes the derivative's and changes what is listed below, and it builds into ``build/1ghz/`` under the database name ``1ghz``.
 The functional constraints read the period and the link and snoop budgets from the configuration (``CLK_PERIOD``, ``LINK_DELAY`` and ``SNOOP_DELAY`` in ``flow/1ghz/clock.mk`` and in the sign-off configuration), and keep 1111, 555 and 722 ps without them, so releases 1.0 and 1.1 build as before.
 
@@ -818,14 +820,14 @@ The specification holds SLVT to at most 28% of cells; release 1.1 had 1.30%, and
 Size
 ~~~~
 
-The plan starts from release 1.1's routed count by unit and adds what the shorter period needs.
+The count by unit starts from release 1.1's routed count and adds what the shorter period needs.
 The routed column is the speed grade's layout of 4341b62 (run record "Speed grade, run 7"), with the synthesized gates that repair removed or remapped (886) counted against the first row.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - planned
+     - by unit
      - routed, 4341b62
      - basis
    * - flops, logic, port buffers and scan
@@ -849,7 +851,7 @@ The routed column is the speed grade's layout of 4341b62 (run record "Speed grad
      - 64,120
      -
 
-The project's placed-cell check holds the speed grade's routed design to 63,450 within 5% (60,278 to 66,623).
+The speed grade's count misses the requirements' size as well, and the placed-cell check holds it to the same 50,000 within 15%.
 
 Floorplan
 ~~~~~~~~~
@@ -933,15 +935,15 @@ Spare cells
 -----------
 
 The configuration ``1ghz_spare`` is the speed grade with clusters of spare cells, so that a late functional fix can be made in metal alone.
-It keeps the speed grade's frozen RTL of 1f7b15a, settings, outline, pins, macros, kit update, 1.0 ns clock and limits.
+It keeps the speed grade's RTL, settings, outline, pins, macros, kit update, 1.0 ns clock and limits.
 Its settings are in ``flow/1ghz_spare/``, which takes the speed grade's and adds the spare stage, and it builds into ``build/1ghz_spare/`` under the database name ``1ghz_spare``.
 
 Count and mix
 ~~~~~~~~~~~~~
 
-We plan 40 clusters of 15 spare cells and one tie cell each, 640 instances, 1.0% of the speed grade's 63,450 planned cells.
+We plan 40 clusters of 15 spare cells and one tie cell each, 640 instances, 1.0% of the speed grade's 63,450 cells counted by unit.
 A first fix after tape-out is usually a few register bits with their next-state logic, about 10 to 25 gates, and 1% leaves room for two or three such fixes in one region.
-The placed plan of ``1ghz_spare`` is the speed grade's plus the spares, 64,090 cells.
+The spares add 640 cells to the speed grade's count.
 
 .. list-table::
    :header-rows: 1
@@ -1022,7 +1024,7 @@ Halt on error
 -------------
 
 Release 1.3 adds CTRL bit 2, halt on error, as a metal-only change on the spare base, in the configuration ``1ghz_meco`` (the Interface document, section Halt on error).
-The RTL change is ``eco/halt_on_error/rtl.patch``, which make applies to a copy of the frozen RTL in ``build/1ghz_meco/``, so that releases 1.0 to 1.2 and the spare base build from the frozen RTL as before.
+The RTL change is ``eco/halt_on_error/rtl.patch``, which make applies to a copy of the RTL in ``build/1ghz_meco/``, so that every other configuration builds from the RTL as it is.
 The bit is a new register, ``u_regs.halt_on_error``, and the enable's next state takes one more term: it is written 0 in every cycle in which the bit and ``err_valid`` are both 1.
 CTRL reads the bit back at bit 2.
 
