@@ -85,15 +85,13 @@ signoff:
 # of this Makefile runs on it as compact-TARGET (compact-place, compact-final-def, compact-checks-routed).
 COMPACT_BUILD = $(BUILD_DIR)/compact
 COMPACT_SIGNOFF_CONFIG = signoff/nectarine_cwb_compact.toml
-# The planned placed cell count of the derivative, unit by unit in the specification's size section.
-COMPACT_PLANNED_CELLS = 62200
 RVT_ARC_MISMATCH = $(BUILD_DIR)/kit_rvt/arc_mismatch.txt
 COMPACT = $(MAKE) BUILD_DIR=$(COMPACT_BUILD) FLOW_CONFIG=flow/compact/config.mk FLOW_VARIANT=compact \
   KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) SYNTH_BANNED=$(abspath $(KIT_UPDATE_DIR))/banned_cells.txt \
   RVT_ARC_MISMATCH=$(abspath $(RVT_ARC_MISMATCH)) LAYOUT_RC=$(abspath $(KIT_UPDATE_DIR))/setRC.tcl \
   LAYOUT_EXTRA_INPUTS="$(sort $(wildcard flow/compact/*.tcl)) $(abspath $(RVT_ARC_MISMATCH)) \
     $(addprefix $(abspath $(KIT_UPDATE_DIR))/,banned_cells.txt setRC.tcl rcx_patterns.rules)" \
-  SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) PLANNED_CELLS=$(COMPACT_PLANNED_CELLS) \
+  SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) \
   PLACEMENT_IMAGE=runs/compact_placement.png \
   BANNED_ARGS="--fail-on-banned --banned $(abspath $(KIT_UPDATE_DIR))/banned_cells.txt"
 
@@ -109,15 +107,13 @@ $(RVT_ARC_MISMATCH): scripts/rvt_arc_mismatch.py
 # The compact derivative at a 1.0 ns core period, in a build folder of its own, as 1ghz-TARGET.
 GHZ_BUILD = $(BUILD_DIR)/1ghz
 GHZ_SIGNOFF_CONFIG = signoff/nectarine_cwb_1ghz.toml
-# The planned placed cell count of the speed grade, unit by unit in the specification.
-GHZ_PLANNED_CELLS = 63450
 GHZ = $(MAKE) BUILD_DIR=$(GHZ_BUILD) FLOW_CONFIG=flow/1ghz/config.mk FLOW_VARIANT=1ghz \
   SDC_SETTINGS=flow/1ghz/clock.mk \
   KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) SYNTH_BANNED=$(abspath $(KIT_UPDATE_DIR))/banned_cells.txt \
   RVT_ARC_MISMATCH=$(abspath $(RVT_ARC_MISMATCH)) LAYOUT_RC=$(abspath $(KIT_UPDATE_DIR))/setRC.tcl \
   LAYOUT_EXTRA_INPUTS="$(sort $(wildcard flow/1ghz/*.mk flow/1ghz/*.tcl flow/compact/*)) $(abspath $(RVT_ARC_MISMATCH)) \
     $(addprefix $(abspath $(KIT_UPDATE_DIR))/,banned_cells.txt setRC.tcl rcx_patterns.rules)" \
-  SIGNOFF_CONFIG=$(GHZ_SIGNOFF_CONFIG) PLANNED_CELLS=$(GHZ_PLANNED_CELLS) CLOCK_SKEW_LIMIT=25 CLOCK_PORT_SPREAD_LIMIT=20 \
+  SIGNOFF_CONFIG=$(GHZ_SIGNOFF_CONFIG) CLOCK_SKEW_LIMIT=25 CLOCK_PORT_SPREAD_LIMIT=20 \
   PLACEMENT_IMAGE=runs/1ghz_placement.png \
   BANNED_ARGS="--fail-on-banned --banned $(abspath $(KIT_UPDATE_DIR))/banned_cells.txt"
 
@@ -128,12 +124,10 @@ GHZ = $(MAKE) BUILD_DIR=$(GHZ_BUILD) FLOW_CONFIG=flow/1ghz/config.mk FLOW_VARIAN
 # The speed grade with clusters of spare cells (specification, section Spare cells), as
 # 1ghz_spare-TARGET in build/1ghz_spare/.
 SPARE_SIGNOFF_CONFIG = signoff/nectarine_cwb_1ghz_spare.toml
-# The speed grade's plan and the spare cells with their tie cells (specification, section Spare cells).
-SPARE_PLANNED_CELLS = 64090
 SPARE = $(GHZ) BUILD_DIR=$(SPARE_BUILD) FLOW_CONFIG=flow/1ghz_spare/config.mk FLOW_VARIANT=1ghz_spare \
   LAYOUT_EXTRA_INPUTS="$(sort $(wildcard flow/1ghz_spare/* flow/1ghz/*.mk flow/1ghz/*.tcl flow/compact/*)) $(abspath $(RVT_ARC_MISMATCH)) \
     $(addprefix $(abspath $(KIT_UPDATE_DIR))/,banned_cells.txt setRC.tcl rcx_patterns.rules)" \
-  SIGNOFF_CONFIG=$(SPARE_SIGNOFF_CONFIG) PLANNED_CELLS=$(SPARE_PLANNED_CELLS) \
+  SIGNOFF_CONFIG=$(SPARE_SIGNOFF_CONFIG) \
   CLOCK_SKEW_LIMIT=20 CLOCK_PORT_SPREAD_LIMIT=20 SPARE_MIN_CLUSTERS=40 SPARE_MAX_DISTANCE=62 \
   PLACEMENT_IMAGE=runs/1ghz_spare_placement.png
 
