@@ -49,7 +49,7 @@ run() {
 }
 
 run snoop_reads 24 +test=snoop_reads +seed=1
-for case in evict snoop_taken snoop_frees flush; do
+for case in evict snoop_taken snoop_frees flush returned; do
   run "released_count_$case" 24 +test=released_count +case=$case +seed=2
 done
 run late_bogus 24 +test=late_bogus +seed=3
@@ -63,4 +63,6 @@ for trips in 152/144 148/140 128/120; do
 done
 
 run reset_ready 24 +test=reset_ready +seed=5
+run way_choice 24 +test=way_choice +seed=6
+run record_hold 24 +test=record_hold +seed=7
 exit $status

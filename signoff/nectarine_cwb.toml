@@ -71,4 +71,4 @@ reason = "held stable by the core while its acknowledge is high, and sampled by 
 [[extra_bench]]
 top = "cwb_directed_tb"
 files = ["models/fakeregfile_128x64.v", "models/fakeram_256x128.v", "tests/directed/cwb_directed_tb.sv"]
-plusargs = ["+test=snoop_reads +seed=1", "+test=released_count +case=evict +seed=2", "+test=released_count +case=snoop_taken +seed=2", "+test=released_count +case=snoop_frees +seed=2", "+test=released_count +case=flush +seed=2", "+test=late_bogus +seed=3", "+test=rate +rdown_trip=86 +evict_trip=78 +seed=4", "+test=rate +rdown_trip=42 +evict_trip=34 +seed=4", "+test=reset_ready +seed=5"]
+plusargs = ["+test=snoop_reads +seed=1", "+test=released_count +case=evict +seed=2", "+test=released_count +case=snoop_taken +seed=2", "+test=released_count +case=snoop_frees +seed=2", "+test=released_count +case=flush +seed=2", "+test=released_count +case=returned +seed=2", "+test=late_bogus +seed=3", "+test=rate +rdown_trip=86 +evict_trip=78 +seed=4", "+test=rate +rdown_trip=42 +evict_trip=34 +seed=4", "+test=reset_ready +seed=5", "+test=way_choice +seed=6", "+test=record_hold +seed=7"]

@@ -182,10 +182,11 @@ module cwb_directed_tb;
   endfunction
 
   bit [41:0] next_line = 42'h2_4000_0000;
+  bit reserved_set[128];    // sets that a test fills with lines of its own
 
-  // Fresh lines stay out of the set that the count cases fill.
+  // Fresh lines stay out of the set that the count cases fill and out of every reserved set.
   function automatic bit [41:0] fresh_line();
-    do next_line = next_line + 42'h2_0083; while (set_of(next_line) == TEST_SET);
+    do next_line = next_line + 42'h2_0083; while (set_of(next_line) == TEST_SET || reserved_set[set_of(next_line)]);
     return next_line;
   endfunction
 
@@ -814,6 +815,70 @@ module cwb_directed_tb;
     prev_srsp_payload = {snp_rsp_opcode, snp_rsp_id};
   endtask
 
+  // link_rdata_ready is low for at most 10 + 2R cycles at a time, where R is the number of lines read
+  // for link_wdata meanwhile. A line leaves the macros a few cycles before it is offered, so R counts
+  // the lines first offered from the first low cycle until READ_TO_OFFER cycles after the last.
+  localparam int RDATA_LOW_BASE = 10;
+  localparam int READ_TO_OFFER = 6;
+
+  typedef struct {
+    longint from;
+    longint to;
+  } span_t;
+
+  longint wdata_offers[$];
+  bit prev_wdata_held = 0;
+  longint rdata_low_from = -1;
+  span_t rdata_low_spans[$];
+  int rdata_low_longest = 0;
+
+  function automatic int offers_between(longint from, longint to);
+    int n = 0;
+    foreach (wdata_offers[i]) if (wdata_offers[i] >= from && wdata_offers[i] <= to) n++;
+    return n;
+  endfunction
+
+  function automatic void check_rdata_span(longint from, longint to);
+    int length;
+    int reads;
+    length = int'(to - from + 1);
+    reads = offers_between(from, to + READ_TO_OFFER);
+    if (length > RDATA_LOW_BASE + 2 * reads)
+      fail($sformatf("link_rdata_ready low for %0d cycles from cycle %0d, with %0d lines read for link_wdata meanwhile (bound %0d)",
+                     length, from, reads, RDATA_LOW_BASE + 2 * reads));
+  endfunction
+
+  task automatic rdata_ready_watch();
+    if (core_state != CORE_LIVE) begin
+      rdata_low_from = -1;
+      rdata_low_spans.delete();
+      prev_wdata_held = 0;
+      return;
+    end
+    if (link_wdata_valid === 1'b1 && !prev_wdata_held) wdata_offers.push_back(cyc);
+    prev_wdata_held = link_wdata_valid === 1'b1 && link_wdata_ready !== 1'b1;
+    while (wdata_offers.size() > 0 && wdata_offers[0] < cyc - 4000) void'(wdata_offers.pop_front());
+
+    if (link_rdata_ready !== 1'b1) begin
+      if (rdata_low_from < 0) rdata_low_from = cyc;
+      if (int'(cyc - rdata_low_from + 1) > rdata_low_longest) rdata_low_longest = int'(cyc - rdata_low_from + 1);
+    end else if (rdata_low_from >= 0) begin
+      rdata_low_spans.push_back('{from: rdata_low_from, to: cyc - 1});
+      rdata_low_from = -1;
+    end
+    while (rdata_low_spans.size() > 0 && rdata_low_spans[0].to + READ_TO_OFFER < cyc) begin
+      check_rdata_span(rdata_low_spans[0].from, rdata_low_spans[0].to);
+      void'(rdata_low_spans.pop_front());
+    end
+  endtask
+
+  // A low span still open or not yet checked when the run ends.
+  function automatic void rdata_ready_final();
+    foreach (rdata_low_spans[i]) check_rdata_span(rdata_low_spans[i].from, rdata_low_spans[i].to);
+    rdata_low_spans.delete();
+    if (rdata_low_from >= 0) check_rdata_span(rdata_low_from, cyc);
+  endfunction
+
   // Cycles of the rate window in which no record was taken, the first few with the requests open.
   bit rate_window = 0;
   int idle_cycles = 0;
@@ -861,6 +926,7 @@ module cwb_directed_tb;
     cyc = cyc + 1;
     core_reset_step();
     stability_check();
+    rdata_ready_watch();
     take_records();
     if (core_state == CORE_LIVE) begin
       take_link();
@@ -1322,6 +1388,82 @@ module cwb_directed_tb;
     end
   endtask
 
+  // Sixteen lines, each snooped with one record and its way taken by the next, fill the table of
+  // released lines, the oldest deepest. Each then comes back into a way that a full push left
+  // without history, so no line is kept in its place and the table does not move: it resumes its
+  // count there, and after its next push it counts its own records from none.
+  localparam int RELEASED_TABLE = 16;
+
+  task automatic case_returned();
+    bit [41:0] kept[RELEASED_TABLE];
+    bit [41:0] line;
+    longint start;
+    int index;
+    fill_set("returned");
+    check_snoop_data = 1;
+    check_push_data = 1;
+
+    // released with one record, and the way taken by the next line
+    line = set_lines[0];
+    for (int k = 0; k < RELEASED_TABLE; k++) begin
+      bit [41:0] next;
+      start = cyc;
+      send_snoop(line, 17 + k);
+      wait_event(EV_SNOOP_DATA, line, start, 300, index);
+      if (index < 0 || snoop_answer[17 + k] != SNP_RSP_FWD_M)
+        fail($sformatf("returned: owned line %h is not answered RspIFwdM with data", line));
+      wait_cycles(10);
+      kept[k] = line;
+      next = line_in_set(TEST_SET, 35'h1_2400 + 35'(k));
+      grant_record(1, next, 0, "returned");
+      line = next;
+      wait_cycles(10);
+    end
+
+    // a full push leaves a way without history
+    start = cyc;
+    three_records(set_lines[1]);
+    wait_event(EV_PUSH_DATA, set_lines[1], start, 400, index);
+    if (index < 0) fail($sformatf("returned: line %h with its four records in is not pushed", set_lines[1]));
+    wait_cycles(20);
+
+    for (int k = 0; k < RELEASED_TABLE; k++) begin
+      line = kept[k];
+
+      // back in that way with its count
+      start = cyc;
+      three_records(line);
+      expect_push(line, start, $sformatf("returned, table entry %0d", RELEASED_TABLE - 1 - k));
+      wait_cycles(10);
+
+      // three records since that push
+      start = cyc;
+      three_records(line);
+      wait_event(EV_GO, line, start, 300, index);
+      if (index < 0) begin
+        fail($sformatf("returned: line %h takes no new ownership after its push", line));
+        return;
+      end
+      wait_cycles(40);
+      index = find_event(EV_EVICT, line, start);
+      if (index >= 0) begin
+        fail($sformatf("returned: line %h, table entry %0d, pushed at cycle %0d with three records since its last push",
+                       line, RELEASED_TABLE - 1 - k, events[index].at));
+        return;
+      end
+
+      // the fourth
+      start = cyc;
+      queue_record(1, line, 0);
+      wait_event(EV_PUSH_DATA, line, start, 300, index);
+      if (index < 0) begin
+        fail($sformatf("returned: line %h with its four records in is not pushed", line));
+        return;
+      end
+      wait_cycles(10);
+    end
+  endtask
+
   task automatic test_released_count();
     if (case_name == "") case_name = "evict";
     case (case_name)
@@ -1329,6 +1471,7 @@ module cwb_directed_tb;
       "snoop_taken": case_snoop_taken();
       "snoop_frees": case_snoop_frees();
       "flush": case_flush();
+      "returned": case_returned();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     flush_home({"released_count ", case_name});
@@ -1671,6 +1814,206 @@ module cwb_directed_tb;
   endtask
 
   // ===================================================================
+  // 6. WAY CHOICE
+  // ===================================================================
+
+  function automatic int rdowns_so_far();
+    int n = 0;
+    foreach (events[i]) if (events[i].kind == EV_RDOWN) n++;
+    return n;
+  endfunction
+
+  // One set as the interface gives it: each way unused, holding a line, or released (invalid with
+  // record bits). A new line takes the first unused way at or after the way counter, else the
+  // lowest-numbered released way, and points the pair bit at the other pair and that pair's bit at
+  // the other way. Every line here gets one record, so allocations are the only touches.
+  localparam int WAY_UNUSED = 0;
+  localparam int WAY_HELD = 1;
+  localparam int WAY_RELEASED = 2;
+
+  int way_state[4];
+  bit [41:0] way_line[4];
+  int pair_pointer;
+  int way_pointer[2];
+  string way_order;
+
+  function automatic void model_clear();
+    foreach (way_state[w]) way_state[w] = WAY_UNUSED;
+    pair_pointer = 0;
+    way_pointer = '{0, 0};
+    way_order = "";
+  endfunction
+
+  function automatic int model_way(int counter);
+    for (int j = 0; j < 4; j++) if (way_state[(counter + j) % 4] == WAY_UNUSED) return (counter + j) % 4;
+    for (int w = 0; w < 4; w++) if (way_state[w] == WAY_RELEASED) return w;
+    return -1;
+  endfunction
+
+  // Lines elsewhere, each an RdOwn, until the counter has moved by the given steps.
+  task automatic advance_counter(int steps);
+    int target;
+    target = (rdowns_so_far() + steps) % 4;
+    while (rdowns_so_far() % 4 != target) grant_record(0, fresh_line(), 0, "way_choice");
+  endtask
+
+  task automatic allocate_in_set(bit [41:0] line);
+    int w;
+    w = model_way(rdowns_so_far() % 4);
+    grant_record(2, line, 0, "way_choice");
+    way_state[w] = WAY_HELD;
+    way_line[w] = line;
+    pair_pointer = 1 - w / 2;
+    way_pointer[w / 2] = 1 - w % 2;
+    way_order = {way_order, $sformatf(" %0d", w)};
+  endtask
+
+  task automatic release_in_set(int w, int id);
+    longint start;
+    int index;
+    start = cyc;
+    send_snoop(way_line[w], id);
+    wait_event(EV_SNOOP_DATA, way_line[w], start, 300, index);
+    if (index < 0 || snoop_answer[id] != SNP_RSP_FWD_M)
+      fail($sformatf("way_choice: owned line %h is not answered RspIFwdM with data", way_line[w]));
+    way_state[w] = WAY_RELEASED;
+    wait_cycles(10);
+  endtask
+
+  // A further line of the full set pushes the line in the way that the bits point at.
+  task automatic expect_victim(bit [6:0] set, bit [41:0] incoming, string round);
+    int victim_way;
+    longint start;
+    int index;
+    victim_way = 2 * pair_pointer + way_pointer[pair_pointer];
+    wait_cycles(10);
+    start = cyc;
+    queue_record(2, incoming, 0);
+    index = find_set_event(EV_EVICT, set, incoming, start);
+    for (int n = 0; n < 300 && index < 0; n++) begin
+      @(negedge clk);
+      index = find_set_event(EV_EVICT, set, incoming, start);
+    end
+    if (index < 0) begin
+      fail($sformatf("way_choice %s: the new line of full set %0d evicts no line", round, set));
+      return;
+    end
+    if (events[index].line != way_line[victim_way])
+      fail($sformatf("way_choice %s: lines allocated into ways%s, so line %h in way %0d is the victim, but line %h is pushed",
+                     round, way_order, way_line[victim_way], victim_way, events[index].line));
+    else
+      $display("way_choice %s: lines allocated into ways%s, victim in way %0d pushed at cycle %0d", round, way_order,
+               victim_way, events[index].at);
+    wait_event(EV_GO, incoming, start, 300, index);
+    if (index < 0) fail($sformatf("way_choice %s: the new line of set %0d is not granted", round, set));
+    wait_cycles(20);
+  endtask
+
+  // Round A finds the first unused way one, two and three places after the counter, and round B
+  // puts the only unused way three places after it with a released way below.
+  task automatic test_way_choice();
+    bit [6:0] set_a = 7'd20;
+    bit [6:0] set_b = 7'd45;
+    int steps[4] = '{0, 3, 3, 0};
+    check_push_data = 1;
+    check_snoop_data = 1;
+    reserved_set[set_a] = 1;
+    reserved_set[set_b] = 1;
+
+    model_clear();
+    advance_counter((5 - rdowns_so_far() % 4) % 4);
+    for (int i = 0; i < 4; i++) begin
+      advance_counter(steps[i]);
+      allocate_in_set(line_in_set(set_a, 35'h2_5000 + 35'(i)));
+    end
+    expect_victim(set_a, line_in_set(set_a, 35'h2_5004), "A");
+
+    model_clear();
+    advance_counter((4 - rdowns_so_far() % 4) % 4);
+    for (int i = 0; i < 3; i++) allocate_in_set(line_in_set(set_b, 35'h2_6000 + 35'(i)));
+    release_in_set(0, 60);
+    advance_counter(1);
+    allocate_in_set(line_in_set(set_b, 35'h2_6003));
+    allocate_in_set(line_in_set(set_b, 35'h2_6004));
+    expect_victim(set_b, line_in_set(set_b, 35'h2_6005), "B");
+
+    flush_home("way_choice");
+  endtask
+
+  // ===================================================================
+  // 7. RECORD HOLD
+  // ===================================================================
+
+  // Records to one quarter of one line, one a cycle from every port, keep that macro's write queue
+  // at one entry. A write pull of a line of the same way pair takes the macro for a cycle and leaves
+  // a second entry, and a fill of that way pair then finds no room until the head stops taking
+  // records. A second fill waits in the pin register meanwhile, with link_rdata_ready low. Ways
+  // follow the way counter from the reset: the streamed line, the pulled line and both filled lines
+  // stand in way pair 0.
+  task automatic test_record_hold();
+    bit [41:0] streamed;
+    bit [41:0] pulled;
+    bit [41:0] others[2];
+    bit [41:0] filled[2];
+    longint start;
+    int index;
+    check_push_data = 1;
+    check_snoop_data = 1;
+    streamed = line_in_set(7'd30, 35'h3_1000);
+    pulled = line_in_set(7'd31, 35'h3_1001);
+    others[0] = line_in_set(7'd32, 35'h3_1002);
+    others[1] = line_in_set(7'd33, 35'h3_1003);
+    filled[0] = line_in_set(7'd34, 35'h3_1004);
+    filled[1] = line_in_set(7'd35, 35'h3_1005);
+    if (rdowns_so_far() != 0) fail("record_hold: the way counter does not start at 0");
+
+    // ways 0 to 3, then ways 0 and 1 with their fills held
+    start = cyc;
+    grant_record(0, streamed, 0, "record_hold");
+    held_pull[pulled] = 1;
+    queue_line(1, pulled);
+    wait_event(EV_EVICT, pulled, start, 300, index);
+    if (index < 0) fail($sformatf("record_hold: line %h with its four records in is not pushed", pulled));
+    grant_record(2, others[0], 0, "record_hold");
+    grant_record(2, others[1], 0, "record_hold");
+    foreach (filled[i]) begin
+      held_fill[filled[i]] = 1;
+      queue_record(3 + i, filled[i], 1);
+    end
+    foreach (filled[i]) begin
+      wait_event(EV_RDOWN, filled[i], start, 300, index);
+      if (index < 0) fail($sformatf("record_hold: no RdOwn of line %h", filled[i]));
+    end
+    wait_cycles(10);
+
+    // quarter 0 of the streamed line from every port
+    for (int n = 0; n < 30; n++)
+      for (int p = 0; p < 8; p++) queue_record(p, streamed, 0);
+    wait_cycles(24);
+
+    // the pull's line read, then both fills
+    start = cyc;
+    held_pull.delete(pulled);
+    wait_event(EV_PUSH_DATA, pulled, start, 100, index);
+    if (index < 0) fail($sformatf("record_hold: write data of line %h not sent while records stream", pulled));
+    wait_cycles(4);
+    start = cyc;
+    foreach (filled[i]) held_fill.delete(filled[i]);
+    foreach (filled[i]) begin
+      wait_event(EV_FILL, filled[i], start, 400, index);
+      if (index < 0) fail($sformatf("record_hold: fill of line %h not taken", filled[i]));
+      else $display("record_hold: fill of line %h taken at cycle %0d, %0d cycles after its release", filled[i],
+                    events[index].at, events[index].at - start);
+    end
+    if (offer == '0) fail("record_hold: the records stopped before the fills were taken, so nothing held the head");
+
+    wait_ports("record_hold");
+    $display("record_hold: link_rdata_ready was low for at most %0d cycles at a time", rdata_low_longest);
+    if (rdata_low_longest < 5) fail("record_hold: link_rdata_ready was never low for five cycles, so no fill waited long enough to hold the head");
+    flush_home("record_hold");
+  endtask
+
+  // ===================================================================
   // START
   // ===================================================================
 
@@ -1679,18 +2022,26 @@ module cwb_directed_tb;
       "snoop_reads":
         return "interface, Link protocol: a snoop answered RspIFwdM sends its line once on link_wdata, with link_wdata_snoop set and the snoop's id as tag";
       "released_count":
-        return "requirements, Function: once a line's four records are in, the engine pushes the line as a dirty writeback";
+        if (case_name == "returned")
+          return "interface, Line states: the record bits count the records received since the line was last pushed";
+        else
+          return "requirements, Function: once a line's four records are in, the engine pushes the line as a dirty writeback";
       "late_bogus":
         return "specification, Protocol models: whether write-pull data is bogus is fixed when it is first offered on link_wdata";
       "rate":
         return "interface, Throughput and latency: one record a cycle across all ports while each round trip stays within its bound";
       "reset_ready":
         return "requirements: no port accepts a transfer while the logic behind it is in reset (interface, Resets)";
+      "way_choice":
+        return "interface, Conflicts and their outcomes: a new line takes the first unused way at or after the way counter, else the lowest-numbered released way, and a full set pushes the line that the pseudo-LRU bits point at";
+      "record_hold":
+        return "interface, Link protocol: link_rdata_ready is low for at most 10 + 2R cycles at a time";
       default: return "unknown test";
     endcase
   endfunction
 
   task automatic end_run();
+    rdata_ready_final();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s%s: %s (%0d errors, first: %s)", test_name, case_name == "" ? "" : {" ", case_name},
                   rule, errors, first_error);
@@ -1729,6 +2080,8 @@ module cwb_directed_tb;
       "late_bogus": test_late_bogus();
       "rate": test_rate();
       "reset_ready": test_reset_ready();
+      "way_choice": test_way_choice();
+      "record_hold": test_record_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
