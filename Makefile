@@ -188,7 +188,7 @@ halt-bench-fault:
 # DIRECTED BENCH
 # Snoop data with more than four snoop reads waiting, the record count of released lines, the bogus
 # flag of late write-pull data, the record rate at round trips within the bounds (24 and 40 tracker
-# entries), and the readies at reset entry, on the RTL that design.json lists, and as
+# entries), the readies at reset entry, the way choice and the record hold, on the RTL that design.json lists, and as
 # meco-directed-bench on the halt-on-error copy.
 .PHONY: directed-bench meco-directed-bench
 directed-bench:

@@ -239,3 +239,63 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 0
      - 63,600
      - 9,856
+   * - `frozen, mended RTL <mended_rtl.rst>`_
+     - 829221d
+     - GDS; partial sign-off (17 passed)
+     - +44.2 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 67 edges
+     - 0 router markers, sign-off DRC 0
+     - 66,069
+     - 10,760
+   * - `kit-update ECO, mended RTL <mended_rtl.rst>`_
+     - 829221d
+     - ECO to GDS; partial sign-off (18 passed)
+     - +3.6 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - not rerun
+     - 0 router markers
+     - 69,754
+     - 11,102
+   * - `compact, mended RTL <mended_rtl.rst>`_
+     - 829221d
+     - GDS; sign-off slack, electrical
+     - +30.7 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 250 edges
+     - 0 router markers
+     - 70,797
+     - 11,028
+   * - `1ghz, mended RTL <mended_rtl.rst>`_
+     - 829221d
+     - GDS; sign-off slack, electrical
+     - +18.4 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 550 edges
+     - 0 router markers
+     - 72,530
+     - 11,108
+   * - `1ghz_spare, mended RTL <mended_rtl.rst>`_
+     - 829221d
+     - GDS; partial sign-off (17 passed)
+     - +19.4 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 421 edges
+     - 0 router markers
+     - 74,109
+     - 11,373
+   * - `1ghz_meco, mended RTL <mended_rtl.rst>`_
+     - 829221d
+     - metal-only ECO to GDS; sign-off slack, electrical and 10 others
+     - +19.6 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - not rerun
+     - 0 router markers
+     - 74,109
+     - 11,373

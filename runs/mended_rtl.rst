@@ -1,0 +1,197 @@
+Mended RTL
+==========
+
+Five defects of the RTL were reported from simulation at the ports, each with a legal input that broke a rule of the interface or the requirements.
+Every release up to 1.2, and the spare base and halt-on-error ECO of 1.3, carry them.
+We mended the causes in the RTL, wrote the directed bench (``tests/directed/cwb_directed_tb.sv``, ``make directed-bench``) with one run for each rule, and laid out every configuration again from the mended RTL.
+
+Defects and mends
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - cause
+     - mend
+   * - snoop data repeated and a later snoop's data lost when more than four snoop reads wait
+     - the snoop's answer credit came back when its response was transferred, while its line read could still wait in the link's four-entry snoop read queue, which had no check for room
+     - a second credit of four places in that queue, taken at the head and returned when the read leaves the queue, or at once with RspIHitI (``cwb_snoop``, ``cwb_link``)
+   * - a line whose four records are in is not pushed after its count was released and another line took its way
+     - the record count lived only in the tag word, which the new line's allocation overwrote
+     - a 16-entry released-line table in flops, written when an allocation takes a released way with record bits and read by every allocation (``cwb_released_table`` in ``cwb_tag_pipe``)
+   * - write-pull data first offered after a snoop took the line not marked bogus
+     - the flag was taken from the push entry when the line read was issued
+     - the link registers each snoop mark that P3 makes, and the flag is fixed when the line is loaded into the output register (``cwb_link``)
+   * - less than one record a cycle at round trips within the bounds
+     - a fill or line read refused twice at a data macro's two-entry write queue stopped the head for a cycle, which bursts of write pulls and fills on slice 1 caused
+     - three-entry queues, line reads ahead of fills, and the hold after four refused cycles (``cwb_merge``, ``cwb_merge_queue``)
+   * - readies still high at the edge at which a synchronized reset first clears the logic
+     - each ready flop was computed on the edge before, so it stayed high for the edge that cleared the logic behind it
+     - each ready is its flop masked by the synchronized reset (``cwb_ingress``, ``cwb_link``, ``cwb_snoop``, ``cwb_ring``)
+
+A first mend of the readies cleared them from the synchronizer output and reset the logic one stage later.
+The directed run showed that it changed nothing at the ports, since a transfer taken at edge 3 was still lost, one edge later, and it delayed the first ring packet after a reset to edge 5.
+The mask keeps the reset's latency and closes every ready at edge 3.
+The trial speed-grade layout with the mask met setup at +17.1 ps on the flow's extraction.
+
+Directed bench
+--------------
+
+``scripts/directed_bench.sh`` builds the bench at 24 and 40 tracker entries and runs 19 cases; sign-off runs nine of them at 24 entries as an extra bench in every configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL before the mends
+     - mended RTL
+   * - ``snoop_reads``
+     - fails: snoop 98 sent twice, snoop 71 never gets its data
+     - passes
+   * - ``released_count`` (eviction, snoop, a freed way, flush)
+     - fails in all four: line with its four records in not pushed after its next GO
+     - passes
+   * - ``late_bogus``
+     - fails: data first offered after the snoop without ``link_wdata_bogus``
+     - passes
+   * - ``rate`` at 24 entries, nine phases from 88/80 to 42/34
+     - six fail, 0.9695 to 0.9948 records a cycle (86/78: 0.9750)
+     - all 1.000
+   * - ``rate`` at 40 entries, 152/144, 148/140, 128/120
+     - 0.9625, 0.9832, 0.9912
+     - 0.9712 (listed miss), 1.000, 1.000
+   * - ``reset_ready``
+     - fails: every ready high at edge 3 in 24 of 24 core resets and 16 of 24 ring resets
+     - passes
+
+The rate at the bounds of 40 entries stays below one record a cycle.
+The record hold no longer acts there; the ownership and push entries run out instead.
+A burst of eight DirtyEvicts waits behind eight RdOwns on the one request channel, which holds each push entry about two cycles past 4N, and the GO that starts a push then waits for a push entry.
+The run is listed in ``tests/directed/pending`` and stays open.
+
+The locked bench's ``ways`` run, which the reference model's change made fail, passes with the table, and 300 seeds of the random sweep passed twice.
+The mutants check passed (all 93.3%, control 70.0% by the design's own bench); survivors 9, 91, 98, 103 and 105 are new and are being answered with directed cases, and 96 and 106 are the reset mutants that the proofs cover.
+
+Layouts
+-------
+
+Every configuration was laid out again from the mended RTL at commit 829221d, with the settings unchanged, side by side on fewer threads than ``make signoff`` uses (``NPROC=5`` for the frozen design, the compact derivative and the spare base, ``NPROC=4`` for the speed grade and the halt-on-error ECO; the kit-update ECO runs on its own 8).
+The layouts repeat exactly only at the same thread count, so a ``make signoff`` at the default 8 threads builds other layouts than these.
+Their DEFs have sha256 0b96ad38 (frozen), b06f4fb2 (ECO), 43f1a7a5 (compact), 1151346a (1ghz), 14199f02 (1ghz_spare) and 9d7b78d8 (1ghz_meco).
+Setup and hold below are the flow's extraction; placed cells are the project's count without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS, ps
+     - hold at FF, ps
+     - placed cells
+     - routed utilization
+     - before the mends
+   * - frozen
+     - +46.9
+     - +8.4
+     - 66,069
+     - 59.33%
+     - 59,726 cells
+   * - kit-update ECO
+     - -0.3 (the ECO script read +0.31)
+     - +7.3
+     -
+     -
+     - 62,838 cells
+   * - compact
+     - +34.4
+     - +2.3
+     - 70,797
+     - 73.55%
+     - 62,498 cells
+   * - 1ghz
+     - +17.9
+     - +8.0
+     - 72,530
+     - 73.80%
+     - 64,120 cells
+   * - 1ghz_spare
+     - +14.0
+     - +10.1
+     - 74,109
+     - 74.64%
+     - 63,600 cells
+   * - 1ghz_meco
+     - +14.0
+     - +10.1
+     - 74,109
+     - 74.64%
+     - 63,600 cells
+
+The floorplan check's utilization item fails in every configuration: 55.30% of the frozen core against 53%, 68.31% of the compact core and 68.55% in the speed grade against 65%, each within one point.
+The outline stays fixed, and the miss is listed in ``signoff/pending`` with the placed-cell miss.
+
+Sign-off runs on the mended layouts
+-----------------------------------
+
+No whole sign-off run was made; the constraint audit alone takes over two hours a configuration.
+Partial runs in the workspace gave these results (``signoff run ... --only`` with every check but the audit, or with ``slack,electrical``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - checks
+     - setup at SS
+     - hold at FF
+     - other figures
+   * - frozen
+     - 17 passed; goals failed for want of the bench figures in a partial run, gatesim on a pending row that no longer failed (removed)
+     - +44.2 ps
+     - +8.6 ps
+     - 65.0 mW (clock 4.95 mW), IR 1.34%, DRC 0, LVS pass
+   * - kit-update ECO
+     - 18 passed, frozen 5 of 5 included; stopped before drc, power, ir, routing, gatesim and mutants
+     - +3.6 ps
+     - +7.1 ps
+     - LVS pass
+   * - compact
+     - slack, electrical
+     - +30.7 ps
+     - +3.9 ps
+     -
+   * - 1ghz
+     - slack, electrical
+     - +18.4 ps
+     - +7.6 ps
+     -
+   * - 1ghz_spare
+     - 17 passed; stopped before drc, power, ir, routing, gatesim and mutants; slack, electrical in a run of their own
+     - +19.4 ps
+     - +4.6 ps
+     - LVS pass
+   * - 1ghz_meco
+     - 10 passed (lock to crossings); slack, electrical in a run of their own
+     - +19.6 ps
+     - +4.6 ps
+     -
+
+The three runs that stopped early were ended by a restart of the workspace's shell while they ran side by side and the machine was short of memory (three runs held about 45 GB); none of their checks had failed.
+
+::
+
+   PASS  slack        36 of 36 items passed, 539 s
+   PASS  lvs          7 of 7 items passed, 633 s
+   PASS  ir           2 of 2 items passed, 1333 s
+   PASS  drc          3 of 3 items passed, 1532 s
+   figures: ... power_mw=65.016 period_ns=1.111 setup_slack_ns=0.044211 hold_slack_ns=0.008623
+
+The kit-update ECO's repair stops once setup is met on its own extraction (+0.31 ps there, +3.6 ps at sign-off), against +19.8 ps in release 1.0.
+The compact derivative's hold at FF is +3.9 ps, against +7.9 ps in release 1.1.
+Neither is a miss, but both leave little margin for the next change.
+
+Global routing overflows more than before the mends: 67 gcell edges in the frozen layout, 250 in the compact derivative, 550 in the speed grade and 421 in the spare base (178, 21 and 22 before in the derivatives), at routed utilizations of 73.6 to 74.6%.
+Detailed routing cleared every one (0 router markers in each layout).
+We did not trace where the new edges lie; the placement pictures show the merge units' cells thicker in the slice channels, where the write queues grew.
+
+The spare check passed on the routed spare base (``make 1ghz_spare-spare-check SPARE_CHECK_DB=6_final.odb``): the largest distance from the core to a spare of each kind is 58.3 to 59.6 um against 62 um.
+The halt-on-error ECO on it used 23 spares (22 before the mends).

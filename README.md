@@ -6,11 +6,36 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-**Status:** signed off and released as 1.0 at commit 18742c8 (see Release 1.0). Release 1.3, the speed grade with spare cells and a metal-only change that adds CTRL bit 2 (halt on error), is built and checked but not released (see Spare cells and a metal-only change). The 1.0 GHz speed grade is signed off and released as 1.2 at commit 77c92d7: its whole sign-off run with `--release` from a clean checkout gave SIGNOFF PASS with 29 checks, and its project checks passed (see Speed grade). The compact derivative is signed off: its whole sign-off run with `--record` from a clean checkout of bb9b5a9 gave SIGNOFF PASS and its project checks passed (see Compact derivative); its whole run with `--release` from a clean checkout of efd4a1e gave SIGNOFF PASS with 29 checks, record 23 of 23, and it is released as 1.1 at efd4a1e (see Compact derivative). The design counts as signed off only where the sign-off runs of both the frozen and the ECO database give SIGNOFF PASS and the project's own checks pass in the same runs. The frozen design: `make signoff` from a clean checkout of fcda5f1 rebuilt the layout of 89740b6, and its whole sign-off run (with `--record`) gave SIGNOFF PASS with 28 checks, the constraint audit included, while the project's own checks passed; its whole run with `--release` from a clean checkout of 18742c8 gave SIGNOFF PASS with 29 checks on the same layout, record included, and the project's own checks passed again (run record "Sign-off of the frozen design"). The kit-update ECO on that database: its whole sign-off run with `--release` from a clean checkout of 713ba80 gave SIGNOFF PASS with 30 checks, and the project's ECO checks passed (run record "Kit-update ECO").
+**Status:** not signed off. The RTL of commit 829221d mends five defects that every release carries (section Mended RTL): snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. Every configuration has been laid out again from the mended RTL; the sign-off runs made on those layouts so far are partial (everything but the constraint audit on some of them), and no whole run has been made. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
 
-**RTL freeze:** the RTL of commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
+**RTL:** frozen at commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638), and mended after the releases at 829221d (with the readies' mask at 7ea873e, merged there). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
-## Targets and results
+## Mended RTL: targets and results
+
+The figures come from the layouts of the mended RTL built in the workspace at 829221d and later commits that change no input of a layout (run record "Mended RTL"), judged by partial sign-off runs with every check but the constraint audit, or with `--only slack,electrical` where the table says so.
+Paths through the SRAM macros rest on their typical-only timing views, and power and IR drop on the macros' stated power, so those figures are estimates.
+
+| target | limit | frozen | ECO | compact | 1ghz | 1ghz_spare | 1ghz_meco | source |
+|---|---|---|---|---|---|---|---|---|
+| `clk` period | 1.111 ns; 1.0 ns for the speed grade | 1.111 ns | 1.111 ns | 1.111 ns | 1.0 ns | 1.0 ns | 1.0 ns | sign-off slack |
+| setup, `func`, SS | 0 | +44.2 ps | +3.6 ps | +30.7 ps | +18.4 ps | +19.4 ps | +19.6 ps | sign-off slack |
+| hold, both modes, all corners | 0 | +8.6 ps (FF) | +7.1 ps | +3.9 ps | +7.6 ps | +4.6 ps | +4.6 ps | sign-off slack |
+| placed cells | about 50,000 (requirements, Size), 42,500 to 57,500 | 66,069, missed | 69,754, missed | 70,797, missed | 72,530, missed | 74,109, missed | 74,109, missed | own check |
+| utilization at the floorplan | 53%; 65% for the derivatives, each within one point | 55.30%, missed | same netlist | 68.31%, missed | 68.55%, missed | 68.55%, missed | same netlist | floorplan check |
+| routed utilization | none set | 59.33% | 60.20% | 73.55% | 73.80% | 74.64% | 74.64% | own check |
+| power on the workload, static IR drop | none set; 2.5% a rail | 65.0 mW (clock 4.95 mW), 1.34% | not run | not run | not run | not run | not run | sign-off power, ir |
+| DRC, LVS | none | 0, pass | not run, pass | not run | not run | not run, pass | not run | sign-off drc, lvs |
+| checks of the partial runs | all pass | 17 passed (audit, lock to coverage and mutants not run) | 18 passed, frozen 5 of 5 included (drc, power, ir, routing, gatesim, mutants not run) | slack, electrical | slack, electrical | 17 passed (drc, power, ir, routing, gatesim, mutants not run) | slack, electrical, and 10 others passed | sign-off, partial runs |
+| records a cycle at round trips within the bounds | 1.0 | 1.000 at 9 phases of 24 entries; 0.9712 at the bounds of 40 entries (open) | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench |
+| snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | same RTL | same RTL | same RTL | same RTL | same RTL | bench |
+| coverage, lines and branches | 90% | 98.8%, 98.3% | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off coverage |
+| mutants caught, all and control, by the locked bench | 85%, 70% | 93.3%, 70.0% (with the directed bench 100%, 85%) | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off mutants |
+| instances the kit update bans | none after the ECO | reported | 0 | 0 | 0 | 0 | 0 | own check |
+
+Three partial runs (ECO, spare base and halt-on-error ECO) were stopped by a restart of the workspace's shell before their last checks; the table gives what they had passed.
+The frozen layout's run failed only its goals check, because its bench figures were not measured in a partial run, and a pending row whose run now passes.
+
+## Release 1.0: targets and results
 
 The frozen column comes from the whole sign-off run of the frozen layout of 89740b6, built by `make signoff` from a clean checkout of fcda5f1 (SIGNOFF PASS), whose figures equal those of the earlier runs from 22535e5 and 0a5384e and of the release run from 18742c8 (SIGNOFF PASS) (run record "Sign-off of the frozen design").
 The ECO column comes from the whole sign-off run with `--release` of the ECO on that database, built by `make signoff` from a clean checkout of 713ba80 (SIGNOFF PASS), with the project's ECO checks of the same run; its figures equal those of the partial runs at 53b88a8, 0a5384e and fcda5f1 (run record "Kit-update ECO").
@@ -30,7 +55,7 @@ Paths through the SRAM macros rest on their typical-only timing views, and power
 | snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | same RTL | bench |
 | SLVT share | at most 28% | 1.12% | 1.14% | own check |
 | static IR drop | 2.5% a rail | 1.34% | 1.34% | sign-off ir |
-| placed cells | 58,500 planned (specification, Size), within 5% | 59,726 | 62,838 | own check |
+| placed cells | about 50,000 (requirements, Size), 42,500 to 57,500 | 59,726, missed | 62,838, missed | own check |
 | tracker entries | 24 to 40 | 24 | 24 | specification, Size |
 | die, 2:1 | 39,800 to 40,200 um2 | 283.50 x 141.75 um, 40,186 um2 | unchanged | sign-off goals, floorplan check |
 | utilization at the floorplan | 53% | 52.49% of the scan-inserted netlist, core 279.18 x 139.59 um | unchanged | floorplan check |
@@ -47,6 +72,7 @@ The design is one level, so flat timing across a hierarchy does not apply.
 ## Releases
 
 Each release is named by its commit; the repository holds no release tags.
+Every release carries the five defects that the mended RTL removes (section Mended RTL), and none is signed off against the requirements' size, which every layout misses; their sign-off runs held the placed cells to plans that were taken from earlier layouts.
 
 | release | configurations | commit | sign-off |
 |---|---|---|---|
@@ -54,6 +80,7 @@ Each release is named by its commit; the repository holds no release tags.
 | 1.1 | compact derivative (nectarine_cwb_compact.toml) | efd4a1e | `--release` run: SIGNOFF PASS, 29 checks (see Compact derivative) |
 | 1.2 | speed grade `1ghz` (nectarine_cwb_1ghz.toml) | 77c92d7 | `--release` run: SIGNOFF PASS, 29 checks (see Speed grade) |
 | 1.3 | spare-cell base `1ghz_spare` and halt-on-error ECO `1ghz_meco` | not released | see Spare cells and a metal-only change |
+| none yet | all six configurations on the mended RTL | 829221d and later | partial runs only, not signed off (see Mended RTL: targets and results) |
 
 ## Using it
 
@@ -61,7 +88,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 
 | command | does |
 |---|---|
-| `make ci` | the test command that CI runs (from `.ci/run`): sign-off's lock, design, bench, mutants and coverage checks, synthesis, layout through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check with its fault cases; beside them, in two groups, the compact derivative's and the speed grade's synthesis, layout through global placement, `signoff run --early` and floorplan check, the locked bench and the halt-on-error bench on the patched RTL (with that bench failing on the frozen RTL), and the spare base through spare insertion and placement with the spare check and its fault case |
+| `make ci` | the test command that CI runs (from `.ci/run`): sign-off's lock, design, bench, mutants and coverage checks, synthesis, layout through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check with its fault cases; beside them, in two groups, the compact derivative's and the speed grade's synthesis, layout through global placement, `signoff run --early` and floorplan check, the locked bench and the halt-on-error bench on the patched RTL (with that bench failing on the RTL without the patch), the directed bench on the RTL and on the patched copy, and the spare base through spare insertion and placement with the spare check and its fault case |
 | `make place` | synthesis and layout through placement into build/ |
 | `make signoff` | the frozen layout to GDS, the kit-update ECO on it, the compact derivative, its speed grade, the spare-cell base and the metal-only ECO on it, the whole sign-off run and the project's own checks on each (outside CI); `SIGNOFF_PARTS` names some of `frozen`, `eco`, `compact`, `1ghz`, `1ghz_spare` and `1ghz_meco`, and `SIGNOFF_ARGS=--record` or `--release` goes to the sign-off command |
 | `make eco` | the kit update built from the installed kit, and the ECO on the routed frozen database |
@@ -69,11 +96,12 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make 1ghz-TARGET` | any target on the speed grade, in build/1ghz/ (`1ghz-final-def`, `1ghz-checks-routed`, `1ghz-clock-report` with its skew limits, `1ghz-period-budget`, `1ghz-port-hold-report`); `make clock-skew-fault` shows the skew check failing on release 1.1's tree |
 | `make 1ghz_spare-TARGET` | any target on the spare-cell base, in build/1ghz_spare/ (`1ghz_spare-final-def`, `1ghz_spare-spare-check` with `SPARE_CHECK_DB=6_final.odb` after routing, `1ghz_spare-spare-check-fault`) |
 | `make meco` | release 1.3's halt-on-error change in metal alone on the routed spare base, into build/1ghz_meco/; `make 1ghz_meco-TARGET` runs any report or check on it, `make meco-layer-report` and `make meco-path-report` give the layers it changed and its new paths |
-| `make halt-bench` | the halt-on-error bench on the patched RTL; `make halt-bench-fault` shows it failing on the frozen RTL |
+| `make halt-bench` | the halt-on-error bench on the patched RTL; `make halt-bench-fault` shows it failing on the RTL without the patch |
+| `make directed-bench` | the directed runs at the ports for the five mended rules, at 24 and 40 tracker entries (`meco-directed-bench` on the halt-on-error copy); a run listed in tests/directed/pending is printed as open |
 | `make 1ghz-clock-wire-rc` | R and C per micron of the routed clock tree by level, against the price of the builder's estimate |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) of the frozen, the ECO, the compact, the 1ghz, the 1ghz_spare and the 1ghz_meco database into build/views/, each view checked; `VIEW_DATABASES` names some of them, and `make views-fault` shows the checks failing on damaged views |
 | `make sweep` | the bench's random runs over 300 seeds (`SWEEP_SEEDS`), outside CI |
-| `make proofs` | the proofs that mutants 94 and 104 change no output (outside CI, about 25 minutes) |
+| `make proofs` | the proofs that the reset mutants of `push_pulled` and of the pseudo-LRU bits change no output (outside CI, about 25 minutes) |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make checks-rtl`, `make bench-4state` | no unknown control output after reset, and every bench run in the four-state simulator |
 
@@ -91,7 +119,7 @@ Both configurations passed `signoff run --release` in whole runs made by `make s
 | ECO, signoff/nectarine_cwb_eco.toml | 713ba80 | SIGNOFF PASS, 30 checks, record 23 of 23, frozen 5 of 5 | "Kit-update ECO" |
 
 Between 713ba80 and 18742c8 only this README and the run records changed, so the ECO's release run holds for the inputs of 18742c8.
-Neither signoff/pending nor tb/pending exists, so no pending row is left; what stays open is listed under Open.
+The release was made with no pending row.
 `make views` writes the hand-off views of both databases into build/views/, and doc/integration.rst describes them.
 
 ## Compact derivative
@@ -108,7 +136,7 @@ Paths through the SRAM macros, power and IR drop are estimates, as for 1.0.
 | die, 2:1 | at most 33,000 um2 | 256.50 x 128.25 um, 32,896 um2 | 40,186 um2 | sign-off goals, floorplan check |
 | core, utilization at the floorplan | about 65% | 252.18 x 126.09 um, 64.83% of the scan-inserted netlist | 52.49% | floorplan check |
 | routed utilization | none set | 70.07% | 56.46% | own check |
-| placed cells | 62,200 planned (specification, Compact derivative), within 5% | 62,498 | 59,726 | own check |
+| placed cells | about 50,000 (requirements, Size), 42,500 to 57,500 | 62,498, missed | 59,726, missed | own check |
 | setup, `func`, SS | 1.111 ns | +32.2 ps | +44.0 ps | sign-off slack |
 | hold, both modes, all corners | 0 | +7.9 ps (FF) | +5.0 ps | sign-off slack |
 | static IR drop | 2.5% a rail | 1.33% | 1.34% | sign-off ir |
@@ -151,7 +179,7 @@ The column comes from the release run at 77c92d7, and the clock-tree and hold-bu
 | hold, both modes, all corners | 0 | +7.7 ps (FF) | +7.9 ps (FF) | sign-off slack |
 | die, 2:1 | at most 33,000 um2 | 256.50 x 128.25 um, 32,896 um2 | same | sign-off goals, floorplan check |
 | utilization at the floorplan, routed | about 65%; none set | 64.86%, 70.37% | 64.83%, 70.07% | floorplan check, own check |
-| placed cells | 63,450 planned (specification, Speed grade), within 5% | 64,120 | 62,498 | own check |
+| placed cells | about 50,000 (requirements, Size), 42,500 to 57,500 | 64,120, missed | 62,498, missed | own check |
 | SLVT share | at most 28% | 6.84% | 1.30% | own check |
 | static IR drop | 2.5% a rail | 1.50% | 1.33% | sign-off ir |
 | power on the workload | none set | 71.0 mW (clock 5.69 mW) | 64.8 mW (clock 4.74 mW) | sign-off power |
@@ -169,7 +197,8 @@ Worst paths at 1.0 ns, before and after (`scripts/period_budget.tcl`, flow extra
 
 ## Spare cells and a metal-only change
 
-Release 1.3 is being closed in two configurations (specification, sections Spare cells and Halt on error):
+Release 1.3 is being closed in two configurations (specification, sections Spare cells and Halt on error).
+The layouts, figures and runs of this section are those of the RTL before the mends, which carries the five defects; the same two configurations laid out from the mended RTL are in section Mended RTL.
 
 - `1ghz_spare`: the speed grade with 40 clusters of 15 spare cells and a tie cell each (600 spares, 1.01% of the cells), placed after global placement at the control units' registers and spread over the free core. It keeps the frozen RTL, the speed grade's settings, limits, outline, pins, macros, kit update and 1.0 ns clock. Settings in flow/1ghz_spare/, sign-off configuration signoff/nectarine_cwb_1ghz_spare.toml.
 - `1ghz_meco`: CTRL bit 2, halt on error (interface, section Halt on error), added to the routed spare base in metal alone by `make meco`: the patched RTL (eco/halt_on_error/rtl.patch, applied to a copy) is synthesized onto the spare masters, its changed cones are mapped onto 22 free spares, and the changed nets are routed again. Sign-off configuration signoff/nectarine_cwb_1ghz_meco.toml, whose frozen check starts from the spare base's DEF and holds cells, fill, pins, pin order, outline and the layers M7 to M9 with V6 to V9.
@@ -190,7 +219,7 @@ Sign-off runs so far:
 | setup at SS and hold at FF on the flow's extraction | 0 | +24.7 ps, +8.7 ps | +24.7 ps, +8.7 ps; the changed registers' worst +323.7 ps and +45.9 ps | `make meco-path-report` |
 | power on the workload, static IR drop | none set; 2.5% a rail | 70.8 mW (clock 5.42 mW), 1.50% | 70.8 mW (clock 5.42 mW), 1.50% | sign-off power, ir |
 | cells added, removed, resized, moved by the ECO | none | | 0, 0, 0, 0 | sign-off frozen |
-| placed cells | 64,090 planned (speed grade's 63,450 and 640 spares), within 5% | 63,600 | 63,600 (no instance added) | own check |
+| placed cells | about 50,000 (requirements, Size), 42,500 to 57,500 | 63,600, missed | 63,600 (no instance added), missed | own check |
 | SLVT share | at most 28% | 6.98% | 6.98% | own check |
 | `clk` registers at SS: spread, port registers from the mean | 20 ps; 20 ps | 16.1 ps; 7.8 ps | same tree | `make 1ghz_spare-clock-report` |
 | spares: clusters, cells, largest distance to one of each kind | 40; about 1%; 62 um | 40; 600 and 40 tie cells, 1.01%; 58.4 to 59.9 um | 22 used, 578 left | `make 1ghz_spare-spare-check` |
@@ -209,10 +238,17 @@ Sign-off runs so far:
 
 ## Open
 
-- The ECO adds 3,112 cells (62,838 placed), mostly the pairs that replace the 3,105 instances of functions with no other drive. The placed-cell check holds only the frozen design to its plan.
-- Mutants 94 (a reset branch of `push_pulled`) and 104 (the pseudo-LRU reset value inverted) survive the sign-off run's draw. `make proofs` shows that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); no test can catch them.
+- Placed cells: every layout misses the requirements' size of about 50,000 (42,500 to 57,500 in the project's check): the mended RTL's frozen layout has 66,069, the compact derivative 70,797, the speed grade 72,530 and the spare base 74,109. The count by unit (specification, section Size) is the cause: flops as wide as the ports, an inverter behind many scan flops, hold buffers on port paths and clock gate copies, and since the mends the released-line table and a third write-queue entry in front of each data macro. Three attempts on the frozen design did not bring it within 15%, so the miss stands in signoff/pending and the design is not signed off.
+- Floorplan utilization: the outline was fixed at RTL freeze, and the mends after it fill the frozen core to 55.30% at the floorplan against 53%, the compact core to 68.31% and the speed grade's to 68.55% against 65%, each checked within one point; listed in signoff/pending.
+- Record rate at the bounds of 40 tracker entries (152/144 cycles): 0.9712 records a cycle in the directed run `rate_40_152_144`, listed in tests/directed/pending. The record hold no longer acts there; a burst of eight DirtyEvicts waits behind eight RdOwns on the one request channel, which holds each push entry about two cycles past 4N, so the engine's own parts of the round trips are larger at such bursts than the interface's 8 and 16 cycles (design review M5). At 24 entries every phase run gives 1.000.
+- Released-line table: it keeps the counts of 16 released lines whose ways other lines took; when a seventeenth must be kept, the oldest count is dropped and that line's later records start a new count, so it is pushed only at an eviction or flush (interface, Line states; design review M2). No bounded table keeps every count. The drop is not counted anywhere that software can read.
+- The pipeline model does not hold the released-line table nor the order of reads and fills at the write queues (design review M9).
+- Mutants on the mended RTL: the locked bench alone catches all 93.3% and control 70.0%, exactly the control bar, which is what binds at a release. With the directed bench the sign-off's count is all 100% and control 85% (17 of 20); its runs `released_count +case=returned`, `way_choice` and `record_hold` catch survivors 9, 91, 98 and 103. Survivor 105 (slice 1's record valid set during reset) loads only a queue entry that no output reads before a real write counts it, so no test can show it; no proof of that is written.
+- The mended RTL's layouts overflow more at global routing (frozen 67 gcell edges, compact 250, speed grade 550, spare base 421, at 73.6 to 74.6% routed utilization in the derivatives); detailed routing clears them, and their place was not traced.
+- No whole sign-off run has been made on the mended layouts; the partial runs leave out the constraint audit, which takes over two hours a configuration.
+- Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof now reads the released-line table, and it has not been run again on the mended RTL.
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
-- Hold at the fast corner has +5.0 ps in the frozen design and +4.9 ps after the ECO. The flow reads hold about 6 ps better than extracted timing, so the flow's margin is 10 ps.
+- Setup at SS after the kit-update ECO on the mended RTL's frozen layout is +3.6 ps at sign-off (+19.8 ps in release 1.0); the ECO's repair stops once setup is met on its own extraction (+0.31 ps there).
 - The constraint audit of the sign-off command takes 110 to 126 minutes of a whole run on this design, so each whole run takes over two hours (run record "Sign-off of the frozen design").
 - Compact derivative: the extracted clock tree has 43.1 ps of skew and 20.4 ps of port skew at SS, against 26.9 and 10.2 ps in 1.0. The cause was traced on the speed grade's work: four macro clock buffers hung on one upper tree net slow 300 registers of the west slice by 30 ps (run record "Speed grade"). Release 1.1 stays as released; the speed grade fixes it with macro clock taps.
 - Compact derivative: the tree has nine levels to every register. The fanout-1 buffers that balance plain flops against gated ones stay, because no setting tried removed them within the skew bound (run record "Compact derivative").
@@ -229,5 +265,6 @@ Sign-off runs so far:
 - Release 1.3: the largest distance from a point of the core to a spare is 58 to 60 um, in the 16 um slice channels, which the clusters must not enter.
 - Release 1.3: the halt-on-error bench is an `[[extra_bench]]` of the ECO's configuration, which sign-off counts in coverage and mutants but does not run in its bench check, nor at a release; CI and `make signoff` run it by `make halt-bench`.
 
-The sign-off command, the CI script and the README's figures were last run on the commits named above; CI (`.ci/run` with an empty HOME) passed on a clean clone of bd66885 (20 of 20 steps, 21 minutes, with other runs on the machine).
-Releases 1.0, 1.1 and 1.2 rebuild unchanged with release 1.3's work in the project: `make final-def eco compact-final-def 1ghz-final-def` from a clean checkout of d68d7ac gave the frozen DEF 15b4ba68, the ECO DEF a83ae96e, the compact DEF 3a0da13c and the speed grade's DEF ea62a088 (sha256); the commits after it change only documents.
+The mended RTL's figures come from layouts built side by side at 4 and 5 threads (run record "Mended RTL"), which `make signoff` at its default 8 threads does not repeat exactly; the whole sign-off runs still to be made will rebuild them at 8.
+CI (`.ci/run` with an empty HOME) was last run on a clean clone of CI_COMMIT (CI_RESULT).
+Each release rebuilds from a clean checkout of its own commit: `make final-def eco compact-final-def 1ghz-final-def` from d68d7ac gave the frozen DEF 15b4ba68, the ECO DEF a83ae96e, the compact DEF 3a0da13c and the speed grade's DEF ea62a088 (sha256), those of releases 1.0 to 1.2.
