@@ -266,5 +266,5 @@ Sign-off runs so far:
 - Release 1.3: the halt-on-error bench is an `[[extra_bench]]` of the ECO's configuration, which sign-off counts in coverage and mutants but does not run in its bench check, nor at a release; CI and `make signoff` run it by `make halt-bench`.
 
 The mended RTL's figures come from layouts built side by side at 4 and 5 threads (run record "Mended RTL"), which `make signoff` at its default 8 threads does not repeat exactly; the whole sign-off runs still to be made will rebuild them at 8.
-CI (`.ci/run` with an empty HOME) was last run on a clean clone of CI_COMMIT (CI_RESULT).
+CI (`.ci/run` with an empty HOME) was last run on a clean clone of 99840d4 (22 of 22 steps, about 25 minutes, with sign-off runs on the machine); the later commits change documents, run records and a Makefile comment.
 Each release rebuilds from a clean checkout of its own commit: `make final-def eco compact-final-def 1ghz-final-def` from d68d7ac gave the frozen DEF 15b4ba68, the ECO DEF a83ae96e, the compact DEF 3a0da13c and the speed grade's DEF ea62a088 (sha256), those of releases 1.0 to 1.2.
