@@ -33,7 +33,7 @@ Paths through the SRAM macros rest on their typical-only timing views, and power
 | instances the kit update bans | none after the ECO | reported | 0 | 0 | 0 | 0 | 0 | own check |
 
 Three partial runs (ECO, spare base and halt-on-error ECO) were stopped by a restart of the workspace's shell before their last checks; the table gives what they had passed.
-The frozen layout's run failed only its goals check, because its bench figures were not measured in a partial run, and a pending row whose run now passes.
+The frozen layout's run failed two checks for reasons outside the layout: goals, because a partial run without the bench measures no bench figures, and gatesim, whose netlist runs all passed but which still listed the ways run as pending (that row is removed).
 
 ## Release 1.0: targets and results
 
