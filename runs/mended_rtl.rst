@@ -195,3 +195,6 @@ We did not trace where the new edges lie; the placement pictures show the merge 
 
 The spare check passed on the routed spare base (``make 1ghz_spare-spare-check SPARE_CHECK_DB=6_final.odb``): the largest distance from the core to a spare of each kind is 58.3 to 59.6 um against 62 um.
 The halt-on-error ECO on it used 23 spares (22 before the mends).
+
+A second partial run on the ECO and on the spare base made the checks that the first had not reached (bench, gatesim, routing, power, ir, drc, goals): all passed but goals, which failed only because a run without the size check measures no die area.
+The ECO has 65.4 mW (clock 5.00 mW), IR 1.34% and DRC 0; the spare base 72.1 mW (clock 6.17 mW), IR 1.50% and DRC 0.

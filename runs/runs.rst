@@ -251,7 +251,7 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 10,760
    * - `kit-update ECO, mended RTL <mended_rtl.rst>`_
      - 829221d
-     - ECO to GDS; partial sign-off (18 passed)
+     - ECO to GDS; partial sign-off (23 passed over two runs)
      - +3.6 (sign-off)
      - 0
      - +7.1 (sign-off)
@@ -281,7 +281,7 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 11,108
    * - `1ghz_spare, mended RTL <mended_rtl.rst>`_
      - 829221d
-     - GDS; partial sign-off (17 passed)
+     - GDS; partial sign-off (22 passed over two runs)
      - +19.4 (sign-off)
      - 0
      - +4.6 (sign-off)

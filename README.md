@@ -23,16 +23,16 @@ Paths through the SRAM macros rest on their typical-only timing views, and power
 | placed cells | about 50,000 (requirements, Size), 42,500 to 57,500 | 66,069, missed | 69,754, missed | 70,797, missed | 72,530, missed | 74,109, missed | 74,109, missed | own check |
 | utilization at the floorplan | 53%; 65% for the derivatives, each within one point | 55.30%, missed | same netlist | 68.31%, missed | 68.55%, missed | 68.55%, missed | same netlist | floorplan check |
 | routed utilization | none set | 59.33% | 60.20% | 73.55% | 73.80% | 74.64% | 74.64% | own check |
-| power on the workload, static IR drop | none set; 2.5% a rail | 65.0 mW (clock 4.95 mW), 1.34% | not run | not run | not run | not run | not run | sign-off power, ir |
-| DRC, LVS | none | 0, pass | not run, pass | not run | not run | not run, pass | not run | sign-off drc, lvs |
-| checks of the partial runs | all pass | 17 passed (audit, lock to coverage and mutants not run) | 18 passed, frozen 5 of 5 included (drc, power, ir, routing, gatesim, mutants not run) | slack, electrical | slack, electrical | 17 passed (drc, power, ir, routing, gatesim, mutants not run) | slack, electrical, and 10 others passed | sign-off, partial runs |
+| power on the workload, static IR drop | none set; 2.5% a rail | 65.0 mW (clock 4.95 mW), 1.34% | 65.4 mW (clock 5.00 mW), 1.34% | not run | not run | 72.1 mW (clock 6.17 mW), 1.50% | not run | sign-off power, ir |
+| DRC, LVS | none | 0, pass | 0, pass | not run | not run | 0, pass | not run | sign-off drc, lvs |
+| checks of the partial runs | all pass | 17 passed (audit, lock to coverage and mutants not run) | 23 passed over two runs, frozen 5 of 5 included (mutants not run; CI runs them on the same RTL) | slack, electrical | slack, electrical | 22 passed over two runs (mutants not run; CI runs them on the same RTL) | slack, electrical, and 10 others passed | sign-off, partial runs |
 | records a cycle at round trips within the bounds | 1.0 | 1.000 at 9 phases of 24 entries; 0.9712 at the bounds of 40 entries (open) | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench |
 | snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | same RTL | same RTL | same RTL | same RTL | same RTL | bench |
 | coverage, lines and branches | 90% | 98.8%, 98.3% | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off coverage |
 | mutants caught, all and control, by the locked bench | 85%, 70% | 93.3%, 70.0% (with the directed bench 100%, 85%) | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off mutants |
 | instances the kit update bans | none after the ECO | reported | 0 | 0 | 0 | 0 | 0 | own check |
 
-Three partial runs (ECO, spare base and halt-on-error ECO) were stopped by a restart of the workspace's shell before their last checks; the table gives what they had passed.
+Three partial runs (ECO, spare base and halt-on-error ECO) were stopped by a restart of the workspace's shell before their last checks; for the ECO and the spare base a second run made the checks left (bench, gatesim, routing, power, ir, drc), which all passed, and its goals check failed only for want of the die figure, which a run without the size check does not measure.
 The frozen layout's run failed two checks for reasons outside the layout: goals, because a partial run without the bench measures no bench figures, and gatesim, whose netlist runs all passed but which still listed the ways run as pending (that row is removed).
 
 ## Release 1.0: targets and results
