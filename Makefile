@@ -1,6 +1,8 @@
 # nectarine-cwb: build, checks and sign-off. The tool commands live in tools/flow.mk.
 
+# Threads of every layout step; a layout repeats exactly only at the same count.
 NPROC ?= 8
+FLOW_THREADS ?= $(NPROC)
 BUILD_DIR ?= build
 SIGNOFF_CONFIG = signoff/nectarine_cwb.toml
 
@@ -196,6 +198,12 @@ directed-bench:
 
 meco-directed-bench: $(MECO_DESIGN)
 	scripts/directed_bench.sh $(MECO_BUILD)/directed_bench $(MECO_RTL_FILES)
+
+# The rate run over a grid of round trips inside the bounds, on the builds of directed-bench (a report,
+# outside CI; its result is in the run record "Record rate over the round-trip grid").
+.PHONY: rate-sweep
+rate-sweep:
+	scripts/rate_sweep.sh $(BUILD_DIR)/directed_bench | tee $(BUILD_DIR)/rate_sweep.txt
 
 # PROOFS OF MUTANTS THAT CHANGE NO OUTPUT (outside CI)
 proofs:

@@ -38,7 +38,7 @@ The trial speed-grade layout with the mask met setup at +17.1 ps on the flow's e
 Directed bench
 --------------
 
-``scripts/directed_bench.sh`` builds the bench at 24 and 40 tracker entries and runs 19 cases; sign-off runs nine of them at 24 entries as an extra bench in every configuration.
+``scripts/directed_bench.sh`` builds the bench at 24 and 40 tracker entries and runs 27 cases; sign-off runs nine of them at 24 entries as an extra bench in every configuration.
 
 .. list-table::
    :header-rows: 1
@@ -61,14 +61,74 @@ Directed bench
    * - ``rate`` at 40 entries, 152/144, 148/140, 128/120
      - 0.9625, 0.9832, 0.9912
      - 0.9712 (listed miss), 1.000, 1.000
+   * - ``rate``, two phases at 24 and five at 40 entries that the round-trip sweep found
+     - not run
+     - all below 1.000 (listed misses)
    * - ``reset_ready``
      - fails: every ready high at edge 3 in 24 of 24 core resets and 16 of 24 ring resets
      - passes
 
-The rate at the bounds of 40 entries stays below one record a cycle.
-The record hold no longer acts there; the ownership and push entries run out instead.
-A burst of eight DirtyEvicts waits behind eight RdOwns on the one request channel, which holds each push entry about two cycles past 4N, and the GO that starts a push then waits for a push entry.
-The run is listed in ``tests/directed/pending`` and stays open.
+The rate is not mended at every round trip within the bounds.
+A sweep of 306 phases inside the bounds (``make rate-sweep``, below) found 17 below one record a cycle: four at 24 entries, all at the RdOwn bound of 88 with DirtyEvict round trips of 72 to 78 (0.9323 to 0.9327), and 13 at 40 entries, at RdOwn round trips of 152, 151, 149 and 144 (0.9680 to 0.9840).
+The nine phases of the first bench at 24 entries, and two of three at 40, happen to lie outside them.
+Eight of the 17 are now runs of the directed bench, listed in ``tests/directed/pending``, and stay open.
+
+The record hold no longer acts in these runs; ownership entries run out instead.
+Traces of 88/78 (24 entries) and of 152/144 and 152/136 (40 entries) show the same chain:
+
+- At the RdOwn bound an ownership entry is held at least 4N - 3 cycles (4N - 1 at 24 entries): one cycle to the request register, the round trip and two link registers, and two to four cycles from the GO to the landing of its tag write.
+- The GO writes and the invalidating writes of finished pushes each go through one pointer and wait for a way that P3 leaves alone; in a lap's burst of eight, GO writes took up to 9 cycles and invalidating writes up to 12 at 24 entries. A GO that starts a push also waits for a free push entry, and at 40 entries DirtyEvicts wait up to 8 cycles behind the lap's RdOwns on the one request channel, which keeps push entries longer.
+- Entries are then held past 4N, a record meets no free ownership entry at P3 and replays, the records behind it replay one at a time through P0 to P3, and the head stays shut for up to 16 cycles.
+
+Changing the request channel's order does not help: DirtyEvicts first gave 0.9257 at 88/80 (24 entries) and 0.9560 at 152/144, and alternating gave 0.9320 and 0.9560 (scratch runs, not kept).
+A mend needs the response tag writes to land sooner or a replay to cost less, in the tag pipeline and the tracker, and has not been made.
+
+Record rate over the round-trip grid
+------------------------------------
+
+Made by ``make directed-bench`` and then ``make rate-sweep`` on the mended RTL (commit 829221d; the bench as of this record's commit).
+DirtyEvict round trips were swept in steps of 2 only; each phase is one run of 4,000 cycles after the warm-up, with seed 4 and the queues 4 KiB apart at 24 entries and 32 KiB apart at 40.
+
+::
+
+  N 24: RdOwn round trip, then DirtyEvict round trip = records a cycle over 4000 cycles
+    88: 80=1.0000 78=0.9327 76=0.9323 74=0.9327 72=0.9327 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    87: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    86: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    85: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    84: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    83: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    82: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    81: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    80: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    79: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    78: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    77: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    76: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    75: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    74: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    73: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+    72: 80=1.0000 78=1.0000 76=1.0000 74=1.0000 72=1.0000 70=1.0000 68=1.0000 66=1.0000 64=1.0000
+  N 40: RdOwn round trip, then DirtyEvict round trip = records a cycle over 4000 cycles
+    152: 144=0.9712 142=0.9680 140=0.9683 138=0.9680 136=0.9715 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    151: 144=0.9680 142=0.9680 140=0.9680 138=0.9680 136=0.9680 134=0.9680 132=1.0000 130=1.0000 128=1.0000
+    150: 144=1.0000 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    149: 144=0.9720 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    148: 144=1.0000 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    147: 144=1.0000 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    146: 144=1.0000 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    145: 144=1.0000 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    144: 144=0.9840 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    143: 144=1.0000 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    142: 144=1.0000 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    141: 144=1.0000 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    140: 144=1.0000 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    139: 144=1.0000 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    138: 144=1.0000 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    137: 144=1.0000 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+    136: 144=1.0000 142=1.0000 140=1.0000 138=1.0000 136=1.0000 134=1.0000 132=1.0000 130=1.0000 128=1.0000
+  phases run: 306
+  phases below one record a cycle: N24:88/78=0.9327 N24:88/76=0.9323 N24:88/74=0.9327 N24:88/72=0.9327 N40:152/144=0.9712 N40:152/142=0.9680 N40:152/140=0.9683 N40:152/138=0.9680 N40:152/136=0.9715 N40:151/144=0.9680 N40:151/142=0.9680 N40:151/140=0.9680 N40:151/138=0.9680 N40:151/136=0.9680 N40:151/134=0.9680 N40:149/144=0.9720 N40:144/144=0.9840
 
 The locked bench's ``ways`` run, which the reference model's change made fail, passes with the table, and 300 seeds of the random sweep passed twice.
 The mutants check passed (all 93.3%, control 70.0% by the design's own bench); survivors 9, 91, 98, 103 and 105 are new and are being answered with directed cases, and 96 and 106 are the reset mutants that the proofs cover.
@@ -76,8 +136,10 @@ The mutants check passed (all 93.3%, control 70.0% by the design's own bench); s
 Layouts
 -------
 
-Every configuration was laid out again from the mended RTL at commit 829221d, with the settings unchanged, side by side on fewer threads than ``make signoff`` uses (``NPROC=5`` for the frozen design, the compact derivative and the spare base, ``NPROC=4`` for the speed grade and the halt-on-error ECO; the kit-update ECO runs on its own 8).
-The layouts repeat exactly only at the same thread count, so a ``make signoff`` at the default 8 threads builds other layouts than these.
+Every configuration was laid out again from the mended RTL at commit 829221d, with the settings unchanged and at 8 threads, the count that ``make signoff`` uses.
+An earlier version of this record said that some layouts ran on 4 or 5 threads; the variable given then (``NPROC``) was not read by the layout steps, and the input stamps that the builds saved match 8 threads for the frozen design, the compact derivative, the speed grade and the spare base.
+``make signoff SIGNOFF_PARTS=frozen`` on a clean clone of 0acb06b rebuilt the frozen layout with the same DEF (sha256 0b96ad38).
+``NPROC`` now sets the layout's thread count.
 Their DEFs have sha256 0b96ad38 (frozen), b06f4fb2 (ECO), 43f1a7a5 (compact), 1151346a (1ghz), 14199f02 (1ghz_spare) and 9d7b78d8 (1ghz_meco).
 Setup and hold below are the flow's extraction; placed cells are the project's count without taps.
 

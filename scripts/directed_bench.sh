@@ -62,6 +62,14 @@ for trips in 152/144 148/140 128/120; do
   run "rate_40_${trips%/*}_${trips#*/}" 40 +test=rate +rdown_trip=${trips%/*} +evict_trip=${trips#*/} +queue_kib=32 +seed=4
 done
 
+# Phases that the round-trip sweep (scripts/rate_sweep.sh) found below one record a cycle.
+for trips in 88/78 88/72; do
+  run "rate_24_${trips%/*}_${trips#*/}" 24 +test=rate +rdown_trip=${trips%/*} +evict_trip=${trips#*/} +seed=4
+done
+for trips in 152/136 151/143 151/134 149/144 144/144; do
+  run "rate_40_${trips%/*}_${trips#*/}" 40 +test=rate +rdown_trip=${trips%/*} +evict_trip=${trips#*/} +queue_kib=32 +seed=4
+done
+
 run reset_ready 24 +test=reset_ready +seed=5
 run way_choice 24 +test=way_choice +seed=6
 run record_hold 24 +test=record_hold +seed=7

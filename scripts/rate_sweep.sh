@@ -1,0 +1,38 @@
+#!/bin/sh
+# Usage: scripts/rate_sweep.sh BENCH_DIR
+# Runs the directed bench's rate run over a grid of host round trips inside the interface's bounds
+# (RdOwn from 4N - 8 down to 4N - 24, DirtyEvict from 4N - 16 down to 4N - 32 in steps of 2), at 24
+# and 40 tracker entries, with the builds that scripts/directed_bench.sh left in BENCH_DIR. It prints
+# one row for each RdOwn round trip and then every phase below one record a cycle. It is a report:
+# it fails only when a build is missing or a run prints no figure.
+set -e
+dir=$1
+for entries in 24 40; do
+  [ -x "$dir/obj$entries/Vcwb_directed_tb" ] || { echo "FAIL rate_sweep: $dir/obj$entries has no bench build (run make directed-bench)"; exit 1; }
+done
+misses=""
+count=0
+for entries in 24 40; do
+  bound=$((4 * entries))
+  queue=4
+  [ "$entries" = 40 ] && queue=32
+  echo "N $entries: RdOwn round trip, then DirtyEvict round trip = records a cycle over 4000 cycles"
+  rdown=$((bound - 8))
+  while [ "$rdown" -ge $((bound - 24)) ]; do
+    row="  $rdown:"
+    evict=$((bound - 16))
+    while [ "$evict" -ge $((bound - 32)) ]; do
+      figure=$(timeout 120 "$dir/obj$entries/Vcwb_directed_tb" +test=rate +rdown_trip=$rdown +evict_trip=$evict \
+        +queue_kib=$queue +seed=4 +period_ns=1.111 | sed -n 's/.*records in [0-9]* cycles (\([0-9.]*\)).*/\1/p' | head -n 1)
+      [ -n "$figure" ] || { echo "FAIL rate_sweep: N $entries at $rdown/$evict printed no figure"; exit 1; }
+      row="$row $evict=$figure"
+      count=$((count + 1))
+      if [ "$figure" != "1.0000" ]; then misses="$misses N$entries:$rdown/$evict=$figure"; fi
+      evict=$((evict - 2))
+    done
+    echo "$row"
+    rdown=$((rdown - 1))
+  done
+done
+echo "phases run: $count"
+echo "phases below one record a cycle:${misses:- none}"
