@@ -210,7 +210,7 @@ Rows M1 to M13 come from the review of four later changes on the same terms: the
    * - M5
      - A line read refused for three cycles offers its data nine cycles after the GO_WritePull, so the engine's parts of the round trips leave out write-queue waits.
      - medium
-     - Open. At the bounds of 40 entries the rate is 0.9712 (directed run ``rate_40_152_144``, listed as a miss), where push entries are held past 4N.
+     - Open. A sweep of 306 round-trip phases gives less than one record a cycle at 17 (four at 24 entries, 13 at 40; 0.9323 to 0.9840), where ownership entries are held past 4N because response tag writes wait for a way and for a push entry. Eight are directed runs listed as misses.
      - directed bench, listed miss
    * - M6
      - With a full table, a free and an insert in one cycle drop a count, and a held match that ignores the shift frees another line's entry.

@@ -351,6 +351,12 @@ A push entry is held from its allocation to its release after the write data, an
 Six of these run from the GO_WritePull transfer to the data offer (response register, pull queue, read issue, issue register, macro read, output register).
 So the host's round trips must stay within 4N - 8 cycles for RdOwn and 4N - 16 for DirtyEvict, as the Interface document states.
 Snoops take head slots and line reads, so the rate is stated without them.
+
+These parts assume that a GO write and an invalidating write land within two cycles, and in bursts they do not.
+Each goes through one pointer and needs a way that P3 leaves alone, a push write gives way to a GO write to the same way, and a GO that starts a push needs a free push entry.
+At 24 entries and 88/78 cycles, GO writes took up to 9 cycles and invalidating writes up to 12, ownership entries were held past 4N, and a record that found no free entry at P3 replayed with the records behind it, one at a time, which shut the head for up to 16 cycles.
+The record rate then falls to 0.93 to 0.98 at 17 of 306 phases of the round-trip sweep, nearly all within two cycles of the RdOwn bound (run record "Mended RTL").
+This is open.
 A record to a pushing line waits for the push, so the rate also needs lines that are not reused before their previous push has completed.
 
 The link channels carry one RdOwn and one DirtyEvict every four cycles, one fill and one push every four cycles, so none of them limits the rate.

@@ -26,7 +26,7 @@ Paths through the SRAM macros rest on their typical-only timing views, and power
 | power on the workload, static IR drop | none set; 2.5% a rail | 65.0 mW (clock 4.95 mW), 1.34% | 65.4 mW (clock 5.00 mW), 1.34% | not run | not run | 72.1 mW (clock 6.17 mW), 1.50% | not run | sign-off power, ir |
 | DRC, LVS | none | 0, pass | 0, pass | not run | not run | 0, pass | not run | sign-off drc, lvs |
 | checks of the partial runs | all pass | 17 passed (audit, lock to coverage and mutants not run) | 23 passed over two runs, frozen 5 of 5 included (mutants not run; CI runs them on the same RTL) | slack, electrical | slack, electrical | 22 passed over two runs (mutants not run; CI runs them on the same RTL) | slack, electrical, and 10 others passed | sign-off, partial runs |
-| records a cycle at round trips within the bounds | 1.0 | 1.000 at 9 phases of 24 entries; 0.9712 at the bounds of 40 entries (open) | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench |
+| records a cycle at round trips within the bounds | 1.0 | 1.000 at 289 of 306 phases swept; 17 below, 0.9323 to 0.9840 (open) | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench |
 | snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | same RTL | same RTL | same RTL | same RTL | same RTL | bench |
 | coverage, lines and branches | 90% | 98.8%, 98.3% | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off coverage |
 | mutants caught, all and control, by the locked bench | 85%, 70% | 93.3%, 70.0% (with the directed bench 100%, 85%) | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off mutants |
@@ -240,7 +240,7 @@ Sign-off runs so far:
 
 - Placed cells: every layout misses the requirements' size of about 50,000 (42,500 to 57,500 in the project's check): the mended RTL's frozen layout has 66,069, the compact derivative 70,797, the speed grade 72,530 and the spare base 74,109. The count by unit (specification, section Size) is the cause: flops as wide as the ports, an inverter behind many scan flops, hold buffers on port paths and clock gate copies, and since the mends the released-line table and a third write-queue entry in front of each data macro. Three attempts on the frozen design did not bring it within 15%, so the miss stands in signoff/pending and the design is not signed off.
 - Floorplan utilization: the outline was fixed at RTL freeze, and the mends after it fill the frozen core to 55.30% at the floorplan against 53%, the compact core to 68.31% and the speed grade's to 68.55% against 65%, each checked within one point; listed in signoff/pending.
-- Record rate at the bounds of 40 tracker entries (152/144 cycles): 0.9712 records a cycle in the directed run `rate_40_152_144`, listed in tests/directed/pending. The record hold no longer acts there; a burst of eight DirtyEvicts waits behind eight RdOwns on the one request channel, which holds each push entry about two cycles past 4N, so the engine's own parts of the round trips are larger at such bursts than the interface's 8 and 16 cycles (design review M5). At 24 entries every phase run gives 1.000.
+- Record rate inside the round-trip bounds: `make rate-sweep` ran 306 phases at 24 and 40 tracker entries, and 17 gave less than one record a cycle. At 24 entries the four misses lie at the RdOwn bound of 88 cycles with DirtyEvict round trips of 72 to 78 (0.9323 to 0.9327), and at 40 entries the 13 misses lie at RdOwn round trips of 152, 151, 149 and 144 (0.9680 to 0.9840). Eight of them are directed runs listed in tests/directed/pending. The record hold no longer acts there. Ownership entries are held past 4N in a lap's burst, because the GO and invalidating tag writes wait for a way that P3 leaves alone and a GO that starts a push waits for a push entry, and a record that then finds no free entry replays and shuts the head for up to 16 cycles (run record "Mended RTL"; design review M5). So defect 4 is mended only in part, and the interface's bound is not met at those phases.
 - Released-line table: it keeps the counts of 16 released lines whose ways other lines took; when a seventeenth must be kept, the oldest count is dropped and that line's later records start a new count, so it is pushed only at an eviction or flush (interface, Line states; design review M2). No bounded table keeps every count. The drop is not counted anywhere that software can read.
 - The pipeline model does not hold the released-line table nor the order of reads and fills at the write queues (design review M9).
 - Mutants on the mended RTL: the locked bench alone catches all 93.3% and control 70.0%, exactly the control bar, which is what binds at a release. With the directed bench the sign-off's count is all 100% and control 85% (17 of 20); its runs `released_count +case=returned`, `way_choice` and `record_hold` catch survivors 9, 91, 98 and 103. Survivor 105 (slice 1's record valid set during reset) loads only a queue entry that no output reads before a real write counts it, so no test can show it; no proof of that is written.
@@ -265,6 +265,6 @@ Sign-off runs so far:
 - Release 1.3: the largest distance from a point of the core to a spare is 58 to 60 um, in the 16 um slice channels, which the clusters must not enter.
 - Release 1.3: the halt-on-error bench is an `[[extra_bench]]` of the ECO's configuration, which sign-off counts in coverage and mutants but does not run in its bench check, nor at a release; CI and `make signoff` run it by `make halt-bench`.
 
-The mended RTL's figures come from layouts built side by side at 4 and 5 threads (run record "Mended RTL"), which `make signoff` at its default 8 threads does not repeat exactly; the whole sign-off runs still to be made will rebuild them at 8.
+The mended RTL's layouts were built at 8 threads, the count that `make signoff` uses, and `make signoff SIGNOFF_PARTS=frozen` on a clean clone of 0acb06b built the same frozen DEF (0b96ad38).
 CI (`.ci/run` with an empty HOME) was last run on a clean clone of 99840d4 (22 of 22 steps, about 25 minutes, with sign-off runs on the machine); the later commits change documents, run records and a Makefile comment.
 Each release rebuilds from a clean checkout of its own commit: `make final-def eco compact-final-def 1ghz-final-def` from d68d7ac gave the frozen DEF 15b4ba68, the ECO DEF a83ae96e, the compact DEF 3a0da13c and the speed grade's DEF ea62a088 (sha256), those of releases 1.0 to 1.2.
