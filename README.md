@@ -101,7 +101,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make 1ghz-clock-wire-rc` | R and C per micron of the routed clock tree by level, against the price of the builder's estimate |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) of the frozen, the ECO, the compact, the 1ghz, the 1ghz_spare and the 1ghz_meco database into build/views/, each view checked; `VIEW_DATABASES` names some of them, and `make views-fault` shows the checks failing on damaged views |
 | `make sweep` | the bench's random runs over 300 seeds (`SWEEP_SEEDS`), outside CI |
-| `make proofs` | the proofs that the reset mutants of `push_pulled` and of the pseudo-LRU bits change no output (outside CI, about 25 minutes) |
+| `make proofs` | the proofs that the reset mutants of `push_pulled` and of the pseudo-LRU bits change no output (outside CI, 25 to 45 minutes) |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make checks-rtl`, `make bench-4state` | no unknown control output after reset, and every bench run in the four-state simulator |
 
@@ -246,7 +246,7 @@ Sign-off runs so far:
 - Mutants on the mended RTL: the locked bench alone catches all 93.3% and control 70.0%, exactly the control bar, which is what binds at a release. With the directed bench the sign-off's count is all 100% and control 85% (17 of 20); its runs `released_count +case=returned`, `way_choice` and `record_hold` catch survivors 9, 91, 98 and 103. Survivor 105 (slice 1's record valid set during reset) loads only a queue entry that no output reads before a real write counts it, so no test can show it; no proof of that is written.
 - The mended RTL's layouts overflow more at global routing (frozen 67 gcell edges, compact 250, speed grade 550, spare base 421, at 73.6 to 74.6% routed utilization in the derivatives); detailed routing clears them, and their place was not traced.
 - No whole sign-off run has been made on the mended layouts; the partial runs leave out the constraint audit, which takes over two hours a configuration.
-- Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof now reads the released-line table and holds its state equal in both copies; with the same changes that proof passed on the mended RTL (k-induction, and its broken variant ended undecided as expected) in a scratch copy, and `make proofs` itself has not been run again.
+- Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof now reads the released-line table and holds its state equal in both copies. `make proofs` passed on the mended RTL at 68d6daf (43 minutes beside a sign-off run): both mutant proofs and the tracker proof by k-induction, and each broken variant ended undecided as expected.
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
 - Setup at SS after the kit-update ECO on the mended RTL's frozen layout is +3.6 ps at sign-off (+19.8 ps in release 1.0); the ECO's repair stops once setup is met on its own extraction (+0.31 ps there).
 - The constraint audit of the sign-off command takes 110 to 126 minutes of a whole run on this design, so each whole run takes over two hours (run record "Sign-off of the frozen design").
