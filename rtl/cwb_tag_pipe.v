@@ -48,7 +48,6 @@ module cwb_tag_pipe (
   input  wire [15:0]  view_own_bits,
   input  wire [3:0]   view_push_valid,
   input  wire [23:0]  view_push_index,
-  input  wire [3:0]   view_push_done,
   input  wire [15:0]  view_push_bits,
 
   // TRACKER UPDATES FROM P3
@@ -68,8 +67,6 @@ module cwb_tag_pipe (
   output wire [3:0]   merge_quarter,
   output reg          cancel_own,
   output reg  [5:0]   cancel_own_index,
-  output reg          cancel_push,
-  output reg  [5:0]   cancel_push_index,
   output reg          snoop_push,
   output reg  [5:0]   snoop_push_index,
 
@@ -82,10 +79,6 @@ module cwb_tag_pipe (
   input  wire         resp_own_push,
   input  wire [5:0]   resp_own_push_index,
   input  wire         resp_own_take,
-  input  wire [1:0]   resp_push_way,
-  input  wire [6:0]   resp_push_set,
-  input  wire [3:0]   resp_push_bits,
-  input  wire         resp_push_take,
 
   output wire         ev_record
 );
@@ -368,15 +361,15 @@ module cwb_tag_pipe (
   reg         dec_forward;
 
   // P2 BYPASS AND TAG COMPARE
-  // Oldest to newest: macro, P5, the write registers, live tracker entries, the response writes
-  // taken in this cycle (their entries are released now), and this cycle's P3 word.
+  // Oldest to newest: macro, P5, the write registers, live tracker entries, the GO write taken in
+  // this cycle (its entry is released now), and this cycle's P3 word. A push writes its line's
+  // final invalid word when it starts, so its entry alone shows the line as pushing.
   reg  [41:0] p2_word       [0:3];
   reg  [3:0]  p2_hit;
   reg  [3:0]  p2_own_valid;
   reg  [5:0]  p2_own_index  [0:3];
   reg  [3:0]  p2_push_valid;
   reg  [5:0]  p2_push_index [0:3];
-  reg  [3:0]  p2_push_done;
   wire        same_set;
   wire        same_line;
 
@@ -405,14 +398,12 @@ module cwb_tag_pipe (
       p2_own_index[w] = view_own_index[6*w +: 6];
       p2_push_valid[w] = view_push_valid[w] & ~view_own_valid[w];
       p2_push_index[w] = view_push_index[6*w +: 6];
-      p2_push_done[w] = view_push_done[w];
       if (view_own_valid[w]) begin
         p2_word[w][36:35] = view_own_owned[w] ? STATE_OWNED : STATE_PENDING;
         p2_word[w][40:37] = view_own_bits[4*w +: 4];
       end else if (view_push_valid[w]) begin
-        p2_word[w][36:35] = view_push_done[w] ? STATE_INVALID : STATE_PUSHING;
-        p2_word[w][40:37] = view_push_done[w] ? released_bits(view_push_bits[4*w +: 4])
-                                              : view_push_bits[4*w +: 4];
+        p2_word[w][36:35] = STATE_PUSHING;
+        p2_word[w][40:37] = view_push_bits[4*w +: 4];
       end
 
       if (resp_own_take && resp_own_way == w[1:0] && resp_own_set == p2_set) begin
@@ -421,12 +412,6 @@ module cwb_tag_pipe (
         p2_own_valid[w] = 1'b0;
         p2_push_valid[w] = resp_own_push;
         p2_push_index[w] = resp_own_push_index;
-        p2_push_done[w] = 1'b0;
-      end
-      if (resp_push_take && resp_push_way == w[1:0] && resp_push_set == p2_set) begin
-        p2_word[w][36:35] = STATE_INVALID;
-        p2_word[w][40:37] = resp_push_bits;
-        p2_push_valid[w] = 1'b0;
       end
 
       if (dec_write && dec_way == w[1:0] && same_set) begin
@@ -436,7 +421,6 @@ module cwb_tag_pipe (
         p2_own_index[w] = dec_own_index;
         p2_push_valid[w] = dec_push_valid;
         p2_push_index[w] = dec_push_index;
-        p2_push_done[w] = 1'b0;
       end
     end
   end
@@ -478,7 +462,6 @@ module cwb_tag_pipe (
   reg  [5:0]  p3_own_index  [0:3];
   reg  [3:0]  p3_push_valid;
   reg  [5:0]  p3_push_index [0:3];
-  reg  [3:0]  p3_push_done;
 
   always @(posedge clk) begin
     for (w = 0; w < 4; w = w + 1) begin
@@ -489,7 +472,6 @@ module cwb_tag_pipe (
     p3_hit <= p2_hit;
     p3_own_valid <= p2_own_valid;
     p3_push_valid <= p2_push_valid;
-    p3_push_done <= p2_push_done;
     p3_plru <= (dec_touch && same_set) ? dec_plru : plru[p2_set];
   end
 
@@ -608,8 +590,6 @@ module cwb_tag_pipe (
     merge_own_index = p3_own_index[target];
     cancel_own = 1'b0;
     cancel_own_index = p3_own_index[target];
-    cancel_push = 1'b0;
-    cancel_push_index = p3_push_index[target];
     snoop_push = 1'b0;
     snoop_push_index = p3_push_index[hit_way];
 
@@ -625,7 +605,7 @@ module cwb_tag_pipe (
             dec_own_valid = 1'b0;
             cancel_own = p3_own_valid[hit_way];
             cancel_own_index = p3_own_index[hit_way];
-            snoop_push = p3_push_valid[hit_way] & ~p3_push_done[hit_way];
+            snoop_push = p3_push_valid[hit_way];
           end
         end
 
@@ -687,7 +667,6 @@ module cwb_tag_pipe (
                   dec_touch = 1'b1;
                   alloc_own = 1'b1;
                   alloc_bits = new_bits | kept_bits;
-                  cancel_push = p3_push_valid[target];
                 end else begin
                   dec_replay = 1'b1;
                 end
@@ -757,7 +736,9 @@ module cwb_tag_pipe (
   end
 
   // WRITE REGISTERS AND P5
-  // P3's word goes first; a response write takes a way that P3 leaves alone.
+  // P3's word goes first; a GO write takes a way that P3 leaves alone. A word that starts a push
+  // is stored invalid, with the record bits that a released line keeps, while the bypass above
+  // and then the push entry show the line as pushing until its data is sent.
   genvar v;
   generate
     for (v = 0; v < 4; v = v + 1) begin : g_write
@@ -771,21 +752,18 @@ module cwb_tag_pipe (
         write_en[w] <= 1'b0;
         p5_en[w] <= 1'b0;
       end else begin
-        write_en[w] <= way_busy[w] | (resp_own_take & (resp_own_way == w[1:0]))
-                       | (resp_push_take & (resp_push_way == w[1:0])) | clearing;
+        write_en[w] <= way_busy[w] | (resp_own_take & (resp_own_way == w[1:0])) | clearing;
         p5_en[w] <= write_en[w];
       end
       if (way_busy[w]) begin
         write_set[w] <= p3_set;
-        write_word[w] <= dec_word;
+        write_word[w] <= (dec_word[36:35] == STATE_PUSHING)
+                         ? {1'b1, released_bits(dec_word[40:37]), STATE_INVALID, dec_word[34:0]} : dec_word;
         write_full[w] <= 1'b1;
       end else if (resp_own_take && resp_own_way == w[1:0]) begin
         write_set[w] <= resp_own_set;
-        write_word[w] <= {1'b1, resp_own_bits, resp_own_state, 35'd0};
-        write_full[w] <= 1'b0;
-      end else if (resp_push_take && resp_push_way == w[1:0]) begin
-        write_set[w] <= resp_push_set;
-        write_word[w] <= {1'b1, resp_push_bits, STATE_INVALID, 35'd0};
+        write_word[w] <= resp_own_push ? {1'b1, released_bits(resp_own_bits), STATE_INVALID, 35'd0}
+                                       : {1'b1, resp_own_bits, resp_own_state, 35'd0};
         write_full[w] <= 1'b0;
       end else begin
         write_set[w] <= clear_set;

@@ -16,7 +16,6 @@ module cwb_tracker #(
   output reg  [15:0]  view_own_bits,
   output reg  [3:0]   view_push_valid,
   output reg  [23:0]  view_push_index,
-  output reg  [3:0]   view_push_done,
   output reg  [15:0]  view_push_bits,
 
   // FREE ENTRIES
@@ -38,8 +37,6 @@ module cwb_tracker #(
   input  wire [3:0]   merge_quarter,
   input  wire         cancel_own,
   input  wire [5:0]   cancel_own_index,
-  input  wire         cancel_push,
-  input  wire [5:0]   cancel_push_index,
   input  wire         snoop_push,
   input  wire [5:0]   snoop_push_index,
 
@@ -52,10 +49,6 @@ module cwb_tracker #(
   output wire         resp_own_push,      // the write starts a push from entry resp_own_push_index
   output wire [5:0]   resp_own_push_index,
   output wire         resp_own_take,
-  output wire [1:0]   resp_push_way,      // invalidating write of a finished push
-  output wire [6:0]   resp_push_set,
-  output wire [3:0]   resp_push_bits,
-  output wire         resp_push_take,
 
   // SNOOP CONFLICT CHECK
   input  wire [((TRACKER_ENTRIES+7)/8)*42-1:0] check_line,
@@ -136,17 +129,12 @@ module cwb_tracker #(
   wire [3:0]   push_bits [0:N-1];
   reg  [N-1:0] push_snooped;
   reg  [N-1:0] push_pulled;
-  reg  [N-1:0] push_done;           // data sent, invalidating write pending
 
   reg          own_pointer_valid;
   reg  [5:0]   own_pointer;
-  reg          push_pointer_valid;
-  reg  [5:0]   push_pointer;
   wire [N-1:0] own_write;           // GO tag write pending
-  wire [N-1:0] push_write;
 
   assign own_write = own_valid & own_go & own_filled;
-  assign push_write = push_valid & push_done & ~push_snooped;
   assign tracker_idle = ~(|own_valid) & ~(|push_valid);
 
   // FREE ENTRY CANDIDATES
@@ -280,18 +268,15 @@ module cwb_tracker #(
     end
   end
 
-  // RESPONSE WRITE POINTERS
-  // One pending GO write and one pending push write are picked a cycle ahead; each word is formed
-  // from its entry when it is taken, in a cycle where P3 leaves its way alone, and the two never
-  // take the same way. A GO write or a push write is picked in the cycle it arrives when no older
-  // one waits; otherwise picking skips the current pointer, so that a write blocked on its way
-  // lets the others through.
+  // RESPONSE WRITE POINTER
+  // One pending GO write is picked a cycle ahead, and its word is formed from its entry when it is
+  // taken, in a cycle where P3 leaves its way alone. A GO write is picked in the cycle it arrives
+  // when no older one waits; otherwise picking skips the current pointer, so that a write blocked
+  // on its way lets the others through.
   wire       own_live;
   wire [3:0] own_pointed_bits;
   wire       own_pushes;
   wire       own_ready;
-  wire       push_live;
-  wire       sent_now;
   wire       go_now;
 
   assign own_live = own_pointer_valid & own_write[entry_of(own_pointer)];
@@ -306,21 +291,11 @@ module cwb_tracker #(
   assign resp_own_push_index = push_free_index;
   assign resp_own_take = own_ready & ~way_busy[resp_own_way];
 
-  assign push_live = push_pointer_valid & push_write[entry_of(push_pointer)];
-  assign resp_push_way = push_way[entry_of(push_pointer)];
-  assign resp_push_set = push_set[entry_of(push_pointer)];
-  assign resp_push_bits = (push_bits[entry_of(push_pointer)] == 4'hf) ? 4'h0 : push_bits[entry_of(push_pointer)];
-  assign resp_push_take = push_live & ~way_busy[resp_push_way]
-                          & ~(resp_own_take & (resp_own_way == resp_push_way));
-
   assign push_taken = alloc_push | (resp_own_take & own_pushes);
-  assign sent_now = push_sent & ~push_snooped[entry_of(push_sent_index)];
   assign go_now = rsp_valid & go_ok & own_filled[entry_of(rsp_index)];
 
   reg        own_pick_found;
   reg  [5:0] own_pick;
-  reg        push_pick_found;
-  reg  [5:0] push_pick;
 
   always @(*) begin
     own_pick_found = go_now;
@@ -331,34 +306,18 @@ module cwb_tracker #(
         own_pick = i[5:0];
       end
     end
-    push_pick_found = sent_now;
-    push_pick = push_sent_index;
-    for (i = N - 1; i >= 0; i = i - 1) begin
-      if (push_write[i] && !(push_pointer_valid && push_pointer == i[5:0])) begin
-        push_pick_found = 1'b1;
-        push_pick = i[5:0];
-      end
-    end
   end
 
   always @(posedge clk) begin
     if (rst) begin
       own_pointer_valid <= 1'b0;
       own_pointer <= 6'd0;
-      push_pointer_valid <= 1'b0;
-      push_pointer <= 6'd0;
     end else begin
       if (own_pick_found) begin
         own_pointer_valid <= 1'b1;
         own_pointer <= own_pick;
       end else begin
         own_pointer_valid <= own_live & ~resp_own_take;
-      end
-      if (push_pick_found) begin
-        push_pointer_valid <= 1'b1;
-        push_pointer <= push_pick;
-      end else begin
-        push_pointer_valid <= push_live & ~resp_push_take;
       end
     end
   end
@@ -473,20 +432,15 @@ module cwb_tracker #(
           push_valid[i] <= 1'b1;
           push_snooped[i] <= 1'b0;
           push_pulled[i] <= 1'b0;
-          push_done[i] <= 1'b0;
         end else if (resp_own_take && own_pushes && push_free_index == i[5:0]) begin
           push_valid[i] <= 1'b1;
           push_snooped[i] <= 1'b0;
           push_pulled[i] <= 1'b0;
-          push_done[i] <= 1'b0;
         end else begin
-          // A snoop whose view was a cycle old can still mark a push whose data has gone; its
-          // own tag write then stands for the push's invalidating write.
-          if ((cancel_push && cancel_push_index == i[5:0])
-              || (resp_push_take && push_pointer == i[5:0])
-              || (push_sent && push_sent_index == i[5:0]
-                  && (push_snooped[i] || (snoop_push && snoop_push_index == i[5:0])))
-              || (snoop_push && push_done[i] && snoop_push_index == i[5:0])) begin
+          // The tag word was made invalid when the push started, so the entry goes with its data.
+          // A snoop whose view was a cycle old can still mark the entry after that; the mark is
+          // cleared at the next allocation.
+          if (push_sent && push_sent_index == i[5:0]) begin
             push_valid[i] <= 1'b0;
           end
           if (snoop_push && snoop_push_index == i[5:0]) begin
@@ -494,9 +448,6 @@ module cwb_tracker #(
           end
           if (rsp_valid && pull_ok && rsp_index == i[5:0]) begin
             push_pulled[i] <= 1'b1;
-          end
-          if (push_sent && push_sent_index == i[5:0]) begin
-            push_done[i] <= 1'b1;
           end
         end
       end
@@ -515,7 +466,6 @@ module cwb_tracker #(
     view_own_bits = 16'd0;
     view_push_valid = 4'd0;
     view_push_index = 24'd0;
-    view_push_done = 4'd0;
     view_push_bits = 16'd0;
     for (w = 0; w < 4; w = w + 1) begin
       for (i = 0; i < N; i = i + 1) begin
@@ -528,7 +478,6 @@ module cwb_tracker #(
         if (push_valid[i] && !push_snooped[i] && push_set[i] == view_set && push_way[i] == w[1:0]) begin
           view_push_valid[w] = 1'b1;
           view_push_index[6*w +: 6] = view_push_index[6*w +: 6] | i[5:0];
-          view_push_done[w] = view_push_done[w] | push_done[i];
           view_push_bits[4*w +: 4] = view_push_bits[4*w +: 4] | push_bits[i];
         end
       end

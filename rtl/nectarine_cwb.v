@@ -234,7 +234,6 @@ module nectarine_cwb #(
   wire [15:0]  view_own_bits;
   wire [3:0]   view_push_valid;
   wire [23:0]  view_push_index;
-  wire [3:0]   view_push_done;
   wire [15:0]  view_push_bits;
   wire         own_free;
   wire [5:0]   own_free_index;
@@ -252,8 +251,6 @@ module nectarine_cwb #(
   wire [3:0]   merge_quarter;
   wire         cancel_own;
   wire [5:0]   cancel_own_index;
-  wire         cancel_push;
-  wire [5:0]   cancel_push_index;
   wire         snoop_push;
   wire [5:0]   snoop_push_index;
   wire [3:0]   way_busy;
@@ -264,10 +261,6 @@ module nectarine_cwb #(
   wire         resp_own_push;
   wire [5:0]   resp_own_push_index;
   wire         resp_own_take;
-  wire [1:0]   resp_push_way;
-  wire [6:0]   resp_push_set;
-  wire [3:0]   resp_push_bits;
-  wire         resp_push_take;
   wire         tracker_idle;
   wire         rec_hold;
   wire         mrec_valid;
@@ -315,7 +308,6 @@ module nectarine_cwb #(
     .view_own_bits     (view_own_bits),
     .view_push_valid   (view_push_valid),
     .view_push_index   (view_push_index),
-    .view_push_done    (view_push_done),
     .view_push_bits    (view_push_bits),
     .own_free          (own_free),
     .own_free_index    (own_free_index),
@@ -333,8 +325,6 @@ module nectarine_cwb #(
     .merge_quarter     (merge_quarter),
     .cancel_own        (cancel_own),
     .cancel_own_index  (cancel_own_index),
-    .cancel_push       (cancel_push),
-    .cancel_push_index (cancel_push_index),
     .snoop_push        (snoop_push),
     .snoop_push_index  (snoop_push_index),
     .way_busy          (way_busy),
@@ -345,10 +335,6 @@ module nectarine_cwb #(
     .resp_own_push       (resp_own_push),
     .resp_own_push_index (resp_own_push_index),
     .resp_own_take       (resp_own_take),
-    .resp_push_way       (resp_push_way),
-    .resp_push_set       (resp_push_set),
-    .resp_push_bits      (resp_push_bits),
-    .resp_push_take      (resp_push_take),
     .ev_record         (ev_record)
   );
 
@@ -397,7 +383,6 @@ module nectarine_cwb #(
     .view_own_bits     (view_own_bits),
     .view_push_valid   (view_push_valid),
     .view_push_index   (view_push_index),
-    .view_push_done    (view_push_done),
     .view_push_bits    (view_push_bits),
     .own_free          (own_free),
     .own_free_index    (own_free_index),
@@ -415,8 +400,6 @@ module nectarine_cwb #(
     .merge_quarter     (merge_quarter),
     .cancel_own        (cancel_own),
     .cancel_own_index  (cancel_own_index),
-    .cancel_push       (cancel_push),
-    .cancel_push_index (cancel_push_index),
     .snoop_push        (snoop_push),
     .snoop_push_index  (snoop_push_index),
     .way_busy          (way_busy),
@@ -427,10 +410,6 @@ module nectarine_cwb #(
     .resp_own_push       (resp_own_push),
     .resp_own_push_index (resp_own_push_index),
     .resp_own_take       (resp_own_take),
-    .resp_push_way       (resp_push_way),
-    .resp_push_set       (resp_push_set),
-    .resp_push_bits      (resp_push_bits),
-    .resp_push_take      (resp_push_take),
     .check_line        (check_line),
     .check_wait        (check_wait),
     .own_req_valid     (own_req_valid),

@@ -24,7 +24,6 @@ module proof_mutant104 (
   input  wire [15:0]  view_own_bits,
   input  wire [3:0]   view_push_valid,
   input  wire [23:0]  view_push_index,
-  input  wire [3:0]   view_push_done,
   input  wire [15:0]  view_push_bits,
   input  wire         own_free,
   input  wire [5:0]   own_free_index,
@@ -36,11 +35,7 @@ module proof_mutant104 (
   input  wire [3:0]   resp_own_bits,
   input  wire         resp_own_push,
   input  wire [5:0]   resp_own_push_index,
-  input  wire         resp_own_take,
-  input  wire [1:0]   resp_push_way,
-  input  wire [6:0]   resp_push_set,
-  input  wire [3:0]   resp_push_bits,
-  input  wire         resp_push_take
+  input  wire         resp_own_take
 );
 
   localparam [1:0] KIND_SNOOP = 2'd1;
@@ -81,8 +76,6 @@ module proof_mutant104 (
     wire [3:0]   name``_merge_quarter; \
     wire         name``_cancel_own; \
     wire [5:0]   name``_cancel_own_index; \
-    wire         name``_cancel_push; \
-    wire [5:0]   name``_cancel_push_index; \
     wire         name``_snoop_push; \
     wire [5:0]   name``_snoop_push_index; \
     wire [3:0]   name``_way_busy; \
@@ -95,7 +88,7 @@ module proof_mutant104 (
      name``_mrec_data, name``_flush_busy, name``_flush_active, name``_view_set, name``_alloc_own, \
      name``_alloc_push, name``_alloc_line, name``_alloc_set, name``_alloc_way, name``_alloc_bits, \
      name``_alloc_fill_mask, name``_merge_own, name``_merge_own_index, name``_merge_quarter, \
-     name``_cancel_own, name``_cancel_own_index, name``_cancel_push, name``_cancel_push_index, \
+     name``_cancel_own, name``_cancel_own_index, \
      name``_snoop_push, name``_snoop_push_index, name``_way_busy, name``_ev_record}
 
   `define TAG_PIPE_PORTS(name) \
@@ -113,7 +106,7 @@ module proof_mutant104 (
     .tracker_idle (tracker_idle), \
     .view_set (name``_view_set), .view_own_valid (view_own_valid), .view_own_index (view_own_index), \
     .view_own_owned (view_own_owned), .view_own_bits (view_own_bits), .view_push_valid (view_push_valid), \
-    .view_push_index (view_push_index), .view_push_done (view_push_done), .view_push_bits (view_push_bits), \
+    .view_push_index (view_push_index), .view_push_bits (view_push_bits), \
     .own_free (own_free), .own_free_index (own_free_index), .push_free (push_free), \
     .push_free_index (push_free_index), \
     .alloc_own (name``_alloc_own), .alloc_push (name``_alloc_push), .alloc_line (name``_alloc_line), \
@@ -121,13 +114,11 @@ module proof_mutant104 (
     .alloc_fill_mask (name``_alloc_fill_mask), .merge_own (name``_merge_own), \
     .merge_own_index (name``_merge_own_index), .merge_quarter (name``_merge_quarter), \
     .cancel_own (name``_cancel_own), .cancel_own_index (name``_cancel_own_index), \
-    .cancel_push (name``_cancel_push), .cancel_push_index (name``_cancel_push_index), \
     .snoop_push (name``_snoop_push), .snoop_push_index (name``_snoop_push_index), \
     .way_busy (name``_way_busy), \
     .resp_own_way (resp_own_way), .resp_own_set (resp_own_set), .resp_own_state (resp_own_state), \
     .resp_own_bits (resp_own_bits), .resp_own_push (resp_own_push), .resp_own_push_index (resp_own_push_index), \
-    .resp_own_take (resp_own_take), .resp_push_way (resp_push_way), .resp_push_set (resp_push_set), \
-    .resp_push_bits (resp_push_bits), .resp_push_take (resp_push_take), \
+    .resp_own_take (resp_own_take), \
     .ev_record (name``_ev_record)
 
   `TAG_PIPE_WIRES(gold)
@@ -182,7 +173,6 @@ module proof_mutant104 (
   // proof states the same lines as assertions.
   always @(*) begin
     assume (!resp_own_take || allocated);
-    assume (!resp_push_take || allocated);
     assume (!resp_own_take || resp_own_set != tracked_set || allocated_way[resp_own_way]);
     assume (!(|view_own_valid) || allocated);
     assume (!(|view_push_valid) || allocated);
@@ -227,7 +217,7 @@ module proof_mutant104 (
     assert (gold.p3_word == gate.p3_word && gold.p3_hit == gate.p3_hit);
     assert (gold.p3_own_valid == gate.p3_own_valid && gold.p3_own_index == gate.p3_own_index);
     assert (gold.p3_push_valid == gate.p3_push_valid && gold.p3_push_index == gate.p3_push_index);
-    assert (gold.p3_push_done == gate.p3_push_done && gold.alloc_counter == gate.alloc_counter);
+    assert (gold.alloc_counter == gate.alloc_counter);
     assert (gold.mrec_data == gate.mrec_data && gold.answer_id == gate.answer_id);
     assert (gold.u_icg_p1.u_cell.enable_latch == gate.u_icg_p1.u_cell.enable_latch);
     assert (gold.u_icg_p2.u_cell.enable_latch == gate.u_icg_p2.u_cell.enable_latch);

@@ -17,8 +17,6 @@ module proof_mutant94 (
   input  wire [3:0]   merge_quarter,
   input  wire         cancel_own,
   input  wire [5:0]   cancel_own_index,
-  input  wire         cancel_push,
-  input  wire [5:0]   cancel_push_index,
   input  wire         snoop_push,
   input  wire [5:0]   snoop_push_index,
   input  wire [3:0]   way_busy,
@@ -38,7 +36,7 @@ module proof_mutant94 (
 );
 
   // OUTPUTS OF BOTH
-  localparam W = 286;
+  localparam W = 268;
   wire [W-1:0] gold_out;
   wire [W-1:0] gate_out;
 
@@ -47,31 +45,30 @@ module proof_mutant94 (
     .tracker_idle (name``_out[0]), .view_set (view_set), \
     .view_own_valid (name``_out[4:1]), .view_own_index (name``_out[28:5]), .view_own_owned (name``_out[32:29]), \
     .view_own_bits (name``_out[48:33]), .view_push_valid (name``_out[52:49]), .view_push_index (name``_out[76:53]), \
-    .view_push_done (name``_out[80:77]), .view_push_bits (name``_out[96:81]), \
-    .own_free (name``_out[97]), .own_free_index (name``_out[103:98]), .push_free (name``_out[104]), \
-    .push_free_index (name``_out[110:105]), \
+    .view_push_bits (name``_out[92:77]), \
+    .own_free (name``_out[93]), .own_free_index (name``_out[99:94]), .push_free (name``_out[100]), \
+    .push_free_index (name``_out[106:101]), \
     .alloc_own (alloc_own), .alloc_push (alloc_push), .alloc_line (alloc_line), .alloc_set (alloc_set), \
     .alloc_way (alloc_way), .alloc_bits (alloc_bits), .alloc_fill_mask (alloc_fill_mask), .merge_own (merge_own), \
     .merge_own_index (merge_own_index), .merge_quarter (merge_quarter), .cancel_own (cancel_own), \
-    .cancel_own_index (cancel_own_index), .cancel_push (cancel_push), .cancel_push_index (cancel_push_index), \
+    .cancel_own_index (cancel_own_index), \
     .snoop_push (snoop_push), .snoop_push_index (snoop_push_index), .way_busy (way_busy), \
-    .resp_own_way (name``_out[112:111]), .resp_own_set (name``_out[119:113]), .resp_own_state (name``_out[121:120]), \
-    .resp_own_bits (name``_out[125:122]), .resp_own_push (name``_out[126]), .resp_own_push_index (name``_out[132:127]), \
-    .resp_own_take (name``_out[133]), .resp_push_way (name``_out[135:134]), .resp_push_set (name``_out[142:136]), \
-    .resp_push_bits (name``_out[146:143]), .resp_push_take (name``_out[147]), \
-    .check_line (check_line), .check_wait (name``_out[148]), \
-    .own_req_valid (name``_out[149]), .own_req_index (name``_out[155:150]), .own_req_line (name``_out[197:156]), \
+    .resp_own_way (name``_out[108:107]), .resp_own_set (name``_out[115:109]), .resp_own_state (name``_out[117:116]), \
+    .resp_own_bits (name``_out[121:118]), .resp_own_push (name``_out[122]), .resp_own_push_index (name``_out[128:123]), \
+    .resp_own_take (name``_out[129]), \
+    .check_line (check_line), .check_wait (name``_out[130]), \
+    .own_req_valid (name``_out[131]), .own_req_index (name``_out[137:132]), .own_req_line (name``_out[179:138]), \
     .own_req_take (own_req_take), \
-    .push_req_valid (name``_out[198]), .push_req_index (name``_out[204:199]), .push_req_line (name``_out[246:205]), \
+    .push_req_valid (name``_out[180]), .push_req_index (name``_out[186:181]), .push_req_line (name``_out[228:187]), \
     .push_req_take (push_req_take), \
     .rsp_valid (rsp_valid), .rsp_opcode (rsp_opcode), .rsp_tag (rsp_tag), .rdata_tag (rdata_tag), \
     .rdata_held (rdata_held), .rdata_move (rdata_move), \
-    .fill_valid (name``_out[247]), .fill_pair (name``_out[248]), .fill_row (name``_out[256:249]), \
-    .fill_need (name``_out[260:257]), .fill_done (fill_done), \
-    .pull_valid (name``_out[261]), .pull_index (name``_out[267:262]), .pull_pair (name``_out[268]), \
-    .pull_row (name``_out[276:269]), .pull_bogus (name``_out[277]), .pull_take (pull_take), \
+    .fill_valid (name``_out[229]), .fill_pair (name``_out[230]), .fill_row (name``_out[238:231]), \
+    .fill_need (name``_out[242:239]), .fill_done (fill_done), \
+    .pull_valid (name``_out[243]), .pull_index (name``_out[249:244]), .pull_pair (name``_out[250]), \
+    .pull_row (name``_out[258:251]), .pull_bogus (name``_out[259]), .pull_take (pull_take), \
     .push_sent (push_sent), .push_sent_index (push_sent_index), \
-    .err_link (name``_out[278]), .err_link_tag (name``_out[285:279])
+    .err_link (name``_out[260]), .err_link_tag (name``_out[267:261])
 
   cwb_tracker #(.TRACKER_ENTRIES (24)) gold (`TRACKER_PORTS(gold));
   cwb_tracker_mutant #(.TRACKER_ENTRIES (24)) gate (`TRACKER_PORTS(gate));
@@ -84,13 +81,11 @@ module proof_mutant94 (
     assert (gold.own_valid == gate.own_valid && gold.own_data == gate.own_data && gold.own_go == gate.own_go);
     assert (gold.own_filled == gate.own_filled && gold.own_bits == gate.own_bits && gold.own_fill == gate.own_fill);
     assert (gold.push_valid == gate.push_valid && gold.push_snooped == gate.push_snooped);
-    assert (gold.push_done == gate.push_done);
     assert ((gold.push_pulled ^ gate.push_pulled) == 24'd0 || ((gold.push_pulled ^ gate.push_pulled) == 24'(1 << 17)
             && !gold.push_valid[17]));
     assert (gold.own_free == gate.own_free && gold.own_free_index == gate.own_free_index);
     assert (gold.push_free == gate.push_free && gold.push_free_index == gate.push_free_index);
     assert (gold.own_pointer == gate.own_pointer && gold.own_pointer_valid == gate.own_pointer_valid);
-    assert (gold.push_pointer == gate.push_pointer && gold.push_pointer_valid == gate.push_pointer_valid);
     assert (gold.fill_error == gate.fill_error && gold.fill_index == gate.fill_index && gold.fill_need == gate.fill_need);
     assert (gold.fill_pair == gate.fill_pair && gold.fill_row == gate.fill_row && gold.fill_valid == gate.fill_valid);
     assert (gold.err_link == gate.err_link && gold.err_link_tag == gate.err_link_tag);

@@ -17,8 +17,6 @@ module proof_tracker_allocated (
   input  wire [3:0]   merge_quarter,
   input  wire         cancel_own,
   input  wire [5:0]   cancel_own_index,
-  input  wire         cancel_push,
-  input  wire [5:0]   cancel_push_index,
   input  wire         snoop_push,
   input  wire [5:0]   snoop_push_index,
   input  wire [3:0]   way_busy,
@@ -45,7 +43,6 @@ module proof_tracker_allocated (
   wire [1:0]  resp_own_way;
   wire [6:0]  resp_own_set;
   wire        resp_own_take;
-  wire        resp_push_take;
 
   cwb_tracker #(
     .TRACKER_ENTRIES (24)
@@ -62,7 +59,6 @@ module proof_tracker_allocated (
     .view_own_bits       (),
     .view_push_valid     (view_push_valid),
     .view_push_index     (),
-    .view_push_done      (),
     .view_push_bits      (),
     .own_free            (),
     .own_free_index      (),
@@ -80,8 +76,6 @@ module proof_tracker_allocated (
     .merge_quarter       (merge_quarter),
     .cancel_own          (cancel_own),
     .cancel_own_index    (cancel_own_index),
-    .cancel_push         (cancel_push),
-    .cancel_push_index   (cancel_push_index),
     .snoop_push          (snoop_push),
     .snoop_push_index    (snoop_push_index),
     .way_busy            (way_busy),
@@ -92,10 +86,6 @@ module proof_tracker_allocated (
     .resp_own_push       (),
     .resp_own_push_index (),
     .resp_own_take       (resp_own_take),
-    .resp_push_way       (),
-    .resp_push_set       (),
-    .resp_push_bits      (),
-    .resp_push_take      (resp_push_take),
     .check_line          (check_line),
     .check_wait          (),
     .own_req_valid       (),
@@ -153,7 +143,6 @@ module proof_tracker_allocated (
   // OUTPUTS
   always @(*) begin
     assert (!resp_own_take || allocated);
-    assert (!resp_push_take || allocated);
     assert (!resp_own_take || resp_own_set != tracked_set || allocated_way[resp_own_way]);
     assert (!(|view_own_valid) || allocated);
     assert (!(|view_push_valid) || allocated);
