@@ -1,4 +1,4 @@
--- Cycle model of the tag pipeline, tracker and response writes of one set.
+-- Cycle model of the tag pipeline, tracker and GO writes of one set.
 
 const
   WAYS: 2;
@@ -56,11 +56,8 @@ type
     snoop_forward: boolean;
   end;
 
-  pointer_kind_t: enum { to_own, to_push };
   pointer_t: record
-    kind: pointer_kind_t;
     own: own_t;
-    push: push_t;
   end;
 
   own_entry_t: record
@@ -82,7 +79,6 @@ type
     bits: mask_t;
     snooped: boolean;
     pulled: boolean;
-    done: boolean;                 -- data accepted, invalidating write queued
   end;
 
 var
@@ -187,18 +183,12 @@ begin
   undefine push[j].bits;
   undefine push[j].snooped;
   undefine push[j].pulled;
-  undefine push[j].done;
 end;
 
-procedure queue_response(w: way_t; kind: pointer_kind_t; i: own_t; j: push_t);
+procedure queue_response(w: way_t; i: own_t);
 begin
   assert response_count[w] < RESPONSE_DEPTH "response write queue overflow";
-  response_queue[w][response_count[w]].kind := kind;
-  if kind = to_own then
-    response_queue[w][response_count[w]].own := i;
-  else
-    response_queue[w][response_count[w]].push := j;
-  end;
+  response_queue[w][response_count[w]].own := i;
   response_count[w] := response_count[w] + 1;
 end;
 
@@ -213,23 +203,32 @@ begin
   undefine response_queue[w][response_count[w]];
 end;
 
--- The word a queued response write puts into the macro, formed when it lands.
+-- The word a queued GO write puts into the macro, formed when it lands. A GO
+-- that starts a push stores the word that the line keeps after the push.
 function response_word(p: pointer_t; old: word_t): word_t;
 var result: word_t;
 begin
   result := old;
-  if p.kind = to_own then
-    assert own[p.own].valid & own[p.own].queued "response write for a released entry";
-    result.bits := own[p.own].bits;
-    if all_set(own[p.own].bits) then
-      result.state := pushing;
-    else
-      result.state := owned;
-    end;
-  else
-    assert push[p.push].valid & push[p.push].done "response write for a released entry";
+  assert own[p.own].valid & own[p.own].queued "response write for a released entry";
+  if all_set(own[p.own].bits) then
     result.state := invalid;
-    result.bits := released_bits(push[p.push].bits);
+    result.bits := released_bits(own[p.own].bits);
+  else
+    result.state := owned;
+    result.bits := own[p.own].bits;
+  end;
+  return result;
+end;
+
+-- The word that a tag write stores: a push is stored as the invalid word that
+-- the line keeps after it, and its live entry shows the line as pushing.
+function stored_word(word: word_t): word_t;
+var result: word_t;
+begin
+  result := word;
+  if word.state = pushing then
+    result.state := invalid;
+    result.bits := released_bits(word.bits);
   end;
   return result;
 end;
@@ -255,13 +254,8 @@ begin
     if push[j].valid & push[j].way = w & !push[j].snooped then
       result.tagged := true;
       result.tag := push[j].line;
-      if push[j].done then
-        result.state := invalid;
-        result.bits := released_bits(push[j].bits);
-      else
-        result.state := pushing;
-        result.bits := push[j].bits;
-      end;
+      result.state := pushing;
+      result.bits := push[j].bits;
     end;
   end;
   return result;
@@ -372,12 +366,8 @@ var p: pointer_t;
 begin
   while response_count[w] > 0 do
     p := response_queue[w][0];
-    if p.kind = to_own then
-      assert own[p.own].data_in "cancelled GO write before its fill";
-      clear_own(p.own);
-    else
-      clear_push(p.push);
-    end;
+    assert own[p.own].data_in "cancelled GO write before its fill";
+    clear_own(p.own);
     pop_response(w);
   end;
 end;
@@ -404,7 +394,6 @@ begin
   push[j].bits := bits;
   push[j].snooped := false;
   push[j].pulled := false;
-  push[j].done := false;
   decision.request_push := true;
   decision.push := j;
 end;
@@ -440,7 +429,7 @@ begin
       word.bits := released_bits(view[way].bits);
       decision.word := word;
       for j: push_t do
-        if push[j].valid & push[j].way = way & !push[j].snooped & !push[j].done then
+        if push[j].valid & push[j].way = way & !push[j].snooped then
           push[j].snooped := true;
         end;
       end;
@@ -585,7 +574,7 @@ begin
       if p5_valid[w] then view[w] := p5_word[w]; end;
     end;
     if p4.valid & p4_decision.outcome = tag_write then
-      view[p4_decision.way] := p4_decision.word;
+      view[p4_decision.way] := stored_word(p4_decision.word);
     end;
     for w: way_t do view[w] := entry_view(w, view[w]); end;
   end;
@@ -598,7 +587,7 @@ begin
     w4 := true;
     w4_way := p4_decision.way;
     writes[w4_way] := true;
-    new_words[w4_way] := p4_decision.word;
+    new_words[w4_way] := stored_word(p4_decision.word);
     if p4_decision.data_write then
       data[w4_way][quarter_of[p4.item]] := p4.item;
     end;
@@ -678,16 +667,12 @@ begin
   for w: way_t do
     if landed[w] then
       p := landed_pointer[w];
-      if p.kind = to_own then
-        if new_words[w].state = pushing then
-          undefine d;
-          start_push_at(w, new_words[w].tag, new_words[w].bits, d);
-          host_receives_request(false, 0, d.push, new_words[w].tag);
-        end;
-        clear_own(p.own);
-      else
-        clear_push(p.push);
+      if all_set(own[p.own].bits) then
+        undefine d;
+        start_push_at(w, own[p.own].line, own[p.own].bits, d);
+        host_receives_request(false, 0, d.push, own[p.own].line);
       end;
+      clear_own(p.own);
     end;
   end;
 
@@ -752,7 +737,7 @@ begin
   if !wdata_busy then
     landing_push := false;
     for k: push_t do
-      if !landing_push & push[k].valid & push[k].pulled & !push[k].done then
+      if !landing_push & push[k].valid & push[k].pulled then
         landing_push := true;
         j := k;
       end;
@@ -766,11 +751,8 @@ begin
         end;
         memory[push[j].line] := data[push[j].way];
         directory_engine[push[j].line] := false;
-        push[j].done := true;
-        queue_response(push[j].way, to_push, 0, j);
-      else
-        clear_push(j);
       end;
+      clear_push(j);
       evict_pulled[j] := false;
       undefine evict_stale[j];
     end;
@@ -783,7 +765,7 @@ begin
     assert own[go_tag].data_in "GO before its data";
     own[go_tag].go_in := true;
     own[go_tag].queued := true;
-    queue_response(own[go_tag].way, to_own, go_tag, 0);
+    queue_response(own[go_tag].way, go_tag);
     go_due[go_tag] := false;
   elsif rsp_kind = 2 then
     assert push[rsp_tag].valid & !push[rsp_tag].pulled "GO_WritePull without an entry";
@@ -889,8 +871,9 @@ cover "record replayed"
   replay_count > 0;
 cover "GO write waits behind P4"
   response_count[0] > 0 & p4.valid & p4_decision.outcome = tag_write & p4_decision.way = 0;
-cover "snoop meets a queued GO write"
-  p3.valid & p3.kind = op_snoop & response_count[0] > 0 & p3_view[0].tagged & p3_view[0].tag = p3.line;
+cover "snoop meets a push over its stored word"
+  p3.valid & p3.kind = op_snoop & exists j: push_t do push[j].valid & !push[j].snooped
+    & push[j].line = p3.line & macro[push[j].way].state = invalid end;
 cover "response write bypassed from P5"
   p2.valid & p5_valid[0] & !(p4.valid & p4_decision.outcome = tag_write & p4_decision.way = 0)
   & p2_read[0].state != p5_word[0].state;
