@@ -1,0 +1,107 @@
+Push entries released at the write data
+=======================================
+
+The round-trip sweep of the mended RTL (run record "Mended RTL", section Record rate over the round-trip grid) left 17 of 306 phases inside the bounds below one record a cycle, all at or one to eight cycles inside the RdOwn bound.
+We traced the ownership and push entries of the directed bench's ``rate`` run at 24 entries (88/78) and 40 entries (152/144 and 152/141), changed the tracker and the tag pipeline, and ran the sweep again with every DirtyEvict round trip, odd ones included.
+
+Cause
+-----
+
+At the RdOwn bound the GOs of one lap come back while the next lap but two allocates, so every lap's eight DirtyEvicts meet eight RdOwns on the one request channel.
+RdOwn goes first, and six of the eight DirtyEvicts wait eight cycles (allocation to transfer 10 cycles, against 2).
+A push entry was then held until the invalidating write of its tag word landed, and that write went through one pointer that lost to P3 and to a GO write of the same way.
+In a lap the GO writes and the invalidating writes walk the ways in the same order, so the two collided again and again, and 2 to 12 cycles passed from the data transfer to the entry's release.
+Push entries were held past 4N (up to 105 cycles at 24 entries, 167 at 40), a GO write that starts a push found no free push entry and waited, its ownership entry was held past 4N in turn, and a record that needed one replayed and shut the head for up to 16 cycles.
+
+Traced over cycles 1,500 to 5,500 of the run, before the change:
+
+::
+
+   24/88/78  push: allocation to DirtyEvict 2 (508), 7 (32), 8 (64), 10 (282) cycles
+             push: data to release 2 to 12 cycles; held at most 105
+             own:  GO to release 4 (746), 6 (32), 8 (94), 9 (16) cycles; held at most 100
+   40/152/144 push: allocation to DirtyEvict 2 (546), 6 to 9 (73), 10 (349) cycles
+             push: data to release 2 to 7 cycles; held at most 167
+             own:  GO to release 2 to 7 cycles
+
+Mend
+----
+
+A push now writes its line's final tag word when it starts: invalid, with the record bits that a released line keeps (cleared when all four are set).
+This holds for a push that a GO write starts and for one that P3 starts (the fourth record of an owned line, an eviction, a flush step).
+The bypass of P3's word and of the GO write into P2 still gives the line as pushing in that cycle, and from the next cycle the live push entry does, because the entry view ranks above the macro, P5 and the write registers.
+The entry is released when its write data is transferred, so no push writes a tag word at its end and the push write pointer is gone.
+This is the rule that a snooped push already followed.
+
+After the change, at the same phases:
+
+::
+
+   24/88/78  push: allocation to DirtyEvict 2 (250), 10 (750) cycles
+             push: data to release 1 cycle; held at most 96
+             own:  GO to release 4 cycles; held at most 95
+   40/152/144 push: allocation to DirtyEvict 2 (372), 10 (628) cycles
+             push: data to release 1 cycle; held at most 161
+             own:  GO to release 2 or 4 cycles; held at most 159
+
+The DirtyEvicts still wait behind the RdOwns, and the GO writes still lose two cycles at these phases, where each meets P3 writing its way, but no GO write waits for a push entry any more, and no record replays.
+
+Synthesis of the default configuration (24 entries) gives 49,393 cells with 17,648 registers, against 50,536 and 17,683 before: the 24 done flags, the pointer and its valid flag, and the four P3 done flags go.
+The write register of each tag macro takes one more 2:1 choice on bits 40:35 of P3's word, selected by that word's state, which adds about two gates to the path from P3's decision into the write register.
+The path from a GO write's take through the invalidating write's conflict into P2's bypass is gone.
+The synthesis estimate of the layout misses the clock by 27 ps, against 33 ps before.
+
+We also tried, and did not keep:
+
+- reading an entry freed in this cycle into the free-entry flags, and letting a GO write blocked only by its way try once more before the pointer moves on: 1 phase of 578 below 1.0000 (40 entries, 152/141, 0.9720), with the same trace;
+- the second of these alone: 8 phases below;
+- the same retry for the invalidating write's pointer on top of both: 8 phases below, 0.9680 to 0.9800.
+
+Results
+-------
+
+``make directed-bench`` passes every run, the eight rate runs that were listed misses included, so ``tests/directed/pending`` is empty.
+``make rate-sweep``, 306 phases at 24 and 40 entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - phases below one record a cycle
+     - lowest
+   * - mended (829221d)
+     - 17 of 306
+     - 0.9323 (24 entries, 88/76)
+   * - push released at the write data
+     - 0 of 306
+     - 1.0000
+
+Every DirtyEvict round trip from 4N - 16 to 4N - 32 in steps of one, with RdOwn from 4N - 8 to 4N - 24, at 24 and 40 entries (578 phases), gave 1.0000, against 27 phases below before.
+The rows from 4N - 8 to 4N - 12 at 24, 32 and 40 entries, with seeds 1 to 3 and the queues 4 KiB and 32 KiB apart (1,530 runs), and with seed 4 and the queues 64 KiB and 1 MiB apart (510 runs), gave 1.0000 everywhere; before, 138 of the first 1,530 fell below, 30 of them at 32 entries, the planned size (RdOwn 120 with DirtyEvict 110, 108, 106, 105 and 104).
+
+The locked bench (``signoff run signoff/nectarine_cwb.toml --only bench``) passes its 15 items, the four-state runs pass 11 of 11, and the unknown-output check passes.
+The pipeline model was changed to the new rule and passes (1,058,377 states, 118 s on two threads).
+Its cover "snoop meets a queued GO write" had been reached only with an invalidating write in the queue, so it is now unreachable; it is replaced by a snoop that meets a live push over its stored word.
+A model that releases the push at its data but stores the pushing word fails "drained tag words are settled".
+
+The mutants check passes (all 93.3% and control 70.0% by the locked bench alone, as before), with survivors 96, 105 and 106, the same three as on the mended RTL.
+``make proofs`` passes on this RTL: the tracker's proof and the proofs of mutants 94 and 104 hold by k-induction, and both broken variants end undecided.
+
+Short RdOwn round trips
+-----------------------
+
+A wider check outside the sweep's grid, every RdOwn round trip from 4N - 8 down to 16 with ten DirtyEvict round trips, found phases below one record a cycle at RdOwn round trips of 20 to 29 with the DirtyEvict round trip at or one to two cycles inside its bound:
+
+::
+
+   N 24 (730 phases), 9 below:  20/80=0.9360 24/78=0.8650 24/79=0.8900 24/80=0.8800 27/80=0.8650
+                                28/78=0.9050 28/79=0.8650 28/80=0.8650 29/80=0.8650
+   N 40 (1,096 phases), 9 below: 20/144=0.9600 24/142=0.9090 24/143=0.9300 24/144=0.9200 27/144=0.9090
+                                28/142=0.9400 28/143=0.9087 28/144=0.9087 29/144=0.9087
+
+The RTL before the change misses there too, at more phases (19 at 24 entries in the same grid, 19 of 85 at 40 entries in RdOwn 16 to 32 against 9).
+At these round trips a lap's GOs come back while the next lap allocates, so the DirtyEvicts again wait eight cycles behind the RdOwns (traced at 24 entries, 28/80), and at the DirtyEvict bound that holds push entries up to 97 cycles, past 4N.
+Ownership entries have room there (at most 8 RdOwns outstanding), so the order could favour DirtyEvicts while few ownership entries are held.
+A trial that sends DirtyEvicts first while at most N - 12 ownership entries are valid moved the misses to RdOwn round trips of 21 to 27 (16 phases at 24 entries, 0.9225 to 0.9992) and was not kept.
+
+Not checked: no layout was built from this RTL, so its timing after placement and routing is unknown.

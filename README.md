@@ -240,13 +240,13 @@ Sign-off runs so far:
 
 - Placed cells: every layout misses the requirements' size of about 50,000 (42,500 to 57,500 in the project's check): the mended RTL's frozen layout has 66,069, the compact derivative 70,797, the speed grade 72,530 and the spare base 74,109. The count by unit (specification, section Size) is the cause: flops as wide as the ports, an inverter behind many scan flops, hold buffers on port paths and clock gate copies, and since the mends the released-line table and a third write-queue entry in front of each data macro. Three attempts on the frozen design did not bring it within 15%, so the miss stands in signoff/pending and the design is not signed off.
 - Floorplan utilization: the outline was fixed at RTL freeze, and the mends after it fill the frozen core to 55.30% at the floorplan against 53%, the compact core to 68.31% and the speed grade's to 68.55% against 65%, each checked within one point; listed in signoff/pending.
-- Record rate at the bounds of 40 tracker entries (152/144 cycles): 0.9712 records a cycle in the directed run `rate_40_152_144`, listed in tests/directed/pending. The record hold no longer acts there; a burst of eight DirtyEvicts waits behind eight RdOwns on the one request channel, which holds each push entry about two cycles past 4N, so the engine's own parts of the round trips are larger at such bursts than the interface's 8 and 16 cycles (design review M5). At 24 entries every phase run gives 1.000.
+- Record rate: a push now writes its line's final tag word when it starts and its push entry is released at the write data, which gives 1.0000 records a cycle at every phase of the round-trip sweep (run record "Push entries released at the write data"). No layout has been built from this RTL yet, so the layouts and their figures above are of the RTL before it. The burst of DirtyEvicts still waits behind the RdOwns at the RdOwn bound (design review M5); push entries now have room for it. Outside the sweep's grid, RdOwn round trips of 20 to 29 cycles with the DirtyEvict round trip within two cycles of its bound still fall below one record a cycle (9 phases at 24 entries and 9 at 40, 0.8650 to 0.9600), for the same reason; this is open.
 - Released-line table: it keeps the counts of 16 released lines whose ways other lines took; when a seventeenth must be kept, the oldest count is dropped and that line's later records start a new count, so it is pushed only at an eviction or flush (interface, Line states; design review M2). No bounded table keeps every count. The drop is not counted anywhere that software can read.
 - The pipeline model does not hold the released-line table nor the order of reads and fills at the write queues (design review M9).
 - Mutants on the mended RTL: the locked bench alone catches all 93.3% and control 70.0%, exactly the control bar, which is what binds at a release. With the directed bench the sign-off's count is all 100% and control 85% (17 of 20); its runs `released_count +case=returned`, `way_choice` and `record_hold` catch survivors 9, 91, 98 and 103. Survivor 105 (slice 1's record valid set during reset) loads only a queue entry that no output reads before a real write counts it, so no test can show it; no proof of that is written.
 - The mended RTL's layouts overflow more at global routing (frozen 67 gcell edges, compact 250, speed grade 550, spare base 421, at 73.6 to 74.6% routed utilization in the derivatives); detailed routing clears them, and their place was not traced.
 - No whole sign-off run has been made on the mended layouts; the partial runs leave out the constraint audit, which takes over two hours a configuration.
-- Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof now reads the released-line table and holds its state equal in both copies; with the same changes that proof passed on the mended RTL (k-induction, and its broken variant ended undecided as expected) in a scratch copy, and `make proofs` itself has not been run again.
+- Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof now reads the released-line table and holds its state equal in both copies; `make proofs` passes on the RTL with the push released at its write data (both proofs by k-induction, both broken variants undecided as expected).
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
 - Setup at SS after the kit-update ECO on the mended RTL's frozen layout is +3.6 ps at sign-off (+19.8 ps in release 1.0); the ECO's repair stops once setup is met on its own extraction (+0.31 ps there).
 - The constraint audit of the sign-off command takes 110 to 126 minutes of a whole run on this design, so each whole run takes over two hours (run record "Sign-off of the frozen design").
