@@ -210,7 +210,7 @@ Rows M1 to M13 come from the review of four later changes on the same terms: the
    * - M5
      - A line read refused for three cycles offers its data nine cycles after the GO_WritePull, so the engine's parts of the round trips leave out write-queue waits.
      - medium
-     - Open. A sweep of 306 round-trip phases gives less than one record a cycle at 17 (four at 24 entries, 13 at 40; 0.9323 to 0.9840), where ownership entries are held past 4N because response tag writes wait for a way and for a push entry. Eight are directed runs listed as misses.
+     - Partly mended. A push writes its final tag word when it starts and its entry goes with the write data, so the sweep's rows near the RdOwn bound all give one record a cycle (17 of 306 phases fell below before). Open at RdOwn round trips of 20 to 29 cycles with the DirtyEvict round trip at its bound (14 of 1,890 phases, 0.865 to 0.960), where DirtyEvicts wait behind RdOwns and push entries are held past 4N. Six are directed runs listed as misses.
      - directed bench, listed miss
    * - M6
      - With a full table, a free and an insert in one cycle drop a count, and a held match that ignores the shift frees another line's entry.

@@ -121,7 +121,8 @@ Each way has one 128x64 two-port tag macro (one read port, one masked write port
    * - 63:42
      - zero
 
-P3 and the tag clear write whole words, and response writes change only bits 41:35 through the write mask.
+P3 and the tag clear write whole words, and GO writes change only bits 41:35 through the write mask.
+A word that starts a push is stored as the line's final word, invalid with the record bits that a released line keeps, and the push entry shows the line as pushing to P2 and P3 until the write data is accepted; the entry is released at that transfer, so no tag write follows the data.
 The record bits count the records received since the line was last pushed with all four.
 A snoop, an early eviction or a flush leaves the tag and the record bits in place with the state invalid, and we call such a line released.
 When P3 gives a released way whose record bits are not zero to another line, the released line and its bits move into the released-line table, and every allocation looks its own line up there.
@@ -210,7 +211,7 @@ Pipeline
    * - P1
      - read all four tag macros at the set; read the replacement state
    * - P2
-     - compare tags; bypass tag writes to the same set from P3, P4, P5 and the response writes; match set and way against the tracker
+     - compare tags; bypass tag writes to the same set from P3, P4, P5 and the GO writes; match set and way against the tracker
    * - P3
      - decide: merge, allocate and request, evict, start a push, answer a snoop; allocate or update a tracker entry
    * - P4
@@ -220,9 +221,9 @@ Pipeline
 
 Link responses never take a head slot.
 At one record a cycle a line already takes four slots, and a slot for each GO and each write pull would cap the rate at 4/6 of a record a cycle.
-A response works from its tracker entry, and its tag word is written through the write port of its way's macro in a cycle when P4 writes another way, or later from that way's response queue.
+A GO works from its ownership entry, and its tag word is written through the write port of its way's macro in a cycle when P4 writes another way, or later. A push has no tag write at its end.
 The response queue holds only the number of the tracker entry, and the word is formed from the entry when the write lands.
-When P3 changes a line that has a live tracker entry, it updates the entry or cancels its queued write in the same cycle, so an older response write never lands over a newer P4 write.
+When P3 changes a line that has a live tracker entry, it updates the entry or cancels its queued GO write in the same cycle, so an older GO write never lands over a newer P4 write.
 P2 and P3 take a live entry as the line's current state.
 
 A record that reaches P3 and cannot go on (its set has no free way, or its line is pushing) enters a four-entry replay queue at the head.
@@ -233,7 +234,7 @@ Way choice
 ~~~~~~~~~~
 
 A new line takes an invalid way without history first, the first at or after a global two-bit counter that every RdOwn advances, a released line's included.
-Successive lines therefore use different tag macros, and the response writes of one way never pile up behind a stream of P4 writes to that way.
+Successive lines therefore use different tag macros, and the GO writes of one way never pile up behind a stream of P4 writes to that way.
 With no such way, it takes a released way.
 With no invalid way at all, the least recently used owned line (pseudo-LRU, three bits a set, in flops) is pushed, and the record waits for the way.
 Only one line of a set is pushed for a waiting record at a time: while a line of the set is pushing, the replayed record waits for that way and pushes no other.
@@ -347,16 +348,16 @@ A line needs four records, so at one record a cycle a new line starts every four
 By Little's law, N ownership entries sustain that rate while each entry is held for at most 4N cycles, and N push entries likewise.
 An ownership entry is held from its allocation at P3 to the landing of its GO tag write.
 Of that time, the engine's own part is at most 8 cycles: two or more from P3 to the ``link_req`` transfer through the request queue and output register, and two or more from the GO transfer to the entry's release through the response tag write.
-A push entry is held from its allocation to its release after the write data, and the engine's part is at most 16 cycles.
+A push entry is held from its allocation to the transfer of its write data, and the engine's part is at most 16 cycles.
 Six of these run from the GO_WritePull transfer to the data offer (response register, pull queue, read issue, issue register, macro read, output register).
 So the host's round trips must stay within 4N - 8 cycles for RdOwn and 4N - 16 for DirtyEvict, as the Interface document states.
 Snoops take head slots and line reads, so the rate is stated without them.
 
-These parts assume that a GO write and an invalidating write land within two cycles, and in bursts they do not.
-Each goes through one pointer and needs a way that P3 leaves alone, a push write gives way to a GO write to the same way, and a GO that starts a push needs a free push entry.
-At 24 entries and 88/78 cycles, GO writes took up to 9 cycles and invalidating writes up to 12, ownership entries were held past 4N, and a record that found no free entry at P3 replayed with the records behind it, one at a time, which shut the head for up to 16 cycles.
-The record rate then falls to 0.93 to 0.98 at 17 of 306 phases of the round-trip sweep, nearly all within two cycles of the RdOwn bound (run record "Mended RTL").
-This is open.
+A DirtyEvict waits behind the RdOwns that are queued, and these parts leave that wait out.
+A lap's eight GOs come back while a later lap allocates whenever the RdOwn round trip is near 4N or near the length of a lap, and then six of its eight DirtyEvicts wait eight cycles.
+At the RdOwn bound the other push entries have room for it, because a push writes its line's final tag word when it starts and its entry goes with the write data.
+At RdOwn round trips of 20 to 29 cycles with the DirtyEvict round trip at its bound they do not, push entries are held past 4N (up to 97 cycles at 24 entries), and the rate falls to 0.865 to 0.960 at 14 of 1,890 phases of the round-trip sweep (run record "Push entries released at the write data").
+This is open. Ownership entries have room at such round trips, but sending DirtyEvicts first while few ownership entries are held only moved the misses.
 A record to a pushing line waits for the push, so the rate also needs lines that are not reused before their previous push has completed.
 
 The link channels carry one RdOwn and one DirtyEvict every four cycles, one fill and one push every four cycles, so none of them limits the rate.
@@ -437,7 +438,7 @@ Port budgets count from the mean clock arrival, and at the fast corner the 5% de
    * - tag pipeline data
      - 2,126
      - 2,126
-     - the record and tag words of stages P1 to P5, the replay queue and the response write words
+     - the record and tag words of stages P1 to P5, the replay queue and the GO write words
    * - pseudo-LRU
      - 384
      - 384
@@ -1049,7 +1050,7 @@ Protocol models
 
 The line protocol is model-checked in Murphi by ``make model``, outside CI.
 The message model has one line, two records over every choice of quarter, two snoops, two push entries, a flush and the host, with every reordering that the link rules allow, and an unexpected message is an error.
-The pipeline model runs P0 to P5 cycle by cycle over one set of two ways and two lines, with the tag table and its write edge, the response queues, the tracker, the bypasses, the replay queue, and a fill racing a record on one quarter.
+The pipeline model runs P0 to P5 cycle by cycle over one set of two ways and two lines, with the tag table and its write edge, the GO write queues, the tracker, the bypasses, the replay queue, and a fill racing a record on one quarter.
 Both check ownership (never two owners, no write to a line the engine does not own except bogus data), data (host memory ends with every record, and snoop data holds every record merged before the snoop), order (the later record to a quarter wins) and deadlock (everything drains once the sources stop).
 
 .. list-table::
@@ -1067,16 +1068,16 @@ Both check ownership (never two owners, no write to a line the engine does not o
 
 The models settled these rules, which the RTL follows.
 
-- P5 holds every tag word written on the previous edge, one for each way, whether P4 or a response wrote it.
+- P5 holds every tag word written on the previous edge, one for each way, whether P4 or a GO wrote it.
   With only P4's word held, a GO write that landed on the edge of a record's tag read left the line pending for good.
-- A queued response write waits while the operation in P3 hits its way, as it waits for a P4 write to its way.
+- A queued GO write waits while the operation in P3 hits its way, as it waits for a P4 write to its way.
   Without this, a GO to a full line landed in the cycle P3 took the line for another record, and two DirtyEvicts went out.
-- P3 cancels every queued response write to a way that it writes and takes over its effect.
+- P3 cancels every queued GO write to a way that it writes and takes over its effect.
 - The choice between owned and pushing at a GO is made from the entry when its tag write lands, not when the GO is accepted.
 - Bypasses rank from oldest to newest: the macro read, P5, P4, live tracker entries, and the word that P3 writes in this cycle.
 - A record to a line with a live ownership entry sets the fill-mask bit even after the GO, and an ownership entry is released only after its fill has been written.
 - A released line keeps its record bits unless all four are set, in which case they are cleared.
-- A snooped push writes no tag word when its data completes, and its entry is released at the data transfer.
+- A push writes its line's final tag word, invalid with the record bits that a released line keeps, when it starts. Its entry shows the line as pushing and is released at the data transfer, snooped or not.
 - Whether write-pull data is bogus is fixed when it is first offered on ``link_wdata``. A snoop after that is answered with its own data after the push data.
 - A flush also waits until the replay queue is empty.
 

@@ -86,7 +86,7 @@ A mend needs the response tag writes to land sooner or a replay to cost less, in
 Record rate over the round-trip grid
 ------------------------------------
 
-Made by ``make directed-bench`` and then ``make rate-sweep`` on the mended RTL (commit 829221d; the bench as of this record's commit).
+Made by ``make directed-bench`` and then ``make rate-sweep`` at commit 1a3ad38, on the mended RTL of 829221d, when the sweep's RdOwn rows ran from 4N - 8 to 4N - 24 and it printed every row.
 DirtyEvict round trips were swept in steps of 2 only; each phase is one run of 4,000 cycles after the warm-up, with seed 4 and the queues 4 KiB apart at 24 entries and 32 KiB apart at 40.
 
 ::

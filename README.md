@@ -26,7 +26,7 @@ Paths through the SRAM macros rest on their typical-only timing views, and power
 | power on the workload, static IR drop | none set; 2.5% a rail | 65.0 mW (clock 4.95 mW), 1.34% | 65.4 mW (clock 5.00 mW), 1.34% | not run | not run | 72.1 mW (clock 6.17 mW), 1.50% | not run | sign-off power, ir |
 | DRC, LVS | none | 0, pass | 0, pass | not run | not run | 0, pass | not run | sign-off drc, lvs |
 | checks of the partial runs | all pass | 17 passed (audit, lock to coverage and mutants not run) | 23 passed over two runs, frozen 5 of 5 included (mutants not run; CI runs them on the same RTL) | slack, electrical | slack, electrical | 22 passed over two runs (mutants not run; CI runs them on the same RTL) | slack, electrical, and 10 others passed | sign-off, partial runs |
-| records a cycle at round trips within the bounds | 1.0 | 1.000 at 289 of 306 phases swept; 17 below, 0.9323 to 0.9840 (open) | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench |
+| records a cycle at round trips within the bounds | 1.0 | 1.000 at 1,876 of 1,890 phases swept; 14 below at RdOwn round trips of 20 to 29, 0.865 to 0.960 (open) | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench |
 | snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | same RTL | same RTL | same RTL | same RTL | same RTL | bench |
 | coverage, lines and branches | 90% | 98.8%, 98.3% | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off coverage |
 | mutants caught, all and control, by the locked bench | 85%, 70% | 93.3%, 70.0% (with the directed bench 100%, 85%) | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off mutants |
@@ -240,13 +240,13 @@ Sign-off runs so far:
 
 - Placed cells: every layout misses the requirements' size of about 50,000 (42,500 to 57,500 in the project's check): the mended RTL's frozen layout has 66,069, the compact derivative 70,797, the speed grade 72,530 and the spare base 74,109. The count by unit (specification, section Size) is the cause: flops as wide as the ports, an inverter behind many scan flops, hold buffers on port paths and clock gate copies, and since the mends the released-line table and a third write-queue entry in front of each data macro. Three attempts on the frozen design did not bring it within 15%, so the miss stands in signoff/pending and the design is not signed off.
 - Floorplan utilization: the outline was fixed at RTL freeze, and the mends after it fill the frozen core to 55.30% at the floorplan against 53%, the compact core to 68.31% and the speed grade's to 68.55% against 65%, each checked within one point; listed in signoff/pending.
-- Record rate inside the round-trip bounds: `make rate-sweep` ran 306 phases at 24 and 40 tracker entries, and 17 gave less than one record a cycle. At 24 entries the four misses lie at the RdOwn bound of 88 cycles with DirtyEvict round trips of 72 to 78 (0.9323 to 0.9327), and at 40 entries the 13 misses lie at RdOwn round trips of 152, 151, 149 and 144 (0.9680 to 0.9840). Eight of them are directed runs listed in tests/directed/pending. The record hold no longer acts there. Ownership entries are held past 4N in a lap's burst, because the GO and invalidating tag writes wait for a way that P3 leaves alone and a GO that starts a push waits for a push entry, and a record that then finds no free entry replays and shuts the head for up to 16 cycles (run record "Mended RTL"; design review M5). So defect 4 is mended only in part, and the interface's bound is not met at those phases.
+- Record rate: a push now writes its line's final tag word when it starts, and its push entry is released at the write data (run record "Push entries released at the write data"). `make rate-sweep` (RdOwn round trips from 4N - 8 down to 16, DirtyEvict from 4N - 16 to 4N - 32 in steps of 2, at 24 and 40 entries) gives one record a cycle at 1,876 of 1,890 phases; the rows near the RdOwn bound, where 17 of 306 phases fell below before, all pass. The 14 misses lie at RdOwn round trips of 20 to 29 cycles with the DirtyEvict round trip at or two cycles inside its bound (0.865 to 0.960): a lap's DirtyEvicts wait up to eight cycles behind the RdOwns on the one request channel, and push entries are held past 4N. Six of them are directed runs listed in tests/directed/pending, and defect 4 stays open there (design review M5).
 - Released-line table: it keeps the counts of 16 released lines whose ways other lines took; when a seventeenth must be kept, the oldest count is dropped and that line's later records start a new count, so it is pushed only at an eviction or flush (interface, Line states; design review M2). No bounded table keeps every count. The drop is not counted anywhere that software can read.
 - The pipeline model does not hold the released-line table nor the order of reads and fills at the write queues (design review M9).
 - Mutants on the mended RTL: the locked bench alone catches all 93.3% and control 70.0%, exactly the control bar, which is what binds at a release. With the directed bench the sign-off's count is all 100% and control 85% (17 of 20); its runs `released_count +case=returned`, `way_choice` and `record_hold` catch survivors 9, 91, 98 and 103. Survivor 105 (slice 1's record valid set during reset) loads only a queue entry that no output reads before a real write counts it, so no test can show it; no proof of that is written.
 - The mended RTL's layouts overflow more at global routing (frozen 67 gcell edges, compact 250, speed grade 550, spare base 421, at 73.6 to 74.6% routed utilization in the derivatives); detailed routing clears them, and their place was not traced.
 - No whole sign-off run has been made on the mended layouts; the partial runs leave out the constraint audit, which takes over two hours a configuration.
-- Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof now reads the released-line table and holds its state equal in both copies. `make proofs` passed on the mended RTL at 68d6daf (43 minutes beside a sign-off run): both mutant proofs and the tracker proof by k-induction, and each broken variant ended undecided as expected.
+- Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof reads the released-line table and holds its state equal in both copies. `make proofs` passed on the mended RTL at 68d6daf and again with the push released at its write data: both mutant proofs and the tracker proof by k-induction, and each broken variant ended undecided as expected.
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
 - Setup at SS after the kit-update ECO on the mended RTL's frozen layout is +3.6 ps at sign-off (+19.8 ps in release 1.0); the ECO's repair stops once setup is met on its own extraction (+0.31 ps there).
 - The constraint audit of the sign-off command takes 110 to 126 minutes of a whole run on this design, so each whole run takes over two hours (run record "Sign-off of the frozen design").
