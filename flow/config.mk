@@ -92,9 +92,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/scripts/cts_repair.tcl
 
 # Hold is repaired at both corners, shift paths included, since the flow leaves scan_en free. The
-# flow's timing on global-route wires read hold about 6 ps better than extracted timing at the fast
-# corner: a margin of 5 ps left two input-port paths 1.4 ps short at sign-off on 1f7b15a.
-export HOLD_SLACK_MARGIN = 10
+# flow's timing on global-route wires reads hold better than extracted timing at the fast corner: a
+# margin of 5 ps left two input-port paths 1.4 ps short at sign-off on 1f7b15a, and 10 ps left one
+# (eng_addr[363]) 1.0 ps short after the push-release change of c87556d.
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -2,7 +2,8 @@ source [file join $::env(COMPACT_SCRIPTS) scan_stitch.tcl]
 
 # PORT BUFFERS IN THE SKID REGIONS
 # Each engine port's buffers join its skid region, so they stay at the pins. Placement added them
-# after the regions were made, kept them out of the regions until now, and may have resized them.
+# after the regions were made, kept them out of the regions until now, and may have resized them;
+# the resizer can also leave an inverter as the only cell on a port (eng_valid[7] after c87556d).
 set block [ord::get_db_block]
 set joined 0
 foreach bterm [$block getBTerms] {
@@ -15,7 +16,7 @@ foreach bterm [$block getBTerms] {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
     $group addInst $inst
     incr joined
   }
