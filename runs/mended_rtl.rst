@@ -195,7 +195,9 @@ The outline stays fixed, and the miss is listed in ``signoff/pending`` with the 
 Sign-off runs on the mended layouts
 -----------------------------------
 
-No whole sign-off run was made; the constraint audit alone takes over two hours a configuration.
+One whole sign-off run was made on these layouts, of the frozen design: ``make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record`` on a clean clone of 0acb06b rebuilt the layout with DEF 0b96ad38 and ended with SIGNOFF PASS (28 checks passed, the constraint audit included, 2 h 25 min).
+Its excerpt is in ``runs/signoff_mended/checks_record_0acb06b.txt``; the project's own checks of that run were stopped before they ended, and the RTL has changed since (run record "Push entries released at the write data"), so the run stands for the RTL of 829221d only.
+The constraint audit alone takes over two hours a configuration, so no other whole run was made.
 Partial runs in the workspace gave these results (``signoff run ... --only`` with every check but the audit, or with ``slack,electrical``):
 
 .. list-table::
