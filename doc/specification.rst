@@ -498,7 +498,7 @@ It adds four rows (1.08 um) north and south and 40 sites (2.16 um) east and west
 The four slices take 4 x 49.44 um, which leaves a hub of 81.42 um for the tag macros and the logic between them, above the 50 um that the floorplan requires, so the macro row fits (review finding R8).
 The flow settings hold these figures, and the floorplan check compares every layout with them.
 The outline stayed when synthesis was opened to the weak drives and the eviction fix changed the RTL (1f7b15a): that netlist filled 52.49% of the core at the floorplan.
-It stays fixed through the later mends of the RTL, whose released-line table and write queues fill the core to 55.30% at the floorplan, so the floorplan check's utilization item is an open miss.
+It stays fixed through the later mends of the RTL, whose released-line table and write queues fill the core to 55.09% (RTL of c87556d) at the floorplan, so the floorplan check's utilization item is an open miss.
 
 - The eight data macros stand in one row across the middle, in four quarter slices, q0 and q1 west of the hub and q2 and q3 east.
   A slice is way pair 0's macro with its pins east (R180), a channel of about 16 um, and way pair 1's macro with its pins west (MX), so both read their pins toward the channel and the link.

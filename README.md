@@ -6,34 +6,36 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-**Status:** not signed off. The RTL of commit 829221d mends five defects that every release carries (section Mended RTL): snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. Every configuration has been laid out again from the mended RTL; the sign-off runs made on those layouts so far are partial (everything but the constraint audit on some of them), and no whole run has been made. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
+**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. The rate is mended only in part: 14 of 1,890 phases of the round-trip sweep, at short RdOwn round trips, stay below one record a cycle. Every configuration has been laid out again from the RTL of c87556d with the settings of 74401d6; partial sign-off runs (slack, electrical, placement, size) pass on all six, and the whole runs are still to be made. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
 
-**RTL:** frozen at commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638), and mended after the releases at 829221d (with the readies' mask at 7ea873e, merged there). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
+**RTL:** frozen at commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638), and mended after the releases at 829221d (with the readies' mask at 7ea873e, merged there) and at c87556d (a push writes its final tag word when it starts and its entry goes with the write data). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
 ## Mended RTL: targets and results
 
-The figures come from the layouts of the mended RTL built in the workspace at 829221d and later commits that change no input of a layout (run record "Mended RTL"), judged by partial sign-off runs with every check but the constraint audit, or with `--only slack,electrical` where the table says so.
-Paths through the SRAM macros rest on their typical-only timing views, and power and IR drop on the macros' stated power, so those figures are estimates.
+The figures come from the layouts of the RTL of c87556d, built in the workspace at 8 threads from b641f7d (the frozen flow's hold margin of 74401d6 and the spare patch's second plan of b641f7d included), and judged by partial sign-off runs with `--only slack,electrical,placement,size`; placed cells and utilization come from the project's checks (run record "Push entries released at the write data").
+DEF sha256: frozen 872afc29, which a clean clone of 74401d6 rebuilt exactly.
+Paths through the SRAM macros rest on their typical-only timing views, so those figures are estimates.
 
 | target | limit | frozen | ECO | compact | 1ghz | 1ghz_spare | 1ghz_meco | source |
 |---|---|---|---|---|---|---|---|---|
 | `clk` period | 1.111 ns; 1.0 ns for the speed grade | 1.111 ns | 1.111 ns | 1.111 ns | 1.0 ns | 1.0 ns | 1.0 ns | sign-off slack |
-| setup, `func`, SS | 0 | +44.2 ps | +3.6 ps | +30.7 ps | +18.4 ps | +19.4 ps | +19.6 ps | sign-off slack |
-| hold, both modes, all corners | 0 | +8.6 ps (FF) | +7.1 ps | +3.9 ps | +7.6 ps | +4.6 ps | +4.6 ps | sign-off slack |
-| placed cells | about 50,000 (requirements, Size), 42,500 to 57,500 | 66,069, missed | 69,754, missed | 70,797, missed | 72,530, missed | 74,109, missed | 74,109, missed | own check |
-| utilization at the floorplan | 53%; 65% for the derivatives, each within one point | 55.30%, missed | same netlist | 68.31%, missed | 68.55%, missed | 68.55%, missed | same netlist | floorplan check |
-| routed utilization | none set | 59.33% | 60.20% | 73.55% | 73.80% | 74.64% | 74.64% | own check |
-| power on the workload, static IR drop | none set; 2.5% a rail | 65.0 mW (clock 4.95 mW), 1.34% | 65.4 mW (clock 5.00 mW), 1.34% | not run | not run | 72.1 mW (clock 6.17 mW), 1.50% | not run | sign-off power, ir |
-| DRC, LVS | none | 0, pass | 0, pass | not run | not run | 0, pass | not run | sign-off drc, lvs |
-| checks of the partial runs | all pass | 17 passed (audit, lock to coverage and mutants not run) | 23 passed over two runs, frozen 5 of 5 included (mutants not run; CI runs them on the same RTL) | slack, electrical | slack, electrical | 22 passed over two runs (mutants not run; CI runs them on the same RTL) | slack, electrical, and 10 others passed | sign-off, partial runs |
-| records a cycle at round trips within the bounds | 1.0 | 1.000 at 1,876 of 1,890 phases swept; 14 below at RdOwn round trips of 20 to 29, 0.865 to 0.960 (open) | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench |
+| setup, `func`, SS | 0 | +30.4 ps | +10.9 ps | +38.9 ps | +11.8 ps | +9.9 ps | +9.2 ps | sign-off slack |
+| hold, both modes, all corners | 0 | +4.7 ps (FF) | +4.4 ps | +8.5 ps | +7.0 ps | +9.0 ps | +9.0 ps | sign-off slack |
+| placed cells | about 50,000 (requirements, Size), 42,500 to 57,500 | 67,822, missed | 71,613, missed | 70,218, missed | 71,126, missed | 71,619, missed | 71,619, missed | own check |
+| utilization at the floorplan | 53%; 65% for the derivatives, each within one point | 55.09%, missed | same netlist | 68.11%, missed | 68.06%, missed | 68.06%, missed | same netlist | floorplan check |
+| routed utilization | none set | 59.38% | 60.28% | 73.73% | 73.94% | 74.20% | 74.20% | own check |
+| checks of the partial runs | all pass | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | sign-off, partial runs |
+| records a cycle at round trips within the bounds | 1.0 | 1.000 at 1,876 of 1,890 phases swept; 14 below at RdOwn round trips of 20 to 29, 0.865 to 0.960 (open) | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench, `make rate-sweep` |
 | snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | same RTL | same RTL | same RTL | same RTL | same RTL | bench |
-| coverage, lines and branches | 90% | 98.8%, 98.3% | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off coverage |
-| mutants caught, all and control, by the locked bench | 85%, 70% | 93.3%, 70.0% (with the directed bench 100%, 85%) | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off mutants |
-| instances the kit update bans | none after the ECO | reported | 0 | 0 | 0 | 0 | 0 | own check |
+| mutants caught, all and control, by the locked bench | 85%, 70% | 93.3%, 70.0% | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off mutants |
+| halt-on-error ECO: spares used, nets routed again | | | | | | | 30, 63 | ECO log |
 
-Three partial runs (ECO, spare base and halt-on-error ECO) were stopped by a restart of the workspace's shell before their last checks; for the ECO and the spare base a second run made the checks left (bench, gatesim, routing, power, ir, drc), which all passed, and its goals check failed only for want of the die figure, which a run without the size check does not measure.
-The frozen layout's run failed two checks for reasons outside the layout: goals, because a partial run without the bench measures no bench figures, and gatesim, whose netlist runs all passed but which still listed the ways run as pending (that row is removed).
+The frozen flow repairs hold to a margin of 15 ps since 74401d6: with 10 ps, one input-port path (`eng_addr[363]`) ended 1.0 ps short at sign-off, where the flow's global-route estimate had read it 11 ps better.
+The speed grade's skid regions now take an inverter that the resizer leaves as a port's only cell (`eng_valid[7]`).
+The halt-on-error ECO's patch planned one cut point onto a base net that agreed with it only on the planning patterns; the patch script now builds such a net from its gates in a second plan and checks the result on a third set of patterns.
+
+The RTL of 829221d, before the push release, was signed off once in a whole run: `make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record` on a clean clone of 0acb06b gave SIGNOFF PASS with 28 checks, the constraint audit included (frozen DEF 0b96ad38; `runs/signoff_mended/checks_record_0acb06b.txt`, run record "Mended RTL").
+That run stands for the older RTL only.
 
 ## Release 1.0: targets and results
 
@@ -80,7 +82,7 @@ Every release carries the five defects that the mended RTL removes (section Mend
 | 1.1 | compact derivative (nectarine_cwb_compact.toml) | efd4a1e | `--release` run: SIGNOFF PASS, 29 checks (see Compact derivative) |
 | 1.2 | speed grade `1ghz` (nectarine_cwb_1ghz.toml) | 77c92d7 | `--release` run: SIGNOFF PASS, 29 checks (see Speed grade) |
 | 1.3 | spare-cell base `1ghz_spare` and halt-on-error ECO `1ghz_meco` | not released | see Spare cells and a metal-only change |
-| none yet | all six configurations on the mended RTL | 829221d and later | partial runs only, not signed off (see Mended RTL: targets and results) |
+| none yet | all six configurations on the mended RTL | c87556d and later | partial runs only on the current RTL, not signed off (see Mended RTL: targets and results) |
 
 ## Using it
 
@@ -238,17 +240,17 @@ Sign-off runs so far:
 
 ## Open
 
-- Placed cells: every layout misses the requirements' size of about 50,000 (42,500 to 57,500 in the project's check): the mended RTL's frozen layout has 66,069, the compact derivative 70,797, the speed grade 72,530 and the spare base 74,109. The count by unit (specification, section Size) is the cause: flops as wide as the ports, an inverter behind many scan flops, hold buffers on port paths and clock gate copies, and since the mends the released-line table and a third write-queue entry in front of each data macro. Three attempts on the frozen design did not bring it within 15%, so the miss stands in signoff/pending and the design is not signed off.
-- Floorplan utilization: the outline was fixed at RTL freeze, and the mends after it fill the frozen core to 55.30% at the floorplan against 53%, the compact core to 68.31% and the speed grade's to 68.55% against 65%, each checked within one point; listed in signoff/pending.
+- Placed cells: every layout misses the requirements' size of about 50,000 (42,500 to 57,500 in the project's check): the current RTL's frozen layout has 67,822, the compact derivative 70,218, the speed grade 71,126 and the spare base 71,619. The count by unit (specification, section Size) is the cause: flops as wide as the ports, an inverter behind many scan flops, hold buffers on port paths and clock gate copies, and since the mends the released-line table and a third write-queue entry in front of each data macro. Three attempts on the frozen design did not bring it within 15%, so the miss stands in signoff/pending and the design is not signed off.
+- Floorplan utilization: the outline was fixed at RTL freeze, and the mends after it fill the frozen core to 55.09% at the floorplan against 53%, the compact core to 68.11% and the speed grade's to 68.06% against 65%, each checked within one point; listed in signoff/pending.
 - Record rate: a push now writes its line's final tag word when it starts, and its push entry is released at the write data (run record "Push entries released at the write data"). `make rate-sweep` (RdOwn round trips from 4N - 8 down to 16, DirtyEvict from 4N - 16 to 4N - 32 in steps of 2, at 24 and 40 entries) gives one record a cycle at 1,876 of 1,890 phases; the rows near the RdOwn bound, where 17 of 306 phases fell below before, all pass. The 14 misses lie at RdOwn round trips of 20 to 29 cycles with the DirtyEvict round trip at or two cycles inside its bound (0.865 to 0.960): a lap's DirtyEvicts wait up to eight cycles behind the RdOwns on the one request channel, and push entries are held past 4N. Six of them are directed runs listed in tests/directed/pending, and defect 4 stays open there (design review M5).
 - Released-line table: it keeps the counts of 16 released lines whose ways other lines took; when a seventeenth must be kept, the oldest count is dropped and that line's later records start a new count, so it is pushed only at an eviction or flush (interface, Line states; design review M2). No bounded table keeps every count. The drop is not counted anywhere that software can read.
 - The pipeline model does not hold the released-line table nor the order of reads and fills at the write queues (design review M9).
 - Mutants on the mended RTL: the locked bench alone catches all 93.3% and control 70.0%, exactly the control bar, which is what binds at a release. With the directed bench the sign-off's count is all 100% and control 85% (17 of 20); its runs `released_count +case=returned`, `way_choice` and `record_hold` catch survivors 9, 91, 98 and 103. Survivor 105 (slice 1's record valid set during reset) loads only a queue entry that no output reads before a real write counts it, so no test can show it; no proof of that is written.
-- The mended RTL's layouts overflow more at global routing (frozen 67 gcell edges, compact 250, speed grade 550, spare base 421, at 73.6 to 74.6% routed utilization in the derivatives); detailed routing clears them, and their place was not traced.
-- No whole sign-off run has been made on the mended layouts; the partial runs leave out the constraint audit, which takes over two hours a configuration.
+- The layouts of 829221d overflowed more at global routing than those before the mends (frozen 67 gcell edges, compact 250, speed grade 550, spare base 421); detailed routing cleared them, and their place was not traced. The layouts of c87556d were not measured the same way; their detailed routing also ends with no router marker in the flow.
+- No whole sign-off run has been made on the layouts of the current RTL (c87556d); the one whole run on the mended RTL was of 829221d's frozen layout (SIGNOFF PASS), and the constraint audit takes over two hours a configuration.
 - Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof reads the released-line table and holds its state equal in both copies. `make proofs` passed on the mended RTL at 68d6daf and again with the push released at its write data: both mutant proofs and the tracker proof by k-induction, and each broken variant ended undecided as expected.
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
-- Setup at SS after the kit-update ECO on the mended RTL's frozen layout is +3.6 ps at sign-off (+19.8 ps in release 1.0); the ECO's repair stops once setup is met on its own extraction (+0.31 ps there).
+- Setup at SS after the kit-update ECO is +10.9 ps at sign-off on the current RTL (+3.6 ps on 829221d, +19.8 ps in release 1.0), and its hold +4.4 ps; the ECO's repair stops once setup is met on its own extraction.
 - The constraint audit of the sign-off command takes 110 to 126 minutes of a whole run on this design, so each whole run takes over two hours (run record "Sign-off of the frozen design").
 - Compact derivative: the extracted clock tree has 43.1 ps of skew and 20.4 ps of port skew at SS, against 26.9 and 10.2 ps in 1.0. The cause was traced on the speed grade's work: four macro clock buffers hung on one upper tree net slow 300 registers of the west slice by 30 ps (run record "Speed grade"). Release 1.1 stays as released; the speed grade fixes it with macro clock taps.
 - Compact derivative: the tree has nine levels to every register. The fanout-1 buffers that balance plain flops against gated ones stay, because no setting tried removed them within the skew bound (run record "Compact derivative").
