@@ -104,7 +104,57 @@ At these round trips a lap's GOs come back while the next lap allocates, so the 
 Ownership entries have room there (at most 8 RdOwns outstanding), so the order could favour DirtyEvicts while few ownership entries are held.
 A trial that sends DirtyEvicts first while at most N - 12 ownership entries are valid moved the misses to RdOwn round trips of 21 to 27 (16 phases at 24 entries, 0.9225 to 0.9992) and was not kept.
 
-Not checked: no layout was built from this RTL, so its timing after placement and routing is unknown.
+Layouts
+-------
+
+Every configuration was laid out again from this RTL at 8 threads (commit b641f7d, with the settings below), and each passed a partial sign-off run of slack, electrical, placement and size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS
+     - hold at FF
+     - placed cells
+     - routed utilization
+   * - frozen (DEF 872afc29)
+     - +30.4 ps
+     - +4.7 ps
+     - 67,822
+     - 59.38%
+   * - kit-update ECO
+     - +10.9 ps
+     - +4.4 ps
+     - 71,613
+     - 60.28%
+   * - compact
+     - +38.9 ps
+     - +8.5 ps
+     - 70,218
+     - 73.73%
+   * - 1ghz
+     - +11.8 ps
+     - +7.0 ps
+     - 71,126
+     - 73.94%
+   * - 1ghz_spare
+     - +9.9 ps
+     - +9.0 ps
+     - 71,619
+     - 74.20%
+   * - 1ghz_meco
+     - +9.2 ps
+     - +9.0 ps
+     - 71,619
+     - 74.20%
+
+Three settings changed for it:
+
+- The frozen flow's first layout of this RTL missed hold at sign-off by 1.0 ps on one input-port path (``eng_addr[363]`` to ``u_ingress.g_port[7].addr0[27]``, FF), which the flow's repair after global routing had left at least 10 ps clear. The hold margin is now 15 ps, and the path holds (+4.7 ps worst); setup fell from +36.8 to +30.4 ps.
+- The speed grade's check that every engine port's buffer joins its skid region found 1,423 of 1,424: the resizer had left an inverter as the only cell on ``eng_valid[7]``. The regions now take an inverter as well.
+- The halt-on-error ECO's patch script matched a patch net to a base net that agreed with it on the 8,192 planning patterns but not on the 32,768 fresh ones, so ``u_regs.enable`` differed in the self-check. Leaving that base net out only picked another of the same kind, and the check on a third set of patterns failed. The script now builds such a patch net from its gates in a second plan (30 spares used, 63 nets routed again, against 23 and 50 on 829221d) and checks the result on a third set of patterns.
+
+No whole sign-off run has been made on these layouts yet.
 
 Sweep with the short round trips
 --------------------------------
