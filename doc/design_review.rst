@@ -230,8 +230,8 @@ Rows M1 to M13 come from the review of four later changes on the same terms: the
    * - M9
      - The pipeline model has two lines in two ways and writes data in decision order, so it reaches neither the table nor the order of reads and fills.
      - medium
-     - Open: the model is not extended yet.
-     - none
+     - The table is modelled. The pipeline model's released-line configuration has three lines in two ways, the eviction and a two-entry table under the RTL's rules, with other sets' operations in empty P3 slots, and it runs with two push entries and with one, so that pushes also wait for an entry. Every configuration follows the push rule and checks every line's record count in every state, and none found a fault. The order of reads and fills stays open, because the write queues do not fit the model's time, so the model still takes data writes in decision order.
+     - ``make model`` (released-line configuration, two push entries and one); ``go_behind_fill`` and ``pair_reads`` cases of the bench
    * - M10
      - Eight snoop lines wait for a stalled ``link_wdata`` while snoops are still taken, not four.
      - low

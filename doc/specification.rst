@@ -1050,8 +1050,32 @@ Protocol models
 
 The line protocol is model-checked in Murphi by ``make model``, outside CI.
 The message model has one line, two records over every choice of quarter, two snoops, two push entries, a flush and the host, with every reordering that the link rules allow, and an unexpected message is an error.
-The pipeline model runs P0 to P5 cycle by cycle over one set of two ways and two lines, with the tag table and its write edge, the GO write queues, the tracker, the bypasses, the replay queue, and a fill racing a record on one quarter.
-Both check ownership (never two owners, no write to a line the engine does not own except bogus data), data (host memory ends with every record, and snoop data holds every record merged before the snoop), order (the later record to a quarter wins) and deadlock (everything drains once the sources stop).
+The pipeline model runs P0 to P5 cycle by cycle over one set of two ways, with the tag table and its write edge, the GO write queues, the tracker with its free push-entry flag, the bypasses, the replay queue, the eviction of the pseudo-LRU owned line, the released-line table, and a fill racing a record on one quarter.
+It is checked in three configurations of one source.
+The first has two lines, two snoops and two push entries.
+The second, the released-line configuration, has three lines and no snoops, so that the set fills, an owned line is evicted part-filled, and another line takes its way.
+The third is the released-line configuration with one push entry, because with two entries no push ever waits for one at this size.
+All three follow the RTL's push-entry rules:
+
+- the tracker flags a free push entry a cycle ahead, so one entry is handed out a cycle, and an entry released at its write data can be handed out from the cycle after next;
+- an eviction or the fourth record of an owned line starts a push only while an entry is flagged, and the record replays otherwise;
+- a GO write that starts a push waits while no entry is flagged or P3 takes the flagged one.
+
+The model's table has two entries and follows the RTL's rules.
+P3 keeps a line when an allocation takes a released way with record bits.
+The record in P2 is looked up, and its match and bits are held for P3, corrected for the free and the move of that cycle.
+An allocation takes its line's bits back and frees the entry, and the oldest entry drops out only when every entry stays valid.
+Operations of other sets stand in the P3 slots that the set leaves empty, where they keep lines of their own or take them back, so that the set's kept line moves down and drops out.
+With three lines in two ways, at most one line of the set is kept at a time, so two entries are enough for it to move behind another set's line and drop out.
+With four records, a kept line of the set comes back only into a released way, so the line kept in the same cycle always overwrites its entry, and a take that frees an entry alone is reached only for other sets' lines.
+
+Both models check ownership (never two owners, no write to a line the engine does not own except bogus data), data (host memory ends with every record, and snoop data holds every record merged before the snoop), order (the later record to a quarter wins) and deadlock (everything drains once the sources stop).
+The pipeline model also checks the record count in every state:
+
+- the record bits held for a line, in its way as P2 would see it with the tracker entries or else in its table entry, equal the quarters of the records merged into it since its last push with all four bits or since its count dropped out of a full table;
+- a line whose count is complete has an ownership entry, whose GO tag write pushes it;
+- the table holds no line twice, no line that a way holds, and no empty or complete count;
+- a count drops out only in a cycle in which every entry stays valid.
 
 .. list-table::
    :header-rows: 1
@@ -1061,16 +1085,25 @@ Both check ownership (never two owners, no write to a line the engine does not o
      - run time (4 threads)
    * - message
      - 78,396
-     - under 1 s
-   * - pipeline
-     - 1,109,872
-     - 64 s
+     - 1 s
+   * - pipeline, two lines
+     - 1,079,653
+     - 150 s
+   * - pipeline, released lines
+     - 207,412
+     - 29 s
+   * - pipeline, released lines, one push entry
+     - 213,195
+     - 30 s
+
+Most of each pipeline run is the liveness check, which runs on one thread.
+With one snoop, the released-line configuration reached 2,790,256 states and passed in 508 s, past the five minutes that a model may take, so ``make model`` runs it without snoops.
 
 The models settled these rules, which the RTL follows.
 
 - P5 holds every tag word written on the previous edge, one for each way, whether P4 or a GO wrote it.
   With only P4's word held, a GO write that landed on the edge of a record's tag read left the line pending for good.
-- A queued GO write waits while the operation in P3 hits its way, as it waits for a P4 write to its way.
+- A queued GO write is taken only in a cycle in which P3 does not write its way.
   Without this, a GO to a full line landed in the cycle P3 took the line for another record, and two DirtyEvicts went out.
 - P3 cancels every queued GO write to a way that it writes and takes over its effect.
 - The choice between owned and pushing at a GO is made from the entry when its tag write lands, not when the GO is accepted.
@@ -1081,5 +1114,10 @@ The models settled these rules, which the RTL follows.
 - Whether write-pull data is bogus is fixed when it is first offered on ``link_wdata``. A snoop after that is answered with its own data after the push data.
 - A flush also waits until the replay queue is empty.
 
-The models leave out the following, which the testbench covers instead: the ring, the registers and resets, a full set with its eviction, a released line whose way another line takes (the released-line table), the way counter and the set index, the write queues of the data macros (taken as writes in decision order), back-pressure on the link and snoop channels, the snoop conflict-check stage and pin flops, and the latency bounds.
+The released-line runs found no fault in the table's rules or the push-entry rules.
+
+The models leave out the following, which the testbench covers instead: the ring, the registers and resets, the way counter (a new line takes the lowest-numbered way without record bits) and the set index, snoops in the released-line configuration, the lines of other sets beyond their table entries, the write queues of the data macros (taken as writes in decision order, so the order of line reads and fills at the queues is not checked), back-pressure on the link and snoop channels, the snoop conflict-check stage and pin flops, and the latency bounds.
+The pipeline model finds a free ownership entry at every allocation, where the RTL flags one a cycle ahead and replays the record while none is flagged.
+Its GO writes differ from the RTL's in two ways: a GO write also waits while P4 writes its way and while the operation in P3 hits its way without writing it, and each way can take one in a cycle, where the RTL takes one in all.
+The write queues were left out because they add three entries to each data macro of the way pair, and the two-line configuration already takes about half of its five minutes.
 Each counterexample is a directed testbench case in tests/cases.

@@ -242,7 +242,7 @@ Sign-off runs so far:
 - Floorplan utilization: the outline was fixed at RTL freeze, and the mends after it fill the frozen core to 55.30% at the floorplan against 53%, the compact core to 68.31% and the speed grade's to 68.55% against 65%, each checked within one point; listed in signoff/pending.
 - Record rate: a push now writes its line's final tag word when it starts, and its push entry is released at the write data (run record "Push entries released at the write data"). `make rate-sweep` (RdOwn round trips from 4N - 8 down to 16, DirtyEvict from 4N - 16 to 4N - 32 in steps of 2, at 24 and 40 entries) gives one record a cycle at 1,876 of 1,890 phases; the rows near the RdOwn bound, where 17 of 306 phases fell below before, all pass. The 14 misses lie at RdOwn round trips of 20 to 29 cycles with the DirtyEvict round trip at or two cycles inside its bound (0.865 to 0.960): a lap's DirtyEvicts wait up to eight cycles behind the RdOwns on the one request channel, and push entries are held past 4N. Six of them are directed runs listed in tests/directed/pending, and defect 4 stays open there (design review M5).
 - Released-line table: it keeps the counts of 16 released lines whose ways other lines took; when a seventeenth must be kept, the oldest count is dropped and that line's later records start a new count, so it is pushed only at an eviction or flush (interface, Line states; design review M2). No bounded table keeps every count. The drop is not counted anywhere that software can read.
-- The pipeline model does not hold the released-line table nor the order of reads and fills at the write queues (design review M9).
+- The pipeline model takes data writes in decision order, so it does not check the order of line reads and fills at the write queues, and `make model` runs its released-line configuration without snoops, because with one snoop it takes 508 s. Its GO writes also wait while P4 writes their way or P3 hits it, which the RTL's do not, and it always finds a free ownership entry, where the RTL flags one a cycle ahead (specification, Protocol models; design review M9).
 - Mutants on the mended RTL: the locked bench alone catches all 93.3% and control 70.0%, exactly the control bar, which is what binds at a release. With the directed bench the sign-off's count is all 100% and control 85% (17 of 20); its runs `released_count +case=returned`, `way_choice` and `record_hold` catch survivors 9, 91, 98 and 103. Survivor 105 (slice 1's record valid set during reset) loads only a queue entry that no output reads before a real write counts it, so no test can show it; no proof of that is written.
 - The mended RTL's layouts overflow more at global routing (frozen 67 gcell edges, compact 250, speed grade 550, spare base 421, at 73.6 to 74.6% routed utilization in the derivatives); detailed routing clears them, and their place was not traced.
 - No whole sign-off run has been made on the mended layouts; the partial runs leave out the constraint audit, which takes over two hours a configuration.
