@@ -7,6 +7,7 @@ Rows R1 to R10 come from the first review and S1 to S6 from the second.
 Rows C1 to C10 come from the review of the compact derivative's plan (specification, section Compact derivative), which had only the requirements and that plan.
 Rows G1 to G8 come from the review of the speed grade's plan (specification, section Speed grade), on the same terms.
 Rows M1 to M13 come from the review of four later changes on the same terms: the released-line table, the snoop read credit, the readies masked by the synchronized reset, and the three-entry write queues.
+Rows D1 to D7 come from the review of the push released at its write data, on the same terms; the reviewer had the documents only, and each row's state says what the RTL was found to do.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +253,38 @@ Rows M1 to M13 come from the review of four later changes on the same terms: the
      - low
      - Reworded: since the last push with all four, and a snoop takes the line with RspIFwdM.
      - none needed
+   * - D1
+     - The operation in P2 behind a push start, or behind a GO write that starts a push, was not said to see the push entry, so it could take the way of a line whose stored word is already invalid, or answer a snoop RspIHitI.
+     - high
+     - No fault in the RTL: P2's bypass takes the push entry from P3's decision and from the GO write that lands in that cycle, and the GO write's state ranks above the ownership entry it releases. The specification's Pipeline section and the models' bypass rule now say so.
+     - pipeline model (bypasses, eviction and push-entry runs); locked bench
+   * - D2
+     - A snoop working from a view a cycle old can mark a push entry that was released at its write data, and the mark could stay on the entry's next push.
+     - medium
+     - No fault in the RTL: every push-entry allocation clears the mark. Stated in the Pipeline section.
+     - reading of the RTL only; no directed case reuses an entry two cycles after a late mark
+   * - D3
+     - The specification had no Flush section, and a flush that ended on the tag words would end while push data is still outstanding, because a pushing line's word is now invalid.
+     - medium
+     - The RTL ends a flush on the tracker entries (no ownership or push entry live, no operation in P1 to P3). A Flush section now states the walk and the end test.
+     - message model (flush); locked bench flush runs
+   * - D4
+     - The engine's part of a DirtyEvict was stated as at most 16 cycles without a derivation.
+     - low
+     - Derived in the Throughput section: 10 cycles with the free flag found a cycle ahead, and 6 left for a wait behind RdOwns; the wait of 8 at a lap's burst is why 14 phases of the sweep miss.
+     - directed bench, listed misses
+   * - D5
+     - A snoop to a line whose write data is accepted before the snoop reaches the pipeline is answered RspIHitI, which the interface did not list.
+     - low
+     - The interface now lists the race with both outcomes.
+     - none needed
+   * - D6
+     - The line-state tables said a snoop makes a pushing line invalid, while records to it still wait for the write data.
+     - low
+     - Both tables reworded.
+     - none needed
+   * - D7
+     - A snoop's mark reaches the link a cycle after P3 sets it, so push data loaded in that cycle is first offered unmarked in the first cycle of the snoop's ``snp_rsp_valid``.
+     - low
+     - Not caused by this change. The interface now promises the mark from the second cycle of ``snp_rsp_valid``; data offered earlier comes ahead of the snoop's data. Not run as a directed case.
+     - none; open as a weakness of the bogus flag's timing

@@ -280,7 +280,7 @@ Conflicts and their outcomes
    * - record to an owned line
      - merged; with all four record bits set, the line becomes pushing and DirtyEvict is sent
    * - record to a pushing line
-     - waits until the push has completed (write data accepted), then takes a new ownership
+     - waits until the push has completed (write data accepted), also when a snoop has taken the line meanwhile, then takes a new ownership
    * - records to one line
      - records from one port land in the order accepted, whatever their quarters; records from different ports land in the order in which the arbiter takes them from the skid buffers, which can differ from the order accepted; of two records to one quarter, the later to land wins
    * - record and fill on one quarter
@@ -298,7 +298,9 @@ Conflicts and their outcomes
    * - snoop to an owned line
      - RspIFwdM with the whole line (records and fill), the line becomes invalid and keeps its record bits
    * - snoop to a pushing line
-     - RspIFwdM with the whole line, the line becomes invalid; write-pull data of the line that is first offered after the snoop took the line has ``link_wdata_bogus`` set, which always includes data first offered in or after the first cycle of the snoop's ``snp_rsp_valid``; data first offered earlier can go out unmarked, and it then comes ahead of the snoop's data
+     - RspIFwdM with the whole line, the line becomes invalid, and records to it still wait until its write data is accepted; write-pull data of the line that is first offered after the snoop took the line has ``link_wdata_bogus`` set, which always includes data first offered in or after the second cycle of the snoop's ``snp_rsp_valid``; data first offered earlier can go out unmarked, and it then comes ahead of the snoop's data
+   * - snoop and the write data of a push to its line
+     - the order is free: if the write data is accepted before the snoop reaches the pipeline, the snoop is answered RspIHitI, and otherwise as a snoop to a pushing line
    * - snoop and a merge to the same line in flight
      - the snoop follows the merge and its data holds that record; records accepted after the snoop reached the pipeline head wait for it
    * - two snoops to one line

@@ -193,7 +193,7 @@ Line states
      - invalid, record bits cleared if all four were set, else kept as history
    * - pushing
      - snoop
-     - invalid; write-pull data first offered after the snoop is marked bogus
+     - invalid, and records still wait until the write data is accepted; write-pull data first offered after the snoop is marked bogus
 
 A pending line whose GO has been accepted and whose fill has been queued is owned for every operation behind them, even before its tag word is written, and its GO tag write waits until the fill is queued, so no push of the line reads a macro ahead of its fill.
 A pending line whose GO has not been accepted answers a snoop with RspIHitI and stays pending.
@@ -225,6 +225,8 @@ A GO works from its ownership entry, and its tag word is written through the wri
 The response queue holds only the number of the tracker entry, and the word is formed from the entry when the write lands.
 When P3 changes a line that has a live tracker entry, it updates the entry or cancels its queued GO write in the same cycle, so an older GO write never lands over a newer P4 write.
 P2 and P3 take a live entry as the line's current state.
+A push entry that P3 or a landing GO write takes in this cycle is matched at P2 as if it were live, from P3's decision and from the GO write, so the operation behind a push start sees the line as pushing and knows its entry although the word stored is invalid; in the cycle in which a GO write lands, P2 takes the line's state from that write and not from the ownership entry it releases.
+P3 works from P2's match a cycle old, so a snoop can mark a push entry in the cycle of its release; every push-entry allocation clears that mark.
 
 A record that reaches P3 and cannot go on (its set has no free way, or its line is pushing) enters a four-entry replay queue at the head.
 While that queue holds a record, every younger record that reaches P3 enters it too, and the ingress issues nothing new, so records keep their order.
@@ -302,6 +304,16 @@ The second is a place for its line read in the link interface's snoop read queue
 Both are needed because the response and the data leave on different channels, and with ``link_wdata`` stalled, responses go on while reads wait.
 The line read waits in that queue ahead of push reads, and P3 sends to the replay queue any record whose slot still has a snoop read waiting, so the snoop's data holds exactly the records merged before it.
 
+Flush
+-----
+
+A flush runs in four steps.
+It first waits until no record is offered at the head, the replay queue is empty and no record is in P1 to P3, so every record accepted before it has merged or allocated its line.
+It then walks the 512 ways, one head slot a step behind snoops, replays and records, and each owned line it meets starts a push; a step that finds no free push entry is issued again, and the walk goes back to the oldest such step.
+A pending line whose GO lands while the flush runs is pushed at once, whatever its record bits.
+The flush ends when the walk has passed every way, no operation is in P1 to P3, and no ownership or push entry is live.
+It cannot end on the tag words, because a pushing line's word is invalid from the start of its push; its push entry stays live until the write data is accepted.
+
 Clocking and resets
 -------------------
 
@@ -348,13 +360,15 @@ A line needs four records, so at one record a cycle a new line starts every four
 By Little's law, N ownership entries sustain that rate while each entry is held for at most 4N cycles, and N push entries likewise.
 An ownership entry is held from its allocation at P3 to the landing of its GO tag write.
 Of that time, the engine's own part is at most 8 cycles: two or more from P3 to the ``link_req`` transfer through the request queue and output register, and two or more from the GO transfer to the entry's release through the response tag write.
-A push entry is held from its allocation to the transfer of its write data, and the engine's part is at most 16 cycles.
-Six of these run from the GO_WritePull transfer to the data offer (response register, pull queue, read issue, issue register, macro read, output register).
+A push entry is held from its allocation to the transfer of its write data.
+The engine's part is two cycles or more from the allocation to the ``link_req`` transfer and six from the GO_WritePull transfer to the data offer, and the free flag is found a cycle ahead, so an entry is handed out again two cycles after its write data.
+Each use then takes the host's round trip and 10 cycles when the DirtyEvict does not wait behind RdOwns, and the engine's part of at most 16 cycles leaves 6 for that wait.
+The six run through the response register, the pull queue, the read issue, the issue register, the macro read and the output register.
 So the host's round trips must stay within 4N - 8 cycles for RdOwn and 4N - 16 for DirtyEvict, as the Interface document states.
 Snoops take head slots and line reads, so the rate is stated without them.
 
-A DirtyEvict waits behind the RdOwns that are queued, and these parts leave that wait out.
-A lap's eight GOs come back while a later lap allocates whenever the RdOwn round trip is near 4N or near the length of a lap, and then six of its eight DirtyEvicts wait eight cycles.
+A DirtyEvict waits behind the RdOwns that are queued.
+A lap's eight GOs come back while a later lap allocates whenever the RdOwn round trip is near 4N or near the length of a lap, and then six of its eight DirtyEvicts wait eight cycles, two more than the bound leaves.
 At the RdOwn bound the other push entries have room for it, because a push writes its line's final tag word when it starts and its entry goes with the write data.
 At RdOwn round trips of 20 to 29 cycles with the DirtyEvict round trip at its bound they do not, push entries are held past 4N (up to 97 cycles at 24 entries), and the rate falls to 0.865 to 0.960 at 14 of 1,890 phases of the round-trip sweep (run record "Push entries released at the write data").
 This is open. Ownership entries have room at such round trips, but sending DirtyEvicts first while few ownership entries are held only moved the misses.
@@ -1107,7 +1121,7 @@ The models settled these rules, which the RTL follows.
   Without this, a GO to a full line landed in the cycle P3 took the line for another record, and two DirtyEvicts went out.
 - P3 cancels every queued GO write to a way that it writes and takes over its effect.
 - The choice between owned and pushing at a GO is made from the entry when its tag write lands, not when the GO is accepted.
-- Bypasses rank from oldest to newest: the macro read, P5, P4, live tracker entries, and the word that P3 writes in this cycle.
+- Bypasses rank from oldest to newest: the macro read, P5, P4, live tracker entries, the GO write that lands in this cycle with the push entry it takes, and the word that P3 writes in this cycle with the push entry it takes.
 - A record to a line with a live ownership entry sets the fill-mask bit even after the GO, and an ownership entry is released only after its fill has been written.
 - A released line keeps its record bits unless all four are set, in which case they are cleared.
 - A push writes its line's final tag word, invalid with the record bits that a released line keeps, when it starts. Its entry shows the line as pushing and is released at the data transfer, snooped or not.

@@ -243,6 +243,7 @@ Sign-off runs so far:
 - Placed cells: every layout misses the requirements' size of about 50,000 (42,500 to 57,500 in the project's check): the current RTL's frozen layout has 67,822, the compact derivative 70,218, the speed grade 71,126 and the spare base 71,619. The count by unit (specification, section Size) is the cause: flops as wide as the ports, an inverter behind many scan flops, hold buffers on port paths and clock gate copies, and since the mends the released-line table and a third write-queue entry in front of each data macro. Three attempts on the frozen design did not bring it within 15%, so the miss stands in signoff/pending and the design is not signed off.
 - Floorplan utilization: the outline was fixed at RTL freeze, and the mends after it fill the frozen core to 55.09% at the floorplan against 53%, the compact core to 68.11% and the speed grade's to 68.06% against 65%, each checked within one point; listed in signoff/pending.
 - Record rate: a push now writes its line's final tag word when it starts, and its push entry is released at the write data (run record "Push entries released at the write data"). `make rate-sweep` (RdOwn round trips from 4N - 8 down to 16, DirtyEvict from 4N - 16 to 4N - 32 in steps of 2, at 24 and 40 entries) gives one record a cycle at 1,876 of 1,890 phases; the rows near the RdOwn bound, where 17 of 306 phases fell below before, all pass. The 14 misses lie at RdOwn round trips of 20 to 29 cycles with the DirtyEvict round trip at or two cycles inside its bound (0.865 to 0.960): a lap's DirtyEvicts wait up to eight cycles behind the RdOwns on the one request channel, and push entries are held past 4N. Six of them are directed runs listed in tests/directed/pending, and defect 4 stays open there (design review M5).
+- Bogus flag timing: a snoop's mark reaches the link a cycle after P3 sets it, so push data loaded in that cycle can be first offered unmarked in the first cycle of the snoop's `snp_rsp_valid`; the interface promises the mark from the second cycle (design review D7, found by reading, not run as a directed case).
 - Released-line table: it keeps the counts of 16 released lines whose ways other lines took; when a seventeenth must be kept, the oldest count is dropped and that line's later records start a new count, so it is pushed only at an eviction or flush (interface, Line states; design review M2). No bounded table keeps every count. The drop is not counted anywhere that software can read.
 - The pipeline model takes data writes in decision order, so it does not check the order of line reads and fills at the write queues, and `make model` runs its released-line configuration without snoops, because with one snoop it takes 508 s. Its GO writes also wait while P4 writes their way or P3 hits it, which the RTL's do not, and it always finds a free ownership entry, where the RTL flags one a cycle ahead (specification, Protocol models; design review M9).
 - Mutants on the mended RTL: the locked bench alone catches all 93.3% and control 70.0%, exactly the control bar, which is what binds at a release. With the directed bench the sign-off's count is all 100% and control 85% (17 of 20); its runs `released_count +case=returned`, `way_choice` and `record_hold` catch survivors 9, 91, 98 and 103. Survivor 105 (slice 1's record valid set during reset) loads only a queue entry that no output reads before a real write counts it, so no test can show it; no proof of that is written.
