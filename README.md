@@ -6,7 +6,7 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-Placement of the frozen layout of the current RTL (DEF 872afc29), drawn by `make placement-image` at dae530c's parent.
+Placement of the frozen layout of the current RTL (DEF 872afc29), drawn by `make placement-image` at 68427d0.
 
 **Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. The rate is mended only in part: 14 of 1,890 phases of the round-trip sweep, at short RdOwn round trips, stay below one record a cycle. Every configuration has been laid out again from the RTL of c87556d with the settings of 74401d6; partial sign-off runs (slack, electrical, placement, size) pass on all six, and the whole runs are still to be made. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
 
