@@ -211,8 +211,8 @@ Rows D1 to D7 come from the review of the push released at its write data, on th
    * - M5
      - A line read refused for three cycles offers its data nine cycles after the GO_WritePull, so the engine's parts of the round trips leave out write-queue waits.
      - medium
-     - Partly mended. A push writes its final tag word when it starts and its entry goes with the write data, so the sweep's rows near the RdOwn bound all give one record a cycle (17 of 306 phases fell below before). Open at RdOwn round trips of 20 to 29 cycles with the DirtyEvict round trip at its bound (14 of 1,890 phases, 0.865 to 0.960), where DirtyEvicts wait behind RdOwns and push entries are held past 4N. Six are directed runs listed as misses.
-     - directed bench, listed miss
+     - Mended. A push writes its final tag word when it starts and its entry goes with the write data, so the sweep's rows near the RdOwn bound all give one record a cycle. At RdOwn round trips of 20 to 29 cycles, where DirtyEvicts waited behind RdOwns and push entries were held past 4N, a DirtyEvict that has waited a cycle now goes first while at least 12 ownership entries are free, and all 1,890 phases of the sweep give one record a cycle.
+     - directed bench, ``make rate-sweep``
    * - M6
      - With a full table, a free and an insert in one cycle drop a count, and a held match that ignores the shift frees another line's entry.
      - medium

@@ -477,10 +477,6 @@ For RdOwn it is at most 8 cycles, from the tracker entry's allocation to the req
 For DirtyEvict it is at most 16 cycles, of which 6 run from the GO_WritePull transfer to the first cycle of ``link_wdata_valid``.
 Snoops take head slots and line reads, and while they run, these parts can grow by a few cycles.
 
-The engine does not yet meet this at every round trip within the bounds.
-A sweep of the RdOwn round trip from 4N - 8 down to 16 cycles and the DirtyEvict round trip from 4N - 16 to 4N - 32 gave between 0.865 and 0.960 records a cycle at 14 of 1,890 phases, each with a RdOwn round trip of 20 to 29 cycles and the DirtyEvict round trip at or two cycles inside its bound.
-There the DirtyEvicts wait behind the RdOwns on the request channel, so the engine's part of the DirtyEvict round trip exceeds 16 cycles.
-
 A snoop is answered within 9 cycles, counted from the ``snp_req`` transfer to the first cycle of ``snp_rsp_valid``, when no earlier snoop is waiting for its response or its data, no merge to the line is in the pipeline, no fill of the line waits to be queued, and ``snp_rsp_ready`` and ``link_wdata_ready`` are high.
 A snoop that meets a merge to its line waits behind that one merge, and is answered within 13 cycles.
 At most four snoops wait for their responses and at most four for their line reads to be issued, and a further snoop waits in the snoop queue and then in the pin register with ``snp_req_ready`` low.

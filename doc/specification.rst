@@ -285,6 +285,7 @@ A GO whose data has not been transferred at all is a protocol error, and it is d
 
 Requests leave from one output register at the pins.
 RdOwn requests go ahead of DirtyEvicts, because an ownership entry has half the engine cycles of a push entry in its round trip, and a burst of GOs that starts eight pushes must not hold back the RdOwns of the next eight lines.
+While at least 12 ownership entries are free, a DirtyEvict that has waited a cycle at the head of its queue goes first instead, so that the two alternate (section Throughput).
 A snoop's line read goes ahead of waiting push reads, and lines already read leave on ``link_wdata`` in the order read.
 The line read has four places in front of the pins (the output register and a three-entry skid queue), because a place is taken for the five cycles from the read decision to its release, and eight write pulls can come in a burst.
 A snoop's line read waits in a four-entry queue ahead of the line read arbiter, and the snoop engine lets a snoop in only with a place in it, so the queue does not overflow while ``link_wdata`` is stalled.
@@ -367,11 +368,14 @@ The six run through the response register, the pull queue, the read issue, the i
 So the host's round trips must stay within 4N - 8 cycles for RdOwn and 4N - 16 for DirtyEvict, as the Interface document states.
 Snoops take head slots and line reads, so the rate is stated without them.
 
-A DirtyEvict waits behind the RdOwns that are queued.
+A DirtyEvict waits behind the RdOwns that are queued while ownership entries are short.
 A lap's eight GOs come back while a later lap allocates whenever the RdOwn round trip is near 4N or near the length of a lap, and then six of its eight DirtyEvicts wait eight cycles, two more than the bound leaves.
 At the RdOwn bound the other push entries have room for it, because a push writes its line's final tag word when it starts and its entry goes with the write data.
-At RdOwn round trips of 20 to 29 cycles with the DirtyEvict round trip at its bound they do not, push entries are held past 4N (up to 97 cycles at 24 entries), and the rate falls to 0.865 to 0.960 at 14 of 1,890 phases of the round-trip sweep (run record "Push entries released at the write data").
-This is open. Ownership entries have room at such round trips, but sending DirtyEvicts first while few ownership entries are held only moved the misses.
+At RdOwn round trips of 20 to 29 cycles they do not: with RdOwn always first, push entries are held up to 97 cycles at 24 entries, past 4N.
+At such round trips few ownership entries are held (at most 12 in the runs traced), and while at least 12 are free, a DirtyEvict that has waited a cycle at the head of its queue goes ahead of the RdOwns.
+The two requests then alternate, and in the runs traced a DirtyEvict waited at most four cycles and an ownership entry was held at most 40 cycles, far inside 4N (run record "Push entries released at the write data", section Request order at short RdOwn round trips).
+Near the RdOwn bound fewer than 12 ownership entries are free, so RdOwn keeps going first there.
+Sending every DirtyEvict first while ownership entries have room delays a whole lap's RdOwns, spreads its GOs and bunches the push allocations of later laps, so it fails at other round trips.
 A record to a pushing line waits for the push, so the rate also needs lines that are not reused before their previous push has completed.
 
 The link channels carry one RdOwn and one DirtyEvict every four cycles, one fill and one push every four cycles, so none of them limits the rate.

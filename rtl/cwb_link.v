@@ -35,6 +35,7 @@ module cwb_link (
   input  wire [5:0]   push_req_index,
   input  wire [41:0]  push_req_line,
   output wire         push_req_take,
+  input  wire         own_room,
 
   // RESPONSES TO THE TRACKER
   output reg          rsp_valid,
@@ -84,13 +85,25 @@ module cwb_link (
   localparam [1:0] OP_DIRTY_EVICT = 2'd2;
 
   // REQUEST REGISTER
-  // RdOwn goes first, because its entry has the smaller share of the round trip. A DirtyEvict
-  // waits behind at most the ownership entries that are queued.
+  // RdOwn goes first. While at least 12 ownership entries are free, a DirtyEvict that has waited a
+  // cycle at the head goes ahead of it, so the two alternate and a lap's DirtyEvicts no longer wait
+  // behind all eight RdOwns of the next lap.
   wire req_load;
+  wire pick_push;
+  reg  push_req_waited;
 
   assign req_load = ~link_req_valid | link_req_ready;
-  assign own_req_take = req_load & own_req_valid;
-  assign push_req_take = req_load & ~own_req_valid & push_req_valid;
+  assign pick_push = push_req_valid & (~own_req_valid | (own_room & push_req_waited));
+  assign own_req_take = req_load & own_req_valid & ~pick_push;
+  assign push_req_take = req_load & pick_push;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      push_req_waited <= 1'b0;
+    end else begin
+      push_req_waited <= push_req_valid & ~push_req_take;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -107,14 +120,14 @@ module cwb_link (
       link_req_opcode <= 2'd0;
       link_req_tag <= 7'd0;
     end else if (req_load) begin
-      link_req_opcode <= own_req_valid ? OP_RDOWN : OP_DIRTY_EVICT;
-      link_req_tag <= own_req_valid ? {1'b0, own_req_index} : {1'b1, push_req_index};
+      link_req_opcode <= pick_push ? OP_DIRTY_EVICT : OP_RDOWN;
+      link_req_tag <= pick_push ? {1'b1, push_req_index} : {1'b0, own_req_index};
     end
   end
 
   always @(posedge clk) begin
     if (req_load) begin
-      link_req_line <= own_req_valid ? own_req_line : push_req_line;
+      link_req_line <= pick_push ? push_req_line : own_req_line;
     end
   end
 

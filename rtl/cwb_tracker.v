@@ -63,6 +63,7 @@ module cwb_tracker #(
   output wire [5:0]   push_req_index,
   output wire [41:0]  push_req_line,
   input  wire         push_req_take,
+  output reg          own_room,           // at most N - 12 ownership entries valid
 
   // LINK RESPONSES AND DATA
   input  wire         rsp_valid,
@@ -498,6 +499,25 @@ module cwb_tracker #(
   end
 
   assign check_wait = check_hit;
+
+  // OWNERSHIP ROOM
+  // Counted from the valid flags and registered, so that the request order takes no path from P3.
+  reg [6:0] own_count;
+
+  always @(*) begin
+    own_count = 7'd0;
+    for (i = 0; i < N; i = i + 1) begin
+      own_count = own_count + {6'd0, own_valid[i]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      own_room <= 1'b0;
+    end else begin
+      own_room <= (own_count + 7'd12 <= N);
+    end
+  end
 
   // LINK REQUEST AND PULL QUEUES
   wire push_queue_in;

@@ -347,6 +347,7 @@ module nectarine_cwb #(
   wire [5:0]   push_req_index;
   wire [41:0]  push_req_line;
   wire         push_req_take;
+  wire         own_room;
   wire         rsp_valid;
   wire [1:0]   rsp_opcode;
   wire [6:0]   rsp_tag;
@@ -420,6 +421,7 @@ module nectarine_cwb #(
     .push_req_index    (push_req_index),
     .push_req_line     (push_req_line),
     .push_req_take     (push_req_take),
+    .own_room          (own_room),
     .rsp_valid         (rsp_valid),
     .rsp_opcode        (rsp_opcode),
     .rsp_tag           (rsp_tag),
@@ -482,6 +484,7 @@ module nectarine_cwb #(
     .push_req_index    (push_req_index),
     .push_req_line     (push_req_line),
     .push_req_take     (push_req_take),
+    .own_room          (own_room),
     .rsp_valid         (rsp_valid),
     .rsp_opcode        (rsp_opcode),
     .rsp_tag           (rsp_tag),

@@ -180,3 +180,85 @@ On this RTL (commit of this section) it gave:
   phases below one record a cycle: N24:29/80=0.8650 N24:28/80=0.8650 N24:28/78=0.9050 N24:27/80=0.8650 N24:24/80=0.8800 N24:24/78=0.8650 N24:20/80=0.9360 N40:29/144=0.9087 N40:28/144=0.9087 N40:28/142=0.9400 N40:27/144=0.9090 N40:24/144=0.9200 N40:24/142=0.9090 N40:20/144=0.9600
 
 Six of the 14 misses are directed runs listed in ``tests/directed/pending`` (24 entries 28/80, 24/78, 20/80, and 40 entries 28/144, 24/142, 20/144), and the runs near the RdOwn bound that were listed before stay in the directed bench as passing runs.
+
+Request order at short RdOwn round trips
+----------------------------------------
+
+The 14 misses of the sweep lie where a lap's GOs come back while the next lap allocates.
+The GO writes start eight pushes in eight cycles, and their DirtyEvicts meet the next lap's eight RdOwns on the one request channel.
+With RdOwn always first, more than half of them waited six to eight cycles, at or past the six that the DirtyEvict bound leaves, so push entries were held past 4N.
+A GO write that starts a push then found no free push entry and waited, and a fourth record to a line whose GO had already come back found none at P3 and replayed, which shut the head (24 entries, 28/80: 54 such replays and 540 cycles with the head shut).
+Ownership entries had room the whole time (at most 10 of 24 valid, held at most 36 cycles).
+
+We tried four orders with tracers bound into the tracker and the tag pipeline, each on the sweep or on a screen of its hardest phases:
+
+- DirtyEvict first whenever more push entries than ownership entries are valid: 141 of 1,890 phases below one record a cycle, 0.9225 to 0.9998, including 88/80 and 152/144 at the RdOwn bound;
+- the same with a margin of two entries: 131 below;
+- DirtyEvict first while at most N - 12 ownership entries are valid: 59 of 196 phases of the misses of the first two, below;
+- the last, but only for a DirtyEvict that has waited two cycles at the head: 3 of 5,355 phases below (28/79, 28/111 and 28/143).
+
+Sending a whole lap's DirtyEvicts first delays all eight RdOwns of the next lap, in some laps and not in others.
+Their GOs then come back spread out, and the pushes of three laps fall within fewer than 4N cycles.
+A fourth record that finds the GO already back then needs a push entry at P3, and none is free (the first order at 22/80, 24 entries: 19 such replays and 304 cycles without a record, with push entries held at most 90 cycles).
+
+Mend
+~~~~
+
+While at least 12 ownership entries are free, a DirtyEvict that has waited one cycle at the head of its queue goes ahead of a RdOwn.
+When both queues hold requests, the two then alternate, so each lap's DirtyEvicts and RdOwns share the burst, and neither waits more than a few cycles.
+Near the RdOwn bound fewer than 12 ownership entries are free, and RdOwn goes first as before.
+No request passes one of the same line: a line's DirtyEvict is queued only after its GO, so after its RdOwn has left, and a record to a pushing line waits until the push's write data is sent, so after its DirtyEvict has left.
+
+- The tracker registers ``own_room`` from a count of the ownership valid flags. A scratch synthesis of the count alone, mapped to generic two-input gates, gives about 100 gates with 18 cells on the longest path at 24 entries, and about 200 with 25 at 40 entries, from the valid flops to the one flop. No signal from P3 or the response logic reaches it in the same cycle.
+- The link registers ``push_req_waited``, set while the DirtyEvict head is valid and not taken.
+- The request register's select is ``pick_push``, two gates from these flops and the two queue heads, in place of the RdOwn queue's valid flag.
+
+The change adds 2 flops, the count and one gate level on the select of the request register.
+
+Traced over cycles 1,500 to 5,500 of the ``rate`` run (allocation to DirtyEvict transfer, in cycles, 1 being no wait):
+
+::
+
+   before
+   24/28/80   push: allocation to DirtyEvict 1 (297), 5 (27), 6 (27), 7 (432), 9 (81); held at most 97, 162 held past 4N
+              GO write waits for a push entry 216 cycles; 0.8650
+   40/28/144  push: allocation to DirtyEvict 1 (201), 5 (19), 6 (95), 7 (532), 9 (57); held at most 161, 114 held past 4N
+              GO write waits for a push entry 152 cycles; 0.9087
+   after
+   24/28/80   push: allocation to DirtyEvict 1 (250), 2 (125), 3 (125), 4 (250), 5 (250); held at most 93
+              own: held at most 36, as before; no replay; 1.0000
+   24/29/80   push: allocation to DirtyEvict 1 (209), 2 (480), 3 (227), 4 (84); held at most 92
+              own: at most 12 valid, held at most 40 (36 before); 1.0000
+   24/24/78   push: allocation to DirtyEvict 1 (250), 2 (312), 3 (374), 4 (63); held at most 90; 1.0000
+   24/20/80   push: allocation to DirtyEvict 1 (750), 2 (124), 3 (125); held at most 91; 1.0000
+   40/28/144  push: allocation to DirtyEvict 1 (250), 2 (125), 3 (125), 4 (250), 5 (250); held at most 157; 1.0000
+   24/88/80 and 40/152/144: the same as before (RdOwn first throughout)
+
+Results
+~~~~~~~
+
+``make directed-bench`` passes every run, and the six listed runs (24 entries 28/80, 24/78, 20/80, 40 entries 28/144, 24/142, 20/144) now pass, so ``tests/directed/pending`` is empty again.
+Two runs are added at odd DirtyEvict round trips between the sweep's steps, 24 entries 28/79 and 40 entries 28/143, which gave 0.8650 and 0.9087 with RdOwn always first and now pass.
+``make rate-sweep`` gives ``phases run: 1890`` and ``phases below one record a cycle: none``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - RdOwn first
+     - alternating while 12 ownership entries are free
+   * - ``make rate-sweep``, 24 and 40 entries, 1,890 phases
+     - 14 below, 0.8650 to 0.9600
+     - none below
+   * - odd DirtyEvict round trips 4N - 17 to 4N - 31 in the rows 20, 24, 27, 28 and 29, 24 and 40 entries, 80 phases
+     - 4 below (24/79, 28/79, 28/143, 24/143), 0.8650 to 0.9300
+     - none below
+   * - every DirtyEvict round trip from 4N - 16 to 4N - 32 in steps of one and every RdOwn round trip from 4N - 8 to 16, at 24, 32 and 40 entries, 5,355 phases
+     - not run
+     - none below
+
+The threshold of 12 free entries is not critical: 8, 10, 12 and 14 gave no miss on the 196 phases that the other orders missed, and 4 and 16 gave 7 and 4 misses.
+The locked bench passes its 15 items, and the mutants check passes with all 93.3% and control 70.0% by the locked bench alone and the same three survivors (96, 105, 106).
+The four-state runs pass 11 of 11, and the unknown-output check passes.
+Not run on this RTL: synthesis and layout, the protocol models and the proofs.
+All rate runs use seed 4 with the queues 4 KiB (24 entries) or 32 KiB (40 and 32 entries) apart.

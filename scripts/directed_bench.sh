@@ -63,11 +63,12 @@ for trips in 152/144 148/140 128/120; do
 done
 
 # Phases that the round-trip sweep (scripts/rate_sweep.sh) found below one record a cycle: near the
-# RdOwn bound before the push entries were released at the write data, and at short RdOwn round trips.
-for trips in 88/78 88/72 28/80 24/78 20/80; do
+# RdOwn bound before the push entries were released at the write data, and at short RdOwn round trips
+# while RdOwn always went first (28/79 and 28/143 lie between the sweep's steps).
+for trips in 88/78 88/72 28/80 28/79 24/78 20/80; do
   run "rate_24_${trips%/*}_${trips#*/}" 24 +test=rate +rdown_trip=${trips%/*} +evict_trip=${trips#*/} +seed=4
 done
-for trips in 152/136 151/143 151/134 149/144 144/144 28/144 24/142 20/144; do
+for trips in 152/136 151/143 151/134 149/144 144/144 28/144 28/143 24/142 20/144; do
   run "rate_40_${trips%/*}_${trips#*/}" 40 +test=rate +rdown_trip=${trips%/*} +evict_trip=${trips#*/} +queue_kib=32 +seed=4
 done
 

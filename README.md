@@ -8,7 +8,7 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 Placement of the frozen layout of the current RTL (DEF 872afc29), drawn by `make placement-image` at 68427d0.
 
-**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. The rate is mended only in part: 14 of 1,890 phases of the round-trip sweep, at short RdOwn round trips, stay below one record a cycle. Every configuration has been laid out again from the RTL of c87556d with the settings of 74401d6; partial sign-off runs (slack, electrical, placement, size) pass on all six, and the whole runs are still to be made. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
+**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. The rate now reaches one record a cycle at every phase of the round-trip sweep, on RTL that has not yet been laid out. Every configuration has been laid out again from the RTL of c87556d with the settings of 74401d6; partial sign-off runs (slack, electrical, placement, size) pass on all six, and the whole runs are still to be made. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
 
 **RTL:** frozen at commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638), and mended after the releases at 829221d (with the readies' mask at 7ea873e, merged there) and at c87556d (a push writes its final tag word when it starts and its entry goes with the write data). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
@@ -27,7 +27,7 @@ Paths through the SRAM macros rest on their typical-only timing views, so those 
 | utilization at the floorplan | 53%; 65% for the derivatives, each within one point | 55.09%, missed | same netlist | 68.11%, missed | 68.06%, missed | 68.06%, missed | same netlist | floorplan check |
 | routed utilization | none set | 59.38% | 60.28% | 73.73% | 73.94% | 74.20% | 74.20% | own check |
 | checks of the partial runs | all pass | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | sign-off, partial runs |
-| records a cycle at round trips within the bounds | 1.0 | 1.000 at 1,876 of 1,890 phases swept; 14 below at RdOwn round trips of 20 to 29, 0.865 to 0.960 (open) | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench, `make rate-sweep` |
+| records a cycle at round trips within the bounds | 1.0 | 1.000 at all 1,890 phases swept | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench, `make rate-sweep` |
 | snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | same RTL | same RTL | same RTL | same RTL | same RTL | bench |
 | mutants caught, all and control, by the locked bench | 85%, 70% | 93.3%, 70.0% | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off mutants |
 | halt-on-error ECO: spares used, nets routed again | | | | | | | 30, 63 | ECO log |
@@ -244,7 +244,7 @@ Sign-off runs so far:
 
 - Placed cells: every layout misses the requirements' size of about 50,000 (42,500 to 57,500 in the project's check): the current RTL's frozen layout has 67,822, the compact derivative 70,218, the speed grade 71,126 and the spare base 71,619. The count by unit (specification, section Size) is the cause: flops as wide as the ports, an inverter behind many scan flops, hold buffers on port paths and clock gate copies, and since the mends the released-line table and a third write-queue entry in front of each data macro. Three attempts on the frozen design did not bring it within 15%, so the miss stands in signoff/pending and the design is not signed off.
 - Floorplan utilization: the outline was fixed at RTL freeze, and the mends after it fill the frozen core to 55.09% at the floorplan against 53%, the compact core to 68.11% and the speed grade's to 68.06% against 65%, each checked within one point; listed in signoff/pending.
-- Record rate: a push now writes its line's final tag word when it starts, and its push entry is released at the write data (run record "Push entries released at the write data"). `make rate-sweep` (RdOwn round trips from 4N - 8 down to 16, DirtyEvict from 4N - 16 to 4N - 32 in steps of 2, at 24 and 40 entries) gives one record a cycle at 1,876 of 1,890 phases; the rows near the RdOwn bound, where 17 of 306 phases fell below before, all pass. The 14 misses lie at RdOwn round trips of 20 to 29 cycles with the DirtyEvict round trip at or two cycles inside its bound (0.865 to 0.960): a lap's DirtyEvicts wait up to eight cycles behind the RdOwns on the one request channel, and push entries are held past 4N. Six of them are directed runs listed in tests/directed/pending, and defect 4 stays open there (design review M5).
+- Record rate: a push writes its line's final tag word when it starts, and its push entry is released at the write data (run record "Push entries released at the write data"). While at least 12 ownership entries are free, a DirtyEvict that has waited a cycle goes ahead of the RdOwns, so the two alternate on the request channel (same record, section Request order at short RdOwn round trips). `make rate-sweep` (RdOwn round trips from 4N - 8 down to 16, DirtyEvict from 4N - 16 to 4N - 32 in steps of 2, at 24 and 40 entries) gives one record a cycle at all 1,890 phases, and so does every DirtyEvict round trip in steps of one at 24, 32 and 40 entries. The layouts listed above were made from the RTL before this change to the request order.
 - Bogus flag timing: a snoop's mark reaches the link a cycle after P3 sets it, so push data loaded in that cycle can be first offered unmarked in the first cycle of the snoop's `snp_rsp_valid`; the interface promises the mark from the second cycle (design review D7, found by reading, not run as a directed case).
 - Released-line table: it keeps the counts of 16 released lines whose ways other lines took; when a seventeenth must be kept, the oldest count is dropped and that line's later records start a new count, so it is pushed only at an eviction or flush (interface, Line states; design review M2). No bounded table keeps every count. The drop is not counted anywhere that software can read.
 - The pipeline model takes data writes in decision order, so it does not check the order of line reads and fills at the write queues, and `make model` runs its released-line configuration without snoops, because with one snoop it takes 508 s. Its GO writes also wait while P4 writes their way or P3 hits it, which the RTL's do not, and it always finds a free ownership entry, where the RTL flags one a cycle ahead (specification, Protocol models; design review M9).
