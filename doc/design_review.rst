@@ -271,7 +271,7 @@ Rows D1 to D7 come from the review of the push released at its write data, on th
    * - D4
      - The engine's part of a DirtyEvict was stated as at most 16 cycles without a derivation.
      - low
-     - Derived in the Throughput section: 10 cycles with the free flag found a cycle ahead, and 6 left for a wait behind RdOwns; the wait of 8 at a lap's burst is why 14 phases of the sweep miss.
+     - Derived in the Throughput section: 10 cycles with the free flag found a cycle ahead, and 6 left for a wait behind RdOwns. The wait of 8 at a lap's burst made 14 phases of the sweep miss until DirtyEvicts alternated with RdOwns while ownership entries have room.
      - directed bench, listed misses
    * - D5
      - A snoop to a line whose write data is accepted before the snoop reaches the pipeline is answered RspIHitI, which the interface did not list.

@@ -8,7 +8,7 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 Placement of the frozen layout of the current RTL (DEF 872afc29), drawn by `make placement-image` at 68427d0.
 
-**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. The rate now reaches one record a cycle at every phase of the round-trip sweep, on RTL that has not yet been laid out. Every configuration has been laid out again from the RTL of c87556d with the settings of 74401d6; partial sign-off runs (slack, electrical, placement, size) pass on all six, and the whole runs are still to be made. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
+**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. The rate reaches one record a cycle at every phase of the round-trip sweep since the request order of 97bdd23, which has not yet been laid out. Every configuration has been laid out again from the RTL of c87556d with the settings of 74401d6; partial sign-off runs (slack, electrical, placement, size) pass on all six, and the whole runs are still to be made. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
 
 **RTL:** frozen at commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638), and mended after the releases at 829221d (with the readies' mask at 7ea873e, merged there) and at c87556d (a push writes its final tag word when it starts and its entry goes with the write data). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
@@ -27,7 +27,7 @@ Paths through the SRAM macros rest on their typical-only timing views, so those 
 | utilization at the floorplan | 53%; 65% for the derivatives, each within one point | 55.09%, missed | same netlist | 68.11%, missed | 68.06%, missed | 68.06%, missed | same netlist | floorplan check |
 | routed utilization | none set | 59.38% | 60.28% | 73.73% | 73.94% | 74.20% | 74.20% | own check |
 | checks of the partial runs | all pass | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | sign-off, partial runs |
-| records a cycle at round trips within the bounds | 1.0 | 1.000 at all 1,890 phases swept | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench, `make rate-sweep` |
+| records a cycle at round trips within the bounds | 1.0 | on the RTL of these layouts (c87556d), 1.000 at 1,876 of 1,890 phases swept, 14 below at RdOwn round trips of 20 to 29; on the RTL of 97bdd23, not yet laid out, 1.000 at all 1,890 | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench, `make rate-sweep` |
 | snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | same RTL | same RTL | same RTL | same RTL | same RTL | bench |
 | mutants caught, all and control, by the locked bench | 85%, 70% | 93.3%, 70.0% | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off mutants |
 | halt-on-error ECO: spares used, nets routed again | | | | | | | 30, 63 | ECO log |
