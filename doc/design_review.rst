@@ -8,6 +8,7 @@ Rows C1 to C10 come from the review of the compact derivative's plan (specificat
 Rows G1 to G8 come from the review of the speed grade's plan (specification, section Speed grade), on the same terms.
 Rows M1 to M13 come from the review of four later changes on the same terms: the released-line table, the snoop read credit, the readies masked by the synchronized reset, and the three-entry write queues.
 Rows D1 to D7 come from the review of the push released at its write data, on the same terms; the reviewer had the documents only, and each row's state says what the RTL was found to do.
+Rows Q1 to Q5 come from the review of the request order at short RdOwn round trips, on the same terms.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +289,28 @@ Rows D1 to D7 come from the review of the push released at its write data, on th
      - low
      - Not caused by this change. The interface now promises the mark from the second cycle of ``snp_rsp_valid``; data offered earlier comes ahead of the snoop's data. Not run as a directed case.
      - none; open as a weakness of the bogus flag's timing
+   * - Q1
+     - The interface's engine parts (at most 8 cycles for RdOwn, 16 for DirtyEvict) leave out the wait on ``link_req``: the eighth RdOwn of a lap that meets eight DirtyEvicts under alternation waits 7 cycles, and near the RdOwn bound a DirtyEvict waits 8.
+     - medium
+     - The interface now states the parts without a wait on ``link_req`` (8 and 10 cycles) and that the bounds leave room for the waits, with the readies high.
+     - ``make rate-sweep``
+   * - Q2
+     - The interface did not say whether RdOwn or DirtyEvict goes first on ``link_req``, and the change reversed the order at short round trips.
+     - medium
+     - A conflicts row states that the order is free and why the two never name one line.
+     - none needed
+   * - Q3
+     - With ``link_req_ready`` high one cycle in two, every DirtyEvict has waited a cycle when the register frees, so all go before any RdOwn; the flush bound also assumed a ready ``link_req``.
+     - low
+     - Not changed in the RTL. The specification says the two alternate while ``link_req_ready`` stays high, and the flush bound now names that condition. No run holds the rate with ``link_req_ready`` toggling, which the interface does not promise.
+     - none
+   * - Q4
+     - The threshold of 12 free entries rests on traced runs, with no margin at 24 entries, and lap-multiple round trips near 55 to 69 cycles might switch the order inside a burst; 32 entries were not in the sweep.
+     - low
+     - A sweep of every DirtyEvict round trip from 4N - 16 to 4N - 32 with every RdOwn round trip from 4N - 8 down to 16, at 24, 32 and 40 entries (5,355 phases, seed 4), gave no phase below one record a cycle; thresholds of 8 to 14 also passed a screen of the hardest phases, 4 and 16 did not. Other seeds and queue spacings were not swept.
+     - run record "Push entries released at the write data"; directed bench
+   * - Q5
+     - The change has not been through layout, and the request select sits behind ``link_req_ready``, a port whose path was short at 1.0 ns in an earlier layout.
+     - medium
+     - The new terms come from flops (the room flag and the wait bit) and the queue heads, so ``link_req_ready`` still only enables the load. The layouts of every configuration are still to be made from this RTL; see the README.
+     - sign-off runs of each configuration, pending

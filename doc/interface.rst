@@ -305,6 +305,8 @@ Conflicts and their outcomes
      - the snoop follows the merge and its data holds that record; records accepted after the snoop reached the pipeline head wait for it
    * - two snoops to one line
      - answered in the order accepted
+   * - RdOwn and DirtyEvict waiting for ``link_req``
+     - the order is free; the two never name one line, because a line's DirtyEvict follows its GO and a record to a pushing line waits for the push's write data before its RdOwn
    * - snoop and push data waiting for ``link_wdata``
      - a snoop's line read goes ahead of waiting push reads; data already read leaves in the order read
 
@@ -416,7 +418,7 @@ From the second cycle after enable is written low, no record is accepted, and sn
 Records already in the skid buffers still enter the pipeline.
 A flush stops the record ports, pushes every owned line, pushes every pending line as soon as its GO arrives, and ends when no line is pending, owned or pushing.
 The flush first waits until every record accepted before it has merged or allocated its line, and a record that waits for a push waits for that push's write data.
-From the later of the flush write and that point, while the flush meets no owned line with every push entry busy, it sends the DirtyEvict of every owned line within 512 + S + 32 cycles, where S is the number of snoops taken meanwhile.
+From the later of the flush write and that point, while the flush meets no owned line with every push entry busy, it sends the DirtyEvict of every owned line within 512 + S + 32 cycles while ``link_req_ready`` is high, where S is the number of snoops taken meanwhile.
 It ends within 32 cycles of the later of that deadline and the last write data accepted.
 Records are accepted again when the flush ends, if enable is 1.
 
@@ -473,8 +475,9 @@ With N ownership entries and N push entries (N = ``TRACKER_ENTRIES``), the engin
 - DirtyEvict: from the ``link_req`` transfer to the GO_WritePull transfer, at most 4N - 16 cycles.
 
 The rest of 4N is the engine's own part of each round trip.
-For RdOwn it is at most 8 cycles, from the tracker entry's allocation to the request's transfer and from the GO to the entry's release.
-For DirtyEvict it is at most 16 cycles, of which 6 run from the GO_WritePull transfer to the first cycle of ``link_wdata_valid``.
+Without a wait on ``link_req``, it is at most 8 cycles for RdOwn, from the tracker entry's allocation to the request's transfer and from the GO to the entry's release, and 10 cycles for DirtyEvict, of which 6 run from the GO_WritePull transfer to the first cycle of ``link_wdata_valid``.
+RdOwn and DirtyEvict share ``link_req``, so either can wait there behind the other, and the bounds above leave room for these waits.
+The rate is stated with ``link_req_ready`` and ``link_wdata_ready`` high.
 Snoops take head slots and line reads, and while they run, these parts can grow by a few cycles.
 
 A snoop is answered within 9 cycles, counted from the ``snp_req`` transfer to the first cycle of ``snp_rsp_valid``, when no earlier snoop is waiting for its response or its data, no merge to the line is in the pipeline, no fill of the line waits to be queued, and ``snp_rsp_ready`` and ``link_wdata_ready`` are high.

@@ -285,7 +285,7 @@ A GO whose data has not been transferred at all is a protocol error, and it is d
 
 Requests leave from one output register at the pins.
 RdOwn requests go ahead of DirtyEvicts, because an ownership entry has half the engine cycles of a push entry in its round trip, and a burst of GOs that starts eight pushes must not hold back the RdOwns of the next eight lines.
-While at least 12 ownership entries are free, a DirtyEvict that has waited a cycle at the head of its queue goes first instead, so that the two alternate (section Throughput).
+While at least 12 ownership entries are free, a DirtyEvict that has waited a cycle at the head of its queue goes first instead, so that the two alternate while ``link_req_ready`` stays high (section Throughput); with ``link_req_ready`` low in between, every waiting DirtyEvict goes first.
 A snoop's line read goes ahead of waiting push reads, and lines already read leave on ``link_wdata`` in the order read.
 The line read has four places in front of the pins (the output register and a three-entry skid queue), because a place is taken for the five cycles from the read decision to its release, and eight write pulls can come in a burst.
 A snoop's line read waits in a four-entry queue ahead of the line read arbiter, and the snoop engine lets a snoop in only with a place in it, so the queue does not overflow while ``link_wdata`` is stalled.
