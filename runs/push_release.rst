@@ -154,7 +154,32 @@ Three settings changed for it:
 - The speed grade's check that every engine port's buffer joins its skid region found 1,423 of 1,424: the resizer had left an inverter as the only cell on ``eng_valid[7]``. The regions now take an inverter as well.
 - The halt-on-error ECO's patch script matched a patch net to a base net that agreed with it on the 8,192 planning patterns but not on the 32,768 fresh ones, so ``u_regs.enable`` differed in the self-check. Leaving that base net out only picked another of the same kind, and the check on a third set of patterns failed. The script now builds such a patch net from its gates in a second plan (30 spares used, 63 nets routed again, against 23 and 50 on 829221d) and checks the result on a third set of patterns.
 
-No whole sign-off run has been made on these layouts yet.
+Whole sign-off run of the frozen layout
+---------------------------------------
+
+``make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record`` on a clean clone of 74401d6 rebuilt the frozen layout with the same DEF (sha256 872afc29) and ended the sign-off command with SIGNOFF PASS: 28 checks passed, the constraint audit included (5,950 s of the 121 minutes), and the figures went into ``runs/signoff.csv``.
+Setup slack is +30.4 ps at SS, hold +4.7 ps at FF, power 64.9 mW on the workload, and the record rate of the locked workload 1.0.
+
+::
+
+   PASS  slack        36 of 36 items passed, 596 s
+   PASS  lvs          7 of 7 items passed, 694 s
+   PASS  sdc          21 of 21 items passed, 5950 s
+   figures: ... power_mw=64.8911 period_ns=1.111 setup_slack_ns=0.030385 hold_slack_ns=0.004687
+   SIGNOFF PASS nectarine_cwb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks in the same ``make signoff`` failed one item that is not listed:
+
+::
+
+   FAIL wire_cap: hold WNS -2.37 ps at fast with the update's wire capacitance (extract)
+
+The frozen layout is meant to keep positive slack under the kit update's wire capacitance, so that the ECO starts from it, and with the hold margin of 15 ps it misses by 2.37 ps at the fast corner; the kit-update ECO of the same layout holds (+4.4 ps at sign-off).
+The placed-cell count is the listed miss (67,822), the six listed rate runs stayed open, and every other own check passed (SLVT 1.84%, 8 scan chains of 17,648 flops, scan shift, X check, 11 of 11 four-state runs, the other directed runs).
+The clock report gave ``clk`` insertion of 368.2 to 411.3 ps at SS with port registers from -18.8 to +22.4 ps of the mean (9.4 ps in release 1.0), and 5,825 hold buffers.
+All lines are in ``runs/signoff_mended/checks_record_74401d6.txt``.
+
+The RTL has changed again since (the request order of 97bdd23), so this run stands for the RTL of c87556d only, and every configuration must be laid out and signed off again.
 
 Sweep with the short round trips
 --------------------------------

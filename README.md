@@ -8,7 +8,7 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 Placement of the frozen layout of the current RTL (DEF 872afc29), drawn by `make placement-image` at 68427d0.
 
-**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. The rate reaches one record a cycle at every phase of the round-trip sweep since the request order of 97bdd23, which has not yet been laid out. Every configuration has been laid out again from the RTL of c87556d with the settings of 74401d6; partial sign-off runs (slack, electrical, placement, size) pass on all six, and the whole runs are still to be made. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
+**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. The rate reaches one record a cycle at every phase of the round-trip sweep since the request order of 97bdd23, which has not yet been laid out. Every configuration has been laid out again from the RTL of c87556d with the settings of 74401d6, and partial sign-off runs (slack, electrical, placement, size) pass on all six; the frozen layout's whole run ended with SIGNOFF PASS, but its own check of the kit update's wire capacitance misses hold by 2.37 ps. All six must be laid out and signed off again on the RTL of 97bdd23. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
 
 **RTL:** frozen at commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638), and mended after the releases at 829221d (with the readies' mask at 7ea873e, merged there) and at c87556d (a push writes its final tag word when it starts and its entry goes with the write data). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
@@ -35,6 +35,8 @@ Paths through the SRAM macros rest on their typical-only timing views, so those 
 The frozen flow repairs hold to a margin of 15 ps since 74401d6: with 10 ps, one input-port path (`eng_addr[363]`) ended 1.0 ps short at sign-off, where the flow's global-route estimate had read it 11 ps better.
 The speed grade's skid regions now take an inverter that the resizer leaves as a port's only cell (`eng_valid[7]`).
 The halt-on-error ECO's patch planned one cut point onto a base net that agreed with it only on the planning patterns; the patch script now builds such a net from its gates in a second plan and checks the result on a third set of patterns.
+
+The frozen layout of this table was signed off in a whole run: `make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record` on a clean clone of 74401d6 gave SIGNOFF PASS with 28 checks, the constraint audit included, and wrote runs/signoff.csv (power 64.9 mW on the workload). The project's own checks of that run failed one item: with the kit update's wire capacitance the frozen layout misses hold by 2.37 ps at the fast corner, against the target that the ECO start with positive slack (the ECO itself holds, +4.4 ps); the port registers' clock spread is 22.4 ps (`runs/signoff_mended/checks_record_74401d6.txt`, run record "Push entries released at the write data").
 
 The RTL of 829221d, before the push release, was signed off once in a whole run: `make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record` on a clean clone of 0acb06b gave SIGNOFF PASS with 28 checks, the constraint audit included (frozen DEF 0b96ad38; `runs/signoff_mended/checks_record_0acb06b.txt`, run record "Mended RTL").
 That run stands for the older RTL only.
@@ -250,7 +252,9 @@ Sign-off runs so far:
 - The pipeline model takes data writes in decision order, so it does not check the order of line reads and fills at the write queues, and `make model` runs its released-line configuration without snoops, because with one snoop it takes 508 s. Its GO writes also wait while P4 writes their way or P3 hits it, which the RTL's do not, and it always finds a free ownership entry, where the RTL flags one a cycle ahead (specification, Protocol models; design review M9).
 - Mutants on the mended RTL: the locked bench alone catches all 93.3% and control 70.0%, exactly the control bar, which is what binds at a release. With the directed bench the sign-off's count is all 100% and control 85% (17 of 20); its runs `released_count +case=returned`, `way_choice` and `record_hold` catch survivors 9, 91, 98 and 103. Survivor 105 (slice 1's record valid set during reset) loads only a queue entry that no output reads before a real write counts it, so no test can show it; no proof of that is written.
 - The layouts of 829221d overflowed more at global routing than those before the mends (frozen 67 gcell edges, compact 250, speed grade 550, spare base 421); detailed routing cleared them, and their place was not traced. The layouts of c87556d were not measured the same way; their detailed routing also ends with no router marker in the flow.
-- No whole sign-off run has been made on the layouts of the current RTL (c87556d); the one whole run on the mended RTL was of 829221d's frozen layout (SIGNOFF PASS), and the constraint audit takes over two hours a configuration.
+- Whole runs: the frozen layout of c87556d passed the sign-off command in a whole run; no other configuration of that RTL had a whole run, and no configuration of the current RTL (97bdd23) has been laid out. The constraint audit takes 100 to 145 minutes a configuration.
+- Kit update's wire capacitance: the frozen layout of c87556d misses hold by 2.37 ps at the fast corner under the update's capacitance (own check `wire_cap`), against the plan's aim that the ECO start with positive slack; the hold margin of 15 ps was set for the frozen extraction alone. The ECO of that layout holds (+4.4 ps).
+- Port-register clock spread of the frozen layout of c87556d: -18.8 to +22.4 ps of the mean at SS, against 9.4 ps in release 1.0 and the 20 ps of the specification's section Clock tree; the clock report of `make signoff` holds no limit for the frozen design, so nothing failed.
 - Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof reads the released-line table and holds its state equal in both copies. `make proofs` passed on the mended RTL at 68d6daf and again with the push released at its write data: both mutant proofs and the tracker proof by k-induction, and each broken variant ended undecided as expected.
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
 - Setup at SS after the kit-update ECO is +10.9 ps at sign-off on the current RTL (+3.6 ps on 829221d, +19.8 ps in release 1.0), and its hold +4.4 ps; the ECO's repair stops once setup is met on its own extraction.
