@@ -287,3 +287,11 @@ The locked bench passes its 15 items, and the mutants check passes with all 93.3
 The four-state runs pass 11 of 11, and the unknown-output check passes.
 Not run on this RTL: synthesis and layout, the protocol models and the proofs.
 All rate runs use seed 4 with the queues 4 KiB (24 entries) or 32 KiB (40 and 32 entries) apart.
+
+Frozen layout of the request order
+----------------------------------
+
+The frozen design was laid out once from the RTL of 97bdd23 in the workspace (8 threads, DEF sha256 13e6fb16), to see the request order through timing.
+A partial sign-off run (``--only slack,electrical,placement,size``) passed: setup +29.3 ps at SS and hold +5.9 ps at FF, with 49,488 synthesized cells.
+``make check-wire-cap-routed`` on it passed: setup and hold are met at both corners with the kit update's wire capacitance.
+No whole run and no other configuration was made from this RTL.
