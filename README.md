@@ -86,7 +86,7 @@ Every release carries the five defects that the mended RTL removes (section Mend
 | 1.1 | compact derivative (nectarine_cwb_compact.toml) | efd4a1e | `--release` run: SIGNOFF PASS, 29 checks (see Compact derivative) |
 | 1.2 | speed grade `1ghz` (nectarine_cwb_1ghz.toml) | 77c92d7 | `--release` run: SIGNOFF PASS, 29 checks (see Speed grade) |
 | 1.3 | spare-cell base `1ghz_spare` and halt-on-error ECO `1ghz_meco` | not released | see Spare cells and a metal-only change |
-| none yet | all six configurations on the mended RTL | c87556d and later | partial runs only on the current RTL, not signed off (see Mended RTL: targets and results) |
+| none yet | all six configurations on the mended RTL | 97bdd23 and later | not laid out yet; the layouts of c87556d passed partial runs, and its frozen layout a whole run with one own check missed (see Mended RTL: targets and results) |
 
 ## Using it
 
