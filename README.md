@@ -10,7 +10,7 @@ Placement of the frozen layout of the current RTL (DEF 872afc29), drawn by `make
 
 **Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. The rate reaches one record a cycle at every phase of the round-trip sweep since the request order of 97bdd23, which has not yet been laid out. Every configuration has been laid out again from the RTL of c87556d with the settings of 74401d6, and partial sign-off runs (slack, electrical, placement, size) pass on all six; the frozen layout's whole run ended with SIGNOFF PASS, but its own check of the kit update's wire capacitance misses hold by 2.37 ps. All six must be laid out and signed off again on the RTL of 97bdd23. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
 
-**RTL:** frozen at commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638), and mended after the releases at 829221d (with the readies' mask at 7ea873e, merged there) and at c87556d (a push writes its final tag word when it starts and its entry goes with the write data). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
+**RTL:** frozen at commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638), and mended after the releases at 829221d (with the readies' mask at 7ea873e, merged there) at c87556d (a push writes its final tag word when it starts and its entry goes with the write data) and at 97bdd23 (DirtyEvicts alternate with RdOwns while ownership entries have room). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
 ## Mended RTL: targets and results
 
@@ -252,7 +252,7 @@ Sign-off runs so far:
 - The pipeline model takes data writes in decision order, so it does not check the order of line reads and fills at the write queues, and `make model` runs its released-line configuration without snoops, because with one snoop it takes 508 s. Its GO writes also wait while P4 writes their way or P3 hits it, which the RTL's do not, and it always finds a free ownership entry, where the RTL flags one a cycle ahead (specification, Protocol models; design review M9).
 - Mutants on the mended RTL: the locked bench alone catches all 93.3% and control 70.0%, exactly the control bar, which is what binds at a release. With the directed bench the sign-off's count is all 100% and control 85% (17 of 20); its runs `released_count +case=returned`, `way_choice` and `record_hold` catch survivors 9, 91, 98 and 103. Survivor 105 (slice 1's record valid set during reset) loads only a queue entry that no output reads before a real write counts it, so no test can show it; no proof of that is written.
 - The layouts of 829221d overflowed more at global routing than those before the mends (frozen 67 gcell edges, compact 250, speed grade 550, spare base 421); detailed routing cleared them, and their place was not traced. The layouts of c87556d were not measured the same way; their detailed routing also ends with no router marker in the flow.
-- Whole runs: the frozen layout of c87556d passed the sign-off command in a whole run; no other configuration of that RTL had a whole run, and no configuration of the current RTL (97bdd23) has been laid out. The constraint audit takes 100 to 145 minutes a configuration.
+- Whole runs: the frozen layout of c87556d passed the sign-off command in a whole run; no other configuration of that RTL had a whole run, and of the current RTL (97bdd23) only the frozen design was laid out once, with a partial run. The constraint audit takes 100 to 145 minutes a configuration.
 - Kit update's wire capacitance: the frozen layout of c87556d misses hold by 2.37 ps at the fast corner under the update's capacitance (own check `wire_cap`), against the plan's aim that the ECO start with positive slack; the hold margin of 15 ps was set for the frozen extraction alone. The ECO of that layout holds (+4.4 ps), and a first frozen layout of 97bdd23 (DEF 13e6fb16, setup +29.3 ps and hold +5.9 ps in a partial sign-off run) passes the check.
 - Clock tree of the frozen layout of c87556d: `clk` insertion from 368.2 to 411.3 ps at SS (43.1 ps, against 23.9 ps in release 1.0) and port registers from -18.8 to +22.4 ps of the mean, beyond the 20 ps of the specification's section Clock tree; the clock report of `make signoff` holds no limit for the frozen design, so nothing failed, and the cause was not traced.
 - Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof reads the released-line table and holds its state equal in both copies. `make proofs` passed on the mended RTL at 68d6daf and again with the push released at its write data: both mutant proofs and the tracker proof by k-induction, and each broken variant ended undecided as expected.
