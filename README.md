@@ -6,11 +6,11 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-Placement of the frozen layout of the current RTL (DEF 872afc29), drawn by `make placement-image` at 68427d0.
+Placement of the frozen layout of the RTL of c87556d (DEF 872afc29), drawn by `make placement-image` at 68427d0.
 
-**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. The rate reaches one record a cycle at every phase of the round-trip sweep since the request order of 97bdd23, which has not yet been laid out. Every configuration has been laid out again from the RTL of c87556d with the settings of 74401d6, and partial sign-off runs (slack, electrical, placement, size) pass on all six; the frozen layout's whole run ended with SIGNOFF PASS, but its own check of the kit update's wire capacitance misses hold by 2.37 ps. All six must be laid out and signed off again on the RTL of 97bdd23. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
+**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. The rate reaches one record a cycle at every phase of the round-trip sweep since the request order of 97bdd23, of which only one trial layout of the frozen design was made. Every configuration has been laid out again from the RTL of c87556d with the settings of 74401d6, and partial sign-off runs (slack, electrical, placement, size) pass on all six; the frozen layout's whole run ended with SIGNOFF PASS, but its own check of the kit update's wire capacitance misses hold by 2.37 ps. All six must be laid out and signed off again on the RTL of 97bdd23. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
 
-**RTL:** frozen at commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638), and mended after the releases at 829221d (with the readies' mask at 7ea873e, merged there) at c87556d (a push writes its final tag word when it starts and its entry goes with the write data) and at 97bdd23 (DirtyEvicts alternate with RdOwns while ownership entries have room). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
+**RTL:** frozen at commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638), and mended after the releases at 829221d (with the readies' mask at 7ea873e, merged there), at c87556d (a push writes its final tag word when it starts and its entry goes with the write data) and at 97bdd23 (DirtyEvicts alternate with RdOwns while ownership entries have room). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
 ## Mended RTL: targets and results
 
