@@ -255,7 +255,7 @@ Sign-off runs so far:
 - Whole runs: the frozen layout of c87556d passed the sign-off command in a whole run; no other configuration of that RTL had a whole run, and of the current RTL (97bdd23) only the frozen design was laid out once, with a partial run. The constraint audit takes 100 to 145 minutes a configuration.
 - Kit update's wire capacitance: the frozen layout of c87556d misses hold by 2.37 ps at the fast corner under the update's capacitance (own check `wire_cap`), against the plan's aim that the ECO start with positive slack; the hold margin of 15 ps was set for the frozen extraction alone. The ECO of that layout holds (+4.4 ps), and a first frozen layout of 97bdd23 (DEF 13e6fb16, setup +29.3 ps and hold +5.9 ps in a partial sign-off run) passes the check.
 - Clock tree of the frozen layout of c87556d: `clk` insertion from 368.2 to 411.3 ps at SS (43.1 ps, against 23.9 ps in release 1.0) and port registers from -18.8 to +22.4 ps of the mean, beyond the 20 ps of the specification's section Clock tree; the clock report of `make signoff` holds no limit for the frozen design, so nothing failed, and the cause was not traced.
-- Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof reads the released-line table and holds its state equal in both copies. `make proofs` passed on the mended RTL at 68d6daf and again with the push released at its write data: both mutant proofs and the tracker proof by k-induction, and each broken variant ended undecided as expected.
+- Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof reads the released-line table and holds its state equal in both copies. `make proofs` passed on the mended RTL at 68d6daf and again with the push released at its write data: both mutant proofs and the tracker proof by k-induction, and each broken variant ended undecided as expected. On the request order of 97bdd23, which adds an output to the tracker, the mutant-94 proof's induction step had not ended after 53 minutes (beside CI, a layout and a sign-off run) and was stopped, so the proofs are not shown for that RTL.
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
 - Setup at SS after the kit-update ECO is +10.9 ps at sign-off on the current RTL (+3.6 ps on 829221d, +19.8 ps in release 1.0), and its hold +4.4 ps; the ECO's repair stops once setup is met on its own extraction.
 - The constraint audit of the sign-off command takes 110 to 126 minutes of a whole run on this design, so each whole run takes over two hours (run record "Sign-off of the frozen design").
