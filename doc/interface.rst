@@ -354,7 +354,7 @@ From the take of a request of its own until its response is loaded into ``ring_o
 While the response waits on ``ring_out``, the node can take one more packet, which leaves after the response.
 A response carries the request's write and address fields.
 While the core is in reset or clearing its tags, a request to this node is answered with NOT_READY without a core access, and so is a request that was crossing to the core when the core reset was asserted.
-With ``ring_out_ready`` high, the NOT_READY response to a request that finds the core in reset or clearing leaves on the third ``ring_clk`` edge after the take, and the response of a core access on the sixth.
+With ``ring_out_ready`` high, the NOT_READY response to a request taken from the third ``ring_clk`` edge after ``rst_n`` falls until the clear ends leaves on the third ``ring_clk`` edge after the take, one taken at the first or second edge after the fall leaves on the third to fifth, and the response of a core access leaves on the sixth.
 
 Registers
 ---------
