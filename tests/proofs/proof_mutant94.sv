@@ -36,7 +36,7 @@ module proof_mutant94 (
 );
 
   // OUTPUTS OF BOTH
-  localparam W = 268;
+  localparam W = 269;
   wire [W-1:0] gold_out;
   wire [W-1:0] gate_out;
 
@@ -60,7 +60,7 @@ module proof_mutant94 (
     .own_req_valid (name``_out[131]), .own_req_index (name``_out[137:132]), .own_req_line (name``_out[179:138]), \
     .own_req_take (own_req_take), \
     .push_req_valid (name``_out[180]), .push_req_index (name``_out[186:181]), .push_req_line (name``_out[228:187]), \
-    .push_req_take (push_req_take), \
+    .push_req_take (push_req_take), .own_room (name``_out[268]), \
     .rsp_valid (rsp_valid), .rsp_opcode (rsp_opcode), .rsp_tag (rsp_tag), .rdata_tag (rdata_tag), \
     .rdata_held (rdata_held), .rdata_move (rdata_move), \
     .fill_valid (name``_out[229]), .fill_pair (name``_out[230]), .fill_row (name``_out[238:231]), \

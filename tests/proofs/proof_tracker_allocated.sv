@@ -96,6 +96,7 @@ module proof_tracker_allocated (
     .push_req_index      (),
     .push_req_line       (),
     .push_req_take       (push_req_take),
+    .own_room            (),
     .rsp_valid           (rsp_valid),
     .rsp_opcode          (rsp_opcode),
     .rsp_tag             (rsp_tag),
