@@ -108,7 +108,7 @@ The RVT tree's figures other than clock power come from a layout with run 3's se
 Runs
 ----
 
-The placement picture of run 5 is runs/compact_placement.png.
+The picture runs/compact_placement.png shows the derivative laid out from the RTL of 97bdd23 (run record "Layouts of the request order").
 
 .. list-table::
    :header-rows: 1

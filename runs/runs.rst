@@ -299,3 +299,63 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 0 router markers
      - 74,109
      - 11,373
+   * - `frozen, request order <request_order_layouts.rst>`_
+     - 97bdd23 (built at 3ca033f)
+     - GDS; partial sign-off (4 passed)
+     - +29.3 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 63 edges
+     - 0 router markers
+     - 66,241
+     - 10,600
+   * - `kit-update ECO, request order <request_order_layouts.rst>`_
+     - 97bdd23 (built at 3ca033f)
+     - ECO to GDS; partial sign-off (4 passed)
+     - +22.8 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - not measured
+     - 0 router markers
+     - 69,845
+     - 10,952
+   * - `compact, request order <request_order_layouts.rst>`_
+     - 97bdd23 (built at 3ca033f)
+     - GDS; partial sign-off (4 passed)
+     - +31.2 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 2,755 edges
+     - 0 router markers
+     - 70,705
+     - 10,983
+   * - `1ghz, request order <request_order_layouts.rst>`_
+     - 97bdd23 (built at 3ca033f)
+     - GDS; partial sign-off (4 passed)
+     - +17.2 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 97 edges
+     - 0 router markers
+     - 72,028
+     - 11,108
+   * - `1ghz_spare, request order <request_order_layouts.rst>`_
+     - 97bdd23 (built at 3ca033f)
+     - GDS; partial sign-off (4 passed)
+     - +20.4 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 115 edges
+     - 0 router markers
+     - 72,329
+     - 11,027
+   * - `1ghz_meco, request order <request_order_layouts.rst>`_
+     - 97bdd23 (built at 3ca033f)
+     - metal-only ECO to GDS; partial sign-off (4 passed)
+     - +20.3 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - not measured
+     - 0 router markers
+     - 72,329
+     - 11,027

@@ -1,0 +1,96 @@
+Layouts of the request order
+============================
+
+Every configuration was laid out again from the RTL of 97bdd23, in which a DirtyEvict that has waited a cycle goes ahead of a RdOwn while at least 12 ownership entries are free (run record "Push entries released at the write data", section Request order at short RdOwn round trips).
+The settings are those of b641f7d, and every layout was built in the workspace at 8 threads from commit 3ca033f.
+No setting changed for this round.
+
+Layouts and partial runs
+------------------------
+
+Each layout passed a partial sign-off run of slack, electrical, placement and size (``signoff run CONFIG --only slack,electrical,placement,size``).
+Placed cells and routed utilization come from ``make check-utilization-routed`` (``check-utilization-eco`` for the ECO), the floorplan utilization from ``make check-floorplan``, and the overflow from the final congestion report of the flow's global routing.
+Detailed routing ended with no violation in every flow log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - DEF sha256
+     - setup at SS
+     - hold at FF
+     - placed cells
+     - utilization, floorplan / routed
+     - global-route overflow
+   * - frozen
+     - 13e6fb16
+     - +29.3 ps
+     - +5.9 ps
+     - 66,241
+     - 55.11% / 59.34%
+     - 63 edges
+   * - kit-update ECO
+     - cadcf404
+     - +22.8 ps
+     - +7.9 ps
+     - 69,845
+     - same netlist / 60.24%
+     - not measured
+   * - compact
+     - c2d1ce8b
+     - +31.2 ps
+     - +8.4 ps
+     - 70,705
+     - 68.09% / 73.86%
+     - 2,755 edges
+   * - 1ghz
+     - c8089575
+     - +17.2 ps
+     - +8.2 ps
+     - 72,028
+     - 68.10% / 74.25%
+     - 97 edges
+   * - 1ghz_spare
+     - 3c4eb57a
+     - +20.4 ps
+     - +4.7 ps
+     - 72,329
+     - 68.10% / 73.99%
+     - 115 edges
+   * - 1ghz_meco
+     - 609230e1
+     - +20.3 ps
+     - +5.3 ps
+     - 72,329
+     - same netlist / 73.99%
+     - not measured
+
+The same configurations on the RTL of c87556d gave setup +30.4, +10.9, +38.9, +11.8, +9.9 and +9.2 ps and hold +4.7, +4.4, +8.5, +7.0, +9.0 and +9.0 ps in the same order (run record "Push entries released at the write data", section Layouts).
+The frozen layout had been made once before from this RTL, and the clean clone of the whole run below rebuilt it with the same DEF.
+
+The compact derivative's global routing overflows 2,755 gcell edges, 648 on M2, 874 on M4 and 1,233 on M6, against 250 on the RTL of 829221d; its detailed routing clears them, and where they lie was not traced.
+The speed grade and the spare base, with their skid regions and taller south band, overflow 97 and 115.
+
+The halt-on-error ECO on the new spare base used 28 spares and routed 59 nets again, 31 of which had wire, with no router marker.
+
+The frozen design's own checks pass apart from the listed misses: the kit update's wire capacitance (``wire_cap``) is met at both corners, SLVT is 1.42%, the 8 scan chains hold 17,650 flops and shift 64 bits each.
+The ECO keeps all 12 macros and 99.98% of its 42,325 unreplaced cells at their frozen place, and has no banned instance.
+
+Clock tree of the frozen layout
+-------------------------------
+
+``make clock-report`` on the frozen layout gives ``clk`` insertion from 338.6 to 375.2 ps at SS (36.6 ps) and from 200.2 to 224.5 ps at FF, with the port registers from -13.0 to +17.7 ps of the mean at SS, within the 20 ps of the specification's section Clock tree.
+On the RTL of c87556d the port registers reached +22.4 ps.
+``make clock-sink-trace`` shows the 300 latest registers as gated flops of the tracker's push entries in the north hub (level 9 and 10, 371.0 ps mean), and the earliest spread over the slices, so the frozen tree keeps a register spread above 20 ps, as release 1.0's did (23.9 ps).
+The speed grade's macro clock taps were not tried on the frozen flow.
+
+Proofs
+------
+
+``make proofs`` passes on this RTL (33 minutes at ``-j4``): the tracker's proof and the proofs of mutants 94 and 104 hold by k-induction, and both broken variants end undecided.
+The mutant-94 miter now compares the tracker's new ``own_room`` output as well; an earlier attempt with the output left out was stopped after 53 minutes of induction and is not counted.
+
+Pictures
+--------
+
+``make placement-image`` and its ``compact-``, ``1ghz-`` and ``1ghz_spare-`` forms drew runs/placement.png, runs/compact_placement.png, runs/1ghz_placement.png and runs/1ghz_spare_placement.png from these layouts.

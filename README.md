@@ -6,7 +6,7 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 ![placement](runs/placement.png)
 
-Placement of the frozen layout of the RTL of c87556d (DEF 872afc29), drawn by `make placement-image` at 68427d0.
+Placement of the frozen layout of the RTL of 97bdd23 (DEF 13e6fb16), drawn by `make placement-image` at 3ca033f.
 
 **Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. The rate reaches one record a cycle at every phase of the round-trip sweep since the request order of 97bdd23, of which only one trial layout of the frozen design was made. Every configuration has been laid out again from the RTL of c87556d with the settings of 74401d6, and partial sign-off runs (slack, electrical, placement, size) pass on all six; the frozen layout's whole run ended with SIGNOFF PASS, but its own check of the kit update's wire capacitance misses hold by 2.37 ps. All six must be laid out and signed off again on the RTL of 97bdd23. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
 
