@@ -94,3 +94,11 @@ Pictures
 --------
 
 ``make placement-image`` and its ``compact-``, ``1ghz-`` and ``1ghz_spare-`` forms drew runs/placement.png, runs/compact_placement.png, runs/1ghz_placement.png and runs/1ghz_spare_placement.png from these layouts.
+
+Rate at other queue spacings
+----------------------------
+
+``make rate-sweep`` places the eight completion queues 4 KiB apart at 24 entries and 32 KiB apart at 40, and ``RATE_SWEEP_QUEUE_KIB`` now sets one spacing for both.
+With 4 KiB and with 32 KiB at both sizes, the sweep of this RTL gives ``phases run: 1890`` and ``phases below one record a cycle: none`` each, about 9 minutes a sweep.
+At 4 KiB the queues' first lines fall into two sets and at 32 KiB into one, and larger spacings map them the same way as 32 KiB.
+Spacings of 1 and 2 KiB were started and stopped: each queue holds 64 lines (4 KiB), so the queues overlap and records meet lines whose push has not completed, which the interface's rate statement excludes, and those runs do fall below one record a cycle (0.9375 at 24 entries, 88/80, with 1 KiB).

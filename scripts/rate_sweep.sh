@@ -3,9 +3,10 @@
 # Runs the directed bench's rate run over a grid of host round trips inside the interface's bounds
 # (RdOwn from 4N - 8 down to RATE_SWEEP_LOW, 16 unless set, DirtyEvict from 4N - 16 down to 4N - 32 in
 # steps of 2), at 24 and 40 tracker entries, with the builds that scripts/directed_bench.sh left in
-# BENCH_DIR. It prints the rows of RdOwn round trips with a phase below one record a cycle, the count
-# of phases, and every miss. It is a report: it fails only when a build is missing or a run prints no
-# figure.
+# BENCH_DIR. The completion queues stand 4 KiB apart at 24 entries and 32 KiB at 40, or
+# RATE_SWEEP_QUEUE_KIB apart at both. It prints the rows of RdOwn round trips with a phase below one
+# record a cycle, the count of phases, and every miss. It is a report: it fails only when a build is
+# missing or a run prints no figure.
 set -e
 dir=$1
 for entries in 24 40; do
@@ -17,6 +18,7 @@ for entries in 24 40; do
   bound=$((4 * entries))
   queue=4
   [ "$entries" = 40 ] && queue=32
+  queue=${RATE_SWEEP_QUEUE_KIB:-$queue}
   echo "N $entries: rows with a miss, RdOwn round trip, then DirtyEvict round trip = records a cycle over 4000 cycles"
   rdown=$((bound - 8))
   while [ "$rdown" -ge "${RATE_SWEEP_LOW:-16}" ]; do
