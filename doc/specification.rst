@@ -948,7 +948,7 @@ The stage below it took 65 ps against 34 ps on the earliest branches, which is t
 The builder's own estimate, before the macro buffers, had 14 ps of skew, and the router's layers were not the cause (the late branch's upper nets are 96% on M5 to M7, the early ones' 95%).
 
 The speed grade's first layout, with the derivative's settings at 1.0 ns, had 399.0 ps of mean insertion at SS and 32.7 ps between its earliest and latest register.
-The speed grade keeps the builder's tree and fixes that cause: each macro clock buffer is driven by a tap buffer (BUFx8) placed beside the driver of the tree net that the lead calls for, so that net carries one input nearby.
+The derivative's settings fix that cause for the speed grade and the derivative alike, and release 1.1 keeps its tree: each macro clock buffer is driven by a tap buffer (BUFx8) placed beside the driver of the tree net that the lead calls for, so that net carries one input nearby.
 We also tried a trunk built by script from the floorplan, with the builder below 15 taps in the hub and the bands and every gate copy and plain flop group driving its leaves through a level of its own (run record "Speed grade").
 It took the tree from 9 levels to 5 to 7 and removed the fanout-1 padding, but its taps could not be balanced on the estimated wires that the builder sees, and it left 53 ps of skew, so the speed grade does not use it.
 

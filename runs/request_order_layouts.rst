@@ -3,7 +3,7 @@ Layouts of the request order
 
 Every configuration was laid out again from the RTL of 97bdd23, in which a DirtyEvict that has waited a cycle goes ahead of a RdOwn while at least 12 ownership entries are free (run record "Push entries released at the write data", section Request order at short RdOwn round trips).
 The settings are those of b641f7d, and every layout was built in the workspace at 8 threads from commit 3ca033f.
-No setting changed for this round.
+One setting changed for this round: the compact derivative's macro clock buffers hang on tap buffers (section Macro clock taps in the compact derivative).
 
 Layouts and partial runs
 ------------------------
@@ -37,12 +37,12 @@ Detailed routing ended with no violation in every flow log.
      - same netlist / 60.24%
      - not measured
    * - compact
-     - c2d1ce8b
-     - +31.2 ps
-     - +8.4 ps
-     - 70,705
-     - 68.09% / 73.86%
-     - 2,755 edges
+     - e5024fe1
+     - +36.2 ps
+     - +6.4 ps
+     - 70,998
+     - 68.09% / 73.83%
+     - 2,735 edges
    * - 1ghz
      - c8089575
      - +17.2 ps
@@ -68,7 +68,7 @@ Detailed routing ended with no violation in every flow log.
 The same configurations on the RTL of c87556d gave setup +30.4, +10.9, +38.9, +11.8, +9.9 and +9.2 ps and hold +4.7, +4.4, +8.5, +7.0, +9.0 and +9.0 ps in the same order (run record "Push entries released at the write data", section Layouts).
 The frozen layout had been made once before from this RTL, and the clean clone of the whole run below rebuilt it with the same DEF.
 
-The compact derivative's global routing overflows 2,755 gcell edges, 648 on M2, 874 on M4 and 1,233 on M6, against 250 on the RTL of 829221d; its detailed routing clears them, and where they lie was not traced.
+The compact derivative's global routing overflows 2,735 gcell edges, 705 on M2, 897 on M4 and 1,130 on M6, against 250 on the RTL of 829221d; its detailed routing clears them, and where they lie was not traced.
 The speed grade and the spare base, with their skid regions and taller south band, overflow 97 and 115.
 
 The halt-on-error ECO on the new spare base used 28 spares and routed 59 nets again, 31 of which had wire, with no router marker.
@@ -89,6 +89,67 @@ Proofs
 
 ``make proofs`` passes on this RTL (33 minutes at ``-j4``): the tracker's proof and the proofs of mutants 94 and 104 hold by k-induction, and both broken variants end undecided.
 The mutant-94 miter now compares the tracker's new ``own_room`` output as well; an earlier attempt with the output left out was stopped after 53 minutes of induction and is not counted.
+
+Macro clock taps in the compact derivative
+------------------------------------------
+
+``make compact-clock-report`` on the first compact layout of this RTL (DEF c2d1ce8b, built with the settings of b641f7d) gave ``clk`` insertion from 326.6 to 407.3 ps at SS (80.7 ps) and port registers up to +56.3 ps from the mean.
+``make compact-clock-sink-trace`` put the 300 latest registers in the south hub (the released-line table's entries and ingress records, all behind gates at level 10), 50 ps after the mean and already 45 ps late on the builder's estimate.
+Walking their clock paths up the tree found the cause that release 1.1 had (specification, section Compact derivative): three macro clock buffers (0, 1 and 4) hang on ``clknet_4_7_0_clk``, a BUFx6f whose only other load is the branch to these registers, and two more (8 and 9) on the net above it.
+The speed grade drives each macro clock buffer from a tap buffer beside the tree net's driver, and the compact derivative now does the same (``MACRO_CLOCK_TAP`` moves from the speed grade's settings to the derivative's, so the speed grade and the spare base are unchanged, and the speed grade rebuilt with the same DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - compact layout
+     - DEF sha256
+     - ``clk`` at SS, earliest to latest
+     - port registers from the mean
+     - setup at SS
+     - hold at FF
+     - placed cells
+     - global-route overflow
+   * - macro buffers on the tree nets
+     - c2d1ce8b
+     - 326.6 to 407.3 ps (80.7)
+     - -22.9 to +56.3 ps
+     - +31.2 ps
+     - +8.4 ps
+     - 70,705
+     - 2,755 edges
+   * - macro buffers on taps
+     - e5024fe1
+     - 326.5 to 362.0 ps (35.5)
+     - -11.9 to +21.0 ps
+     - +36.2 ps
+     - +6.4 ps
+     - 70,998
+     - 2,735 edges
+
+The latest registers are still the south hub's gated flops, 16.5 ps after the mean, and the derivative's clock report holds no limit, as for release 1.1.
+
+Clock reports of the speed grade and the spare base
+---------------------------------------------------
+
+The project's clock report holds the speed grade's register spread to 25 ps and its port registers to 20 ps of the mean, and the spare base's to 20 and 20 ps (specification, sections Clock tree and Speed grade).
+On these layouts both fail:
+
+::
+
+   make 1ghz-clock-report
+   clk       slow    17499   334.0   343.4   365.6    6091    -9.3     7.9    9.3
+   FAIL skew_slow: clk registers spread over 31.6 ps (at most 25), port registers within 9.3 ps of the mean (at most 20)
+   PASS skew_fast: clk registers spread over 24.6 ps (at most 25), port registers within 7.2 ps of the mean (at most 20)
+   make 1ghz_spare-clock-report
+   clk       slow    17539   328.2   345.1   367.9    6091   -16.7    17.0   17.0
+   FAIL skew_slow: clk registers spread over 39.8 ps (at most 20), port registers within 17.0 ps of the mean (at most 20)
+   FAIL skew_fast: clk registers spread over 28.2 ps (at most 20), port registers within 11.2 ps of the mean (at most 20)
+
+Release 1.2's speed grade spread over 24.2 ps and the spare base of release 1.3 over 16.1 ps; the layouts of 829221d and c87556d were not measured.
+In both, the latest registers are gated flops of the tag pipeline's data stages (``p1_data``, ``p2_data``, ``p3_data``), whose gate copies serve groups spread from the hub into slice 1, with one leaf buffer up to 67 um from its copy.
+In the speed grade the latest and earliest 300 registers lie 4 ps apart on the builder's estimate and 19 ps apart once extracted (the earliest branch's stage 5 comes out 16 ps faster than estimated, the latest's 8 ps), the difference that the specification's section Speed grade describes.
+In the spare base they lie 18 ps apart already on the estimate, within the builder's bound of 20 ps, and extraction adds 10 ps.
+Neither is mended here, so the whole runs of these two configurations would fail their clock reports; a balance of the routed tree on extracted arrivals is the remedy that this points to, and was not tried.
 
 Pictures
 --------

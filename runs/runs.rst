@@ -329,6 +329,16 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 0 router markers
      - 70,705
      - 10,983
+   * - `compact, macro clock taps <request_order_layouts.rst>`_
+     - 97bdd23 (built with the taps)
+     - GDS; partial sign-off (4 passed)
+     - +36.2 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 2,735 edges
+     - 0 router markers
+     - 70,998
+     - 10,974
    * - `1ghz, request order <request_order_layouts.rst>`_
      - 97bdd23 (built at 3ca033f)
      - GDS; partial sign-off (4 passed)

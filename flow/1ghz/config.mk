@@ -18,10 +18,6 @@ export SKID_BAND_HEIGHT = 14
 # The engine ports' buffers join their skid regions once placement has added them.
 export POST_GLOBAL_PLACE_TCL = $(GHZ_ROOT)/skid_buffers.tcl
 
-# CLOCK TREE
-# Each macro's clock buffer is driven from a tap buffer beside the tree net's driver.
-export MACRO_CLOCK_TAP = BUFx8_ASAP7_75t_L
-
 # REPAIR
 # Sign-off read the flow's last setup slack within a picosecond, so repair after the tree keeps a margin.
 export SETUP_SLACK_MARGIN = 10

@@ -103,6 +103,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -root_
 
 export MACRO_CLOCK_LEAD = 30
 export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# Each macro's clock buffer is driven from a tap buffer beside the driver of the tree net it hangs on.
+# Hung directly, three macro buffers on one upper net made 300 registers of the south hub 50 ps late.
+export MACRO_CLOCK_TAP = BUFx8_ASAP7_75t_L
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/scripts/cts_repair.tcl
