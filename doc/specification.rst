@@ -955,6 +955,9 @@ It took the tree from 9 levels to 5 to 7 and removed the fanout-1 padding, but i
 The section Clock tree bounds skew at 20 ps so that the port registers stay near the mean arrival, from which the port budgets count.
 For the speed grade the project's clock report holds the port registers within 20 ps of the mean at every corner, as before, and the spread of all registers within 25 ps.
 The extracted upper levels come out 11 to 21 ps faster than the builder estimates them, and differently on different branches, so a tree balanced to 20 ps on the builder's estimate spreads over 21 to 25 ps once extracted; every register-to-register path carries its own skew in sign-off's timing.
+After detailed routing, the speed grade's flow therefore balances the tree on extracted arrivals: a buffer or gate copy above the earliest registers moves from LVT to RVT, one above the latest from LVT to SLVT, a cell at a time, while its registers stay inside the spread.
+The flavours share footprint and pins, so no wire changes.
+The flow stops at 21 ps for the speed grade and at 16 ps for the spare base, whose clock report allows 20 ps.
 
 Spare cells
 -----------
@@ -1035,7 +1038,7 @@ The resizer reports the 40 tie outputs as holding too many pins (RSZ-9918) and l
 
 The spare flops are clocked, on the tree like any register, with their data input tied.
 A fix that uses one then needs no clock wire, and the builder balances it with the rest.
-The 40 clock pins add about 10 uW (their pin capacitance at 1 GHz, an estimate), and the base's register spread is 16.1 ps at SS and 15.0 ps at FF.
+The 40 clock pins add about 10 uW (their pin capacitance at 1 GHz, an estimate), and the balanced base's registers spread over 14.9 ps at SS and 17.4 ps at FF.
 A tied clock would cost nothing, but the flop would be an unclocked register until used, and a fix would have to reach a clock leaf in metal.
 The spare flops are plain flops, inserted after the chains are stitched, so they stand on no scan chain, and a bit that a fix puts on one is not reached by scan.
 Stitching one into a chain in metal would change that chain's length and order, which the scan check and the test patterns hold.

@@ -18,6 +18,12 @@ export SKID_BAND_HEIGHT = 14
 # The engine ports' buffers join their skid regions once placement has added them.
 export POST_GLOBAL_PLACE_TCL = $(GHZ_ROOT)/skid_buffers.tcl
 
+# ROUTING
+# After detailed routing the tree's cells change Vt flavour on extracted arrivals until the registers
+# spread over at most this many ps at SS and at FF (the clock report allows 25).
+export POST_DETAIL_ROUTE_TCL = $(GHZ_ROOT)/clock_balance.tcl
+export CLOCK_BALANCE_GOAL = 21
+
 # REPAIR
 # Sign-off read the flow's last setup slack within a picosecond, so repair after the tree keeps a margin.
 export SETUP_SLACK_MARGIN = 10

@@ -33,3 +33,7 @@ export SPARE_CHANNEL_MOUTH = 10
 # would otherwise swap them for the slower flop of another threshold voltage.
 export SPARE_CTS_HOOK := $(POST_CTS_TCL)
 export POST_CTS_TCL = $(SPARE_ROOT)/spare_flops.tcl
+
+# ROUTING
+# The spare base's clock report allows 20 ps of spread.
+export CLOCK_BALANCE_GOAL = 16
