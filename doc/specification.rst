@@ -837,7 +837,7 @@ What each group needs and its fix:
 Threshold-voltage mix
 ~~~~~~~~~~~~~~~~~~~~~
 
-Flops and clock buffers stay LVT.
+Flops stay LVT, and clock buffers are built LVT; the balance after detailed routing (section Clock tree below) moves some of them and some gate copies to RVT or SLVT.
 Repair takes LVT first, RVT where a path has slack to spare (hold buffers and leakage), and SLVT only on paths that LVT cannot meet.
 SLVT goes to the tag compare and word select, the tracker's address match and the ingress arbiter, the groups above.
 The specification holds SLVT to at most 28% of cells; release 1.1 had 1.30%, and we expect under 10%.

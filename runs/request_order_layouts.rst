@@ -3,7 +3,8 @@ Layouts of the request order
 
 Every configuration was laid out again from the RTL of 97bdd23, in which a DirtyEvict that has waited a cycle goes ahead of a RdOwn while at least 12 ownership entries are free (run record "Push entries released at the write data", section Request order at short RdOwn round trips).
 The settings are those of b641f7d, and every layout was built in the workspace at 8 threads from commit 3ca033f.
-One setting changed for this round: the compact derivative's macro clock buffers hang on tap buffers (section Macro clock taps in the compact derivative).
+Two settings changed in this round, after the first layouts: the compact derivative's macro clock buffers hang on tap buffers (section Macro clock taps in the compact derivative, commit 7935581), and the speed grade and the spare base balance the routed clock tree by Vt flavour (section Clock balance after detailed routing, commit 3c26b18).
+The table below holds the first layouts; the compact, speed grade, spare base and metal-only ECO rows are superseded by those sections' tables.
 
 Layouts and partial runs
 ------------------------
@@ -149,7 +150,89 @@ Release 1.2's speed grade spread over 24.2 ps and the spare base of release 1.3 
 In both, the latest registers are gated flops of the tag pipeline's data stages (``p1_data``, ``p2_data``, ``p3_data``), whose gate copies serve groups spread from the hub into slice 1, with one leaf buffer up to 67 um from its copy.
 In the speed grade the latest and earliest 300 registers lie 4 ps apart on the builder's estimate and 19 ps apart once extracted (the earliest branch's stage 5 comes out 16 ps faster than estimated, the latest's 8 ps), the difference that the specification's section Speed grade describes.
 In the spare base they lie 18 ps apart already on the estimate, within the builder's bound of 20 ps, and extraction adds 10 ps.
-Neither is mended here, so the whole runs of these two configurations would fail their clock reports; a balance of the routed tree on extracted arrivals is the remedy that this points to, and was not tried.
+Both point to the same remedy: balancing the routed tree on extracted arrivals, which the builder cannot see.
+
+Clock balance after detailed routing
+------------------------------------
+
+The speed grade (and so the spare base) now runs flow/1ghz/clock_balance.tcl after detailed routing.
+It extracts the routed wires, takes every ``clk`` register's late arrival at SS and early arrival at FF, and moves single cells of the tree between Vt flavours: a buffer or gate copy above one of the 30 earliest registers goes from LVT to RVT, one above the 30 latest from LVT to SLVT, alternately, at the corner whose spread is larger.
+A cell is moved only if its registers stay at least 1 ps (SS) and 0.5 ps (FF) inside the current spread after an assumed shift of 8 ps and 5 ps.
+The flavours share footprint and pins, so no wire changes, and detailed routing is not repeated.
+The goal is 21 ps for the speed grade (limit 25 ps) and 16 ps for the spare base (limit 20 ps).
+
+A first version kept gate copies out (the flow holds them as placed, which also bars a change of master) and chose its registers by the SS arrival only; on the spare base it stopped at 20.2 ps at FF against 20, so the registers are now ranked at the corner with the larger spread.
+
+::
+
+   1ghz        Clock balance: registers spread over 32.5 ps at SS and 23.7 ps at FF before
+               Clock balance: 11 cells to RVT and 11 to SLVT, registers spread over 20.9 ps at SS and 19.6 ps at FF
+   1ghz_spare  Clock balance: registers spread over 40.5 ps at SS and 27.4 ps at FF before
+               Clock balance: 200 cells to RVT and 200 to SLVT, registers spread over 16.7 ps at SS and 16.3 ps at FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - DEF sha256
+     - ``clk`` spread at SS / FF
+     - port registers from the mean, SS / FF
+     - setup at SS
+     - hold at FF
+   * - 1ghz, builder's tree
+     - c8089575
+     - 31.6 / 24.6 ps, failed
+     - 9.3 / 7.2 ps
+     - +17.2 ps
+     - +8.2 ps
+   * - 1ghz, balanced
+     - bbfe54cb
+     - 18.5 / 20.3 ps, passed (25)
+     - 8.8 / 8.8 ps
+     - +18.2 ps
+     - +8.2 ps
+   * - 1ghz_spare, builder's tree
+     - 3c4eb57a
+     - 39.8 / 28.2 ps, failed
+     - 17.0 / 11.2 ps
+     - +20.4 ps
+     - +4.7 ps
+   * - 1ghz_spare, balanced
+     - 373ce9c2
+     - 14.9 / 17.4 ps, passed (20)
+     - 6.6 / 6.9 ps
+     - +19.9 ps
+     - +3.0 ps
+   * - 1ghz_meco on the balanced base
+     - 98583967
+     - same tree
+     - same tree
+     - +19.9 ps
+     - +2.8 ps
+
+The figures of the clock report are the project's measure (midway between early and late arrival), and those of the balance its own late and early arrivals, so they differ by up to a picosecond.
+The spare base's 400 moved cells leave its SLVT share at 6.01% (the speed grade's 22 at 5.98%); the spare base's hold fell from +4.7 to +3.0 ps at sign-off, where the moved cells shift capture clocks against the flow's hold repair, which ran before.
+The halt-on-error ECO on the balanced base used 28 spares and routed 59 nets again, as before.
+
+Whole sign-off run of the frozen layout
+---------------------------------------
+
+``make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record`` on a clean clone of 3ca033f beside the workspace rebuilt the frozen layout with the same DEF (sha256 13e6fb16) and ended the sign-off command with SIGNOFF PASS: 28 checks passed, and the figures went into ``runs/signoff.csv``.
+The constraint audit took 10,873 s of the 201 minutes, against 5,950 s in the run of 74401d6; this run shared the machine with the layouts and partial runs above, and the audit was not timed alone.
+
+::
+
+   PASS  slack        36 of 36 items passed, 910 s
+   PASS  lvs          7 of 7 items passed, 933 s
+   PASS  mutants      2 of 2 items passed, 2187 s
+   PASS  sdc          21 of 21 items passed, 10873 s
+   figures: ... power_mw=65.141 period_ns=1.111 setup_slack_ns=0.029344 hold_slack_ns=0.005913
+   SIGNOFF PASS nectarine_cwb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks in the same ``make signoff`` passed apart from the listed placed-cell miss (66,241): the kit update's wire capacitance is met at both corners (the layout of c87556d missed it by 2.37 ps of hold), SLVT is 1.42%, 8 scan chains of 17,650 flops shift, the X check and 11 of 11 four-state runs pass, and so do all 37 directed runs, the 27 rate runs included.
+The clock report is the one in section Clock tree of the frozen layout, and the layout has 6,319 hold buffers.
+The sign-off's rtl check notes that one of its 55,291 compare points, ``u_tracker.own_room`` (the ownership-room flag, registered from a count of 24 valid flags), rests on 20,000 random cycles rather than a proof.
+All lines are in ``runs/signoff_mended/checks_record_3ca033f.txt``.
 
 Pictures
 --------

@@ -301,7 +301,7 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 11,373
    * - `frozen, request order <request_order_layouts.rst>`_
      - 97bdd23 (built at 3ca033f)
-     - GDS; partial sign-off (4 passed)
+     - GDS; whole sign-off run, SIGNOFF PASS (28 passed)
      - +29.3 (sign-off)
      - 0
      - +5.9 (sign-off)
@@ -365,6 +365,36 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - +20.3 (sign-off)
      - 0
      - +5.3 (sign-off)
+     - not measured
+     - 0 router markers
+     - 72,329
+     - 11,027
+   * - `1ghz, balanced tree <request_order_layouts.rst>`_
+     - 97bdd23 (built at 3c26b18)
+     - GDS; partial sign-off (4 passed)
+     - +18.2 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 97 edges
+     - 0 router markers
+     - 72,028
+     - 11,108
+   * - `1ghz_spare, balanced tree <request_order_layouts.rst>`_
+     - 97bdd23 (built at 3c26b18)
+     - GDS; partial sign-off (4 passed)
+     - +19.9 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 115 edges
+     - 0 router markers
+     - 72,329
+     - 11,027
+   * - `1ghz_meco, balanced base <request_order_layouts.rst>`_
+     - 97bdd23 (built at 3c26b18)
+     - metal-only ECO to GDS; partial sign-off (4 passed)
+     - +19.9 (sign-off)
+     - 0
+     - +2.8 (sign-off)
      - not measured
      - 0 router markers
      - 72,329

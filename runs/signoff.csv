@@ -7,19 +7,19 @@ nectarine_cwb,bench_snoop_cycles,7
 nectarine_cwb,bench_spacing_records_per_cycle,1
 nectarine_cwb,bench_steady_end_ns,4877
 nectarine_cwb,bench_steady_start_ns,1544
-nectarine_cwb,cell_area_um2,10618.8
+nectarine_cwb,cell_area_um2,10600.5
 nectarine_cwb,core_area_um2,38970.7
 nectarine_cwb,die_area_um2,40186.1
 nectarine_cwb,excepted_endpoints,1020
 nectarine_cwb,exceptions,18
-nectarine_cwb,hold_slack_ns,0.004687
+nectarine_cwb,hold_slack_ns,0.005913
 nectarine_cwb,max_delays_ns,11.111
 nectarine_cwb,period_ns,1.111
-nectarine_cwb,power_mw,64.8911
-nectarine_cwb,setup_slack_ns,0.030385
-nectarine_cwb,synth_cells,49381
-nectarine_cwb,timed_endpoints,76336
-nectarine_cwb,wire_length_um,626996
+nectarine_cwb,power_mw,65.1413
+nectarine_cwb,setup_slack_ns,0.029344
+nectarine_cwb,synth_cells,49488
+nectarine_cwb,timed_endpoints,76344
+nectarine_cwb,wire_length_um,614636
 nectarine_cwb_1ghz,bench_evict_trip_max,87
 nectarine_cwb_1ghz,bench_rdown_trip_max,88
 nectarine_cwb_1ghz,bench_records_per_cycle,1

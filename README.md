@@ -8,38 +8,38 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 Placement of the frozen layout of the RTL of 97bdd23 (DEF 13e6fb16), drawn by `make placement-image` at 3ca033f.
 
-**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. The rate reaches one record a cycle at every phase of the round-trip sweep since the request order of 97bdd23, of which only one trial layout of the frozen design was made. Every configuration has been laid out again from the RTL of c87556d with the settings of 74401d6, and partial sign-off runs (slack, electrical, placement, size) pass on all six; the frozen layout's whole run ended with SIGNOFF PASS, but its own check of the kit update's wire capacitance misses hold by 2.37 ps. All six must be laid out and signed off again on the RTL of 97bdd23. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
+**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. All six configurations have been laid out from the current RTL (97bdd23), and partial sign-off runs (slack, electrical, placement, size) pass on all six; the frozen layout's whole run ended with SIGNOFF PASS and its own checks passed, while the other five have had no whole run yet. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
 
 **RTL:** frozen at commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638), and mended after the releases at 829221d (with the readies' mask at 7ea873e, merged there), at c87556d (a push writes its final tag word when it starts and its entry goes with the write data) and at 97bdd23 (DirtyEvicts alternate with RdOwns while ownership entries have room). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
 ## Mended RTL: targets and results
 
-The figures come from the layouts of the RTL of c87556d, built in the workspace at 8 threads from b641f7d (the frozen flow's hold margin of 74401d6 and the spare patch's second plan of b641f7d included), and judged by partial sign-off runs with `--only slack,electrical,placement,size`; placed cells and utilization come from the project's checks (run record "Push entries released at the write data").
-DEF sha256: frozen 872afc29, which a clean clone of 74401d6 rebuilt exactly.
+The figures come from the layouts of the RTL of 97bdd23, built in the workspace at 8 threads from 3ca033f (the compact derivative from 7935581, with its macro clock buffers on taps, and the speed grade, the spare base and its ECO from 3c26b18, with the routed tree balanced), and judged by partial sign-off runs with `--only slack,electrical,placement,size`; placed cells, utilization and clock spread come from the project's checks (run record "Layouts of the request order").
+DEF sha256: frozen 13e6fb16, ECO cadcf404, compact e5024fe1, 1ghz bbfe54cb, 1ghz_spare 373ce9c2, 1ghz_meco 98583967.
 Paths through the SRAM macros rest on their typical-only timing views, so those figures are estimates.
 
 | target | limit | frozen | ECO | compact | 1ghz | 1ghz_spare | 1ghz_meco | source |
 |---|---|---|---|---|---|---|---|---|
 | `clk` period | 1.111 ns; 1.0 ns for the speed grade | 1.111 ns | 1.111 ns | 1.111 ns | 1.0 ns | 1.0 ns | 1.0 ns | sign-off slack |
-| setup, `func`, SS | 0 | +30.4 ps | +10.9 ps | +38.9 ps | +11.8 ps | +9.9 ps | +9.2 ps | sign-off slack |
-| hold, both modes, all corners | 0 | +4.7 ps (FF) | +4.4 ps | +8.5 ps | +7.0 ps | +9.0 ps | +9.0 ps | sign-off slack |
-| placed cells | about 50,000 (requirements, Size), 42,500 to 57,500 | 67,822, missed | 71,613, missed | 70,218, missed | 71,126, missed | 71,619, missed | 71,619, missed | own check |
-| utilization at the floorplan | 53%; 65% for the derivatives, each within one point | 55.09%, missed | same netlist | 68.11%, missed | 68.06%, missed | 68.06%, missed | same netlist | floorplan check |
-| routed utilization | none set | 59.38% | 60.28% | 73.73% | 73.94% | 74.20% | 74.20% | own check |
+| setup, `func`, SS | 0 | +29.3 ps | +22.8 ps | +36.2 ps | +18.2 ps | +19.9 ps | +19.9 ps | sign-off slack |
+| hold, both modes, all corners | 0 | +5.9 ps (FF) | +7.9 ps | +6.4 ps | +8.2 ps | +3.0 ps | +2.8 ps | sign-off slack |
+| placed cells | about 50,000 (requirements, Size), 42,500 to 57,500 | 66,241, missed | 69,845, missed | 70,998, missed | 72,028, missed | 72,329, missed | 72,329, missed | own check |
+| utilization at the floorplan | 53%; 65% for the derivatives, each within one point | 55.11%, missed | same netlist | 68.09%, missed | 68.10%, missed | 68.10%, missed | same netlist | floorplan check |
+| routed utilization | none set | 59.34% | 60.24% | 73.83% | 74.25% | 73.99% | 73.99% | own check |
+| `clk` registers at SS: spread, port registers from the mean | 25 ps and 20 ps for the speed grade, 20 and 20 ps for the spare base, none held for the others | 36.6 ps; 17.7 ps | not measured | 35.5 ps; 21.0 ps | 18.5 ps; 8.8 ps | 14.9 ps; 6.6 ps | same tree | `make clock-report` and its forms |
+| global-route overflow | none after detailed routing | 63 edges | not measured | 2,735 edges | 97 edges | 115 edges | not measured | flow log; detailed routing ends with no violation in each |
 | checks of the partial runs | all pass | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | sign-off, partial runs |
-| records a cycle at round trips within the bounds | 1.0 | on the RTL of these layouts (c87556d), 1.000 at 1,876 of 1,890 phases swept, 14 below at RdOwn round trips of 20 to 29; on the RTL of 97bdd23, not yet laid out, 1.000 at all 1,890 | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench, `make rate-sweep` |
+| records a cycle at round trips within the bounds | 1.0 | 1.000 at all 1,890 phases swept, with the queues 4 KiB and 32 KiB apart | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench, `make rate-sweep` |
 | snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | same RTL | same RTL | same RTL | same RTL | same RTL | bench |
 | mutants caught, all and control, by the locked bench | 85%, 70% | 93.3%, 70.0% | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off mutants |
-| halt-on-error ECO: spares used, nets routed again | | | | | | | 30, 63 | ECO log |
+| halt-on-error ECO: spares used, nets routed again | | | | | | | 28, 59 | ECO log |
 
-The frozen flow repairs hold to a margin of 15 ps since 74401d6: with 10 ps, one input-port path (`eng_addr[363]`) ended 1.0 ps short at sign-off, where the flow's global-route estimate had read it 11 ps better.
-The speed grade's skid regions now take an inverter that the resizer leaves as a port's only cell (`eng_valid[7]`).
-The halt-on-error ECO's patch planned one cut point onto a base net that agreed with it only on the planning patterns; the patch script now builds such a net from its gates in a second plan and checks the result on a third set of patterns.
+The compact derivative's macro clock buffers hang on tap buffers, as the speed grade's do: on tree nets directly they made the 300 latest registers of the south hub 50 ps late (80.7 ps of spread), the cause that release 1.1 has.
+The speed grade's and the spare base's builder trees spread over 31.6 and 39.8 ps once extracted, against their clock reports' 25 and 20 ps; after detailed routing their flow now moves tree cells between Vt flavours on extracted arrivals (22 cells in the speed grade, 400 in the spare base), which changes no wire, and both reports pass (run record "Layouts of the request order", section Clock balance after detailed routing).
 
-The frozen layout of this table was signed off in a whole run: `make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record` on a clean clone of 74401d6 gave SIGNOFF PASS with 28 checks, the constraint audit included, and wrote runs/signoff.csv (power 64.9 mW on the workload). The project's own checks of that run failed one item: with the kit update's wire capacitance the frozen layout misses hold by 2.37 ps at the fast corner, against the target that the ECO start with positive slack (the ECO itself holds, +4.4 ps); the port registers' clock spread is 22.4 ps (`runs/signoff_mended/checks_record_74401d6.txt`, run record "Push entries released at the write data").
+The frozen layout of this table was signed off in a whole run: `make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record` on a clean clone of 3ca033f rebuilt the frozen DEF 13e6fb16 and gave SIGNOFF PASS with 28 checks, the constraint audit included (201 minutes beside layout runs), and wrote runs/signoff.csv (power 65.1 mW on the workload). The project's own checks of the same run passed apart from the listed placed-cell miss: the kit update's wire capacitance, SLVT 1.42%, scan chains and shift, the X check, 11 of 11 four-state runs and every directed run (`runs/signoff_mended/checks_record_3ca033f.txt`, run record "Layouts of the request order"). The other five configurations of this RTL have had partial runs only.
 
-The RTL of 829221d, before the push release, was signed off once in a whole run: `make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record` on a clean clone of 0acb06b gave SIGNOFF PASS with 28 checks, the constraint audit included (frozen DEF 0b96ad38; `runs/signoff_mended/checks_record_0acb06b.txt`, run record "Mended RTL").
-That run stands for the older RTL only.
+Earlier RTL: the frozen layouts of 829221d (clean clone of 0acb06b, DEF 0b96ad38) and of c87556d (clean clone of 74401d6, DEF 872afc29) each passed a whole run with SIGNOFF PASS and 28 checks (`runs/signoff_mended/checks_record_0acb06b.txt` and `checks_record_74401d6.txt`, run records "Mended RTL" and "Push entries released at the write data"); the latter's own checks missed the kit update's wire capacitance by 2.37 ps of hold. Those runs stand for their RTL only.
 
 ## Release 1.0: targets and results
 
@@ -86,7 +86,7 @@ Every release carries the five defects that the mended RTL removes (section Mend
 | 1.1 | compact derivative (nectarine_cwb_compact.toml) | efd4a1e | `--release` run: SIGNOFF PASS, 29 checks (see Compact derivative) |
 | 1.2 | speed grade `1ghz` (nectarine_cwb_1ghz.toml) | 77c92d7 | `--release` run: SIGNOFF PASS, 29 checks (see Speed grade) |
 | 1.3 | spare-cell base `1ghz_spare` and halt-on-error ECO `1ghz_meco` | not released | see Spare cells and a metal-only change |
-| none yet | all six configurations on the mended RTL | 97bdd23 and later | not laid out yet; the layouts of c87556d passed partial runs, and its frozen layout a whole run with one own check missed (see Mended RTL: targets and results) |
+| none yet | all six configurations on the mended RTL | 97bdd23 and later | frozen: whole run with `--record`, SIGNOFF PASS (clean clone of 3ca033f); the other five: partial runs only (see Mended RTL: targets and results) |
 
 ## Using it
 
@@ -244,25 +244,26 @@ Sign-off runs so far:
 
 ## Open
 
-- Placed cells: every layout misses the requirements' size of about 50,000 (42,500 to 57,500 in the project's check): the current RTL's frozen layout has 67,822, the compact derivative 70,218, the speed grade 71,126 and the spare base 71,619. The count by unit (specification, section Size) is the cause: flops as wide as the ports, an inverter behind many scan flops, hold buffers on port paths and clock gate copies, and since the mends the released-line table and a third write-queue entry in front of each data macro. Three attempts on the frozen design did not bring it within 15%, so the miss stands in signoff/pending and the design is not signed off.
-- Floorplan utilization: the outline was fixed at RTL freeze, and the mends after it fill the frozen core to 55.09% at the floorplan against 53%, the compact core to 68.11% and the speed grade's to 68.06% against 65%, each checked within one point; listed in signoff/pending.
-- Record rate: a push writes its line's final tag word when it starts, and its push entry is released at the write data (run record "Push entries released at the write data"). While at least 12 ownership entries are free, a DirtyEvict that has waited a cycle goes ahead of the RdOwns, so the two alternate on the request channel (same record, section Request order at short RdOwn round trips). `make rate-sweep` (RdOwn round trips from 4N - 8 down to 16, DirtyEvict from 4N - 16 to 4N - 32 in steps of 2, at 24 and 40 entries) gives one record a cycle at all 1,890 phases, and so does every DirtyEvict round trip in steps of one at 24, 32 and 40 entries. The layouts listed above were made from the RTL before this change to the request order.
+- Placed cells: every layout misses the requirements' size of about 50,000 (42,500 to 57,500 in the project's check): the current RTL's frozen layout has 66,241, the compact derivative 70,998, the speed grade 72,028 and the spare base 72,329. The count by unit (specification, section Size) is the cause: flops as wide as the ports, an inverter behind many scan flops, hold buffers on port paths and clock gate copies, and since the mends the released-line table and a third write-queue entry in front of each data macro. Three attempts on the frozen design did not bring it within 15%, so the miss stands in signoff/pending and the design is not signed off.
+- Floorplan utilization: the outline was fixed at RTL freeze, and the mends after it fill the frozen core to 55.11% at the floorplan against 53%, the compact core to 68.09% and the speed grade's to 68.10% against 65%, each checked within one point; listed in signoff/pending.
+- Record rate: a push writes its line's final tag word when it starts, and its push entry is released at the write data (run record "Push entries released at the write data"). While at least 12 ownership entries are free, a DirtyEvict that has waited a cycle goes ahead of the RdOwns, so the two alternate on the request channel (same record, section Request order at short RdOwn round trips). `make rate-sweep` (RdOwn round trips from 4N - 8 down to 16, DirtyEvict from 4N - 16 to 4N - 32 in steps of 2, at 24 and 40 entries) gives one record a cycle at all 1,890 phases, and so does every DirtyEvict round trip in steps of one at 24, 32 and 40 entries. The sweep gives the same with the queues 4 KiB and 32 KiB apart at both sizes.
 - Bogus flag timing: a snoop's mark reaches the link a cycle after P3 sets it, so push data loaded in that cycle can be first offered unmarked in the first cycle of the snoop's `snp_rsp_valid`; the interface promises the mark from the second cycle (design review D7, found by reading, not run as a directed case).
 - Released-line table: it keeps the counts of 16 released lines whose ways other lines took; when a seventeenth must be kept, the oldest count is dropped and that line's later records start a new count, so it is pushed only at an eviction or flush (interface, Line states; design review M2). No bounded table keeps every count. The drop is not counted anywhere that software can read.
 - The pipeline model takes data writes in decision order, so it does not check the order of line reads and fills at the write queues, and `make model` runs its released-line configuration without snoops, because with one snoop it takes 508 s. Its GO writes also wait while P4 writes their way or P3 hits it, which the RTL's do not, and it always finds a free ownership entry, where the RTL flags one a cycle ahead (specification, Protocol models; design review M9).
 - Mutants on the mended RTL: the locked bench alone catches all 93.3% and control 70.0%, exactly the control bar, which is what binds at a release. With the directed bench the sign-off's count is all 100% and control 85% (17 of 20); its runs `released_count +case=returned`, `way_choice` and `record_hold` catch survivors 9, 91, 98 and 103. Survivor 105 (slice 1's record valid set during reset) loads only a queue entry that no output reads before a real write counts it, so no test can show it; no proof of that is written.
-- The layouts of 829221d overflowed more at global routing than those before the mends (frozen 67 gcell edges, compact 250, speed grade 550, spare base 421); detailed routing cleared them, and their place was not traced. The layouts of c87556d were not measured the same way; their detailed routing also ends with no router marker in the flow.
-- Whole runs: the frozen layout of c87556d passed the sign-off command in a whole run; no other configuration of that RTL had a whole run, and of the current RTL (97bdd23) only the frozen design was laid out once, with a partial run. The constraint audit takes 100 to 145 minutes a configuration.
-- Kit update's wire capacitance: the frozen layout of c87556d misses hold by 2.37 ps at the fast corner under the update's capacitance (own check `wire_cap`), against the plan's aim that the ECO start with positive slack; the hold margin of 15 ps was set for the frozen extraction alone. The ECO of that layout holds (+4.4 ps), and a first frozen layout of 97bdd23 (DEF 13e6fb16, setup +29.3 ps and hold +5.9 ps in a partial sign-off run) passes the check.
-- Clock tree of the frozen layout of c87556d: `clk` insertion from 368.2 to 411.3 ps at SS (43.1 ps, against 23.9 ps in release 1.0) and port registers from -18.8 to +22.4 ps of the mean, beyond the 20 ps of the specification's section Clock tree; the clock report of `make signoff` holds no limit for the frozen design, so nothing failed, and the cause was not traced.
-- Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof reads the released-line table and holds its state equal in both copies. `make proofs` passed on the mended RTL at 68d6daf and again with the push released at its write data: both mutant proofs and the tracker proof by k-induction, and each broken variant ended undecided as expected. On the request order of 97bdd23, which adds an output to the tracker, the mutant-94 proof's induction step had not ended after 53 minutes (beside CI, a layout and a sign-off run) and was stopped, so the proofs are not shown for that RTL.
+- Global routing of the current layouts overflows 63 gcell edges in the frozen design, 2,735 in the compact derivative (705 on M2, 897 on M4, 1,130 on M6), 97 in the speed grade and 115 in the spare base; detailed routing clears them all, and where the compact derivative's lie was not traced.
+- Whole runs: of the current RTL's layouts only the frozen design has passed a whole run (clean clone of 3ca033f). The ECO, the compact derivative, the speed grade, the spare base and the metal-only ECO need one each, one at a time; the compact derivative, the speed grade and the spare base changed settings after the frozen run (macro clock taps, balance of the routed tree), which the frozen design does not use.
+- Kit update's wire capacitance: the frozen layout of the current RTL meets setup and hold at both corners under the update's capacitance (own check `wire_cap`); the hold margin of 15 ps was set for the frozen extraction alone, and the frozen layout of c87556d missed that check by 2.37 ps of hold.
+- Clock tree of the frozen layout: `clk` insertion from 338.6 to 375.2 ps at SS (36.6 ps, against 23.9 ps in release 1.0), port registers from -13.0 to +17.7 ps of the mean, within the 20 ps of the specification's section Clock tree; the latest registers are gated flops of the tracker's push entries in the north hub. The frozen design's clock report holds no limit, and the macro clock taps were not tried on it.
+- Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof reads the released-line table and holds its state equal in both copies. `make proofs` passed on the mended RTL at 68d6daf and again with the push released at its write data: both mutant proofs and the tracker proof by k-induction, and each broken variant ended undecided as expected. On the request order of 97bdd23, whose tracker has one more output (`own_room`), the mutant-94 miter compares that output too, and `make proofs` passes: both mutant proofs and the tracker proof by k-induction, both broken variants undecided (33 minutes at `-j4`).
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
-- Setup at SS after the kit-update ECO is +10.9 ps at sign-off on the current RTL (+3.6 ps on 829221d, +19.8 ps in release 1.0), and its hold +4.4 ps; the ECO's repair stops once setup is met on its own extraction.
-- The constraint audit of the sign-off command takes 110 to 126 minutes of a whole run on this design, so each whole run takes over two hours (run record "Sign-off of the frozen design").
-- Compact derivative: the extracted clock tree has 43.1 ps of skew and 20.4 ps of port skew at SS, against 26.9 and 10.2 ps in 1.0. The cause was traced on the speed grade's work: four macro clock buffers hung on one upper tree net slow 300 registers of the west slice by 30 ps (run record "Speed grade"). Release 1.1 stays as released; the speed grade fixes it with macro clock taps.
+- Setup at SS after the kit-update ECO is +22.8 ps at sign-off on the current RTL (+10.9 ps on c87556d, +3.6 ps on 829221d, +19.8 ps in release 1.0), and its hold +7.9 ps; the ECO's repair stops once setup is met on its own extraction.
+- The constraint audit of the sign-off command takes 99 to 126 minutes of a whole run on this design when the machine is otherwise quiet, and took 181 minutes beside layout runs, so each whole run takes two to three and a half hours (run records "Sign-off of the frozen design" and "Layouts of the request order").
+- Compact derivative: the extracted clock tree has 43.1 ps of skew and 20.4 ps of port skew at SS, against 26.9 and 10.2 ps in 1.0. The cause was traced on the speed grade's work: four macro clock buffers hung on one upper tree net slow 300 registers of the west slice by 30 ps (run record "Speed grade"). Release 1.1 stays as released; the speed grade and the derivative's layouts of the current RTL fix it with macro clock taps, and the latter still spread over 35.5 ps with port registers within 21.0 ps of the mean.
 - Compact derivative: the tree has nine levels to every register. The fanout-1 buffers that balance plain flops against gated ones stay, because no setting tried removed them within the skew bound (run record "Compact derivative").
 - Compact derivative: the tag columns stand 36 nm off the hub's centre so that their pins meet the tracks as in 1.0. The rule behind it was found on the speed grade's work (an M5 track 2 to 10 nm inside a tag pin's edge draws a via whose pad reaches the supply pins; specification, Speed grade), and the speed grade places the tag macros by it; release 1.1 keeps its shift.
 - Compact derivative: global routing overflows 178 gcell edges (205 on its run 4) in the south band where the middle ports meet the arbiter; detailed routing clears them. The speed grade's skid regions and taller south band leave 21, none at the south edge.
+- Speed grade and spare base: their clock reports pass only through the Vt balance after detailed routing (18.5 and 14.9 ps at SS); the builder's tree alone spreads over 31.6 and 39.8 ps once extracted. The balance moves 400 cells in the spare base and lowers its hold slack at sign-off from +4.7 to +3.0 ps (+2.8 ps after the metal-only ECO), since the hold repair ran on the tree before the moves. The compact derivative and the frozen design, whose clock reports hold no limit, spread over 35.5 and 36.6 ps at SS.
 - Speed grade: the project's measure of register spread is 24.2 ps at SS, within the 25 ps that the specification sets for the speed grade (section Speed grade, with its reason) but not the 20 ps of the section Clock tree, which the speed grade keeps for its port registers (12.8 ps). The extracted upper levels differ from the builder's estimate by 11 to 21 ps, and neither a tighter builder bound, the router's tree repair nor a trunk built by script brought the spread under 20 ps.
 - Speed grade: the builder's tree keeps its fanout-1 padding (7 to 8 levels); the trunk trial removed it but left 53 ps of skew.
 - Speed grade: hold buffers on input-port paths rose to 4,624 from 1.1's 3,265, 1,089 of them on engine inputs. `make 1ghz-port-hold-report` shows the same hold requirement at FF as in 1.1 but about 10 ps more surplus slack on every port group; the extra buffers came from the repair after global routing, whose estimate put the port registers later against the mean than extraction does (run record "Speed grade"). No stage removes the surplus against the extraction.
@@ -274,6 +275,6 @@ Sign-off runs so far:
 - Release 1.3: the largest distance from a point of the core to a spare is 58 to 60 um, in the 16 um slice channels, which the clusters must not enter.
 - Release 1.3: the halt-on-error bench is an `[[extra_bench]]` of the ECO's configuration, which sign-off counts in coverage and mutants but does not run in its bench check, nor at a release; CI and `make signoff` run it by `make halt-bench`.
 
-Every layout is built at 8 threads, the count that `make signoff` uses, and repeats exactly at that count: `make signoff SIGNOFF_PARTS=frozen` on clean clones of 0acb06b and 74401d6 built the frozen DEFs 0b96ad38 and 872afc29 of the workspace.
-CI (`.ci/run` with an empty HOME) was last run on a clean clone of 97bdd23 (22 of 22 steps, 27 minutes, beside a whole sign-off run and a layout); the later commits change documents, run records and pictures only.
+Every layout is built at 8 threads, the count that `make signoff` uses, and repeats exactly at that count: `make signoff SIGNOFF_PARTS=frozen` on clean clones of 0acb06b, 74401d6 and 3ca033f built the frozen DEFs 0b96ad38, 872afc29 and 13e6fb16 of the workspace, and the speed grade rebuilt its DEF c8089575 after its settings moved into the derivative's.
+CI (`.ci/run` with an empty HOME) was last run on a clean clone of 3c26b18 (22 of 22 steps, 21 minutes); the later commits change documents, run records and pictures only.
 Each release rebuilds from a clean checkout of its own commit: `make final-def eco compact-final-def 1ghz-final-def` from d68d7ac gave the frozen DEF 15b4ba68, the ECO DEF a83ae96e, the compact DEF 3a0da13c and the speed grade's DEF ea62a088 (sha256), those of releases 1.0 to 1.2.
