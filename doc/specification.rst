@@ -955,9 +955,9 @@ It took the tree from 9 levels to 5 to 7 and removed the fanout-1 padding, but i
 The section Clock tree bounds skew at 20 ps so that the port registers stay near the mean arrival, from which the port budgets count.
 For the speed grade the project's clock report holds the port registers within 20 ps of the mean at every corner, as before, and the spread of all registers within 25 ps.
 The extracted upper levels come out 11 to 21 ps faster than the builder estimates them, and differently on different branches, so a tree balanced to 20 ps on the builder's estimate spreads over 21 to 25 ps once extracted; every register-to-register path carries its own skew in sign-off's timing.
-After detailed routing, the speed grade's flow therefore balances the tree on extracted arrivals: a buffer or gate copy above the earliest registers moves from LVT to RVT, one above the latest from LVT to SLVT, a cell at a time, while its registers stay inside the spread.
+After detailed routing, the derivative's flow, and so the speed grade's, therefore balances the tree on extracted arrivals: a buffer or gate copy above the earliest registers moves from LVT to RVT, one above the latest from LVT to SLVT, a cell at a time, while its registers stay inside the spread.
 The flavours share footprint and pins, so no wire changes.
-The flow stops at 21 ps for the speed grade and at 16 ps for the spare base, whose clock report allows 20 ps.
+The flow stops at 16 ps for the derivative and the spare base, under the 20 ps of the section Clock tree, and at 21 ps for the speed grade, whose clock report allows 25 ps.
 
 Spare cells
 -----------

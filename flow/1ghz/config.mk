@@ -19,9 +19,7 @@ export SKID_BAND_HEIGHT = 14
 export POST_GLOBAL_PLACE_TCL = $(GHZ_ROOT)/skid_buffers.tcl
 
 # ROUTING
-# After detailed routing the tree's cells change Vt flavour on extracted arrivals until the registers
-# spread over at most this many ps at SS and at FF (the clock report allows 25).
-export POST_DETAIL_ROUTE_TCL = $(GHZ_ROOT)/clock_balance.tcl
+# The balance of the routed tree stops at this spread (ps); the clock report allows 25.
 export CLOCK_BALANCE_GOAL = 21
 
 # REPAIR

@@ -116,5 +116,10 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# After detailed routing the tree's cells change Vt flavour on extracted arrivals until the registers
+# spread over at most this many ps at SS and at FF, under the 20 ps of the specification.
+export POST_DETAIL_ROUTE_TCL = $(COMPACT_ROOT)/clock_balance.tcl
+export CLOCK_BALANCE_GOAL = 16
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/scripts/supply_rc.tcl
