@@ -3,7 +3,7 @@ Layouts of the request order
 
 Every configuration was laid out again from the RTL of 97bdd23, in which a DirtyEvict that has waited a cycle goes ahead of a RdOwn while at least 12 ownership entries are free (run record "Push entries released at the write data", section Request order at short RdOwn round trips).
 The settings are those of b641f7d, and every layout was built in the workspace at 8 threads from commit 3ca033f.
-Two settings changed in this round, after the first layouts: the compact derivative's macro clock buffers hang on tap buffers (section Macro clock taps in the compact derivative, commit 7935581), and the speed grade and the spare base balance the routed clock tree by Vt flavour (section Clock balance after detailed routing, commit 3c26b18).
+Two settings changed in this round, after the first layouts: the compact derivative's macro clock buffers hang on tap buffers (section Macro clock taps in the compact derivative, commit 7935581), and the derivative, the speed grade and the spare base balance the routed clock tree by Vt flavour (section Clock balance after detailed routing, commits 3c26b18 and 50ac6ce).
 The table below holds the first layouts; the compact, speed grade, spare base and metal-only ECO rows are superseded by those sections' tables.
 
 Layouts and partial runs
@@ -155,13 +155,13 @@ Both point to the same remedy: balancing the routed tree on extracted arrivals, 
 Clock balance after detailed routing
 ------------------------------------
 
-The speed grade (and so the spare base) now runs flow/1ghz/clock_balance.tcl after detailed routing.
+The compact derivative, whose flow holds the script, the speed grade and the spare base run flow/compact/clock_balance.tcl after detailed routing.
 It extracts the routed wires, takes every ``clk`` register's late arrival at SS and early arrival at FF, and moves single cells of the tree between Vt flavours: a buffer or gate copy above one of the 30 earliest registers goes from LVT to RVT, one above the 30 latest from LVT to SLVT, alternately, at the corner whose spread is larger.
 A cell is moved only if its registers stay at least 1 ps (SS) and 0.5 ps (FF) inside the current spread after an assumed shift of 8 ps and 5 ps.
 The flavours share footprint and pins, so no wire changes, and detailed routing is not repeated.
-The goal is 21 ps for the speed grade (limit 25 ps) and 16 ps for the spare base (limit 20 ps).
+The goal is 21 ps for the speed grade (limit 25 ps), and 16 ps for the spare base (limit 20 ps) and the compact derivative (no limit in its clock report, 20 ps in the specification's section Clock tree).
 
-A first version kept gate copies out (the flow holds them as placed, which also bars a change of master) and chose its registers by the SS arrival only; on the spare base it stopped at 20.2 ps at FF against 20, so the registers are now ranked at the corner with the larger spread.
+The first flow run stopped on a gate copy, which the flow holds as placed and which the router's database then bars from a change of master (ODB-0368), so the script lifts that hold for the swap. A version that ranked the registers by their SS arrival only stopped the spare base at 20.2 ps at FF against 20, so the registers are now ranked at the corner with the larger spread.
 
 ::
 
@@ -169,6 +169,8 @@ A first version kept gate copies out (the flow holds them as placed, which also 
                Clock balance: 11 cells to RVT and 11 to SLVT, registers spread over 20.9 ps at SS and 19.6 ps at FF
    1ghz_spare  Clock balance: registers spread over 40.5 ps at SS and 27.4 ps at FF before
                Clock balance: 200 cells to RVT and 200 to SLVT, registers spread over 16.7 ps at SS and 16.3 ps at FF
+   compact     Clock balance: registers spread over 39.8 ps at SS and 19.4 ps at FF before
+               Clock balance: 20 cells to RVT and 20 to SLVT, registers spread over 15.8 ps at SS and 15.9 ps at FF
 
 .. list-table::
    :header-rows: 1
@@ -209,10 +211,25 @@ A first version kept gate copies out (the flow holds them as placed, which also 
      - same tree
      - +19.9 ps
      - +2.8 ps
+   * - compact, macro clock taps
+     - e5024fe1
+     - 35.5 / 21.2 ps
+     - 21.0 / 10.3 ps
+     - +36.2 ps
+     - +6.4 ps
+   * - compact, taps and balanced
+     - 69f121f5
+     - 16.4 / 17.6 ps
+     - 9.2 / 6.6 ps
+     - +38.5 ps
+     - +6.3 ps
 
 The figures of the clock report are the project's measure (midway between early and late arrival), and those of the balance its own late and early arrivals, so they differ by up to a picosecond.
 The spare base's 400 moved cells leave its SLVT share at 6.01% (the speed grade's 22 at 5.98%); the spare base's hold fell from +4.7 to +3.0 ps at sign-off, where the moved cells shift capture clocks against the flow's hold repair, which ran before.
 The halt-on-error ECO on the balanced base used 28 spares and routed 59 nets again, as before.
+
+To see that the moved cells break nothing else, the balanced layouts took further partial runs: the speed grade passed structure, grid, macros, equiv, lvs, parasitics, corners, routing and drc (9 of 9), and the spare base equiv, rtl, structure, crossings, macros, grid, routing, drc, lvs, corners, parasitics, power, ir and gatesim (14 of 14, power 71.5 mW on the workload).
+The constraint audit and the RTL checks were not run on them.
 
 Whole sign-off run of the frozen layout
 ---------------------------------------

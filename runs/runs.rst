@@ -399,3 +399,13 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 0 router markers
      - 72,329
      - 11,027
+   * - `compact, taps and balanced tree <request_order_layouts.rst>`_
+     - 97bdd23 (built with the balance in the derivative's flow)
+     - GDS; partial sign-off (4 passed)
+     - +38.5 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 2,735 edges
+     - 0 router markers
+     - 70,998
+     - 10,974

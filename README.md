@@ -14,19 +14,19 @@ Placement of the frozen layout of the RTL of 97bdd23 (DEF 13e6fb16), drawn by `m
 
 ## Mended RTL: targets and results
 
-The figures come from the layouts of the RTL of 97bdd23, built in the workspace at 8 threads from 3ca033f (the compact derivative from 7935581, with its macro clock buffers on taps, and the speed grade, the spare base and its ECO from 3c26b18, with the routed tree balanced), and judged by partial sign-off runs with `--only slack,electrical,placement,size`; placed cells, utilization and clock spread come from the project's checks (run record "Layouts of the request order").
-DEF sha256: frozen 13e6fb16, ECO cadcf404, compact e5024fe1, 1ghz bbfe54cb, 1ghz_spare 373ce9c2, 1ghz_meco 98583967.
+The figures come from the layouts of the RTL of 97bdd23, built in the workspace at 8 threads from 3ca033f (the compact derivative, the speed grade, the spare base and its ECO from 50ac6ce, with the balance of the routed tree in the derivative's flow and its macro clock buffers on taps), and judged by partial sign-off runs with `--only slack,electrical,placement,size`; placed cells, utilization and clock spread come from the project's checks (run record "Layouts of the request order").
+DEF sha256: frozen 13e6fb16, ECO cadcf404, compact 69f121f5, 1ghz bbfe54cb, 1ghz_spare 373ce9c2, 1ghz_meco 98583967.
 Paths through the SRAM macros rest on their typical-only timing views, so those figures are estimates.
 
 | target | limit | frozen | ECO | compact | 1ghz | 1ghz_spare | 1ghz_meco | source |
 |---|---|---|---|---|---|---|---|---|
 | `clk` period | 1.111 ns; 1.0 ns for the speed grade | 1.111 ns | 1.111 ns | 1.111 ns | 1.0 ns | 1.0 ns | 1.0 ns | sign-off slack |
-| setup, `func`, SS | 0 | +29.3 ps | +22.8 ps | +36.2 ps | +18.2 ps | +19.9 ps | +19.9 ps | sign-off slack |
-| hold, both modes, all corners | 0 | +5.9 ps (FF) | +7.9 ps | +6.4 ps | +8.2 ps | +3.0 ps | +2.8 ps | sign-off slack |
+| setup, `func`, SS | 0 | +29.3 ps | +22.8 ps | +38.5 ps | +18.2 ps | +19.9 ps | +19.9 ps | sign-off slack |
+| hold, both modes, all corners | 0 | +5.9 ps (FF) | +7.9 ps | +6.3 ps | +8.2 ps | +3.0 ps | +2.8 ps | sign-off slack |
 | placed cells | about 50,000 (requirements, Size), 42,500 to 57,500 | 66,241, missed | 69,845, missed | 70,998, missed | 72,028, missed | 72,329, missed | 72,329, missed | own check |
 | utilization at the floorplan | 53%; 65% for the derivatives, each within one point | 55.11%, missed | same netlist | 68.09%, missed | 68.10%, missed | 68.10%, missed | same netlist | floorplan check |
 | routed utilization | none set | 59.34% | 60.24% | 73.83% | 74.25% | 73.99% | 73.99% | own check |
-| `clk` registers at SS: spread, port registers from the mean | 25 ps and 20 ps for the speed grade, 20 and 20 ps for the spare base, none held for the others | 36.6 ps; 17.7 ps | not measured | 35.5 ps; 21.0 ps | 18.5 ps; 8.8 ps | 14.9 ps; 6.6 ps | same tree | `make clock-report` and its forms |
+| `clk` registers at SS: spread, port registers from the mean | 25 ps and 20 ps for the speed grade, 20 and 20 ps for the spare base, none held for the others | 36.6 ps; 17.7 ps | not measured | 16.4 ps; 9.2 ps | 18.5 ps; 8.8 ps | 14.9 ps; 6.6 ps | same tree | `make clock-report` and its forms |
 | global-route overflow | none after detailed routing | 63 edges | not measured | 2,735 edges | 97 edges | 115 edges | not measured | flow log; detailed routing ends with no violation in each |
 | checks of the partial runs | all pass | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | sign-off, partial runs |
 | records a cycle at round trips within the bounds | 1.0 | 1.000 at all 1,890 phases swept, with the queues 4 KiB and 32 KiB apart | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench, `make rate-sweep` |
@@ -35,7 +35,7 @@ Paths through the SRAM macros rest on their typical-only timing views, so those 
 | halt-on-error ECO: spares used, nets routed again | | | | | | | 28, 59 | ECO log |
 
 The compact derivative's macro clock buffers hang on tap buffers, as the speed grade's do: on tree nets directly they made the 300 latest registers of the south hub 50 ps late (80.7 ps of spread), the cause that release 1.1 has.
-The speed grade's and the spare base's builder trees spread over 31.6 and 39.8 ps once extracted, against their clock reports' 25 and 20 ps; after detailed routing their flow now moves tree cells between Vt flavours on extracted arrivals (22 cells in the speed grade, 400 in the spare base), which changes no wire, and both reports pass (run record "Layouts of the request order", section Clock balance after detailed routing).
+The speed grade's and the spare base's builder trees spread over 31.6 and 39.8 ps once extracted, against their clock reports' 25 and 20 ps, and the derivative's over 35.5 ps; after detailed routing the derivative's flow, which the other two take, moves tree cells between Vt flavours on extracted arrivals (40 cells in the derivative, 22 in the speed grade, 400 in the spare base), which changes no wire, and both reports pass (run record "Layouts of the request order", section Clock balance after detailed routing).
 
 The frozen layout of this table was signed off in a whole run: `make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record` on a clean clone of 3ca033f rebuilt the frozen DEF 13e6fb16 and gave SIGNOFF PASS with 28 checks, the constraint audit included (201 minutes beside layout runs), and wrote runs/signoff.csv (power 65.1 mW on the workload). The project's own checks of the same run passed apart from the listed placed-cell miss: the kit update's wire capacitance, SLVT 1.42%, scan chains and shift, the X check, 11 of 11 four-state runs and every directed run (`runs/signoff_mended/checks_record_3ca033f.txt`, run record "Layouts of the request order"). The other five configurations of this RTL have had partial runs only.
 
@@ -259,11 +259,11 @@ Sign-off runs so far:
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
 - Setup at SS after the kit-update ECO is +22.8 ps at sign-off on the current RTL (+10.9 ps on c87556d, +3.6 ps on 829221d, +19.8 ps in release 1.0), and its hold +7.9 ps; the ECO's repair stops once setup is met on its own extraction.
 - The constraint audit of the sign-off command takes 99 to 126 minutes of a whole run on this design when the machine is otherwise quiet, and took 181 minutes beside layout runs, so each whole run takes two to three and a half hours (run records "Sign-off of the frozen design" and "Layouts of the request order").
-- Compact derivative: the extracted clock tree has 43.1 ps of skew and 20.4 ps of port skew at SS, against 26.9 and 10.2 ps in 1.0. The cause was traced on the speed grade's work: four macro clock buffers hung on one upper tree net slow 300 registers of the west slice by 30 ps (run record "Speed grade"). Release 1.1 stays as released; the speed grade and the derivative's layouts of the current RTL fix it with macro clock taps, and the latter still spread over 35.5 ps with port registers within 21.0 ps of the mean.
+- Compact derivative: the extracted clock tree has 43.1 ps of skew and 20.4 ps of port skew at SS, against 26.9 and 10.2 ps in 1.0. The cause was traced on the speed grade's work: four macro clock buffers hung on one upper tree net slow 300 registers of the west slice by 30 ps (run record "Speed grade"). Release 1.1 stays as released; the speed grade and the derivative's layouts of the current RTL fix it with macro clock taps, and the balance of the routed tree brings the latter to 16.4 ps with port registers within 9.2 ps of the mean.
 - Compact derivative: the tree has nine levels to every register. The fanout-1 buffers that balance plain flops against gated ones stay, because no setting tried removed them within the skew bound (run record "Compact derivative").
 - Compact derivative: the tag columns stand 36 nm off the hub's centre so that their pins meet the tracks as in 1.0. The rule behind it was found on the speed grade's work (an M5 track 2 to 10 nm inside a tag pin's edge draws a via whose pad reaches the supply pins; specification, Speed grade), and the speed grade places the tag macros by it; release 1.1 keeps its shift.
 - Compact derivative: global routing overflows 178 gcell edges (205 on its run 4) in the south band where the middle ports meet the arbiter; detailed routing clears them. The speed grade's skid regions and taller south band leave 21, none at the south edge.
-- Speed grade and spare base: their clock reports pass only through the Vt balance after detailed routing (18.5 and 14.9 ps at SS); the builder's tree alone spreads over 31.6 and 39.8 ps once extracted. The balance moves 400 cells in the spare base and lowers its hold slack at sign-off from +4.7 to +3.0 ps (+2.8 ps after the metal-only ECO), since the hold repair ran on the tree before the moves. The compact derivative and the frozen design, whose clock reports hold no limit, spread over 35.5 and 36.6 ps at SS.
+- Compact derivative, speed grade and spare base: their spread meets the specification only through the Vt balance after detailed routing (16.4, 18.5 and 14.9 ps at SS); the builder's tree alone spreads over 35.5, 31.6 and 39.8 ps once extracted. The balance moves 400 cells in the spare base and lowers its hold slack at sign-off from +4.7 to +3.0 ps (+2.8 ps after the metal-only ECO), since the hold repair ran on the tree before the moves. The frozen design, whose clock report holds no limit and whose flow has neither taps nor the balance, spreads over 36.6 ps at SS.
 - Speed grade: the project's measure of register spread is 24.2 ps at SS, within the 25 ps that the specification sets for the speed grade (section Speed grade, with its reason) but not the 20 ps of the section Clock tree, which the speed grade keeps for its port registers (12.8 ps). The extracted upper levels differ from the builder's estimate by 11 to 21 ps, and neither a tighter builder bound, the router's tree repair nor a trunk built by script brought the spread under 20 ps.
 - Speed grade: the builder's tree keeps its fanout-1 padding (7 to 8 levels); the trunk trial removed it but left 53 ps of skew.
 - Speed grade: hold buffers on input-port paths rose to 4,624 from 1.1's 3,265, 1,089 of them on engine inputs. `make 1ghz-port-hold-report` shows the same hold requirement at FF as in 1.1 but about 10 ps more surplus slack on every port group; the extra buffers came from the repair after global routing, whose estimate put the port registers later against the mean than extraction does (run record "Speed grade"). No stage removes the surplus against the extraction.
@@ -275,6 +275,6 @@ Sign-off runs so far:
 - Release 1.3: the largest distance from a point of the core to a spare is 58 to 60 um, in the 16 um slice channels, which the clusters must not enter.
 - Release 1.3: the halt-on-error bench is an `[[extra_bench]]` of the ECO's configuration, which sign-off counts in coverage and mutants but does not run in its bench check, nor at a release; CI and `make signoff` run it by `make halt-bench`.
 
-Every layout is built at 8 threads, the count that `make signoff` uses, and repeats exactly at that count: `make signoff SIGNOFF_PARTS=frozen` on clean clones of 0acb06b, 74401d6 and 3ca033f built the frozen DEFs 0b96ad38, 872afc29 and 13e6fb16 of the workspace, and the speed grade rebuilt its DEF c8089575 after its settings moved into the derivative's.
-CI (`.ci/run` with an empty HOME) was last run on a clean clone of 3c26b18 (22 of 22 steps, 21 minutes); the later commits change documents, run records and pictures only.
+Every layout is built at 8 threads, the count that `make signoff` uses, and repeats exactly at that count: `make signoff SIGNOFF_PARTS=frozen` on clean clones of 0acb06b, 74401d6 and 3ca033f built the frozen DEFs 0b96ad38, 872afc29 and 13e6fb16 of the workspace, and the speed grade, the spare base and its ECO rebuilt their DEFs (bbfe54cb, 373ce9c2, 98583967) after the balance script moved into the derivative's flow.
+CI (`.ci/run` with an empty HOME) was last run on a clean clone of 3c26b18 (22 of 22 steps, 21 minutes); the later commits move the balance of the routed tree into the derivative's flow, which CI does not reach, and change documents and run records.
 Each release rebuilds from a clean checkout of its own commit: `make final-def eco compact-final-def 1ghz-final-def` from d68d7ac gave the frozen DEF 15b4ba68, the ECO DEF a83ae96e, the compact DEF 3a0da13c and the speed grade's DEF ea62a088 (sha256), those of releases 1.0 to 1.2.
