@@ -127,7 +127,7 @@ The speed grade drives each macro clock buffer from a tap buffer beside the tree
      - 70,998
      - 2,735 edges
 
-The latest registers are still the south hub's gated flops, 16.5 ps after the mean, and the derivative's clock report holds no limit, as for release 1.1.
+The latest registers are still the south hub's gated flops, 16.5 ps after the mean, and the derivative's clock report holds no limit, as for release 1.1; the balance of the next sections takes the spread to 16.4 ps.
 
 Clock reports of the speed grade and the spare base
 ---------------------------------------------------
