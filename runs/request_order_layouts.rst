@@ -251,6 +251,24 @@ The clock report is the one in section Clock tree of the frozen layout, and the 
 The sign-off's rtl check notes that one of its 55,291 compare points, ``u_tracker.own_room`` (the ownership-room flag, registered from a count of 24 valid flags), rests on 20,000 random cycles rather than a proof.
 All lines are in ``runs/signoff_mended/checks_record_3ca033f.txt``.
 
+Whole sign-off run of the kit-update ECO
+----------------------------------------
+
+``make signoff SIGNOFF_PARTS=eco SIGNOFF_ARGS=--record`` on a clean clone of 0c68f75 beside the workspace rebuilt the frozen layout (DEF 13e6fb16) and the ECO on it (DEF cadcf404), the DEFs of the partial runs above, and ended the sign-off command with SIGNOFF PASS: 29 checks passed, frozen 5 of 5 among them, and the figures went into ``runs/signoff.csv``.
+The run took 169 minutes; the constraint audit ended at 8,456 s, and the machine built three other layouts beside it in its first hour.
+
+::
+
+   PASS  slack        36 of 36 items passed, 438 s
+   PASS  frozen       5 of 5 items passed, 568 s
+   PASS  drc          3 of 3 items passed, 1341 s
+   PASS  sdc          21 of 21 items passed, 8456 s
+   figures: ... power_mw=65.521 period_ns=1.111 setup_slack_ns=0.022761 hold_slack_ns=0.00786
+   SIGNOFF PASS nectarine_cwb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's ECO checks in the same ``make signoff`` passed: the kit update (120 banned cells, capacitance scaled by 1.10 on M1 to M4 and 1.05 on M5 to M7), no banned master picked by repair and no banned instance among 171,224, all 12 macros unmoved and 99.98% of the 42,325 unreplaced cells at their frozen place, SLVT 1.41% of 69,845 cells, 8 scan chains of 17,650 flops shifting 64 bits each, the update's wire capacitance met in both modes, and all 37 directed runs, the 27 rate runs included.
+All lines are in ``runs/signoff_mended/checks_record_0c68f75_eco.txt``.
+
 Pictures
 --------
 

@@ -311,7 +311,7 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 10,600
    * - `kit-update ECO, request order <request_order_layouts.rst>`_
      - 97bdd23 (built at 3ca033f)
-     - ECO to GDS; partial sign-off (4 passed)
+     - ECO to GDS; whole sign-off run at 0c68f75, SIGNOFF PASS (29 passed)
      - +22.8 (sign-off)
      - 0
      - +7.9 (sign-off)

@@ -104,7 +104,7 @@ nectarine_cwb_compact,setup_slack_ns,0.032177
 nectarine_cwb_compact,synth_cells,46572
 nectarine_cwb_compact,timed_endpoints,68710
 nectarine_cwb_compact,wire_length_um,577338
-nectarine_cwb_eco,bench_evict_trip_max,87
+nectarine_cwb_eco,bench_evict_trip_max,86
 nectarine_cwb_eco,bench_rdown_trip_max,88
 nectarine_cwb_eco,bench_records_per_cycle,1
 nectarine_cwb_eco,bench_snoop_contended_cycles,7
@@ -112,16 +112,16 @@ nectarine_cwb_eco,bench_snoop_cycles,7
 nectarine_cwb_eco,bench_spacing_records_per_cycle,1
 nectarine_cwb_eco,bench_steady_end_ns,4877
 nectarine_cwb_eco,bench_steady_start_ns,1544
-nectarine_cwb_eco,cell_area_um2,9780.93
+nectarine_cwb_eco,cell_area_um2,10952.2
 nectarine_cwb_eco,core_area_um2,38970.7
 nectarine_cwb_eco,die_area_um2,40186.1
 nectarine_cwb_eco,excepted_endpoints,1020
 nectarine_cwb_eco,exceptions,18
-nectarine_cwb_eco,hold_slack_ns,0.004905
+nectarine_cwb_eco,hold_slack_ns,0.00786
 nectarine_cwb_eco,max_delays_ns,11.111
 nectarine_cwb_eco,period_ns,1.111
-nectarine_cwb_eco,power_mw,64.8246
-nectarine_cwb_eco,setup_slack_ns,0.019829
-nectarine_cwb_eco,synth_cells,44008
-nectarine_cwb_eco,timed_endpoints,68710
-nectarine_cwb_eco,wire_length_um,570196
+nectarine_cwb_eco,power_mw,65.5209
+nectarine_cwb_eco,setup_slack_ns,0.022761
+nectarine_cwb_eco,synth_cells,49488
+nectarine_cwb_eco,timed_endpoints,76344
+nectarine_cwb_eco,wire_length_um,620000
