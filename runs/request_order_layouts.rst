@@ -269,6 +269,25 @@ The run took 169 minutes; the constraint audit ended at 8,456 s, and the machine
 The project's ECO checks in the same ``make signoff`` passed: the kit update (120 banned cells, capacitance scaled by 1.10 on M1 to M4 and 1.05 on M5 to M7), no banned master picked by repair and no banned instance among 171,224, all 12 macros unmoved and 99.98% of the 42,325 unreplaced cells at their frozen place, SLVT 1.41% of 69,845 cells, 8 scan chains of 17,650 flops shifting 64 bits each, the update's wire capacitance met in both modes, and all 37 directed runs, the 27 rate runs included.
 All lines are in ``runs/signoff_mended/checks_record_0c68f75_eco.txt``.
 
+Whole sign-off run of the compact derivative
+--------------------------------------------
+
+``make compact-final-def`` on a clean clone of 0c68f75 rebuilt the derivative's layout with its taps and balanced tree (DEF 69f121f5, as in the partial runs above), and ``make signoff SIGNOFF_PARTS=compact SIGNOFF_ARGS=--record`` in the same clone ended the sign-off command with SIGNOFF PASS: 28 checks passed, and the figures went into ``runs/signoff.csv``.
+The sign-off command took 6,795 s, all but about five minutes of it the constraint audit, with the machine otherwise quiet after the first 20 minutes; ``make signoff`` took 130 minutes.
+
+::
+
+   PASS  slack        36 of 36 items passed, 383 s
+   PASS  drc          3 of 3 items passed, 1160 s
+   PASS  rtl          7 of 7 items passed, 1264 s
+   PASS  sdc          21 of 21 items passed, 6795 s
+   figures: ... power_mw=65.48 period_ns=1.111 setup_slack_ns=0.03851 hold_slack_ns=0.00633
+   SIGNOFF PASS nectarine_cwb_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks in the same ``make signoff`` passed apart from the two listed misses, the floorplan utilization (68.09% against 65%) and the placed cells (70,998): the outline, pins, macros, rows, scan chains and supplies of the floorplan check, SLVT 2.69%, no banned instance among 146,826, scan chains and shift, the update's wire capacitance, the X check, 11 of 11 four-state runs and all 37 directed runs.
+The clock report gave ``clk`` from 330.9 to 347.3 ps at SS (16.4 ps) with port registers from -7.2 to +9.2 ps of the mean, and 192.0 to 209.6 ps at FF; the hold-class report counts 6,194 hold buffers, 4,183 of them on input-port paths, 814 on register, 803 on scan and 394 on macro paths.
+All lines are in ``runs/signoff_mended/checks_record_0c68f75_compact.txt``.
+
 Pictures
 --------
 

@@ -401,7 +401,7 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 11,027
    * - `compact, taps and balanced tree <request_order_layouts.rst>`_
      - 97bdd23 (built with the balance in the derivative's flow)
-     - GDS; partial sign-off (4 passed)
+     - GDS; whole sign-off run at 0c68f75, SIGNOFF PASS (28 passed)
      - +38.5 (sign-off)
      - 0
      - +6.3 (sign-off)

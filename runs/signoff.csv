@@ -83,7 +83,7 @@ nectarine_cwb_1ghz_spare,setup_slack_ns,0.022457
 nectarine_cwb_1ghz_spare,synth_cells,46228
 nectarine_cwb_1ghz_spare,timed_endpoints,68710
 nectarine_cwb_1ghz_spare,wire_length_um,610593
-nectarine_cwb_compact,bench_evict_trip_max,87
+nectarine_cwb_compact,bench_evict_trip_max,86
 nectarine_cwb_compact,bench_rdown_trip_max,88
 nectarine_cwb_compact,bench_records_per_cycle,1
 nectarine_cwb_compact,bench_snoop_contended_cycles,7
@@ -91,19 +91,19 @@ nectarine_cwb_compact,bench_snoop_cycles,7
 nectarine_cwb_compact,bench_spacing_records_per_cycle,1
 nectarine_cwb_compact,bench_steady_end_ns,4877
 nectarine_cwb_compact,bench_steady_start_ns,1544
-nectarine_cwb_compact,cell_area_um2,9777.81
+nectarine_cwb_compact,cell_area_um2,10974
 nectarine_cwb_compact,core_area_um2,31797.4
 nectarine_cwb_compact,die_area_um2,32896.1
 nectarine_cwb_compact,excepted_endpoints,1020
 nectarine_cwb_compact,exceptions,18
-nectarine_cwb_compact,hold_slack_ns,0.007893
+nectarine_cwb_compact,hold_slack_ns,0.00633
 nectarine_cwb_compact,max_delays_ns,11.111
 nectarine_cwb_compact,period_ns,1.111
-nectarine_cwb_compact,power_mw,64.8333
-nectarine_cwb_compact,setup_slack_ns,0.032177
-nectarine_cwb_compact,synth_cells,46572
-nectarine_cwb_compact,timed_endpoints,68710
-nectarine_cwb_compact,wire_length_um,577338
+nectarine_cwb_compact,power_mw,65.4796
+nectarine_cwb_compact,setup_slack_ns,0.03851
+nectarine_cwb_compact,synth_cells,52636
+nectarine_cwb_compact,timed_endpoints,76344
+nectarine_cwb_compact,wire_length_um,645290
 nectarine_cwb_eco,bench_evict_trip_max,86
 nectarine_cwb_eco,bench_rdown_trip_max,88
 nectarine_cwb_eco,bench_records_per_cycle,1
