@@ -288,6 +288,26 @@ The project's own checks in the same ``make signoff`` passed apart from the two 
 The clock report gave ``clk`` from 330.9 to 347.3 ps at SS (16.4 ps) with port registers from -7.2 to +9.2 ps of the mean, and 192.0 to 209.6 ps at FF; the hold-class report counts 6,194 hold buffers, 4,183 of them on input-port paths, 814 on register, 803 on scan and 394 on macro paths.
 All lines are in ``runs/signoff_mended/checks_record_0c68f75_compact.txt``.
 
+Whole sign-off run of the speed grade
+-------------------------------------
+
+``make signoff SIGNOFF_PARTS=1ghz SIGNOFF_ARGS=--record`` on a clean clone of 57b2174, which differs from 0c68f75 in documents and run records only, ran synthesis again; the netlist and the layout's other inputs gave the same stamp as the speed grade's layout built in a clean clone of 0c68f75 into the same build folder, so that layout was kept (DEF bbfe54cb, the one of the partial runs above).
+The sign-off command ended with SIGNOFF PASS: 28 checks passed, and the figures went into ``runs/signoff.csv``.
+It took 6,435 s, with two syntheses and a metal-only ECO of the spare base running beside it in its first half hour and the machine otherwise quiet; ``make signoff`` took 127 minutes.
+
+::
+
+   PASS  slack        36 of 36 items passed, 372 s
+   PASS  rtl          7 of 7 items passed, 1062 s
+   PASS  drc          3 of 3 items passed, 1085 s
+   PASS  sdc          21 of 21 items passed, 6435 s
+   figures: ... power_mw=71.616 period_ns=1 setup_slack_ns=0.018245 hold_slack_ns=0.008212
+   SIGNOFF PASS nectarine_cwb_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks in the same ``make signoff`` passed apart from the two listed misses, the floorplan utilization (68.10% against 65%) and the placed cells (72,028): the outline, pins, macros, rows, scan chains and supplies of the floorplan check, SLVT 5.98%, no banned instance among 143,674, scan chains and shift, the update's wire capacitance, the X check, 11 of 11 four-state runs and all 37 directed runs.
+The clock report gave ``clk`` from 339.9 to 358.4 ps at SS (18.5 ps, at most 25) with port registers from -8.4 to +8.8 ps of the mean (at most 20), and 201.9 to 222.1 ps at FF (20.3 ps); the hold-class report counts 6,686 hold buffers, 4,414 of them on input-port paths, 861 on register, 796 on scan and 615 on macro paths.
+All lines are in ``runs/signoff_mended/checks_record_57b2174_1ghz.txt``.
+
 Pictures
 --------
 

@@ -371,7 +371,7 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 11,027
    * - `1ghz, balanced tree <request_order_layouts.rst>`_
      - 97bdd23 (built at 3c26b18)
-     - GDS; partial sign-off (4 passed)
+     - GDS; whole sign-off run at 57b2174, SIGNOFF PASS (28 passed)
      - +18.2 (sign-off)
      - 0
      - +8.2 (sign-off)

@@ -20,7 +20,7 @@ nectarine_cwb,setup_slack_ns,0.029344
 nectarine_cwb,synth_cells,49488
 nectarine_cwb,timed_endpoints,76344
 nectarine_cwb,wire_length_um,614636
-nectarine_cwb_1ghz,bench_evict_trip_max,87
+nectarine_cwb_1ghz,bench_evict_trip_max,86
 nectarine_cwb_1ghz,bench_rdown_trip_max,88
 nectarine_cwb_1ghz,bench_records_per_cycle,1
 nectarine_cwb_1ghz,bench_snoop_contended_cycles,7
@@ -28,19 +28,19 @@ nectarine_cwb_1ghz,bench_snoop_cycles,7
 nectarine_cwb_1ghz,bench_spacing_records_per_cycle,1
 nectarine_cwb_1ghz,bench_steady_end_ns,4877
 nectarine_cwb_1ghz,bench_steady_start_ns,1544
-nectarine_cwb_1ghz,cell_area_um2,9874.38
+nectarine_cwb_1ghz,cell_area_um2,11108.5
 nectarine_cwb_1ghz,core_area_um2,31797.4
 nectarine_cwb_1ghz,die_area_um2,32896.1
 nectarine_cwb_1ghz,excepted_endpoints,1020
 nectarine_cwb_1ghz,exceptions,18
-nectarine_cwb_1ghz,hold_slack_ns,0.007715
+nectarine_cwb_1ghz,hold_slack_ns,0.008212
 nectarine_cwb_1ghz,max_delays_ns,11
 nectarine_cwb_1ghz,period_ns,1
-nectarine_cwb_1ghz,power_mw,71.012
-nectarine_cwb_1ghz,setup_slack_ns,0.022101
-nectarine_cwb_1ghz,synth_cells,46228
-nectarine_cwb_1ghz,timed_endpoints,68710
-nectarine_cwb_1ghz,wire_length_um,610452
+nectarine_cwb_1ghz,power_mw,71.6163
+nectarine_cwb_1ghz,setup_slack_ns,0.018245
+nectarine_cwb_1ghz,synth_cells,52694
+nectarine_cwb_1ghz,timed_endpoints,76344
+nectarine_cwb_1ghz,wire_length_um,674550
 nectarine_cwb_1ghz_meco,bench_evict_trip_max,87
 nectarine_cwb_1ghz_meco,bench_rdown_trip_max,88
 nectarine_cwb_1ghz_meco,bench_records_per_cycle,1
