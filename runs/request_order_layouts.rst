@@ -308,6 +308,28 @@ The project's own checks in the same ``make signoff`` passed apart from the two 
 The clock report gave ``clk`` from 339.9 to 358.4 ps at SS (18.5 ps, at most 25) with port registers from -8.4 to +8.8 ps of the mean (at most 20), and 201.9 to 222.1 ps at FF (20.3 ps); the hold-class report counts 6,686 hold buffers, 4,414 of them on input-port paths, 861 on register, 796 on scan and 615 on macro paths.
 All lines are in ``runs/signoff_mended/checks_record_57b2174_1ghz.txt``.
 
+Whole sign-off run of the spare base
+------------------------------------
+
+``make signoff SIGNOFF_PARTS=1ghz_spare SIGNOFF_ARGS=--record`` on a clean clone of 57b2174 ran synthesis again; the netlist and the layout's other inputs gave the same stamp as the spare base's layout built in a clean clone of 0c68f75 into the same build folder, so that layout was kept (DEF 373ce9c2, the one of the partial runs above).
+The same clone had rebuilt the metal-only ECO on it first, with the same DEF 98583967, while the speed grade's run went on.
+The sign-off command ended with SIGNOFF PASS: 28 checks passed, and the figures went into ``runs/signoff.csv``.
+It took 8,484 s, with the machine otherwise quiet after the speed grade's own checks in its first ten minutes; ``make signoff`` took 160 minutes.
+
+::
+
+   PASS  slack        36 of 36 items passed, 417 s
+   PASS  rtl          7 of 7 items passed, 1075 s
+   PASS  drc          3 of 3 items passed, 1122 s
+   PASS  sdc          21 of 21 items passed, 8484 s
+   figures: ... power_mw=71.507 period_ns=1 setup_slack_ns=0.019932 hold_slack_ns=0.003022
+   SIGNOFF PASS nectarine_cwb_1ghz_spare: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks in the same ``make signoff`` passed apart from the two listed misses, the floorplan utilization (68.10% against 65%) and the placed cells (72,329): the outline, pins, macros, rows, scan chains and supplies of the floorplan check, SLVT 6.01%, no banned instance among 144,663, scan chains and shift, the update's wire capacitance, the X check, 11 of 11 four-state runs and all 37 directed runs.
+The clock report gave ``clk`` from 349.1 to 364.0 ps at SS (14.9 ps, at most 20) with port registers from -6.6 to +6.0 ps of the mean (at most 20), and 206.0 to 223.3 ps at FF (17.4 ps); the hold-class report counts 6,714 hold buffers, 4,676 of them on input-port paths, 991 on register, 603 on scan and 444 on macro paths.
+The spare check found 40 clusters of 15 cells with tie fan-out 31 each, 600 spares and 40 tie cells (0.88% of 72,329 cells), every spare flop on ``clk``, and every one of 5,042 points of the core outside the macros within 59.9 to 61.2 um of a spare of each kind (limit 62 um).
+All lines are in ``runs/signoff_mended/checks_record_57b2174_1ghz_spare.txt``.
+
 Pictures
 --------
 

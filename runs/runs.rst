@@ -381,7 +381,7 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 11,108
    * - `1ghz_spare, balanced tree <request_order_layouts.rst>`_
      - 97bdd23 (built at 3c26b18)
-     - GDS; partial sign-off (4 passed)
+     - GDS; whole sign-off run at 57b2174, SIGNOFF PASS (28 passed)
      - +19.9 (sign-off)
      - 0
      - +3.0 (sign-off)

@@ -62,7 +62,7 @@ nectarine_cwb_1ghz_meco,setup_slack_ns,0.022469
 nectarine_cwb_1ghz_meco,synth_cells,47486
 nectarine_cwb_1ghz_meco,timed_endpoints,68712
 nectarine_cwb_1ghz_meco,wire_length_um,611279
-nectarine_cwb_1ghz_spare,bench_evict_trip_max,87
+nectarine_cwb_1ghz_spare,bench_evict_trip_max,86
 nectarine_cwb_1ghz_spare,bench_rdown_trip_max,88
 nectarine_cwb_1ghz_spare,bench_records_per_cycle,1
 nectarine_cwb_1ghz_spare,bench_snoop_contended_cycles,7
@@ -70,19 +70,19 @@ nectarine_cwb_1ghz_spare,bench_snoop_cycles,7
 nectarine_cwb_1ghz_spare,bench_spacing_records_per_cycle,1
 nectarine_cwb_1ghz_spare,bench_steady_end_ns,4877
 nectarine_cwb_1ghz_spare,bench_steady_start_ns,1544
-nectarine_cwb_1ghz_spare,cell_area_um2,9856.49
+nectarine_cwb_1ghz_spare,cell_area_um2,11027
 nectarine_cwb_1ghz_spare,core_area_um2,31797.4
 nectarine_cwb_1ghz_spare,die_area_um2,32896.1
 nectarine_cwb_1ghz_spare,excepted_endpoints,1020
 nectarine_cwb_1ghz_spare,exceptions,18
-nectarine_cwb_1ghz_spare,hold_slack_ns,0.008402
+nectarine_cwb_1ghz_spare,hold_slack_ns,0.003022
 nectarine_cwb_1ghz_spare,max_delays_ns,11
 nectarine_cwb_1ghz_spare,period_ns,1
-nectarine_cwb_1ghz_spare,power_mw,70.7618
-nectarine_cwb_1ghz_spare,setup_slack_ns,0.022457
-nectarine_cwb_1ghz_spare,synth_cells,46228
-nectarine_cwb_1ghz_spare,timed_endpoints,68710
-nectarine_cwb_1ghz_spare,wire_length_um,610593
+nectarine_cwb_1ghz_spare,power_mw,71.507
+nectarine_cwb_1ghz_spare,setup_slack_ns,0.019932
+nectarine_cwb_1ghz_spare,synth_cells,52694
+nectarine_cwb_1ghz_spare,timed_endpoints,76344
+nectarine_cwb_1ghz_spare,wire_length_um,670226
 nectarine_cwb_compact,bench_evict_trip_max,86
 nectarine_cwb_compact,bench_rdown_trip_max,88
 nectarine_cwb_compact,bench_records_per_cycle,1

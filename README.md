@@ -8,7 +8,7 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 Placement of the frozen layout of the RTL of 97bdd23 (DEF 13e6fb16), drawn by `make placement-image` at 3ca033f.
 
-**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. All six configurations have been laid out from the current RTL (97bdd23), and partial sign-off runs (slack, electrical, placement, size) pass on all six; the whole runs of the frozen layout, the kit-update ECO, the compact derivative and the speed grade ended with SIGNOFF PASS and their own checks passed apart from the listed misses, while the spare base and the metal-only ECO have had no whole run yet. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
+**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. All six configurations have been laid out from the current RTL (97bdd23), and partial sign-off runs (slack, electrical, placement, size) pass on all six; the whole runs of the frozen layout, the kit-update ECO, the compact derivative, the speed grade and the spare base ended with SIGNOFF PASS and their own checks passed apart from the listed misses, while the metal-only ECO has had no whole run yet. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
 
 **RTL:** frozen at commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638), and mended after the releases at 829221d (with the readies' mask at 7ea873e, merged there), at c87556d (a push writes its final tag word when it starts and its entry goes with the write data) and at 97bdd23 (DirtyEvicts alternate with RdOwns while ownership entries have room). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
@@ -29,7 +29,7 @@ Paths through the SRAM macros rest on their typical-only timing views, so those 
 | `clk` registers at SS: spread, port registers from the mean | 25 ps and 20 ps for the speed grade, 20 and 20 ps for the spare base, none held for the others | 36.6 ps; 17.7 ps | not measured | 16.4 ps; 9.2 ps | 18.5 ps; 8.8 ps | 14.9 ps; 6.6 ps | same tree | `make clock-report` and its forms |
 | global-route overflow | none after detailed routing | 63 edges | not measured | 2,735 edges | 97 edges | 115 edges | not measured | flow log; detailed routing ends with no violation in each |
 | checks of the partial runs | all pass | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | sign-off, partial runs |
-| whole sign-off run | SIGNOFF PASS | PASS, 28 checks (3ca033f) | PASS, 29 checks (0c68f75) | PASS, 28 checks (0c68f75) | PASS, 28 checks (57b2174) | not yet | not yet | sign-off, whole runs from clean clones |
+| whole sign-off run | SIGNOFF PASS | PASS, 28 checks (3ca033f) | PASS, 29 checks (0c68f75) | PASS, 28 checks (0c68f75) | PASS, 28 checks (57b2174) | PASS, 28 checks (57b2174) | not yet | sign-off, whole runs from clean clones |
 | records a cycle at round trips within the bounds | 1.0 | 1.000 at all 1,890 phases swept, with the queues 4 KiB and 32 KiB apart | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench, `make rate-sweep` |
 | snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | same RTL | same RTL | same RTL | same RTL | same RTL | bench |
 | mutants caught, all and control, by the locked bench | 85%, 70% | 93.3%, 70.0% | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off mutants |
@@ -38,7 +38,7 @@ Paths through the SRAM macros rest on their typical-only timing views, so those 
 The compact derivative's macro clock buffers hang on tap buffers, as the speed grade's do: on tree nets directly they made the 300 latest registers of the south hub 50 ps late (80.7 ps of spread), the cause that release 1.1 has.
 The speed grade's and the spare base's builder trees spread over 31.6 and 39.8 ps once extracted, against their clock reports' 25 and 20 ps, and the derivative's over 35.5 ps; after detailed routing the derivative's flow, which the other two take, moves tree cells between Vt flavours on extracted arrivals (40 cells in the derivative, 22 in the speed grade, 400 in the spare base), which changes no wire, and both reports pass (run record "Layouts of the request order", section Clock balance after detailed routing).
 
-The frozen layout of this table was signed off in a whole run: `make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record` on a clean clone of 3ca033f rebuilt the frozen DEF 13e6fb16 and gave SIGNOFF PASS with 28 checks, the constraint audit included (201 minutes beside layout runs), and wrote runs/signoff.csv (power 65.1 mW on the workload). The project's own checks of the same run passed apart from the listed placed-cell miss: the kit update's wire capacitance, SLVT 1.42%, scan chains and shift, the X check, 11 of 11 four-state runs and every directed run (`runs/signoff_mended/checks_record_3ca033f.txt`, run record "Layouts of the request order"). The kit-update ECO on it was signed off the same way: `make signoff SIGNOFF_PARTS=eco SIGNOFF_ARGS=--record` on a clean clone of 0c68f75 rebuilt the frozen DEF 13e6fb16 and the ECO DEF cadcf404 and gave SIGNOFF PASS with 29 checks, frozen 5 of 5 included (169 minutes), power 65.5 mW; its own checks passed: no banned instance among 171,224, all 12 macros and 99.98% of 42,325 unreplaced cells at their frozen place, SLVT 1.41%, the update's wire capacitance, scan chains and shift, and all 37 directed runs (`runs/signoff_mended/checks_record_0c68f75_eco.txt`). The compact derivative's whole run, `make signoff SIGNOFF_PARTS=compact SIGNOFF_ARGS=--record` on a clean clone of 0c68f75 (its layout built in the same clone first, DEF 69f121f5), gave SIGNOFF PASS with 28 checks (sign-off command 113 minutes), power 65.5 mW; its own checks passed apart from the listed placed-cell (70,998) and floorplan-utilization (68.09%) misses, the clock report gave 16.4 ps of spread and port registers within 9.2 ps of the mean at SS, and all 37 directed runs, 11 four-state runs and the X check passed (`runs/signoff_mended/checks_record_0c68f75_compact.txt`). The speed grade's whole run, `make signoff SIGNOFF_PARTS=1ghz SIGNOFF_ARGS=--record` on a clean clone of 57b2174 (the layout of its build folder, built in a clean clone of 0c68f75, kept by its input stamp, DEF bbfe54cb), gave SIGNOFF PASS with 28 checks (sign-off command 107 minutes), setup +18.2 ps and hold +8.2 ps at 1.0 ns, power 71.6 mW; its own checks passed apart from the listed placed-cell (72,028) and floorplan-utilization (68.10%) misses, the clock report gave 18.5 ps of spread at SS (20.3 ps at FF) against 25 ps and port registers within 8.8 ps of the mean against 20 ps, and all 37 directed runs, 11 four-state runs and the X check passed (`runs/signoff_mended/checks_record_57b2174_1ghz.txt`). The spare base and the metal-only ECO of this RTL have had partial runs only.
+The frozen layout of this table was signed off in a whole run: `make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record` on a clean clone of 3ca033f rebuilt the frozen DEF 13e6fb16 and gave SIGNOFF PASS with 28 checks, the constraint audit included (201 minutes beside layout runs), and wrote runs/signoff.csv (power 65.1 mW on the workload). The project's own checks of the same run passed apart from the listed placed-cell miss: the kit update's wire capacitance, SLVT 1.42%, scan chains and shift, the X check, 11 of 11 four-state runs and every directed run (`runs/signoff_mended/checks_record_3ca033f.txt`, run record "Layouts of the request order"). The kit-update ECO on it was signed off the same way: `make signoff SIGNOFF_PARTS=eco SIGNOFF_ARGS=--record` on a clean clone of 0c68f75 rebuilt the frozen DEF 13e6fb16 and the ECO DEF cadcf404 and gave SIGNOFF PASS with 29 checks, frozen 5 of 5 included (169 minutes), power 65.5 mW; its own checks passed: no banned instance among 171,224, all 12 macros and 99.98% of 42,325 unreplaced cells at their frozen place, SLVT 1.41%, the update's wire capacitance, scan chains and shift, and all 37 directed runs (`runs/signoff_mended/checks_record_0c68f75_eco.txt`). The compact derivative's whole run, `make signoff SIGNOFF_PARTS=compact SIGNOFF_ARGS=--record` on a clean clone of 0c68f75 (its layout built in the same clone first, DEF 69f121f5), gave SIGNOFF PASS with 28 checks (sign-off command 113 minutes), power 65.5 mW; its own checks passed apart from the listed placed-cell (70,998) and floorplan-utilization (68.09%) misses, the clock report gave 16.4 ps of spread and port registers within 9.2 ps of the mean at SS, and all 37 directed runs, 11 four-state runs and the X check passed (`runs/signoff_mended/checks_record_0c68f75_compact.txt`). The speed grade's whole run, `make signoff SIGNOFF_PARTS=1ghz SIGNOFF_ARGS=--record` on a clean clone of 57b2174 (the layout of its build folder, built in a clean clone of 0c68f75, kept by its input stamp, DEF bbfe54cb), gave SIGNOFF PASS with 28 checks (sign-off command 107 minutes), setup +18.2 ps and hold +8.2 ps at 1.0 ns, power 71.6 mW; its own checks passed apart from the listed placed-cell (72,028) and floorplan-utilization (68.10%) misses, the clock report gave 18.5 ps of spread at SS (20.3 ps at FF) against 25 ps and port registers within 8.8 ps of the mean against 20 ps, and all 37 directed runs, 11 four-state runs and the X check passed (`runs/signoff_mended/checks_record_57b2174_1ghz.txt`). The spare base's whole run, `make signoff SIGNOFF_PARTS=1ghz_spare SIGNOFF_ARGS=--record` on a clean clone of 57b2174 (its layout kept the same way, DEF 373ce9c2), gave SIGNOFF PASS with 28 checks (sign-off command 141 minutes), setup +19.9 ps and hold +3.0 ps, power 71.5 mW; its own checks passed apart from the listed placed-cell (72,329) and floorplan-utilization (68.10%) misses: the clock report gave 14.9 ps of spread at SS (17.4 ps at FF) against 20 ps and port registers within 6.6 ps of the mean, the spare check found 40 clusters with 600 spares and 40 tie cells (0.88% of the cells) and every point of the free core within 61.2 um of a spare of each kind (limit 62 um), and all 37 directed runs, 11 four-state runs and the X check passed (`runs/signoff_mended/checks_record_57b2174_1ghz_spare.txt`). The metal-only ECO of this RTL has had partial runs only.
 
 Earlier RTL: the frozen layouts of 829221d (clean clone of 0acb06b, DEF 0b96ad38) and of c87556d (clean clone of 74401d6, DEF 872afc29) each passed a whole run with SIGNOFF PASS and 28 checks (`runs/signoff_mended/checks_record_0acb06b.txt` and `checks_record_74401d6.txt`, run records "Mended RTL" and "Push entries released at the write data"); the latter's own checks missed the kit update's wire capacitance by 2.37 ps of hold. Those runs stand for their RTL only.
 
@@ -87,7 +87,7 @@ Every release carries the five defects that the mended RTL removes (section Mend
 | 1.1 | compact derivative (nectarine_cwb_compact.toml) | efd4a1e | `--release` run: SIGNOFF PASS, 29 checks (see Compact derivative) |
 | 1.2 | speed grade `1ghz` (nectarine_cwb_1ghz.toml) | 77c92d7 | `--release` run: SIGNOFF PASS, 29 checks (see Speed grade) |
 | 1.3 | spare-cell base `1ghz_spare` and halt-on-error ECO `1ghz_meco` | not released | see Spare cells and a metal-only change |
-| none yet | all six configurations on the mended RTL | 97bdd23 and later | whole runs with `--record`, SIGNOFF PASS: frozen (clean clone of 3ca033f), ECO and compact (0c68f75), 1ghz (57b2174); 1ghz_spare and 1ghz_meco: partial runs only (see Mended RTL: targets and results) |
+| none yet | all six configurations on the mended RTL | 97bdd23 and later | whole runs with `--record`, SIGNOFF PASS: frozen (clean clone of 3ca033f), ECO and compact (0c68f75), 1ghz and 1ghz_spare (57b2174); 1ghz_meco: partial runs only (see Mended RTL: targets and results) |
 
 ## Using it
 
@@ -207,7 +207,7 @@ Worst paths at 1.0 ns, before and after (`scripts/period_budget.tcl`, flow extra
 Release 1.3 is being closed in two configurations (specification, sections Spare cells and Halt on error).
 The layouts, figures and runs of this section are those of the RTL before the mends, which carries the five defects; the same two configurations laid out from the mended RTL are in section Mended RTL.
 
-- `1ghz_spare`: the speed grade with 40 clusters of 15 spare cells and a tie cell each (600 spares, 1.01% of the cells), placed after global placement at the control units' registers and spread over the free core. It keeps the frozen RTL, the speed grade's settings, limits, outline, pins, macros, kit update and 1.0 ns clock. Settings in flow/1ghz_spare/, sign-off configuration signoff/nectarine_cwb_1ghz_spare.toml.
+- `1ghz_spare`: the speed grade with 40 clusters of 15 spare cells and a tie cell each (600 spares and 40 tie cells, 1.01% of the cells of release 1.3's layout and 0.88% of the current RTL's), placed after global placement at the control units' registers and spread over the free core. It keeps the frozen RTL, the speed grade's settings, limits, outline, pins, macros, kit update and 1.0 ns clock. Settings in flow/1ghz_spare/, sign-off configuration signoff/nectarine_cwb_1ghz_spare.toml.
 - `1ghz_meco`: CTRL bit 2, halt on error (interface, section Halt on error), added to the routed spare base in metal alone by `make meco`: the patched RTL (eco/halt_on_error/rtl.patch, applied to a copy) is synthesized onto the spare masters, its changed cones are mapped onto 22 free spares, and the changed nets are routed again. Sign-off configuration signoff/nectarine_cwb_1ghz_meco.toml, whose frozen check starts from the spare base's DEF and holds cells, fill, pins, pin order, outline and the layers M7 to M9 with V6 to V9.
 
 The figures come from the layouts of 5ba7c21d (spare base DEF) and its ECO, built in the workspace at the commit that added this section (run record "Spare cells and a metal-only change"); the sign-off runs are listed below.
@@ -253,13 +253,13 @@ Sign-off runs so far:
 - The pipeline model takes data writes in decision order, so it does not check the order of line reads and fills at the write queues, and `make model` runs its released-line configuration without snoops, because with one snoop it takes 508 s. Its GO writes also wait while P4 writes their way or P3 hits it, which the RTL's do not, and it always finds a free ownership entry, where the RTL flags one a cycle ahead (specification, Protocol models; design review M9).
 - Mutants on the mended RTL: the locked bench alone catches all 93.3% and control 70.0%, exactly the control bar, which is what binds at a release. With the directed bench the sign-off's count is all 100% and control 85% (17 of 20); its runs `released_count +case=returned`, `way_choice` and `record_hold` catch survivors 9, 91, 98 and 103. Survivor 105 (slice 1's record valid set during reset) loads only a queue entry that no output reads before a real write counts it, so no test can show it; no proof of that is written.
 - Global routing of the current layouts overflows 63 gcell edges in the frozen design, 2,735 in the compact derivative (705 on M2, 897 on M4, 1,130 on M6), 97 in the speed grade and 115 in the spare base; detailed routing clears them all, and where the compact derivative's lie was not traced.
-- Whole runs: of the current RTL's layouts the frozen design (clean clone of 3ca033f), the kit-update ECO and the compact derivative (clean clones of 0c68f75) and the speed grade (clean clone of 57b2174) have passed a whole run. The spare base and the metal-only ECO need one each, one at a time (both layouts were rebuilt with their DEFs in a clean clone of 0c68f75, ready for their runs); the compact derivative, the speed grade and the spare base changed settings after the frozen run (macro clock taps, balance of the routed tree), which the frozen design does not use.
+- Whole runs: of the current RTL's layouts the frozen design (clean clone of 3ca033f), the kit-update ECO and the compact derivative (clean clones of 0c68f75) and the speed grade and the spare base (clean clones of 57b2174) have passed a whole run. The metal-only ECO needs one (its layout was rebuilt with its DEF in a clean clone of 0c68f75 and again in one of 57b2174, DEF 98583967 both times, ready for its run); the compact derivative, the speed grade and the spare base changed settings after the frozen run (macro clock taps, balance of the routed tree), which the frozen design does not use.
 - Kit update's wire capacitance: the frozen layout of the current RTL meets setup and hold at both corners under the update's capacitance (own check `wire_cap`); the hold margin of 15 ps was set for the frozen extraction alone, and the frozen layout of c87556d missed that check by 2.37 ps of hold.
 - Clock tree of the frozen layout: `clk` insertion from 338.6 to 375.2 ps at SS (36.6 ps, against 23.9 ps in release 1.0), port registers from -13.0 to +17.7 ps of the mean, within the 20 ps of the specification's section Clock tree; the latest registers are gated flops of the tracker's push entries in the north hub. The frozen design's clock report holds no limit, and the macro clock taps were not tried on it.
 - Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof reads the released-line table and holds its state equal in both copies. `make proofs` passed on the mended RTL at 68d6daf and again with the push released at its write data: both mutant proofs and the tracker proof by k-induction, and each broken variant ended undecided as expected. On the request order of 97bdd23, whose tracker has one more output (`own_room`), the mutant-94 miter compares that output too, and `make proofs` passes: both mutant proofs and the tracker proof by k-induction, both broken variants undecided (33 minutes at `-j4`).
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
 - Setup at SS after the kit-update ECO is +22.8 ps at sign-off on the current RTL (+10.9 ps on c87556d, +3.6 ps on 829221d, +19.8 ps in release 1.0), and its hold +7.9 ps; the ECO's repair stops once setup is met on its own extraction.
-- The constraint audit of the sign-off command takes 99 to 126 minutes of a whole run on this design when the machine is otherwise quiet, took 141 minutes in the ECO's run beside three layout builds, 113 minutes in the compact derivative's run with the machine otherwise quiet, 107 minutes in the speed grade's with only two syntheses and a metal-only ECO beside its first half hour, and 181 minutes beside layout runs and partial runs, so each whole run takes two to three and a half hours (run records "Sign-off of the frozen design" and "Layouts of the request order").
+- The constraint audit of the sign-off command takes 99 to 126 minutes of a whole run on this design when the machine is otherwise quiet, took 141 minutes in the ECO's run beside three layout builds, 113 minutes in the compact derivative's run with the machine otherwise quiet, 107 minutes in the speed grade's with only two syntheses and a metal-only ECO beside its first half hour, 141 minutes in the spare base's with the machine otherwise quiet, and 181 minutes beside layout runs and partial runs, so each whole run takes two to three and a half hours (run records "Sign-off of the frozen design" and "Layouts of the request order").
 - Compact derivative: the extracted clock tree has 43.1 ps of skew and 20.4 ps of port skew at SS, against 26.9 and 10.2 ps in 1.0. The cause was traced on the speed grade's work: four macro clock buffers hung on one upper tree net slow 300 registers of the west slice by 30 ps (run record "Speed grade"). Release 1.1 stays as released; the speed grade and the derivative's layouts of the current RTL fix it with macro clock taps, and the balance of the routed tree brings the latter to 16.4 ps with port registers within 9.2 ps of the mean.
 - Compact derivative: the tree has nine levels to every register. The fanout-1 buffers that balance plain flops against gated ones stay, because no setting tried removed them within the skew bound (run record "Compact derivative").
 - Compact derivative: the tag columns stand 36 nm off the hub's centre so that their pins meet the tracks as in 1.0. The rule behind it was found on the speed grade's work (an M5 track 2 to 10 nm inside a tag pin's edge draws a via whose pad reaches the supply pins; specification, Speed grade), and the speed grade places the tag macros by it; release 1.1 keeps its shift.
