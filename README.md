@@ -277,5 +277,5 @@ Sign-off runs so far:
 - Release 1.3: the halt-on-error bench is an `[[extra_bench]]` of the ECO's configuration, which sign-off counts in coverage and mutants but does not run in its bench check, nor at a release; CI and `make signoff` run it by `make halt-bench`.
 
 Every layout is built at 8 threads, the count that `make signoff` uses, and repeats exactly at that count: `make signoff SIGNOFF_PARTS=frozen` on clean clones of 0acb06b, 74401d6 and 3ca033f built the frozen DEFs 0b96ad38, 872afc29 and 13e6fb16 of the workspace, and the speed grade, the spare base and its ECO rebuilt their DEFs (bbfe54cb, 373ce9c2, 98583967) after the balance script moved into the derivative's flow.
-CI (`.ci/run` with an empty HOME) was last run on a clean clone of a41556d (22 of 22 steps, 19 minutes); the later commits change documents and run records only.
+CI (`.ci/run` with an empty HOME) was last run on a clean clone of 99efe40 (22 of 22 steps, 21 minutes); the later commits change documents and run records only.
 Each release rebuilds from a clean checkout of its own commit: `make final-def eco compact-final-def 1ghz-final-def` from d68d7ac gave the frozen DEF 15b4ba68, the ECO DEF a83ae96e, the compact DEF 3a0da13c and the speed grade's DEF ea62a088 (sha256), those of releases 1.0 to 1.2.
