@@ -253,7 +253,7 @@ Sign-off runs so far:
 - The pipeline model takes data writes in decision order, so it does not check the order of line reads and fills at the write queues, and `make model` runs its released-line configuration without snoops, because with one snoop it takes 508 s. Its GO writes also wait while P4 writes their way or P3 hits it, which the RTL's do not, and it always finds a free ownership entry, where the RTL flags one a cycle ahead (specification, Protocol models; design review M9).
 - Mutants on the mended RTL: the locked bench alone catches all 93.3% and control 70.0%, exactly the control bar, which is what binds at a release. With the directed bench the sign-off's count is all 100% and control 85% (17 of 20); its runs `released_count +case=returned`, `way_choice` and `record_hold` catch survivors 9, 91, 98 and 103. Survivor 105 (slice 1's record valid set during reset) loads only a queue entry that no output reads before a real write counts it, so no test can show it; no proof of that is written.
 - Global routing of the current layouts overflows 63 gcell edges in the frozen design, 2,735 in the compact derivative (705 on M2, 897 on M4, 1,130 on M6), 97 in the speed grade and 115 in the spare base; detailed routing clears them all, and where the compact derivative's lie was not traced.
-- Whole runs: of the current RTL's layouts the frozen design (clean clone of 3ca033f), the kit-update ECO and the compact derivative (clean clones of 0c68f75) and the speed grade and the spare base (clean clones of 57b2174) have passed a whole run. The metal-only ECO needs one (its layout was rebuilt with its DEF in a clean clone of 0c68f75 and again in one of 57b2174, DEF 98583967 both times, ready for its run); the compact derivative, the speed grade and the spare base changed settings after the frozen run (macro clock taps, balance of the routed tree), which the frozen design does not use.
+- Whole runs: of the current RTL's layouts the frozen design (clean clone of 3ca033f), the kit-update ECO and the compact derivative (clean clones of 0c68f75), and the speed grade and the spare base (clean clones of 57b2174) have passed a whole run. The metal-only ECO needs one (its layout was rebuilt with its DEF in a clean clone of 0c68f75 and again in one of 57b2174, DEF 98583967 both times, ready for its run); the compact derivative, the speed grade and the spare base changed settings after the frozen run (macro clock taps, balance of the routed tree), which the frozen design does not use.
 - Kit update's wire capacitance: the frozen layout of the current RTL meets setup and hold at both corners under the update's capacitance (own check `wire_cap`); the hold margin of 15 ps was set for the frozen extraction alone, and the frozen layout of c87556d missed that check by 2.37 ps of hold.
 - Clock tree of the frozen layout: `clk` insertion from 338.6 to 375.2 ps at SS (36.6 ps, against 23.9 ps in release 1.0), port registers from -13.0 to +17.7 ps of the mean, within the 20 ps of the specification's section Clock tree; the latest registers are gated flops of the tracker's push entries in the north hub. The frozen design's clock report holds no limit, and the macro clock taps were not tried on it.
 - Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof reads the released-line table and holds its state equal in both copies. `make proofs` passed on the mended RTL at 68d6daf and again with the push released at its write data: both mutant proofs and the tracker proof by k-induction, and each broken variant ended undecided as expected. On the request order of 97bdd23, whose tracker has one more output (`own_room`), the mutant-94 miter compares that output too, and `make proofs` passes: both mutant proofs and the tracker proof by k-induction, both broken variants undecided (33 minutes at `-j4`).
