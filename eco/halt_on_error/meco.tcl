@@ -93,7 +93,26 @@ foreach net $touched {
 
 set_routing_layers -signal M2-$::env(MECO_MAX_LAYER)
 global_route -end_incremental -congestion_report_file $reports/meco_congestion.rpt
+
+# Every other net's wires are fixed while the router runs and set back after. Left routed, they
+# were moved to clear spacing faults with the rerouted nets, a clock net up to a new via on M7.
+set touched_names [dict create]
+foreach net $touched {
+  dict set touched_names [$net getName] 1
+}
+set held {}
+foreach net [$block getNets] {
+  if {[dict exists $touched_names [$net getName]] || [$net getWire] eq "NULL"} continue
+  lappend held $net [$net getWireType]
+  $net setWireType FIXED
+}
+puts "INFO meco: [expr {[llength $held] / 2}] other nets held"
+
 detailed_route -output_drc $reports/meco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+foreach {net type} $held {
+  $net setWireType $type
+}
 
 set markers 0
 if {[file exists $reports/meco_route_drc.rpt]} {
