@@ -12,6 +12,7 @@ Both have the same outline, pins and supply pins.
 The compact database is a derivative of the same RTL, laid out on the updated kit in a smaller outline, 256.50 by 128.25 um (see The compact derivative).
 The 1ghz database is its speed grade, the same block in the same outline with ``clk`` at 1.0 ns (see The speed grade).
 The 1ghz_spare database is the speed grade with spare cells, and the 1ghz_meco database is that layout after a metal-only change that adds CTRL bit 2, halt on error (see Spare cells and the metal-only change).
+The figures that these notes give for the frozen, ECO, compact and 1ghz databases come from the layouts of their releases, and those for 1ghz_spare and 1ghz_meco from the layouts of the current RTL; the README gives the current RTL's figures for all six.
 
 Hand-off views
 --------------
@@ -538,15 +539,16 @@ Spare cells and the metal-only change
 
 The 1ghz_spare database is the 1ghz block with 40 clusters of spare cells, 600 cells and 40 tie cells (specification, section Spare cells).
 It has the 1ghz database's outline, pins, macros, supply pins, extraction rules and constraints, and a top takes its own views, since its netlist differs.
-Its clock tree has 324.2 ps of mean insertion at SS and 195.8 ps at FF (``make 1ghz_spare-clock-report``), 17.6 and 9.4 ps less than the 1ghz database's, with every register within 16.1 ps at SS.
+Its clock tree has 356.6 ps of mean insertion at SS and 214.9 ps at FF (``make 1ghz_spare-clock-report``), against 349.4 and 210.7 ps in the 1ghz layout of the same RTL, with every register within 14.9 ps at SS.
 
 The 1ghz_meco database is the 1ghz_spare layout with CTRL bit 2, halt on error (Interface document, section Halt on error).
 Software that sets the bit stops the engine taking records one cycle after an error is captured, and resumes it by clearing ERR_INFO and writing enable; with the bit at 0, which is its reset value, the block behaves as 1ghz_spare does, so drivers written for the earlier releases need no change.
-Its netlist, SPEF, timing models and SDC are its own: the ECO adds no port, but 50 nets have new wiring.
+Its netlist, SPEF, timing models and SDC are its own: the ECO adds no port, but 59 nets have new wiring, 28 of them new.
 The change was made in metal alone: every instance, fill included, keeps its master and place, and the pins, outline and timing of the ports are unchanged.
 The masks that change are M1 to M6 and the vias V1 to V5; M7, M8, M9 and V6 to V9 are as in 1ghz_spare, which sign-off's frozen check proves.
 The new wires are on M2 to M4, and M5 and M6 change only where a net whose pins changed had wire there before and was routed again.
-The ECO used 22 spares (21 gates and the flop that holds the bit) in four clusters near the register unit (``regs0``, ``s27``, ``s28``, ``s04``), and left 578:
+Every other net keeps its wires.
+The ECO used 28 spares (27 gates and the flop that holds the bit) in five clusters near the register unit (``regs0``, ``regs1``, ``s14``, ``s20``, ``arbiter0``), and left 572:
 
 .. list-table::
    :header-rows: 1
@@ -555,23 +557,23 @@ The ECO used 22 spares (21 gates and the flop that holds the bit) in four cluste
      - used
      - left
    * - INVx2
-     - 5
-     - 115
+     - 7
+     - 113
    * - BUFx2
      - 0
      - 40
    * - NAND2x1
-     - 3
-     - 117
+     - 6
+     - 114
    * - NOR2x1
-     - 3
-     - 117
+     - 5
+     - 115
    * - AOI21x1
-     - 2
-     - 38
+     - 0
+     - 40
    * - OAI21x1
-     - 4
-     - 36
+     - 5
+     - 35
    * - AOI22x1
      - 4
      - 76
@@ -580,4 +582,4 @@ The ECO used 22 spares (21 gates and the flop that holds the bit) in four cluste
      - 39
 
 The flop that holds CTRL bit 2 is on no scan chain, so the chains and their lengths are those of 1ghz_spare.
-A further fix can use the spares left, of which the clusters ``regs1``, ``arbiter0`` and ``arbiter1`` stand nearest the register unit and the arbiter.
+A further fix can use the spares left, of which the cluster ``arbiter1`` and the rest of ``regs1`` and ``arbiter0`` stand nearest the register unit and the arbiter.

@@ -211,6 +211,12 @@ The first flow run stopped on a gate copy, which the flow holds as placed and wh
      - same tree
      - +19.9 ps
      - +2.8 ps
+   * - 1ghz_meco, other nets held
+     - 38b8c580
+     - same tree
+     - same tree
+     - +19.9 ps
+     - +2.9 ps
    * - compact, macro clock taps
      - e5024fe1
      - 35.5 / 21.2 ps
@@ -329,6 +335,101 @@ The project's own checks in the same ``make signoff`` passed apart from the two 
 The clock report gave ``clk`` from 349.1 to 364.0 ps at SS (14.9 ps, at most 20) with port registers from -6.6 to +6.0 ps of the mean (at most 20), and 206.0 to 223.3 ps at FF (17.4 ps); the hold-class report counts 6,714 hold buffers, 4,676 of them on input-port paths, 991 on register, 603 on scan and 444 on macro paths.
 The spare check found 40 clusters of 15 cells with tie fan-out 31 each, 600 spares and 40 tie cells (0.88% of 72,329 cells), every spare flop on ``clk``, and every one of 5,042 points of the core outside the macros within 59.9 to 61.2 um of a spare of each kind (limit 62 um).
 All lines are in ``runs/signoff_mended/checks_record_57b2174_1ghz_spare.txt``.
+
+Whole sign-off run of the metal-only ECO
+----------------------------------------
+
+``make signoff SIGNOFF_PARTS=1ghz_meco SIGNOFF_ARGS=--record`` on a clean clone of af3ffeb, on a machine whose build folder started empty, ran synthesis and rebuilt the spare base (DEF 373ce9c2) and the metal-only ECO on it (DEF 98583967), the DEFs of the partial runs above.
+The sign-off command failed its frozen check, which holds M7 to M9 and V6 to V9 to the spare base:
+
+::
+
+   FAIL  frozen       9 of 11 items passed, 529 s
+           fail layer/M7: 1 changes: clknet_leaf_0_u_tag_pipe_u_icg_p1_u_cell_copy1_gclk (VIA67 new at 84.112 18.576)
+           fail layer/V6: 1 changes: clknet_leaf_0_u_tag_pipe_u_icg_p1_u_cell_copy1_gclk (VIA67 new at 84.112 18.576)
+
+The clock net is none of the 59 nets that the ECO routes again.
+The router cleared the 20 spacing faults of its first pass by moving wires of neighbouring nets as well, and so rerouted this clock net's M3 to M7 wires near (84.1, 18.2) um, with a new VIA67, and about a dozen untouched signal nets on M1 to M4 (72 nets changed on M3 against 59 rerouted).
+The ECO of the releases' RTL passed the same check, so whether a frozen layer moves depends on where the new wires fall.
+The run was stopped after the frozen check; the checks done by then had passed, and the constraint audit and the own checks did not run.
+
+We tried four holds on the same database in a scratch folder, each a single router run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold on the other nets
+     - router markers
+     - nets changed (M3)
+     - layers above M6 changed
+   * - none (the ECO of af3ffeb)
+     - 0
+     - 72
+     - M7, V6
+   * - router limited to M2 to M4
+     - 186,829
+     - not read
+     - not read
+   * - do-not-touch flag on every other net
+     - 0
+     - 72
+     - M7, V6 (the router ignores the flag)
+   * - clock nets' wires fixed
+     - 0
+     - 69
+     - none
+   * - every other net's wires fixed
+     - 0
+     - 59
+     - none
+
+The ECO script now sets the wire type of every net that it does not route again to fixed for the router's run and back after (7950e5c).
+The router's violations then fall from 15 to 8, 1 and none (20, 2 and none before), and ``make meco-layer-report`` lists only the 59 rerouted nets on M1 to M4 and the 5 and 3 of them that had wire on M5 and M6.
+The ECO rebuilt with this script in the first clone gave DEF 38b8c580, and a partial run on it (frozen, electrical, slack, lvs, drc) passed before the change was committed.
+
+``make signoff SIGNOFF_PARTS=1ghz_meco SIGNOFF_ARGS=--record`` on a clean clone of 7950e5c, into the same build folder, ran synthesis again and rebuilt the spare base with the same DEF 373ce9c2, since the stamp of a layout's inputs holds the checkout's path, and then the ECO (DEF 38b8c580).
+The sign-off command ended with SIGNOFF PASS: 29 checks passed, frozen 11 of 11 among them, and the figures went into ``runs/signoff.csv``.
+It took 5,906 s with the machine otherwise quiet after CI's run on the same commit in its first 20 minutes; ``make signoff`` took 132 minutes.
+
+::
+
+   PASS  slack        36 of 36 items passed, 452 s
+   PASS  frozen       11 of 11 items passed, 555 s
+   PASS  equiv        6 of 6 items passed, 580 s
+   PASS  drc          3 of 3 items passed, 1038 s
+   PASS  sdc          21 of 21 items passed, 5906 s
+   figures: ... power_mw=71.511 period_ns=1 setup_slack_ns=0.019877 hold_slack_ns=0.002855
+   SIGNOFF PASS nectarine_cwb_1ghz_meco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1ghz_meco
+     - DEF
+     - frozen
+     - setup at SS
+     - hold at FF
+     - nets changed on M1 to M4
+   * - af3ffeb
+     - 98583967
+     - 9 of 11, failed
+     - +19.9 ps
+     - +2.8 ps
+     - 72 (M3)
+   * - 7950e5c
+     - 38b8c580
+     - 11 of 11
+     - +19.9 ps
+     - +2.9 ps
+     - 59
+
+The project's own checks in the same ``make signoff`` passed apart from the listed placed-cell miss (72,329): SLVT 6.01%, no banned instance among 144,663, scan chains and shift, the update's wire capacitance, the halt-on-error bench (3 of 3 runs), and all 37 directed runs on the patched copy.
+``make halt-bench-fault`` in the same clone showed the halt-on-error bench failing all 3 runs on the RTL without the patch.
+The clock report gives the spare base's figures within 0.1 ps (14.9 ps of spread at SS, port registers within 6.6 ps of the mean), since the ECO moves no clock wire, and the hold-class report counts the base's 6,714 hold buffers.
+The layer report lists the 59 rerouted nets on M1 to M3, 41 of them on M4, and only 5 and 3 of them on M5 and M6, where their old wires were taken out.
+The path report gives the changed registers +248.7 ps of setup at SS (``u_regs.reg_rdata[2]``) and +37.7 ps of hold at FF (``u_regs.enable``) at worst, with the new flag's flop ``spare_s14_dff0`` at +473.5 and +52.7 ps.
+The spare check found 28 spares used, 572 left, and every point of the free core within 59.9 to 61.2 um of a spare of each kind.
+All lines are in ``runs/signoff_mended/checks_record_7950e5c_1ghz_meco.txt``, and those of the failed run in ``checks_record_af3ffeb_1ghz_meco.txt``.
 
 Pictures
 --------

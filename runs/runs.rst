@@ -391,10 +391,20 @@ Area is the standard-cell area with taps and endcaps, in um2 (the design area le
      - 11,027
    * - `1ghz_meco, balanced base <request_order_layouts.rst>`_
      - 97bdd23 (built at 3c26b18)
-     - metal-only ECO to GDS; partial sign-off (4 passed)
+     - metal-only ECO to GDS; partial sign-off (4 passed); whole run at af3ffeb failed frozen (a clock via moved on M7)
      - +19.9 (sign-off)
      - 0
      - +2.8 (sign-off)
+     - not measured
+     - 0 router markers
+     - 72,329
+     - 11,027
+   * - `1ghz_meco, other nets held <request_order_layouts.rst>`_
+     - 97bdd23 (ECO script of 7950e5c)
+     - metal-only ECO to GDS; whole sign-off run at 7950e5c, SIGNOFF PASS (29 passed)
+     - +19.9 (sign-off)
+     - 0
+     - +2.9 (sign-off)
      - not measured
      - 0 router markers
      - 72,329

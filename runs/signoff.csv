@@ -41,7 +41,7 @@ nectarine_cwb_1ghz,setup_slack_ns,0.018245
 nectarine_cwb_1ghz,synth_cells,52694
 nectarine_cwb_1ghz,timed_endpoints,76344
 nectarine_cwb_1ghz,wire_length_um,674550
-nectarine_cwb_1ghz_meco,bench_evict_trip_max,87
+nectarine_cwb_1ghz_meco,bench_evict_trip_max,86
 nectarine_cwb_1ghz_meco,bench_rdown_trip_max,88
 nectarine_cwb_1ghz_meco,bench_records_per_cycle,1
 nectarine_cwb_1ghz_meco,bench_snoop_contended_cycles,7
@@ -49,19 +49,19 @@ nectarine_cwb_1ghz_meco,bench_snoop_cycles,7
 nectarine_cwb_1ghz_meco,bench_spacing_records_per_cycle,1
 nectarine_cwb_1ghz_meco,bench_steady_end_ns,4877
 nectarine_cwb_1ghz_meco,bench_steady_start_ns,1544
-nectarine_cwb_1ghz_meco,cell_area_um2,9856.49
+nectarine_cwb_1ghz_meco,cell_area_um2,11027
 nectarine_cwb_1ghz_meco,core_area_um2,31797.4
 nectarine_cwb_1ghz_meco,die_area_um2,32896.1
 nectarine_cwb_1ghz_meco,excepted_endpoints,1024
 nectarine_cwb_1ghz_meco,exceptions,18
-nectarine_cwb_1ghz_meco,hold_slack_ns,0.008402
+nectarine_cwb_1ghz_meco,hold_slack_ns,0.002855
 nectarine_cwb_1ghz_meco,max_delays_ns,11
 nectarine_cwb_1ghz_meco,period_ns,1
-nectarine_cwb_1ghz_meco,power_mw,70.7635
-nectarine_cwb_1ghz_meco,setup_slack_ns,0.022469
-nectarine_cwb_1ghz_meco,synth_cells,47486
-nectarine_cwb_1ghz_meco,timed_endpoints,68712
-nectarine_cwb_1ghz_meco,wire_length_um,611279
+nectarine_cwb_1ghz_meco,power_mw,71.5106
+nectarine_cwb_1ghz_meco,setup_slack_ns,0.019877
+nectarine_cwb_1ghz_meco,synth_cells,52874
+nectarine_cwb_1ghz_meco,timed_endpoints,76346
+nectarine_cwb_1ghz_meco,wire_length_um,671078
 nectarine_cwb_1ghz_spare,bench_evict_trip_max,86
 nectarine_cwb_1ghz_spare,bench_rdown_trip_max,88
 nectarine_cwb_1ghz_spare,bench_records_per_cycle,1

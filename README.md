@@ -8,28 +8,28 @@ It is one flat block, `nectarine_cwb`, on ASAP7 at 900 MHz, 283.50 x 141.75 um.
 
 Placement of the frozen layout of the RTL of 97bdd23 (DEF 13e6fb16), drawn by `make placement-image` at 3ca033f.
 
-**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. All six configurations have been laid out from the current RTL (97bdd23), and partial sign-off runs (slack, electrical, placement, size) pass on all six; the whole runs of the frozen layout, the kit-update ECO, the compact derivative, the speed grade and the spare base ended with SIGNOFF PASS and their own checks passed apart from the listed misses, while the metal-only ECO has had no whole run yet. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
+**Status:** not signed off. The mended RTL (section Mended RTL) removes five defects that every release carries: snoop data lost when more than four snoop reads wait, record counts of released lines dropped when another line takes their way, a bogus flag fixed too early, record-rate dips at round trips within the bounds, and readies still high at the edge where a synchronized reset first acts. All six configurations have been laid out from the current RTL (97bdd23), and partial sign-off runs (slack, electrical, placement, size) pass on all six; the whole runs of all six, from the frozen layout to the metal-only ECO, ended with SIGNOFF PASS and their own checks passed apart from the listed misses. Every layout misses the requirements' size of about 50,000 placed cells, and the mends raise the floorplan utilization above its target in the fixed outline; both misses stand in signoff/pending. The releases listed under Releases stay as they were released, defects included.
 
 **RTL:** frozen at commit 1f7b15a, which fixed one eviction fault that a new bench run found after the first freeze (e96c638), and mended after the releases at 829221d (with the readies' mask at 7ea873e, merged there), at c87556d (a push writes its final tag word when it starts and its entry goes with the write data) and at 97bdd23 (DirtyEvicts alternate with RdOwns while ownership entries have room). The outline was fixed at commit 288474d, and the die was widened to 2:1 at 562f988 with the core unchanged.
 
 ## Mended RTL: targets and results
 
-The figures come from the layouts of the RTL of 97bdd23, built in the workspace at 8 threads from 3ca033f (the compact derivative, the speed grade, the spare base and its ECO from 50ac6ce, with the balance of the routed tree in the derivative's flow and its macro clock buffers on taps), and judged by partial sign-off runs with `--only slack,electrical,placement,size`; placed cells, utilization and clock spread come from the project's checks (run record "Layouts of the request order").
-DEF sha256: frozen 13e6fb16, ECO cadcf404, compact 69f121f5, 1ghz bbfe54cb, 1ghz_spare 373ce9c2, 1ghz_meco 98583967.
+The figures come from the layouts of the RTL of 97bdd23, built in the workspace at 8 threads from 3ca033f (the compact derivative, the speed grade and the spare base from 50ac6ce, with the balance of the routed tree in the derivative's flow and its macro clock buffers on taps, and the metal-only ECO from 7950e5c, whose script holds every net that it does not route again), and judged by partial sign-off runs with `--only slack,electrical,placement,size`; placed cells, utilization and clock spread come from the project's checks (run record "Layouts of the request order").
+DEF sha256: frozen 13e6fb16, ECO cadcf404, compact 69f121f5, 1ghz bbfe54cb, 1ghz_spare 373ce9c2, 1ghz_meco 38b8c580.
 Paths through the SRAM macros rest on their typical-only timing views, so those figures are estimates.
 
 | target | limit | frozen | ECO | compact | 1ghz | 1ghz_spare | 1ghz_meco | source |
 |---|---|---|---|---|---|---|---|---|
 | `clk` period | 1.111 ns; 1.0 ns for the speed grade | 1.111 ns | 1.111 ns | 1.111 ns | 1.0 ns | 1.0 ns | 1.0 ns | sign-off slack |
 | setup, `func`, SS | 0 | +29.3 ps | +22.8 ps | +38.5 ps | +18.2 ps | +19.9 ps | +19.9 ps | sign-off slack |
-| hold, both modes, all corners | 0 | +5.9 ps (FF) | +7.9 ps | +6.3 ps | +8.2 ps | +3.0 ps | +2.8 ps | sign-off slack |
+| hold, both modes, all corners | 0 | +5.9 ps (FF) | +7.9 ps | +6.3 ps | +8.2 ps | +3.0 ps | +2.9 ps | sign-off slack |
 | placed cells | about 50,000 (requirements, Size), 42,500 to 57,500 | 66,241, missed | 69,845, missed | 70,998, missed | 72,028, missed | 72,329, missed | 72,329, missed | own check |
 | utilization at the floorplan | 53%; 65% for the derivatives, each within one point | 55.11%, missed | same netlist | 68.09%, missed | 68.10%, missed | 68.10%, missed | same netlist | floorplan check |
 | routed utilization | none set | 59.34% | 60.24% | 73.83% | 74.25% | 73.99% | 73.99% | own check |
 | `clk` registers at SS: spread, port registers from the mean | 25 ps and 20 ps for the speed grade, 20 and 20 ps for the spare base, none held for the others | 36.6 ps; 17.7 ps | not measured | 16.4 ps; 9.2 ps | 18.5 ps; 8.8 ps | 14.9 ps; 6.6 ps | same tree | `make clock-report` and its forms |
 | global-route overflow | none after detailed routing | 63 edges | not measured | 2,735 edges | 97 edges | 115 edges | not measured | flow log; detailed routing ends with no violation in each |
-| checks of the partial runs | all pass | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | sign-off, partial runs |
-| whole sign-off run | SIGNOFF PASS | PASS, 28 checks (3ca033f) | PASS, 29 checks (0c68f75) | PASS, 28 checks (0c68f75) | PASS, 28 checks (57b2174) | PASS, 28 checks (57b2174) | not yet | sign-off, whole runs from clean clones |
+| checks of the partial runs | all pass | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 (DEF 98583967, before the script held the other nets) | sign-off, partial runs |
+| whole sign-off run | SIGNOFF PASS | PASS, 28 checks (3ca033f) | PASS, 29 checks (0c68f75) | PASS, 28 checks (0c68f75) | PASS, 28 checks (57b2174) | PASS, 28 checks (57b2174) | PASS, 29 checks (7950e5c) | sign-off, whole runs from clean clones |
 | records a cycle at round trips within the bounds | 1.0 | 1.000 at all 1,890 phases swept, with the queues 4 KiB and 32 KiB apart | same RTL | same RTL | same RTL | same RTL | same RTL | directed bench, `make rate-sweep` |
 | snoop latency, uncontended / behind one merge | 9 / 13 cycles | 7 / 7 | same RTL | same RTL | same RTL | same RTL | same RTL | bench |
 | mutants caught, all and control, by the locked bench | 85%, 70% | 93.3%, 70.0% | same RTL | same RTL | same RTL | same RTL | same RTL | sign-off mutants |
@@ -38,7 +38,7 @@ Paths through the SRAM macros rest on their typical-only timing views, so those 
 The compact derivative's macro clock buffers hang on tap buffers, as the speed grade's do: on tree nets directly they made the 300 latest registers of the south hub 50 ps late (80.7 ps of spread), the cause that release 1.1 has.
 The speed grade's and the spare base's builder trees spread over 31.6 and 39.8 ps once extracted, against their clock reports' 25 and 20 ps, and the derivative's over 35.5 ps; after detailed routing the derivative's flow, which the other two take, moves tree cells between Vt flavours on extracted arrivals (40 cells in the derivative, 22 in the speed grade, 400 in the spare base), which changes no wire, and both reports pass (run record "Layouts of the request order", section Clock balance after detailed routing).
 
-The frozen layout of this table was signed off in a whole run: `make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record` on a clean clone of 3ca033f rebuilt the frozen DEF 13e6fb16 and gave SIGNOFF PASS with 28 checks, the constraint audit included (201 minutes beside layout runs), and wrote runs/signoff.csv (power 65.1 mW on the workload). The project's own checks of the same run passed apart from the listed placed-cell miss: the kit update's wire capacitance, SLVT 1.42%, scan chains and shift, the X check, 11 of 11 four-state runs and every directed run (`runs/signoff_mended/checks_record_3ca033f.txt`, run record "Layouts of the request order"). The kit-update ECO on it was signed off the same way: `make signoff SIGNOFF_PARTS=eco SIGNOFF_ARGS=--record` on a clean clone of 0c68f75 rebuilt the frozen DEF 13e6fb16 and the ECO DEF cadcf404 and gave SIGNOFF PASS with 29 checks, frozen 5 of 5 included (169 minutes), power 65.5 mW; its own checks passed: no banned instance among 171,224, all 12 macros and 99.98% of 42,325 unreplaced cells at their frozen place, SLVT 1.41%, the update's wire capacitance, scan chains and shift, and all 37 directed runs (`runs/signoff_mended/checks_record_0c68f75_eco.txt`). The compact derivative's whole run, `make signoff SIGNOFF_PARTS=compact SIGNOFF_ARGS=--record` on a clean clone of 0c68f75 (its layout built in the same clone first, DEF 69f121f5), gave SIGNOFF PASS with 28 checks (sign-off command 113 minutes), power 65.5 mW; its own checks passed apart from the listed placed-cell (70,998) and floorplan-utilization (68.09%) misses, the clock report gave 16.4 ps of spread and port registers within 9.2 ps of the mean at SS, and all 37 directed runs, 11 four-state runs and the X check passed (`runs/signoff_mended/checks_record_0c68f75_compact.txt`). The speed grade's whole run, `make signoff SIGNOFF_PARTS=1ghz SIGNOFF_ARGS=--record` on a clean clone of 57b2174 (the layout of its build folder, built in a clean clone of 0c68f75, kept by its input stamp, DEF bbfe54cb), gave SIGNOFF PASS with 28 checks (sign-off command 107 minutes), setup +18.2 ps and hold +8.2 ps at 1.0 ns, power 71.6 mW; its own checks passed apart from the listed placed-cell (72,028) and floorplan-utilization (68.10%) misses, the clock report gave 18.5 ps of spread at SS (20.3 ps at FF) against 25 ps and port registers within 8.8 ps of the mean against 20 ps, and all 37 directed runs, 11 four-state runs and the X check passed (`runs/signoff_mended/checks_record_57b2174_1ghz.txt`). The spare base's whole run, `make signoff SIGNOFF_PARTS=1ghz_spare SIGNOFF_ARGS=--record` on a clean clone of 57b2174 (its layout kept the same way, DEF 373ce9c2), gave SIGNOFF PASS with 28 checks (sign-off command 141 minutes), setup +19.9 ps and hold +3.0 ps, power 71.5 mW; its own checks passed apart from the listed placed-cell (72,329) and floorplan-utilization (68.10%) misses: the clock report gave 14.9 ps of spread at SS (17.4 ps at FF) against 20 ps and port registers within 6.6 ps of the mean, the spare check found 40 clusters with 600 spares and 40 tie cells (0.88% of the cells) and every point of the free core within 61.2 um of a spare of each kind (limit 62 um), and all 37 directed runs, 11 four-state runs and the X check passed (`runs/signoff_mended/checks_record_57b2174_1ghz_spare.txt`). The metal-only ECO of this RTL has had partial runs only.
+The frozen layout of this table was signed off in a whole run: `make signoff SIGNOFF_PARTS=frozen SIGNOFF_ARGS=--record` on a clean clone of 3ca033f rebuilt the frozen DEF 13e6fb16 and gave SIGNOFF PASS with 28 checks, the constraint audit included (201 minutes beside layout runs), and wrote runs/signoff.csv (power 65.1 mW on the workload). The project's own checks of the same run passed apart from the listed placed-cell miss: the kit update's wire capacitance, SLVT 1.42%, scan chains and shift, the X check, 11 of 11 four-state runs and every directed run (`runs/signoff_mended/checks_record_3ca033f.txt`, run record "Layouts of the request order"). The kit-update ECO on it was signed off the same way: `make signoff SIGNOFF_PARTS=eco SIGNOFF_ARGS=--record` on a clean clone of 0c68f75 rebuilt the frozen DEF 13e6fb16 and the ECO DEF cadcf404 and gave SIGNOFF PASS with 29 checks, frozen 5 of 5 included (169 minutes), power 65.5 mW; its own checks passed: no banned instance among 171,224, all 12 macros and 99.98% of 42,325 unreplaced cells at their frozen place, SLVT 1.41%, the update's wire capacitance, scan chains and shift, and all 37 directed runs (`runs/signoff_mended/checks_record_0c68f75_eco.txt`). The compact derivative's whole run, `make signoff SIGNOFF_PARTS=compact SIGNOFF_ARGS=--record` on a clean clone of 0c68f75 (its layout built in the same clone first, DEF 69f121f5), gave SIGNOFF PASS with 28 checks (sign-off command 113 minutes), power 65.5 mW; its own checks passed apart from the listed placed-cell (70,998) and floorplan-utilization (68.09%) misses, the clock report gave 16.4 ps of spread and port registers within 9.2 ps of the mean at SS, and all 37 directed runs, 11 four-state runs and the X check passed (`runs/signoff_mended/checks_record_0c68f75_compact.txt`). The speed grade's whole run, `make signoff SIGNOFF_PARTS=1ghz SIGNOFF_ARGS=--record` on a clean clone of 57b2174 (the layout of its build folder, built in a clean clone of 0c68f75, kept by its input stamp, DEF bbfe54cb), gave SIGNOFF PASS with 28 checks (sign-off command 107 minutes), setup +18.2 ps and hold +8.2 ps at 1.0 ns, power 71.6 mW; its own checks passed apart from the listed placed-cell (72,028) and floorplan-utilization (68.10%) misses, the clock report gave 18.5 ps of spread at SS (20.3 ps at FF) against 25 ps and port registers within 8.8 ps of the mean against 20 ps, and all 37 directed runs, 11 four-state runs and the X check passed (`runs/signoff_mended/checks_record_57b2174_1ghz.txt`). The spare base's whole run, `make signoff SIGNOFF_PARTS=1ghz_spare SIGNOFF_ARGS=--record` on a clean clone of 57b2174 (its layout kept the same way, DEF 373ce9c2), gave SIGNOFF PASS with 28 checks (sign-off command 141 minutes), setup +19.9 ps and hold +3.0 ps, power 71.5 mW; its own checks passed apart from the listed placed-cell (72,329) and floorplan-utilization (68.10%) misses: the clock report gave 14.9 ps of spread at SS (17.4 ps at FF) against 20 ps and port registers within 6.6 ps of the mean, the spare check found 40 clusters with 600 spares and 40 tie cells (0.88% of the cells) and every point of the free core within 61.2 um of a spare of each kind (limit 62 um), and all 37 directed runs, 11 four-state runs and the X check passed (`runs/signoff_mended/checks_record_57b2174_1ghz_spare.txt`). The metal-only ECO's whole run, `make signoff SIGNOFF_PARTS=1ghz_meco SIGNOFF_ARGS=--record` on a clean clone of 7950e5c (the spare base rebuilt with DEF 373ce9c2 and the ECO on it, DEF 38b8c580), gave SIGNOFF PASS with 29 checks, frozen 11 of 11 included (sign-off command 98 minutes), setup +19.9 ps and hold +2.9 ps, power 71.5 mW; its own checks passed apart from the listed placed-cell miss (72,329): the halt-on-error bench passed 3 of 3 runs on the patched RTL and failed all 3 on the RTL without the patch, all 37 directed runs passed on the patched copy, the layer report lists only the 59 rerouted nets (M1 to M4, and M5 and M6 where their old wires were taken out), the changed registers keep at least +248.7 ps of setup and +37.7 ps of hold, and the spare check found 28 spares used and 572 left (`runs/signoff_mended/checks_record_7950e5c_1ghz_meco.txt`). Its first whole run, on a clean clone of af3ffeb, failed the frozen check: the router had moved an untouched clock net's wires up to a new via on M7, and the ECO script now holds those wires (run record "Layouts of the request order", section Whole sign-off run of the metal-only ECO).
 
 Earlier RTL: the frozen layouts of 829221d (clean clone of 0acb06b, DEF 0b96ad38) and of c87556d (clean clone of 74401d6, DEF 872afc29) each passed a whole run with SIGNOFF PASS and 28 checks (`runs/signoff_mended/checks_record_0acb06b.txt` and `checks_record_74401d6.txt`, run records "Mended RTL" and "Push entries released at the write data"); the latter's own checks missed the kit update's wire capacitance by 2.37 ps of hold. Those runs stand for their RTL only.
 
@@ -87,7 +87,7 @@ Every release carries the five defects that the mended RTL removes (section Mend
 | 1.1 | compact derivative (nectarine_cwb_compact.toml) | efd4a1e | `--release` run: SIGNOFF PASS, 29 checks (see Compact derivative) |
 | 1.2 | speed grade `1ghz` (nectarine_cwb_1ghz.toml) | 77c92d7 | `--release` run: SIGNOFF PASS, 29 checks (see Speed grade) |
 | 1.3 | spare-cell base `1ghz_spare` and halt-on-error ECO `1ghz_meco` | not released | see Spare cells and a metal-only change |
-| none yet | all six configurations on the mended RTL | 97bdd23 and later | whole runs with `--record`, SIGNOFF PASS: frozen (clean clone of 3ca033f), ECO and compact (0c68f75), 1ghz and 1ghz_spare (57b2174); 1ghz_meco: partial runs only (see Mended RTL: targets and results) |
+| none yet | all six configurations on the mended RTL | 97bdd23 and later | whole runs with `--record`, SIGNOFF PASS: frozen (clean clone of 3ca033f), ECO and compact (0c68f75), 1ghz and 1ghz_spare (57b2174), 1ghz_meco (7950e5c) (see Mended RTL: targets and results) |
 
 ## Using it
 
@@ -113,7 +113,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make checks-rtl`, `make bench-4state` | no unknown control output after reset, and every bench run in the four-state simulator |
 
 The ECO script is eco/eco.tcl with eco/replacements.tcl, and release 1.3's metal-only change is eco/halt_on_error/ with eco/spare_patch.py; they are part of the hand-off.
-build/ is best a link to a folder outside the checkout, since a layout run writes a few GB. A saved layout is kept as long as the content of its inputs is unchanged.
+build/ is best a link to a folder outside the checkout, since a layout run writes a few GB. A saved layout is kept as long as the content and the paths of its inputs are unchanged, so a checkout at another path builds it again.
 
 ## Release 1.0
 
@@ -216,7 +216,7 @@ Paths through the SRAM macros, power and IR drop are estimates, as for the earli
 Sign-off runs so far:
 
 - `1ghz_spare`: a whole run with `--record`, `make signoff SIGNOFF_PARTS=1ghz_spare SIGNOFF_ARGS=--record` from a clean checkout of d68d7ac beside the workspace, rebuilt the layout (DEF 5ba7c21d) and gave SIGNOFF PASS with 28 checks, the constraint audit included (runs/1ghz_spare/checks_record.txt). Its project checks had passed for the floorplan (supplies included), SLVT, utilization, placed cells, banned instances, scan chains and the 64-bit shift when this was landed; the wire-capacitance what-if, the four-state runs, the clock reports and the spare check of that run were still running and are not counted here (the same checks passed in the workspace on the same DEF: clock report, spare check). The record is in runs/signoff.csv; the `--release` run is still to be made.
-- `1ghz_meco`: two partial runs with `--record` in the workspace on its layout (ac205c8 to bd66885), which between them ran every check: all but the constraint audit gave 25 passed, frozen 11 of 11 included, and the audit (exceptions, constrained, clocks, sdc) passed after 178 minutes (runs/1ghz_meco/checks_record.txt). No whole run has been made, so the ECO is not signed off.
+- `1ghz_meco`: two partial runs with `--record` in the workspace on its layout (ac205c8 to bd66885), which between them ran every check: all but the constraint audit gave 25 passed, frozen 11 of 11 included, and the audit (exceptions, constrained, clocks, sdc) passed after 178 minutes (runs/1ghz_meco/checks_record.txt). No whole run has been made, so the ECO is not signed off. This ECO was routed by the script as it stood before 7950e5c, which left the router free to move other nets.
 
 | target | limit | 1ghz_spare | 1ghz_meco | source |
 |---|---|---|---|---|
@@ -253,18 +253,17 @@ Sign-off runs so far:
 - The pipeline model takes data writes in decision order, so it does not check the order of line reads and fills at the write queues, and `make model` runs its released-line configuration without snoops, because with one snoop it takes 508 s. Its GO writes also wait while P4 writes their way or P3 hits it, which the RTL's do not, and it always finds a free ownership entry, where the RTL flags one a cycle ahead (specification, Protocol models; design review M9).
 - Mutants on the mended RTL: the locked bench alone catches all 93.3% and control 70.0%, exactly the control bar, which is what binds at a release. With the directed bench the sign-off's count is all 100% and control 85% (17 of 20); its runs `released_count +case=returned`, `way_choice` and `record_hold` catch survivors 9, 91, 98 and 103. Survivor 105 (slice 1's record valid set during reset) loads only a queue entry that no output reads before a real write counts it, so no test can show it; no proof of that is written.
 - Global routing of the current layouts overflows 63 gcell edges in the frozen design, 2,735 in the compact derivative (705 on M2, 897 on M4, 1,130 on M6), 97 in the speed grade and 115 in the spare base; detailed routing clears them all, and where the compact derivative's lie was not traced.
-- Whole runs: of the current RTL's layouts the frozen design (clean clone of 3ca033f), the kit-update ECO and the compact derivative (clean clones of 0c68f75), and the speed grade and the spare base (clean clones of 57b2174) have passed a whole run. The metal-only ECO needs one (its layout was rebuilt with its DEF in a clean clone of 0c68f75 and again in one of 57b2174, DEF 98583967 both times, ready for its run); the compact derivative, the speed grade and the spare base changed settings after the frozen run (macro clock taps, balance of the routed tree), which the frozen design does not use.
 - Kit update's wire capacitance: the frozen layout of the current RTL meets setup and hold at both corners under the update's capacitance (own check `wire_cap`); the hold margin of 15 ps was set for the frozen extraction alone, and the frozen layout of c87556d missed that check by 2.37 ps of hold.
 - Clock tree of the frozen layout: `clk` insertion from 338.6 to 375.2 ps at SS (36.6 ps, against 23.9 ps in release 1.0), port registers from -13.0 to +17.7 ps of the mean, within the 20 ps of the specification's section Clock tree; the latest registers are gated flops of the tracker's push entries in the north hub. The frozen design's clock report holds no limit, and the macro clock taps were not tried on it.
 - Mutants 96 (a reset branch of `push_pulled`) and 106 (the pseudo-LRU reset value inverted) survive the sign-off run's draw on the mended RTL (94 and 104 on the releases' RTL). `make proofs` showed on the releases' RTL that neither changes an output, with `scan_en` low and from every register at zero (specification, Way choice); its tag-pipeline proof reads the released-line table and holds its state equal in both copies. `make proofs` passed on the mended RTL at 68d6daf and again with the push released at its write data: both mutant proofs and the tracker proof by k-induction, and each broken variant ended undecided as expected. On the request order of 97bdd23, whose tracker has one more output (`own_room`), the mutant-94 miter compares that output too, and `make proofs` passes: both mutant proofs and the tracker proof by k-induction, both broken variants undecided (33 minutes at `-j4`).
 - The clock tree still has 10 to 12 levels where its sinks need about six, because the tree builder pads the paths to plain flops to match the gated ones (run record "Clock tree depth").
 - Setup at SS after the kit-update ECO is +22.8 ps at sign-off on the current RTL (+10.9 ps on c87556d, +3.6 ps on 829221d, +19.8 ps in release 1.0), and its hold +7.9 ps; the ECO's repair stops once setup is met on its own extraction.
-- The constraint audit of the sign-off command takes 99 to 126 minutes of a whole run on this design when the machine is otherwise quiet, took 141 minutes in the ECO's run beside three layout builds, 113 minutes in the compact derivative's run with the machine otherwise quiet, 107 minutes in the speed grade's with only two syntheses and a metal-only ECO beside its first half hour, 141 minutes in the spare base's with the machine otherwise quiet, and 181 minutes beside layout runs and partial runs, so each whole run takes two to three and a half hours (run records "Sign-off of the frozen design" and "Layouts of the request order").
+- The constraint audit of the sign-off command takes 99 to 126 minutes of a whole run on this design when the machine is otherwise quiet, took 141 minutes in the ECO's run beside three layout builds, 113 minutes in the compact derivative's run with the machine otherwise quiet, 107 minutes in the speed grade's with only two syntheses and a metal-only ECO beside its first half hour, 141 minutes in the spare base's with the machine otherwise quiet, 98 minutes in the metal-only ECO's with CI's run beside its first 20 minutes, and 181 minutes beside layout runs and partial runs, so each whole run takes two to three and a half hours (run records "Sign-off of the frozen design" and "Layouts of the request order").
 - Compact derivative: the extracted clock tree has 43.1 ps of skew and 20.4 ps of port skew at SS, against 26.9 and 10.2 ps in 1.0. The cause was traced on the speed grade's work: four macro clock buffers hung on one upper tree net slow 300 registers of the west slice by 30 ps (run record "Speed grade"). Release 1.1 stays as released; the speed grade and the derivative's layouts of the current RTL fix it with macro clock taps, and the balance of the routed tree brings the latter to 16.4 ps with port registers within 9.2 ps of the mean.
 - Compact derivative: the tree has nine levels to every register. The fanout-1 buffers that balance plain flops against gated ones stay, because no setting tried removed them within the skew bound (run record "Compact derivative").
 - Compact derivative: the tag columns stand 36 nm off the hub's centre so that their pins meet the tracks as in 1.0. The rule behind it was found on the speed grade's work (an M5 track 2 to 10 nm inside a tag pin's edge draws a via whose pad reaches the supply pins; specification, Speed grade), and the speed grade places the tag macros by it; release 1.1 keeps its shift.
 - Compact derivative: global routing overflows 178 gcell edges (205 on its run 4) in the south band where the middle ports meet the arbiter; detailed routing clears them. The speed grade's skid regions and taller south band leave 21, none at the south edge.
-- Compact derivative, speed grade and spare base: their spread meets the specification only through the Vt balance after detailed routing (16.4, 18.5 and 14.9 ps at SS); the builder's tree alone spreads over 35.5, 31.6 and 39.8 ps once extracted. The balance moves 400 cells in the spare base and lowers its hold slack at sign-off from +4.7 to +3.0 ps (+2.8 ps after the metal-only ECO), since the hold repair ran on the tree before the moves. The frozen design, whose clock report holds no limit and whose flow has neither taps nor the balance, spreads over 36.6 ps at SS.
+- Compact derivative, speed grade and spare base: their spread meets the specification only through the Vt balance after detailed routing (16.4, 18.5 and 14.9 ps at SS); the builder's tree alone spreads over 35.5, 31.6 and 39.8 ps once extracted. The balance moves 400 cells in the spare base and lowers its hold slack at sign-off from +4.7 to +3.0 ps (+2.9 ps after the metal-only ECO), since the hold repair ran on the tree before the moves. The frozen design, whose clock report holds no limit and whose flow has neither taps nor the balance, spreads over 36.6 ps at SS.
 - Speed grade: the project's measure of register spread is 24.2 ps at SS, within the 25 ps that the specification sets for the speed grade (section Speed grade, with its reason) but not the 20 ps of the section Clock tree, which the speed grade keeps for its port registers (12.8 ps). The extracted upper levels differ from the builder's estimate by 11 to 21 ps, and neither a tighter builder bound, the router's tree repair nor a trunk built by script brought the spread under 20 ps.
 - Speed grade: the builder's tree keeps its fanout-1 padding (7 to 8 levels); the trunk trial removed it but left 53 ps of skew.
 - Speed grade: hold buffers on input-port paths rose to 4,624 from 1.1's 3,265, 1,089 of them on engine inputs. `make 1ghz-port-hold-report` shows the same hold requirement at FF as in 1.1 but about 10 ps more surplus slack on every port group; the extra buffers came from the repair after global routing, whose estimate put the port registers later against the mean than extraction does (run record "Speed grade"). No stage removes the surplus against the extraction.
@@ -276,6 +275,6 @@ Sign-off runs so far:
 - Release 1.3: the largest distance from a point of the core to a spare is 58 to 60 um, in the 16 um slice channels, which the clusters must not enter.
 - Release 1.3: the halt-on-error bench is an `[[extra_bench]]` of the ECO's configuration, which sign-off counts in coverage and mutants but does not run in its bench check, nor at a release; CI and `make signoff` run it by `make halt-bench`.
 
-Every layout is built at 8 threads, the count that `make signoff` uses, and repeats exactly at that count: `make signoff SIGNOFF_PARTS=frozen` on clean clones of 0acb06b, 74401d6 and 3ca033f built the frozen DEFs 0b96ad38, 872afc29 and 13e6fb16 of the workspace, and the speed grade, the spare base and its ECO rebuilt their DEFs (bbfe54cb, 373ce9c2, 98583967) after the balance script moved into the derivative's flow.
-CI (`.ci/run` with an empty HOME) was last run on a clean clone of 99efe40 (22 of 22 steps, 21 minutes); the later commits change documents and run records only.
+Every layout is built at 8 threads, the count that `make signoff` uses, and repeats exactly at that count: `make signoff SIGNOFF_PARTS=frozen` on clean clones of 0acb06b, 74401d6 and 3ca033f built the frozen DEFs 0b96ad38, 872afc29 and 13e6fb16 of the workspace, and the speed grade, the spare base and its ECO rebuilt their DEFs (bbfe54cb, 373ce9c2, 98583967) after the balance script moved into the derivative's flow. With an empty build folder, clean clones of af3ffeb and 7950e5c rebuilt the spare base's DEF 373ce9c2 from synthesis, and the metal-only ECO on it gave 98583967 with the earlier script and 38b8c580 with that of 7950e5c.
+CI (`.ci/run` with an empty HOME) was last run on a clean clone of 7950e5c (22 of 22 steps, 20 minutes); the later commits change documents and run records only.
 Each release rebuilds from a clean checkout of its own commit: `make final-def eco compact-final-def 1ghz-final-def` from d68d7ac gave the frozen DEF 15b4ba68, the ECO DEF a83ae96e, the compact DEF 3a0da13c and the speed grade's DEF ea62a088 (sha256), those of releases 1.0 to 1.2.
